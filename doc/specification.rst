@@ -1,0 +1,406 @@
+.. ===========================================================================
+.. specification.rst: DTU block specification and implementation plan
+.. ===========================================================================
+
+=======================
+DTU block specification
+=======================
+
+1 Design
+========
+
+``dtu`` is the station delay and fringe-rotation unit of the correlator. It
+takes one station's 2-bit real samples, eight per 80 MHz clock, delays them
+by a programmed, slowly varying delay, interpolates each sample to 1/16 of a
+sample period, rotates it by the fringe phase and delivers eight complex
+samples (4-bit I and Q) per clock. The delay buffer is eight
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros used as four bank pairs and holds
+32,768 samples (51.2 us at 640 MS/s). Software loads cubic delay and phase
+polynomials over an AHB-Lite slave on the 50 MHz fabric clock.
+
+The block is implemented flat in sky130hd, as one level. The ports,
+registers and everything seen at them are given in the DTU interface and
+register reference (called "Interface" below); this document gives the
+architecture, the derivations and the physical plan.
+
+2 Clocks, resets and modes
+==========================
+
+Table 1 lists the clocks. They are asynchronous to each other, and no clock
+is generated inside the block.
+
+=========  ===========  ==========  =================  ==================================
+Clock      ``func``     ``shift``   Setup / hold unc.  Sinks
+=========  ===========  ==========  =================  ==================================
+``clk``    12.5 ns      40 ns       0.375 / 0.05 ns    datapath, model, 16 SRAM clock pins
+``hclk``   20 ns        40 ns       0.6 / 0.05 ns      AHB slave, staging registers
+=========  ===========  ==========  =================  ==================================
+
+``rst_n`` enters the ``clk`` domain through a two-stage reset synchronizer
+(asynchronous assertion, synchronous release). A second reset synchronizer
+clocked by ``hclk`` produces the sample-domain reset status; because its
+assertion is asynchronous to ``hclk``, it passes a two-stage ``dtu_sync``
+before any AHB logic uses it. ``hresetn`` resets the AHB slave directly: the
+AHB-Lite master releases it synchronously to ``hclk``, and a synchronizer
+would make the slave miss the first transfer. It is timed as an ``hclk``
+input.
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and
+both clocks run at 25 MHz. ``test_mode`` bypasses both reset synchronizers and
+holds every SRAM chip select inactive; ``scan_en`` opens every clock gate.
+
+3 Units
+=======
+
+Every unit is one SystemVerilog module. The SRAM, the clock gate, the
+synchronizer and the reset synchronizer stand behind the wrappers
+``dtu_sram``, ``dtu_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``, test enable
+``scan_en``), ``dtu_sync`` and ``dtu_reset_sync``. Table 2 lists the units with
+the cell estimates of the plan; measured counts are in the run records.
+
+==================  ========================================================  =====  ======
+Unit                Function                                                  Clock  Cells
+==================  ========================================================  =====  ======
+``dtu_ahb``         AHB-Lite slave, register file, staging registers          hclk   3,000
+``dtu_cdc``         command handshake, status synchronizers, snapshots        both   300
+``dtu_timebase``    48-bit sample count, load at epoch, epoch count           clk    400
+``dtu_model``       two cubic generators, next-segment set, switch            clk    3,500
+``dtu_lanes``       per-lane delay, window offset, FIR phase, NCO phase       clk    1,500
+``dtu_write``       input register, write pointer, stretch list, SRAM port 0  clk    900
+``dtu_addr``        integer delay, guard, read pointer, rows, window flag     clk    600
+``dtu_bank`` x4     bank pair: two ``dtu_sram``, 16-bit capture register      clk    150
+``dtu_align``       bank rotation and per-lane window select                  clk    2,500
+``dtu_fir_lane`` x8 TAPS-tap, 16-phase polyphase FIR, requantized to 8 bits   clk    14,500
+``dtu_sincos`` x8   8-bit phase to 8-bit sine and cosine                      clk    3,200
+``dtu_rot_lane`` x8 two 8x8 multiplies, requantization to 4-bit I and Q       clk    6,800
+``dtu_out``         output register and flags                                 clk    200
+==================  ========================================================  =====  ======
+
+TAPS is the sizing parameter (``dtu_pkg``, 6 to 8). One tap in all eight
+lanes is about 1,450 cells in the plan.
+
+4 Pipeline and latency
+======================
+
+Table 3 numbers the rising edges of ``clk`` that carry slot ``m`` from the
+input to the output. The latency limit is 14 edges beyond the programmed
+delay; the pipeline uses 11 and keeps 3 for timing fixes.
+
+====  ==========================================================================
+Edge  Registers loaded for slot ``m``
+====  ==========================================================================
+E1    input register beside the west pins, valid and epoch flags, write pointer
+      (= ``m``), sample count ``count(m)``
+E2    SRAM port 0 (address, data, select of bank pair ``m mod 4``); model terms
+      of slot ``m``; integer window delay ``Dw`` and guard flags, computed from the
+      model's next value; stretch list after slot ``m``
+E3    SRAM port 1 address of every bank pair, from ``W = m - Dw``; window invalid
+      flag; lane offsets, FIR phases and NCO phases
+E4    capture register beside each bank pair (read data follow the falling edge)
+E5    bank rotation and lane window select
+E6    FIR tap products
+E7    FIR partial sums
+E8    FIR sum and requantization to 8 bits; sine and cosine, looked up in parallel
+E9    multiplier partial products
+E10   multiplier sums
+E11   requantization to 4 bits and output register beside the east pins
+====  ==========================================================================
+
+Because the guard keeps every window at least 64 samples old, the newest
+word of a window was written well before E3, and the FIR's forward taps add
+no wait.
+
+The one-cycle path from the ``Dw`` register through the subtraction and the
+row select to ``addr1`` of all eight SRAMs is fixed by the architecture: the
+correlator array aligns stations on the latency, so the address cannot
+take another stage.
+
+5 Delay and phase model
+=======================
+
+5.1 Magnitudes
+--------------
+
+The formats follow from the Earth-rotation delay. With a baseline of at most
+one Earth diameter (delay up to 42.5 ms) and the rotation rate 7.29e-5 rad/s,
+the delay rate is at most 3.1 us/s, its acceleration 2.26e-10 s/s^2 and its
+jerk 1.65e-14 s/s^3. One clock (``T`` = 12.5 ns) advances 8 samples. The
+fringe phase follows the delay times the highest sky frequency served, 8.4
+GHz. Table 4 gives the largest value of each term per clock.
+
+=====  =============================  ===============================
+Order  Delay (samples per clock^k)    Phase (turns per clock^k)
+=====  =============================  ===============================
+1      2.5e-5 (2^-15.3)               3.3e-4 (2^-11.6)
+2      2.3e-17 (2^-55.3)              3.0e-16 (2^-51.6)
+3      2.1e-29 (2^-95.3)              2.7e-28 (2^-91.6)
+=====  =============================  ===============================
+
+5.2 Error budget
+----------------
+
+A segment lasts at most 10 s, ``N`` = 8e8 clocks (``N`` = 2^29.6, ``N^2/2`` =
+2^58.2, ``N^3/6`` = 2^86.1). The end-of-segment error must stay below 1/64
+sample and 1/512 turn. A kept LSB ``e_k`` of the term of order ``k`` loses at
+most ``e_k`` per clock by truncation, which grows to ``N e_0``, ``(N^2/2) e_1``
+and ``(N^3/6) e_2`` at the end of the segment. Each source below is held under
+2^-9 sample and 2^-12 turn, a quarter of the budget or less.
+
+Table 5 gives the resulting formats (Interface, table 4) and their errors.
+
+======  ==========  =========  ========  =================  ========================
+Term    Visible     Kept LSB   Range     Truncation error   Quantization of visible
+======  ==========  =========  ========  =================  ========================
+P       2^-32       2^-39      0..65536  N 2^-39 = 2^-9.4   2^-32 (once)
+D1      2^-52       2^-68      +-2^-5    2^58.2-68 = 2^-9.8 N 2^-53 = 2^-23.4
+D2      2^-68       2^-96      +-2^-21   exact              2^58.2-69 = 2^-10.8
+D3      2^-96       2^-96      +-2^-49   \-                 2^86.1-97 = 2^-10.9
+F       2^-48       2^-48      0..1      N 2^-48 = 2^-18.4  2^-48 (once)
+G1      2^-48       2^-72      +-2^-1    2^58.2-72 = 2^-13.8 N 2^-49 = 2^-19.4
+G2      2^-76       2^-100     +-2^-29   exact              2^58.2-77 = 2^-18.8
+G3      2^-100      2^-100     +-2^-53   \-                 2^86.1-101 = 2^-14.9
+======  ==========  =========  ========  =================  ========================
+
+The sum for the delay is below 2^-8 sample (1/256, limit 1/64) and for the
+phase below 2^-12.5 turn (limit 1/512). The residues are the bits that a
+plain 48-bit generator would shift out; without them the delay would drift by
+0.09 sample and the phase by more than a turn over a 10 s segment. They add
+7 + 16 + 28 + 24 + 24 = 99 flip-flops, which are always clocked.
+
+The delay rate range of +-2^-5 sample per clock (+-3,900 us/s) is far wider
+than the physical one, so a test can step the delay quickly. The phase rate
+covers any fringe or offset frequency up to the Nyquist rate of the clock.
+
+5.3 Lanes
+---------
+
+Lane ``l`` of a word lies ``l/8`` of a clock after lane 0, so it takes
+``P + ((l * D1) >>> 3)`` at the common binary point (Interface, section 4.2).
+``D1`` is signed and the shift is arithmetic: a logical shift of a falling
+delay would move lane 1 by 8,192 samples.
+
+5.4 Segment switch and time base
+--------------------------------
+
+The next-segment set (8 x 48 bits) and the 48-bit switch count are double
+buffered. The switch is judged by the sign of the 48-bit difference between
+a slot's sample count and the switch count, so the count's wrap after 5.09
+days (2^48 samples at 640 MS/s) does no harm. To keep the 48-bit
+comparison off the model's critical path, the comparison for slot ``m`` may be
+made one slot early against ``S - 8``, with the time-base load value compared
+in parallel.
+
+The time base is a separate 48-bit count that an epoch marker can load. The
+buffer is addressed and the stretch list indexed by the free-running slot
+index ``m``, which a load never changes: a load that moved the write address
+would deliver old words unflagged for a whole buffer length.
+
+6 Delay buffer
+==============
+
+6.1 Placement of words
+----------------------
+
+Word ``m`` is written to bank pair ``m mod 4`` at row ``(m >> 2) mod 1024``. The
+south SRAM of a pair holds samples 0 to 3 (``smp_data[7:0]``), the north one
+samples 4 to 7. Port 0 writes, port 1 reads, so one pair can be written and
+read in one clock. Only slots with ``smp_valid`` high are written.
+
+6.2 Window
+----------
+
+Lane ``l`` needs samples ``i[l] - 3`` to ``i[l] + 4``. Since ``c[l]`` lies within
+one of ``c[0]``, all lanes together need at most the 17 samples ``i[0] - 4`` to
+``i[0] + 12``. ``Dw = (c[0] + 11) >> 3`` places ``8W`` between 4 and 11 samples
+below ``i[0]``, so three words (24 samples) always hold them, and each lane's
+first tap lies at window offset 0 to 16 (Interface, section 4.3).
+
+Each clock reads the three words ``W``, ``W+1`` and ``W+2``. With ``o = W mod 4``,
+bank pair ``b`` reads row ``(W >> 2) + (b < o ? 1 : 0)`` (mod 1024) and pair
+``(o + 3) mod 4`` is not read. The align unit rotates the four captured words
+by ``o``.
+
+6.3 Read timing
+---------------
+
+Port 1 takes its address at E3 and delivers data after the falling edge
+(0.36 to 0.51 ns after it in the typical view, 10% derate). The capture
+register, within about 100 um of its pair's ``dout1`` pins, takes it at E4:
+half a cycle less 0.56 ns remains for the wire.
+
+6.4 Guard bounds
+----------------
+
+A window must have been written at least 64 samples (8 words) before it is
+read and must still be in the buffer. At E3 for slot ``m`` words up to ``m``
+are written, and word ``m + 1`` is being written. The newest window word is
+``W + 2 = m - Dw + 2``. ``D_min`` = 64 + 24 = 88 samples gives ``Dw`` = 12 and a
+newest word of ``m - 10``, 80 samples old. At ``D_max`` = 32,768 - 64 - 24 =
+32,680 samples ``Dw`` = 4,086; the oldest word ``m - 4,086`` is overwritten by
+word ``m + 10``, 9 words after the read. The check is a range check on
+``d[0]``, not a distance taken modulo the buffer, so a delay beyond the buffer
+cannot alias to a short one. It is made on the model's next value and
+registered beside ``Dw`` at E2, so the one-cycle address path gains no gate.
+
+6.5 Invalid stretches
+---------------------
+
+A single valid-since pointer flags far too much after a short dropout at a
+large delay, and leaves windows past a falling edge unflagged. The list of
+four stretches (Interface, section 4.4) flags exactly the windows that
+touch a gap until a fifth gap arrives within the buffer span; merging the two
+oldest then flags some good words between them, never the reverse. Slots are
+kept as 16-bit indices; a closed stretch is dropped once it ends 16,384 slots
+back, beyond the oldest word that any 16-bit delay can reach (8,195 words),
+and an open stretch's start is held at that age.
+
+7 Control crossings
+===================
+
+Software writes the staging registers (``hclk``), then COMMAND. The ``hclk``
+side raises a request, held until the acknowledge returns; the request and
+acknowledge each pass a two-stage ``dtu_sync``. While the request is high the
+staging registers and the command word do not change, so the ``clk`` side
+copies them when it sees the request (a qualified crossing). The ``clk`` side
+answers with the acknowledge and a result bit, which is stable while the
+acknowledge is high. The ``hclk`` side copies the snapshot counts when it sees
+the acknowledge, drops the request, and ends the transfer. The next command
+waits until the acknowledge has fallen again.
+
+The ``clk``-side request synchronizer has no reset, and the detector arms
+only after it has seen the request low since its own reset ends, so a
+request that was high across a sample-domain reset never acts. A
+sample-domain reset seen on the ``hclk`` side (SRST) aborts a waiting command
+with ERROR, drops the request and sets LOST. Status bits reach ``hclk``
+through ``dtu_sync``.
+
+Crossings are constrained with ``set_max_delay -ignore_clock_latency`` of one
+sample period (12.5 ns) and ``set_false_path -hold``; the raw resets reach
+only their synchronizers.
+
+8 Clock gating and idle power
+=============================
+
+Idle (input invalid, model running) must take at most 15% of the full-load
+standard-cell power; the clock tree's own switching counts. Clock gates
+near the root stop the data registers of the input stage, the SRAM clocks,
+the capture registers and the align, FIR, sine, rotator and output stages.
+The enable of the gate in front of a stage is the valid flag entering the
+stage or held in it, so every edge that a word needs is given, the SRAM read
+and capture edges among them. The pipeline starts on the first valid word
+and flushes its last one.
+
+Always clocked are the valid, invalid and epoch flags, the write pointer,
+the stretch list, the time base and the six running generator terms with
+their residues (about 550 flip-flops). The third-order terms, the
+next-segment set and the register file load only through enabled gates.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+Utilization is the standard-cell area, taps included, over the core less
+the macros and the soft-blocked strips and channels. It is measured after
+placement of the scan netlist, region by region and in total. The core
+follows from:
+
+- SRAMs: 8 x 455.3 x 446.46 um = 1.626 mm^2, in two rows of four.
+- Width: a 40 um channel west of column 0, four columns of 455.3 um, three
+  60 um channels between them and the east region.
+- Height: 40 um strips on the north and south edges, two macro rows and the
+  central channel between them.
+- Standard cells: about 0.50 mm^2 at 44% need 1.14 mm^2 of area that takes
+  cells.
+
+With a central channel of about 277 um and an east region of about 459 um
+the core is about 2,500 x 1,250 um (2:1). The outline is fixed from the first
+synthesis in the run records.
+
+9.2 Macro placement
+-------------------
+
+Column ``c`` (west to east) holds bank pair ``c``. The south row is placed
+``N`` and the north row ``FS``, so both rows turn their ``dout1`` and
+``addr1[2:0]`` pins to the central channel. Columns 1 and 3 are mirrored
+(``FN`` and ``S``), so columns 0 and 1, and 2 and 3, face each other with
+their read-port side pins, and columns 1 and 2 with their write-port side
+pins.
+
+Table 6 places the units.
+
+=========================================  ===============================================
+Region                                     Contents
+=========================================  ===============================================
+west end of the central channel            input registers and write pointer
+under each column, central channel         that pair's capture register (region)
+central channel between columns 1 and 2    ``dtu_addr`` and the ``Dw`` register
+central channel, east of ``dtu_addr``      ``dtu_align``, then ``dtu_fir_lane``
+east region                                ``dtu_rot_lane``, ``dtu_sincos``, output register
+north-east corner                          ``dtu_ahb``, ``dtu_cdc``, ``dtu_model``, ``dtu_lanes``
+strips and column channels                 write-path repeaters only (soft blockage)
+=========================================  ===============================================
+
+Samples enter on the west edge and leave on the east edge. On the north
+edge the AHB group and ``hclk`` lie above the east region; ``clk``, ``rst_n``
+and the scan ports lie above the channel between columns 1 and 2, so the
+clock root sits at the centre of the array. Signals use met1 to met4; the
+macros block met1 to met4 over their bodies, so every connection between
+macros runs in the channels. Placement density around ``dtu_addr`` stays at
+or below 50%, so the cells of revision B find sites there.
+
+10 Power grid
+=============
+
+Met1 rails feed the rows. Met4 stripes run vertically in the standard-cell
+areas and in every column channel. Met5 straps, which belong to the chip,
+run horizontally across the whole core and over the macros, join the
+macros' met4 rings, and are placed so that each write strip lies under one.
+Supply enters at both ends of every met5 strap on the west and east core
+edges. The static IR-drop limit is 3% per rail (54 mV at 1.8 V) with each
+SRAM taken at 6 mW. The block is one level, so the whole 3% is its own.
+
+11 Timing budgets
+=================
+
+The budgets are for the slow corner (ss, 1.60 V, 100 C) with 5% OCV (10% on
+the SRAMs, which have only a typical view). A full adder or a 4:1 mux costs
+about 1.2 ns there, so a stage holds about eight such levels.
+
+Table 7 gives the budgets.
+
+==============================================  ==========================================
+Path                                            Budget
+==============================================  ==========================================
+``smp_*`` to input register                     12.5 - 5.0 - 0.375 = 7.1 ns
+input register to ``din0``/``addr0`` of column 3    one cycle (about 2 mm)
+``Dw`` register to ``addr1`` of all eight SRAMs     one cycle, fixed by the architecture
+``dout1`` to capture register                   half a cycle less 0.56 ns
+output register to ``out_*``                    12.5 - 5.6 - 0.375 = 6.5 ns
+``h*`` to register, register to ``h*``          20 - 10 - 0.6 = 9.4 ns
+==============================================  ==========================================
+
+The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
+meets. They are listed as macro pins with that reason, and the constraints
+set a realistic maximum transition.
+
+12 Test
+=======
+
+Every flip-flop is a scan flip-flop, in eight chains stitched by location
+after global placement. Chains 0 to 6 hold the ``clk`` domain, balanced, and
+chain 7 the ``hclk`` domain, so no chain changes clock. No chain ends on a
+synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is
+high.
+
+13 Revision B
+=============
+
+Revision B holds the read position at the guard bound and flags the words
+(Interface, section 4.3). Revision A already registers the below and above
+flags beside ``Dw`` and carries an invalid flag from the address generator to
+the output. The change saturates ``Dw`` at the violated bound before that
+register and ORs the registered flag into the word's invalid flag. It adds
+no gate to the one-cycle address path and stays within 150 cells beside the
+macros.
