@@ -294,7 +294,7 @@ bits read 0). Staging and time-load registers have no reset value.
 =======  ==============  ======  =======================================================
 Offset   Name            Access  Content
 =======  ==============  ======  =======================================================
-0x000    ID              RO      0x4454_0000 + TAPS
+0x000    ID              RO      0x4454_0000 + 256 x revision (A = 0, B = 1) + TAPS
 0x004    STATUS          RO      bit 0 PENDING, 1 GUARD, 2 LATE, 3 LOST, 4 SRST
 0x008    COMMAND         WO      bit 0 SEGMENT, 1 CANCEL, 2 TIMELOAD, 3 SNAPSHOT, 4 CLEAR;
                                  reads 0

@@ -47,7 +47,8 @@ package dtu_pkg;
   localparam logic [11:0] REG_TLOAD   = 12'h058;
   localparam logic [11:0] REG_COUNT   = 12'h060;
   localparam logic [11:0] REG_EPOCH   = 12'h068;
-  localparam logic [31:0] ID_VALUE    = 32'h4454_0000 + TAPS;
+  localparam int          REVISION    = 0;
+  localparam logic [31:0] ID_VALUE    = 32'h4454_0000 + 256 * REVISION + TAPS;
 
   // Command bits
   localparam int CMD_SEGMENT  = 0;
