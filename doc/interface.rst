@@ -196,9 +196,10 @@ design) and ``k_t = t - ((T - 1) >> 1)`` for ``t`` = 0 to ``T - 1``:
 - ``y = clamp((acc + 1) >>> 1, -128, 127)``.
 
 The coefficients ``h[q][t]`` are 8-bit signed integers in the package
-``dtu_coef_pkg``, written by ``scripts/gen_coef.py``: a Blackman-windowed sinc
-scaled to 64 at its peak, ``h[q][t] = round(64 * sinc(k_t - q/16) * w)``.
-For ``q`` = 0 only the centre tap is non-zero (64).
+``dtu_coef_pkg``, written by ``scripts/gen_coef.py``: a sinc scaled to 64 at
+its peak under a Blackman window ``w`` that spans ``T + 2`` samples,
+``h[q][t] = round(64 * sinc(k_t - q/16) * w(k_t - q/16))``, rounded half away
+from zero. For ``q`` = 0 only the centre tap is non-zero (64).
 
 4.6 Rotator
 -----------
