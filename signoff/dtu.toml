@@ -60,3 +60,12 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in test modes"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the slave treats every transfer as a single access, so burst type, protection, lock and the SEQ/NONSEQ distinction do not change its answer"
