@@ -1,0 +1,42 @@
+# ===========================================================================
+# tools.mk: commands and options of the team's tools
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ---------------------------------------------------------------------------
+
+SYNTH_THREADS  ?= 8
+SYNTH_EFFORT   ?= medium
+SYNTHESIZE      = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
+SYNTH_SUMMARY   = grep -h 'FLOW-04[0-2]'
+SYNTH_INPUTS    = tools/synth.tcl tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Equivalence (eqcheck, reference from gatesyn)
+# ---------------------------------------------------------------------------
+
+EQUIV_THREADS  ?= 4
+PROVE           = EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck/prove.sh
+PROVE_SUMMARY   = grep -h 'Verdict'
+PROVE_INPUTS    = tools/eqcheck/job.yaml tools/eqcheck/prove.sh
+
+# ---------------------------------------------------------------------------
+# Layout (laypnr)
+# ---------------------------------------------------------------------------
+
+LAYOUT_THREADS ?= 4
+LAYOUT          = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
+# ---------------------------------------------------------------------------
+# Simulation (poppy)
+# ---------------------------------------------------------------------------
+
+SIM_SEED       ?= 1
+SIMULATE        = poppy sim --seed $(SIM_SEED)
+
+# ---------------------------------------------------------------------------
+# Versions, for tools/README.rst
+# ---------------------------------------------------------------------------
+
+TOOL_VERSIONS   = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
