@@ -55,29 +55,38 @@ holds every SRAM chip select inactive; ``scan_en`` opens every clock gate.
 Every unit is one SystemVerilog module. The SRAM, the clock gate, the
 synchronizer and the reset synchronizer stand behind the wrappers
 ``dtu_sram``, ``dtu_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``, test enable
-``scan_en``), ``dtu_sync`` and ``dtu_reset_sync``. Table 2 lists the units with
-the cell estimates of the plan; measured counts are in the run records.
+``scan_en``), ``dtu_sync`` and ``dtu_reset_sync``. Table 2 lists the units
+with the cell estimate of the plan and the count of each unit synthesized
+alone at the slow corner.
 
-==================  ========================================================  =====  ======
-Unit                Function                                                  Clock  Cells
-==================  ========================================================  =====  ======
-``dtu_ahb``         AHB-Lite slave, register file, staging registers          hclk   3,000
-``dtu_cdc``         command handshake, status synchronizers, snapshots        both   300
-``dtu_timebase``    48-bit sample count, load at epoch, epoch count           clk    400
-``dtu_model``       two cubic generators, next-segment set, switch            clk    3,500
-``dtu_lanes``       per-lane delay, window offset, FIR phase, NCO phase       clk    1,500
-``dtu_write``       input register, write pointer, stretch list, SRAM port 0  clk    900
-``dtu_addr``        integer delay, guard, read pointer, rows, window flag     clk    600
-``dtu_bank`` x4     bank pair: two ``dtu_sram``, 16-bit capture register      clk    150
-``dtu_align``       bank rotation and per-lane window select                  clk    2,500
-``dtu_fir_lane`` x8 TAPS-tap, 16-phase polyphase FIR, requantized to 8 bits   clk    14,500
-``dtu_sincos`` x8   8-bit phase to 8-bit sine and cosine                      clk    3,200
-``dtu_rot_lane`` x8 two 8x8 multiplies, requantization to 4-bit I and Q       clk    6,800
-``dtu_out``         output register and flags                                 clk    200
-==================  ========================================================  =====  ======
+==================  ========================================================  =====  ======  ========
+Unit                Function                                                  Clock  Plan    Measured
+==================  ========================================================  =====  ======  ========
+``dtu_ahb``         AHB-Lite slave, register file, staging registers          hclk   3,000   1,087
+``dtu_cdc``         command handshake, status synchronizers, snapshots        both   300     252
+``dtu_timebase``    48-bit sample count, load at epoch, epoch count           clk    400     429
+``dtu_model``       two cubic generators, next-segment set, switch            clk    3,500   3,565
+``dtu_lanes``       per-lane delay, window offset, FIR phase, NCO phase       clk    1,500   1,382
+``dtu_write``       input register, write pointer, stretch list, SRAM port 0  clk    900     1,111
+``dtu_addr``        integer delay, guard, read pointer, rows, window flag     clk    600     252
+``dtu_bank`` x4     bank pair: two ``dtu_sram``, 16-bit capture register      clk    600     84
+``dtu_align``       bank rotation and per-lane window select                  clk    2,500   1,470
+``dtu_fir_lane`` x8 TAPS-tap, 16-phase polyphase FIR, requantized to 8 bits   clk    14,500  2,576
+``dtu_sincos`` x8   8-bit phase to 8-bit sine and cosine                      clk    3,200   1,984
+``dtu_rot_lane`` x8 two 8x8 multiplies, requantization to 4-bit I and Q       clk    6,800   3,184
+``dtu_out``         output register and flags                                 clk    200     156
+Total                                                                                37,500  17,532
+==================  ========================================================  =====  ======  ========
 
-TAPS is the sizing parameter (``dtu_pkg``, 6 to 8). One tap in all eight
-lanes is about 1,450 cells in the plan.
+TAPS is the sizing parameter (``dtu_pkg``, 6 to 8). The plan took one tap in
+all eight lanes at about 1,450 cells. With 2-bit samples and fixed
+coefficients, however, a tap product is a choice among precomputed
+constants, not a multiplier: the eighth tap adds about 1,100 cells in all
+eight lanes, and TAPS 6 gives 19,671 logic cells, so no TAPS value comes
+near the estimate. TAPS is set to 8, the nearest, and the planned size is
+corrected to about 21,000 cells: the whole block synthesizes to 20,742
+logic cells (run 01), more than the sum above because the units there were
+built alone for area.
 
 4 Pipeline and latency
 ======================

@@ -1,0 +1,18 @@
+.. ===========================================================================
+.. runs.rst: table of layout and sign-off runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this file. Table 1
+lists them. Slacks are at the slow corner (ss, 1.60 V, 100 C) in ``func``
+unless the record says otherwise; area is the standard-cell area without
+the SRAMs.
+
+===  ===================  ==============  ========  ========  ========  ========  =====  ===========
+Run  Record               Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Area (um^2)
+===  ===================  ==============  ========  ========  ========  ========  =====  ===========
+01   01_synthesis_taps    synthesis       -0.57     -4.09     \-        \-        \-     209,759
+===  ===================  ==============  ========  ========  ========  ========  =====  ===========
