@@ -137,3 +137,102 @@ clean:
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# ---------------------------------------------------------------------------
+# Scan shift and reset X checks
+# ---------------------------------------------------------------------------
+
+SCAN_DIR      := build/scan
+XCHECK_DIR    := build/xcheck
+CELL_MODELS   := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
+SRAM_MODEL    := tb/models/$(SRAM).v
+SCAN_FAULTS   := scan_swapped_scd scan_gate_enable_low
+XCHECK_FAULTS := xcheck_state_reset
+
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest
+
+# $(1): netlist, $(2): folder for the chain report and the log
+scan_shift = mkdir -p $(2) && \
+    python3 scripts/scan_shift.py $(1) --plusargs $(2)/chains.args --report $(2)/chains.tsv && \
+    ( $(call SIM_CELLS,scan_shift_tb) tests/scan/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODEL) \
+        $$(cat $(2)/chains.args) > $(2)/sim.log 2>&1; \
+      status=$$?; grep -h '^chain' $(2)/sim.log; exit $$status )
+
+# $(1): folder for the log, $(2): design sources
+reset_x = mkdir -p $(1) && \
+    ( $(call SIM_CELLS,reset_x_tb) tests/xcheck/reset_x_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODEL) > $(1)/sim.log 2>&1; \
+      status=$$?; grep -h -e ' ns  ' -e 'cycles checked' -e 'reset X check' $(1)/sim.log; exit $$status )
+
+scan-shift: $(PLACED_NETLIST)
+	@$(call scan_shift,$(PLACED_NETLIST),$(SCAN_DIR))
+
+xcheck: $(NETLIST)
+	@echo "Netlist $(NETLIST)"; $(call reset_x,$(XCHECK_DIR)/netlist,$(NETLIST))
+	@echo "RTL"; $(call reset_x,$(XCHECK_DIR)/rtl,$(RTL))
+
+# Every case in tests/cases must make its check fail
+scan-shift-selftest: $(PLACED_NETLIST)
+	@for case in $(SCAN_FAULTS); do \
+	    python3 scripts/netlist_fault.py tests/cases/$$case.txt $(PLACED_NETLIST) $(SCAN_DIR)/$$case/dtu.v || exit 1; \
+	    if $(call scan_shift,$(SCAN_DIR)/$$case/dtu.v,$(SCAN_DIR)/$$case); then echo "$$case: not detected"; exit 1; fi; \
+	    echo "$$case: detected"; \
+	done
+
+xcheck-selftest: $(NETLIST)
+	@for case in $(XCHECK_FAULTS); do \
+	    python3 scripts/netlist_fault.py tests/cases/$$case.txt $(NETLIST) $(XCHECK_DIR)/$$case/dtu.v || exit 1; \
+	    if $(call reset_x,$(XCHECK_DIR)/$$case,$(XCHECK_DIR)/$$case/dtu.v); then echo "$$case: not detected"; exit 1; fi; \
+	    echo "$$case: detected"; \
+	done
+
+# ---------------------------------------------------------------------------
+# Layout timing, picture and floorplan checks
+# ---------------------------------------------------------------------------
+
+REPORT_DIR     := $(FLOW_DIR)/reports
+PLACED_DEF     := $(FLOW_DIR)/03_place.def
+FLOORPLAN_DEF  := $(FLOW_DIR)/01_floorplan.def
+PLACED_PICTURE := $(FLOW_DIR)/placed.png
+SELFTEST_DIR   := $(FLOW_DIR)/selftest
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.sed)
+
+.PHONY: timing picture check-floorplan check-floorplan-selftest
+
+# Each stage writes its DEF beside its database
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+$(eval $(call stamp_rule,timing,flow/timing.tcl $(FLOW_SHARED) $(FLOW_DIR)/03_place.odb,timing))
+$(eval $(call stamp_rule,picture,flow/picture.tcl flow/settings.tcl $(SRAM_LEF) $(PLACED_DEF),picture))
+
+# Slow corner in both modes, on placement parasitics
+$(REPORT_DIR)/timing_func.summary $(REPORT_DIR)/timing_shift.summary &: $(STAMP_DIR)/timing.sha256
+	DTU_FLOW_DIR=$(FLOW_DIR) DTU_MODE=func $(LAYOUT) -log $(FLOW_DIR)/timing_func.log flow/timing.tcl
+	DTU_FLOW_DIR=$(FLOW_DIR) DTU_MODE=shift $(LAYOUT) -log $(FLOW_DIR)/timing_shift.log flow/timing.tcl
+
+timing: $(REPORT_DIR)/timing_func.summary $(REPORT_DIR)/timing_shift.summary
+	@cat $^
+
+$(PLACED_PICTURE): $(STAMP_DIR)/picture.sha256
+	DTU_PICTURE_DEF=$(PLACED_DEF) DTU_PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+
+picture: $(PLACED_PICTURE)
+
+check-floorplan: $(FLOW_DIR)/03_place.odb
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) $(PLACED_DEF)
+
+# Each case spoils the placed DEF in one way, and the check must fail with
+# the lines that the case expects
+check-floorplan-selftest: $(FLOW_DIR)/03_place.odb
+	@mkdir -p $(SELFTEST_DIR)
+	@for case in $(FLOORPLAN_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case $(PLACED_DEF) > $(SELFTEST_DIR)/$$name.def; \
+	    if $(CHECK_FLOORPLAN) $(SELFTEST_DIR)/$$name.def > $(SELFTEST_DIR)/$$name.log; then \
+	        echo "$$name: not detected"; exit 1; fi; \
+	    sed -n 's/^# expect: //p' $$case | while IFS= read -r line; do \
+	        grep -qF -- "$$line" $(SELFTEST_DIR)/$$name.log || { echo "$$name: no line '$$line'"; exit 1; }; \
+	    done || exit 1; \
+	    echo "$$name: detected"; \
+	done
