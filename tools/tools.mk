@@ -40,3 +40,12 @@ SIMULATE        = poppy sim --seed $(SIM_SEED)
 # ---------------------------------------------------------------------------
 
 TOOL_VERSIONS   = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# ---------------------------------------------------------------------------
+# Gate-level simulation (poppy)
+# ---------------------------------------------------------------------------
+
+# The kit's functional cell models, without timing. Flops and latches get a
+# unit delay, so that a flop behind a clock gate never samples a neighbour
+# that a free clock has already changed.
+SIM_CELLS       = $(SIMULATE) -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' --top $(1)
