@@ -1,0 +1,169 @@
+# ===========================================================================
+# reports.tcl: modes, scenes and stage summaries after placement
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Modes and scenes
+# ---------------------------------------------------------------------------
+
+# Both modes are timed in one session, so that repairs see the shift paths
+# too. The corners of read_views become the scenes of func.
+proc read_modes {} {
+    global sdc corners cell_lib sram_lib
+    read_sdc -mode func $sdc(func)
+    set_mode shift
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [list $cell_lib($corner) $sram_lib($corner)]
+    }
+    read_sdc -mode shift $sdc(shift)
+    set_mode func
+}
+
+proc scene_names {} {
+    return [lmap scene [sta::scenes] { $scene name }]
+}
+
+# ---------------------------------------------------------------------------
+# Timing summary
+# ---------------------------------------------------------------------------
+
+# One line a scene: worst setup and hold slack and setup TNS, in ns
+proc timing_summary {stage file} {
+    set lines {}
+    foreach name [scene_names] {
+        set scene [sta::find_scene $name]
+        lappend lines [format "%-10s %-11s setup %8.3f  tns %9.3f  hold %8.3f" $stage $name \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    set out [open $file a]
+    foreach line $lines {
+        puts $line
+        puts $out $line
+    }
+    close $out
+}
+
+# ---------------------------------------------------------------------------
+# Clock summary
+# ---------------------------------------------------------------------------
+
+# Latency of a clock pin in a scene, midway between early and late
+proc pin_latency {pin scene} {
+    set text [with_output_to_variable report [list report_arrival -scene $scene -digits 4 $pin]]
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc clock_of_pin {pin} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { return "" }
+    return [get_name $clocks]
+}
+
+# For every clock and scene of the current mode: spread of the register
+# latencies, the SRAM clock pins, and how far the registers on port paths
+# stand from the mean
+proc clock_summary {stage file} {
+    global sram_master
+    set port_registers {}
+    foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
+        dict set port_registers [get_full_name $cell] 1
+    }
+    foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+        dict set port_registers [get_full_name $cell] 1
+    }
+
+    set lines {}
+    foreach name [scene_names] {
+        if {[sta::scene_mode_name [sta::find_scene $name]] ne [sta::scene_mode_name [sta::cmd_scene]]} continue
+        set latency {}
+        set port_latency {}
+        set macro_latency {}
+        foreach pin [all_registers -clock_pins] {
+            set clock [clock_of_pin $pin]
+            if {$clock eq ""} continue
+            set time [pin_latency $pin $name]
+            if {$time eq ""} continue
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell ref_name] eq $sram_master} {
+                dict lappend macro_latency $clock $time
+            } else {
+                dict lappend latency $clock $time
+                if {[dict exists $port_registers [get_full_name $cell]]} {
+                    dict lappend port_latency $clock $time
+                }
+            }
+        }
+        dict for {clock times} $latency {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set line [format "%-10s %-11s %-5s registers %5d  mean %6.3f  min %6.3f  max %6.3f" $stage $name $clock \
+                [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+            if {[dict exists $port_latency $clock]} {
+                set gap 0.0
+                foreach time [dict get $port_latency $clock] {
+                    set gap [expr {max($gap, abs($time - $mean))}]
+                }
+                append line [format "  port registers %4d within %5.3f" [llength [dict get $port_latency $clock]] $gap]
+            }
+            if {[dict exists $macro_latency $clock]} {
+                set times [dict get $macro_latency $clock]
+                append line [format "  sram pins %2d at %6.3f to %6.3f" [llength $times] \
+                    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+            }
+            lappend lines $line
+        }
+    }
+    set out [open $file a]
+    foreach line $lines {
+        puts $line
+        puts $out $line
+    }
+    close $out
+}
+
+# ---------------------------------------------------------------------------
+# Routed parasitics
+# ---------------------------------------------------------------------------
+
+# Slow scenes take the maximum RC rules, fast ones the minimum, as at
+# sign-off. The database must be saved first: extraction drops the
+# router's patches.
+proc read_routed_parasitics {stage} {
+    global corners rc_rules flow_dir
+    foreach corner $corners {
+        extract_parasitics -ext_model_file $rc_rules($corner)
+        write_spef $flow_dir/${stage}_$corner.spef
+    }
+    foreach corner $corners {
+        foreach name [scene_names] {
+            if {$name eq $corner || $name eq "shift_$corner"} {
+                read_spef -corner $name $flow_dir/${stage}_$corner.spef
+            }
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------------------
+
+# Both ends of every met5 strap of a net, on the west and east core edges,
+# as {net layer x y} in microns
+proc strap_feeds {net_name} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set feeds {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+            if {[$box xMin] > [$core xMin] || [$box xMax] < [$core xMax]} continue
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            lappend feeds [list $net_name met5 [um [$core xMin]] $y] [list $net_name met5 [um [$core xMax]] $y]
+        }
+    }
+    return [lsort -real -index 3 $feeds]
+}

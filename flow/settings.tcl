@@ -1,0 +1,180 @@
+# ===========================================================================
+# settings.tcl: layout settings of dtu, by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Inputs and outputs
+# ---------------------------------------------------------------------------
+
+set design                 dtu
+set netlist                [expr {[info exists ::env(DTU_NETLIST)] ? $::env(DTU_NETLIST) : "build/synth/dtu.v"}]
+set flow_dir               [expr {[info exists ::env(DTU_FLOW_DIR)] ? $::env(DTU_FLOW_DIR) : "build/flow"}]
+set view_dir               build/flow/views
+set report_dir             $flow_dir/reports
+
+set sdc(func)              [expr {[info exists ::env(DTU_SDC_FUNC)]  ? $::env(DTU_SDC_FUNC)  : "constraints/dtu_func.sdc"}]
+set sdc(shift)             [expr {[info exists ::env(DTU_SDC_SHIFT)] ? $::env(DTU_SDC_SHIFT) : "constraints/dtu_shift.sdc"}]
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+set platform_dir           $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir           $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+set tech_lef               $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef               $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_master            sky130_sram_1kbyte_1rw1r_8x1024_8
+set sram_lef               $view_dir/$sram_master.lef
+set sram_lib(slow)         $view_dir/${sram_master}_slow.lib
+set sram_lib(fast)         $view_dir/${sram_master}_fast.lib
+
+set corners                {slow fast}
+set cell_lib(slow)         $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib(fast)         $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# Added to every SRAM input pin, which the kit's LEF leaves without antenna data
+set sram_antenna_gate_area 0.06
+
+set dont_use {
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set site                   unithd
+set target_util            0.44
+set aspect                 2.0
+set die_margin             5.0
+
+# Columns of bank pairs and the channels between them
+set west_channel           40.0
+set column_channel         60.0
+set write_strip            40.0
+set column_count           4
+
+# Global-route cells are 15 met2 pitches.  A macro edge that lies just
+# inside a gcell keeps that gcell open for the pins on it.
+set gcell_pitch            6.9
+set gcell_overlap          0.8
+
+# South row N, north row FS; columns 1 and 3 mirrored
+set macro_orient(south,0)  R0
+set macro_orient(south,1)  MY
+set macro_orient(south,2)  R0
+set macro_orient(south,3)  MY
+set macro_orient(north,0)  MX
+set macro_orient(north,1)  R180
+set macro_orient(north,2)  MX
+set macro_orient(north,3)  R180
+
+# Bank index and row from the macro instance name
+set macro_bank_regexp      {g_bank\W*(\d+)\W}
+set macro_row_regexp       {u_(south|north)}
+
+set macro_halo             3.0
+set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_master          sky130_fd_sc_hd__decap_3
+set tap_distance           14
+
+# Pin groups by edge.  Samples enter beside the central channel, outputs
+# leave anywhere on the east edge.  On the north edge the AHB group lies
+# over the east region, clock, reset and scan over the channel between
+# columns 1 and 2.
+set pin_layer(horizontal)  met3
+set pin_layer(vertical)    met2
+set pin_group(sample)      {smp_*}
+set pin_group(output)      {out_*}
+set pin_group(ahb)         {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata* hrdata* hreadyout hresp}
+set pin_group(centre)      {clk rst_n scan_en test_mode scan_in* scan_out*}
+set pin_edge(sample)       left
+set pin_edge(output)       right
+set pin_edge(ahb)          top
+set pin_edge(centre)       top
+
+# Fences: capture registers of each bank pair under its dout1 pins, read
+# addressing and the SRAM clock gate in the middle of the array
+set capture_regexp         {^g_bank\W*%d\W+u_bank\W}
+set centre_regexps         {{^u_addr\W} {^u_sram_gate\W}}
+set centre_region_width    160.0
+set region_density         0.30
+
+# Scan flip-flops: functional masters, the prefix of their scan twins and
+# the twins themselves
+set flop_masters           {sky130_fd_sc_hd__df* sky130_fd_sc_hd__edf*}
+set scan_prefix            s
+set scan_masters           {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
+set scan_enable_port       scan_en
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width             0.48
+set stripe_width           1.6
+set stripe_pitch           27.2
+set stripe_offset          13.6
+set strap_width            1.6
+set strap_pitch            27.2
+set strap_offset           6.8
+set macro_pg(power)        vccd1
+set macro_pg(ground)       vssd1
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density          0.50
+set place_options          -timing_driven
+set slew_margin            10
+set cap_margin             10
+set signal_layers          met1-met4
+set clock_layers           met3-met4
+
+# Wire values for estimates: minimum-width met2 (signal) and met3 (clock),
+# LEF sheet resistance, capacitance with neighbours included
+set wire_rc(signal)        {8.9e-4 1.6e-4}
+set wire_rc(clock)         {1.6e-4 2.0e-4}
+
+set repeater_cell          sky130_fd_sc_hd__buf_4
+set tie_padding_master     sky130_fd_sc_hd__conb_1
+
+# Scan chains: seven on clk, one on hclk
+set chain_count(clk)       7
+set chain_count(hclk)      1
+set chain_first(clk)       0
+set chain_first(hclk)      7
+set scan_band              40.0
+
+# First stages of dtu_sync and dtu_reset_sync, which may not end a chain
+set sync_first_regexp      {(sync|u_rst_\w+)\W+stage1_q\W}
+
+# ---------------------------------------------------------------------------
+# Checks of the placed block
+# ---------------------------------------------------------------------------
+
+# Start target 44% on the scan netlist and taps.  Repair of slew and load
+# at the slow corner adds up to eight points in placement, and no region
+# may pass 58%, so that the tree and hold repair end below the 68% that
+# routes cleanly on met1 to met4.  Around dtu_addr the cells of revision B
+# need free sites.
+set util_limit(start)      0.445
+set util_limit(total)      0.52
+set util_limit(region)     0.58
+set util_limit(addr)       0.50
+set addr_regexp            {^u_addr\W}
+set addr_window_margin     20.0
+
+set repeater_masters       {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__bufbuf_* sky130_fd_sc_hd__bufinv_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*}
+set clock_gate_masters     {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
+set physical_masters       {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_ef_sc_hd__*}
+set fill_masters           {sky130_fd_sc_hd__fill_* sky130_ef_sc_hd__fill_*}
+
+# Ties of the SRAM's constant pins stand next to those pins
+set keepout_masters        {sky130_fd_sc_hd__conb_1}
+set chain_balance          2
+

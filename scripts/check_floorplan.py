@@ -1,0 +1,595 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_floorplan.py: placed dtu against its floorplan and scan targets
+# ===========================================================================
+
+import argparse
+import collections
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+
+DUMP_SETTINGS = r"""
+set before [info vars]
+source [lindex $argv 0]
+foreach name [lsort [info vars]] {
+    if {$name in $before || $name eq "before"} continue
+    if {[array exists $name]} {
+        foreach key [lsort [array names $name]] {
+            puts "$name\($key\)\t[string map {\n { }} [set ${name}($key)]]"
+        }
+    } else {
+        puts "$name\t[string map {\n { }} [set $name]]"
+    }
+}
+"""
+
+# The make include exports these; the same defaults serve a run by hand
+TOOL_PATHS = {"FLOW_HOME": "/opt/orfs/flow", "PDK_ROOT": "/opt/pdk"}
+
+# DEF orientation of each OpenROAD orientation
+DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+
+
+def load_settings(path):
+    environment = dict(TOOL_PATHS, **os.environ)
+    result = subprocess.run(["tclsh", "/dev/stdin", path], input=DUMP_SETTINGS, text=True,
+                            capture_output=True, check=True, env=environment)
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+def tcl_list(text):
+    return text.split()
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# ---------------------------------------------------------------------------
+# LEF: sizes, classes and pin directions
+# ---------------------------------------------------------------------------
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.kind = ""
+        self.outputs = set()
+        self.inputs = set()
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = masters.setdefault(words[1], Master(words[1]))
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    master.kind = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE":
+                    master.width, master.height = float(words[1]), float(words[3])
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    (master.outputs if words[1] == "OUTPUT" else master.inputs).add(pin)
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == master.name:
+                        master = None
+    return masters
+
+
+# ---------------------------------------------------------------------------
+# DEF
+# ---------------------------------------------------------------------------
+
+class Design:
+    def __init__(self):
+        self.units = 1000
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.net_of = {}
+        self.blockages = []
+        self.special_layers = collections.defaultdict(set)
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+\d+\s*;(.*?)^END \1", text, re.S | re.M):
+        found[match.group(1)] = [statement.split() for statement in match.group(2).split(";") if statement.strip()]
+    return found
+
+
+def read_def(path):
+    design = Design()
+    with open(path) as handle:
+        text = handle.read()
+    design.units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    design.die = tuple(int(value) / design.units for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(value) for value in row.groups())
+        design.rows.append((x / design.units, y / design.units, (x + count * step) / design.units))
+
+    parts = sections(text)
+    for words in parts.get("COMPONENTS", []):
+        if words[0] != "-":
+            continue
+        name, master = words[1], words[2]
+        x = y = None
+        orient = "N"
+        status = ""
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                status = word
+                x, y = int(words[index + 2]) / design.units, int(words[index + 3]) / design.units
+                orient = words[index + 5]
+        design.components[name] = {"master": master, "x": x, "y": y, "orient": orient, "status": status}
+
+    for words in parts.get("PINS", []):
+        if words[0] != "-":
+            continue
+        pin = {"name": words[1], "layers": set(), "rects": [], "at": None, "use": "", "direction": ""}
+        for index, word in enumerate(words):
+            if word == "NET":
+                pin["net"] = words[index + 1]
+            elif word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "DIRECTION":
+                pin["direction"] = words[index + 1]
+            elif word == "LAYER":
+                pin["layers"].add(words[index + 1])
+                values = [int(words[index + offset]) / design.units for offset in (3, 4, 7, 8)]
+                pin["rects"].append(values)
+            elif word in ("PLACED", "FIXED"):
+                pin["at"] = (int(words[index + 2]) / design.units, int(words[index + 3]) / design.units)
+        design.pins[pin["name"]] = pin
+
+    for words in parts.get("NETS", []):
+        if words[0] != "-":
+            continue
+        name = words[1]
+        connections = []
+        layers = set()
+        index = 2
+        while index < len(words):
+            if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                connections.append((words[index + 1], words[index + 2]))
+                index += 4
+                continue
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                layers.add(words[index + 1])
+            index += 1
+        design.nets[name] = {"connections": connections, "layers": layers}
+        for connection in connections:
+            design.net_of[connection] = name
+
+    for words in parts.get("SPECIALNETS", []):
+        if words[0] != "-":
+            continue
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
+                design.special_layers[words[1]].add(words[index + 1])
+
+    for words in parts.get("BLOCKAGES", []):
+        if words[:2] == ["-", "PLACEMENT"] and "RECT" in words:
+            index = words.index("RECT")
+            box = [int(words[index + offset]) / design.units for offset in (2, 3, 6, 7)]
+            design.blockages.append({"box": box, "soft": "SOFT" in words})
+    return design
+
+
+# ---------------------------------------------------------------------------
+# Geometry helpers
+# ---------------------------------------------------------------------------
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def overlap(first, second):
+    return area((max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3])))
+
+
+def inside(point, box, slack=1e-6):
+    return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
+
+
+def outline(component, master):
+    x, y = component["x"], component["y"]
+    turned = component["orient"] in ("W", "E", "FW", "FE")
+    width, height = (master.height, master.width) if turned else (master.width, master.height)
+    return (x, y, x + width, y + height)
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+class Verdict:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, ok, message):
+        print(("  ok    " if ok else "  FAIL  ") + message)
+        if not ok:
+            self.failures.append(message)
+
+
+class Floorplan:
+    """Core, macro rows and the boxes that the settings describe."""
+
+    def __init__(self, design, masters, settings):
+        row_ys = sorted({row[1] for row in design.rows})
+        row_height = min(upper - lower for lower, upper in zip(row_ys, row_ys[1:]))
+        self.core = (min(row[0] for row in design.rows), row_ys[0],
+                     max(row[2] for row in design.rows), row_ys[-1] + row_height)
+        self.columns = int(settings["column_count"])
+        self.macros = {}
+        sram = settings["sram_master"]
+        for name, component in design.components.items():
+            if component["master"] != sram:
+                continue
+            bank = re.search(settings["macro_bank_regexp"], plain(name))
+            row = re.search(settings["macro_row_regexp"], plain(name))
+            key = (row.group(1), int(bank.group(1))) if bank and row else (None, plain(name))
+            self.macros[key] = (plain(name), component, outline(component, masters[sram]))
+        self.complete = all(("south", bank) in self.macros and ("north", bank) in self.macros
+                            for bank in range(self.columns))
+        if not self.complete:
+            return
+
+        core = self.core
+        south = [self.macros[("south", bank)][2] for bank in range(self.columns)]
+        north = [self.macros[("north", bank)][2] for bank in range(self.columns)]
+        self.south, self.north = south, north
+        self.south_top = max(box[3] for box in south)
+        self.north_y = min(box[1] for box in north)
+        self.columns_end = max(box[2] for box in south)
+
+        self.keepouts = [(core[0], core[1], self.columns_end, min(box[1] for box in south)),
+                         (core[0], max(box[3] for box in north), self.columns_end, core[3])]
+        left = core[0]
+        for bank in range(self.columns):
+            self.keepouts.append((left, core[1], south[bank][0], self.south_top))
+            self.keepouts.append((left, self.north_y, south[bank][0], core[3]))
+            left = south[bank][2]
+
+        self.free = [("central channel", (core[0], self.south_top, self.columns_end, self.north_y)),
+                     ("east region", (self.columns_end, core[1], core[2], core[3]))]
+        self.free_area = sum(area(box) for _, box in self.free)
+
+        # Where each pin group may lie along its edge
+        self.pin_span = {"sample": (None, (self.south_top, self.north_y)),
+                         "output": (None, None),
+                         "ahb": ((self.columns_end, design.die[2]), None),
+                         "centre": ((south[1][2], south[2][0]), None)}
+
+    def in_free(self, point):
+        return any(inside(point, box) for _, box in self.free)
+
+
+def standard_cells(design, masters, fill):
+    """Centre and area of every placed or unplaced standard cell but fill."""
+    for name, component in design.components.items():
+        master = masters.get(component["master"])
+        if master is None or master.kind.startswith("BLOCK") or matches(component["master"], fill):
+            continue
+        centre = None
+        if component["x"] is not None:
+            centre = (component["x"] + master.width / 2, component["y"] + master.height / 2)
+        yield name, component, centre, master.width * master.height
+
+
+def check_macros(plan, settings, verdict):
+    print("Macros")
+    columns = plan.columns
+    verdict.check(len(plan.macros) == 2 * columns, f"{len(plan.macros)} {settings['sram_master']} instances, {2 * columns} expected")
+    grid = 0.005
+    pitch = float(settings["gcell_pitch"])
+    wanted_overlap = float(settings["gcell_overlap"])
+    for (row, bank), (name, component, box) in sorted(plan.macros.items(), key=lambda item: str(item[0])):
+        if row is None:
+            verdict.check(False, f"{name}: bank and row not found in the name")
+            continue
+        wanted = DEF_ORIENT[settings[f"macro_orient({row},{bank})"]]
+        verdict.check(component["orient"] == wanted, f"{name}: orientation {component['orient']}, {wanted} wanted")
+        on_grid = all(abs(value / grid - round(value / grid)) < 1e-6 for value in (component["x"], component["y"]))
+        verdict.check(on_grid and component["status"] in ("FIXED", "FIRM"),
+                      f"{name}: {component['status']} at ({component['x']:.3f}, {component['y']:.3f}) on the {grid} um grid")
+
+        # The edge that faces the central channel lies just inside its gcell
+        edge = box[3] if row == "south" else box[1]
+        offset = edge % pitch if row == "south" else pitch - edge % pitch
+        verdict.check(abs(offset - wanted_overlap) < 0.01,
+                      f"{name}: channel edge at {edge:.3f} um reaches {offset:.2f} um into its gcell, {wanted_overlap} wanted")
+        column_order = bank == 0 or plan.macros.get((row, bank - 1), (None, None, (0, 0, 0, 0)))[2][2] < box[0]
+        verdict.check(column_order, f"{name}: in column {bank}")
+
+
+def check_regions(design, masters, plan, settings, verdict, floorplan_def):
+    core = plan.core
+    strip = float(settings["write_strip"])
+    west = float(settings["west_channel"])
+    channel = float(settings["column_channel"])
+    south_strip = min(box[1] for box in plan.south) - core[1]
+    north_strip = core[3] - max(box[3] for box in plan.north)
+    verdict.check(south_strip >= strip - 0.01, f"south strip {south_strip:.2f} um, at least {strip} wanted")
+    verdict.check(north_strip >= strip - 0.01, f"north strip {north_strip:.2f} um, at least {strip} wanted")
+    verdict.check(plan.south[0][0] - core[0] >= west - 0.01, f"west channel {plan.south[0][0] - core[0]:.2f} um, at least {west} wanted")
+    for bank in range(1, plan.columns):
+        gap = plan.south[bank][0] - plan.south[bank - 1][2]
+        verdict.check(gap >= channel - 0.01, f"channel between columns {bank - 1} and {bank}: {gap:.2f} um, at least {channel} wanted")
+
+    print("Keep-outs")
+    soft = [blockage["box"] for blockage in design.blockages if blockage["soft"]]
+    bare = [box for box in plan.keepouts if sum(overlap(box, other) for other in soft) < area(box) * 0.999]
+    verdict.check(not bare, f"soft blockages over {len(plan.keepouts) - len(bare)} of {len(plan.keepouts)} strips and channels")
+
+    # Strips and channels hold only repeaters, ties of macro pins and physical cells
+    allowed = tcl_list(settings["repeater_masters"]) + tcl_list(settings["keepout_masters"]) + tcl_list(settings["physical_masters"])
+    fill = tcl_list(settings["fill_masters"])
+    intruders = [plain(name) for name, component, centre, _ in standard_cells(design, masters, [])
+                 if centre and any(inside(centre, box, -1e-6) for box in plan.keepouts)
+                 and not matches(component["master"], allowed)]
+    verdict.check(not intruders, f"{len(intruders)} logic cells in strips and channels" +
+                  (f", such as {', '.join(intruders[:3])}" if intruders else ""))
+
+    print("Utilization")
+    if floorplan_def:
+        start = read_def(floorplan_def)
+        start_area = sum(size for _, _, centre, size in standard_cells(start, masters, fill)
+                         if centre is None or plan.in_free(centre))
+        limit = float(settings["util_limit(start)"])
+        verdict.check(start_area / plan.free_area <= limit,
+                      f"start {100 * start_area / plan.free_area:.1f}% (scan netlist and taps, {start_area:.0f} um2), "
+                      f"at most {100 * limit:.1f}%")
+
+    cells = [(centre, size) for _, _, centre, size in standard_cells(design, masters, fill) if centre]
+    used = sum(size for centre, size in cells if plan.in_free(centre))
+    limit = float(settings["util_limit(total)"])
+    verdict.check(used / plan.free_area <= limit,
+                  f"total {100 * used / plan.free_area:.1f}% ({used:.0f} of {plan.free_area:.0f} um2), at most {100 * limit:.0f}%")
+    limit = float(settings["util_limit(region)"])
+    for label, box in plan.free:
+        used = sum(size for centre, size in cells if inside(centre, box))
+        verdict.check(used / area(box) <= limit, f"{label} {100 * used / area(box):.1f}%, at most {100 * limit:.0f}%")
+
+    # Around dtu_addr: its cells' box, widened by the margin, within the channel
+    pattern = re.compile(settings["addr_regexp"])
+    points = [centre for name, _, centre, _ in standard_cells(design, masters, fill) if centre and pattern.search(plain(name))]
+    if not points:
+        verdict.check(False, "no dtu_addr cells found")
+        return
+    margin = float(settings["addr_window_margin"])
+    window = (max(min(point[0] for point in points) - margin, core[0]),
+              max(min(point[1] for point in points) - margin, plan.south_top),
+              min(max(point[0] for point in points) + margin, plan.columns_end),
+              min(max(point[1] for point in points) + margin, plan.north_y))
+    used = sum(size for centre, size in cells if inside(centre, window))
+    limit = float(settings["util_limit(addr)"])
+    verdict.check(used / area(window) <= limit,
+                  f"around dtu_addr ({window[0]:.0f} {window[1]:.0f}) - ({window[2]:.0f} {window[3]:.0f}): "
+                  f"{100 * used / area(window):.1f}%, at most {100 * limit:.0f}%")
+
+
+def signal_layer_range(settings):
+    low, high = settings["signal_layers"].split("-")
+    order = ["li1", "met1", "met2", "met3", "met4", "met5"]
+    return order[order.index(low):order.index(high) + 1]
+
+
+def check_pins(design, plan, settings, verdict):
+    print("Pins")
+    die = design.die
+    groups = {group: tcl_list(settings[f"pin_group({group})"]) for group in ("sample", "output", "ahb", "centre")}
+    touches = {"left": lambda box: abs(box[0] - die[0]) < 1e-3, "right": lambda box: abs(box[2] - die[2]) < 1e-3,
+               "top": lambda box: abs(box[3] - die[3]) < 1e-3, "bottom": lambda box: abs(box[1] - die[1]) < 1e-3}
+    layers = set(signal_layer_range(settings))
+    misplaced = []
+    for name, pin in sorted(design.pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        group = next((group for group, patterns in groups.items() if matches(name, patterns)), None)
+        if group is None or pin["at"] is None or not pin["rects"]:
+            misplaced.append(f"{name} {'in no group' if group is None else 'not placed'}")
+            continue
+        rect = pin["rects"][0]
+        box = (pin["at"][0] + rect[0], pin["at"][1] + rect[1], pin["at"][0] + rect[2], pin["at"][1] + rect[3])
+        edge = settings[f"pin_edge({group})"]
+        if not touches[edge](box):
+            misplaced.append(f"{name} off the {edge} edge")
+        span_x, span_y = plan.pin_span[group] if plan.complete else (None, None)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if (span_x and not span_x[0] <= centre[0] <= span_x[1]) or (span_y and not span_y[0] <= centre[1] <= span_y[1]):
+            misplaced.append(f"{name} outside the {group} span")
+        if not pin["layers"] <= layers:
+            misplaced.append(f"{name} on {', '.join(sorted(pin['layers']))}")
+    verdict.check(not misplaced, f"{len(design.pins)} pins on their edges, spans and layers" +
+                  (f"; {'; '.join(misplaced[:4])}" if misplaced else ""))
+
+
+def check_layers(design, settings, verdict):
+    print("Routing layers")
+    layers = signal_layer_range(settings)
+    verdict.check(layers[-1] == "met4", f"signal layers {settings['signal_layers']}, met1-met4 wanted")
+    high = [plain(name) for name, net in design.nets.items() if net["layers"] - set(layers)]
+    verdict.check(not high, f"{len(high)} signal nets outside {settings['signal_layers']}" + (f", such as {high[0]}" if high else ""))
+    others = [net for net, used in design.special_layers.items() if "met5" in used and net not in ("VDD", "VSS")]
+    verdict.check(not others, "met5 carries only VDD and VSS")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed dtu DEF against the floorplan and scan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--floorplan", help="floorplan DEF, for the start utilization of the scan netlist")
+    args = parser.parse_args()
+
+    settings = load_settings(args.settings)
+    masters = read_lef([settings["cell_lef"], settings["sram_lef"]])
+    design = read_def(args.def_file)
+    plan = Floorplan(design, masters, settings)
+    verdict = Verdict()
+    print(f"{args.def_file}: core {plan.core[2] - plan.core[0]:.2f} x {plan.core[3] - plan.core[1]:.2f} um")
+
+    check_macros(plan, settings, verdict)
+    if plan.complete:
+        check_regions(design, masters, plan, settings, verdict, args.floorplan)
+    check_pins(design, plan, settings, verdict)
+    check_layers(design, settings, verdict)
+    print("Scan chains")
+    check_chains(design, masters, settings, verdict)
+
+    print(f"{len(verdict.failures)} failed" if verdict.failures else "floorplan and scan checks passed")
+    return 1 if verdict.failures else 0
+
+
+def check_chains(design, masters, settings, verdict):
+    repeaters = tcl_list(settings["repeater_masters"])
+    gates = tcl_list(settings["clock_gate_masters"])
+
+    def loads(net):
+        for component, pin in design.nets.get(net, {}).get("connections", []):
+            yield component, pin
+
+    def driver(net):
+        for component, pin in loads(net):
+            if component == "PIN":
+                if design.pins.get(pin, {}).get("direction") == "INPUT":
+                    return component, pin
+            else:
+                master = masters.get(design.components[component]["master"])
+                if master and pin in master.outputs:
+                    return component, pin
+        return None
+
+    def reach(net, seen=None):
+        # Scan inputs and ports that a net reaches through repeaters
+        seen = seen if seen is not None else set()
+        found = []
+        if net in seen:
+            return found
+        seen.add(net)
+        for component, pin in loads(net):
+            if component == "PIN":
+                found.append(("PIN", pin))
+                continue
+            master_name = design.components[component]["master"]
+            if pin == "SCD":
+                found.append((component, pin))
+            elif matches(master_name, repeaters) and pin in masters[master_name].inputs:
+                for output in masters[master_name].outputs:
+                    target = design.net_of.get((component, output))
+                    if target:
+                        found.extend(reach(target, seen))
+        return found
+
+    roots = {}
+
+    def clock_root(net, depth=0):
+        if net in roots:
+            return roots[net]
+        root = ""
+        source = driver(net)
+        if source and source[0] == "PIN":
+            root = source[1]
+        elif source and depth < 64:
+            component = source[0]
+            master_name = design.components[component]["master"]
+            if matches(master_name, repeaters + gates):
+                for pin in ("CLK", "A"):
+                    upstream = design.net_of.get((component, pin))
+                    if upstream:
+                        root = clock_root(upstream, depth + 1)
+                        break
+        roots[net] = root
+        return root
+
+    flops = {name for name, component in design.components.items()
+             if matches(component["master"], tcl_list(settings["scan_masters"]))}
+    plain_flops = [plain(name) for name, component in design.components.items()
+                   if matches(component["master"], tcl_list(settings["flop_masters"]))]
+    verdict.check(not plain_flops, f"{len(flops)} scan flip-flops, {len(plain_flops)} without scan" +
+                  (f", such as {plain_flops[0]}" if plain_flops else ""))
+
+    domain_of = {}
+    for name in flops:
+        net = design.net_of.get((name, "CLK")) or design.net_of.get((name, "CLK_N"))
+        domain_of[name] = clock_root(net) if net else ""
+
+    expected = {}
+    for domain in ("clk", "hclk"):
+        first = int(settings[f"chain_first({domain})"])
+        for chain in range(first, first + int(settings[f"chain_count({domain})"])):
+            expected[chain] = domain
+
+    sync_first = re.compile(settings["sync_first_regexp"])
+    stitched = collections.Counter()
+    lengths = {}
+    for chain, domain in sorted(expected.items()):
+        port_net = design.pins.get(f"scan_in[{chain}]", {}).get("net")
+        members = []
+        problems = []
+        net = port_net
+        end_port = None
+        while net and len(members) <= len(flops):
+            targets = reach(net)
+            scan_inputs = [target for target in targets if target[1] == "SCD"]
+            ports = [target[1] for target in targets if target[0] == "PIN"]
+            if len(scan_inputs) > 1:
+                problems.append(f"fans out to {len(scan_inputs)} scan inputs after {len(members)} flops")
+                break
+            if not scan_inputs:
+                end_port = next((port for port in ports if port.startswith("scan_out")), None)
+                break
+            flop = scan_inputs[0][0]
+            members.append(flop)
+            stitched[flop] += 1
+            net = design.net_of.get((flop, "Q"))
+        lengths[chain] = len(members)
+        domains = {domain_of.get(flop, "") for flop in members}
+        if end_port != f"scan_out[{chain}]":
+            problems.append(f"ends at {end_port or 'no scan output'}")
+        if domains != {domain}:
+            problems.append(f"clocked from {', '.join(sorted(domains)) or 'nothing'}, {domain} wanted")
+        if members and sync_first.search(plain(members[-1])):
+            problems.append(f"ends on the synchronizer first stage {plain(members[-1])}")
+        verdict.check(bool(members) and not problems,
+                      f"chain {chain} ({domain}): {len(members)} flops" + (f", {'; '.join(problems)}" if problems else ""))
+
+    missing = [plain(name) for name in flops if stitched[name] == 0]
+    twice = [plain(name) for name, count in stitched.items() if count > 1]
+    verdict.check(not missing and not twice, f"every scan flip-flop in exactly one chain ({len(missing)} left out, {len(twice)} twice)")
+    clk_lengths = [lengths[chain] for chain, domain in expected.items() if domain == "clk"]
+    balance = int(settings["chain_balance"])
+    verdict.check(max(clk_lengths) - min(clk_lengths) <= balance,
+                  f"clk chains {min(clk_lengths)} to {max(clk_lengths)} flops, within {balance}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
