@@ -323,9 +323,26 @@ follows from:
 - Standard cells: about 0.50 mm^2 at 44% need 1.14 mm^2 of area that takes
   cells.
 
-With a central channel of about 277 um and an east region of about 459 um
-the core is about 2,500 x 1,250 um (2:1). The outline is fixed from the first
-synthesis in the run records.
+The plan assumed about 0.50 mm^2 of cells, which gave a core of about
+2,500 x 1,250 um. The scan netlist measures 0.236 mm^2 (run 02), and the
+outline follows from that figure. Table 6 gives the derivation, which the
+floorplan stage prints.
+
+======================================  ====================================
+Quantity                                Value
+======================================  ====================================
+standard cells, scan netlist            236,098 um^2
+row ends, endcaps and taps              4,158 um^2
+tap share of free rows                  1.64%
+area that takes cells                   (236,098 + 4,158) / (0.44 - 0.0164)
+                                        = 567,195 um^2
+blocked columns (macros and channels)   2,041.2 x 972.9 um
+core height at 2:1                      sqrt((free + blocked) / 2)
+                                        = 1,129.9 um
+core, snapped to rows and sites         2,260.3 x 1,131.5 um
+central channel                         157.1 um
+east region                             218.0 um
+======================================  ====================================
 
 9.2 Macro placement
 -------------------
@@ -337,7 +354,7 @@ Column ``c`` (west to east) holds bank pair ``c``. The south row is placed
 their read-port side pins, and columns 1 and 2 with their write-port side
 pins.
 
-Table 6 places the units.
+Table 7 places the units.
 
 =========================================  ===============================================
 Region                                     Contents
@@ -377,7 +394,7 @@ The budgets are for the slow corner (ss, 1.60 V, 100 C) with 5% OCV (10% on
 the SRAMs, which have only a typical view). A full adder or a 4:1 mux costs
 about 1.2 ns there, so a stage holds about eight such levels.
 
-Table 7 gives the budgets.
+Table 8 gives the budgets.
 
 ==============================================  ==========================================
 Path                                            Budget

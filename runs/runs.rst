@@ -15,4 +15,5 @@ the SRAMs.
 Run  Record               Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Area (um^2)
 ===  ===================  ==============  ========  ========  ========  ========  =====  ===========
 01   01_synthesis_taps    synthesis       -0.57     -4.09     \-        \-        \-     209,759
+02   02_placement         placement       +0.187    0.000     -0.514    1,410     \-     236,098
 ===  ===================  ==============  ========  ========  ========  ========  =====  ===========
