@@ -236,3 +236,33 @@ check-floorplan-selftest: $(FLOW_DIR)/03_place.odb
 	    done || exit 1; \
 	    echo "$$name: detected"; \
 	done
+
+# ---------------------------------------------------------------------------
+# Placement gate
+# ---------------------------------------------------------------------------
+
+# Fails on a constraint that matches nothing, an unconstrained endpoint,
+# an illegal macro or an unconnected supply pin, in either mode.
+PLACE_GATE_CASE := tests/cases/place_gate_misspelt_port.sed
+
+.PHONY: place-gate place-gate-selftest
+
+$(eval $(call stamp_rule,place-gate,flow/place_checks.tcl scripts/place_gate.py $(FLOW_SHARED) $(FLOW_DIR)/03_place.odb,gate))
+
+$(REPORT_DIR)/place_gate.pass: $(STAMP_DIR)/place-gate.sha256
+	@mkdir -p $(REPORT_DIR)
+	DTU_FLOW_DIR=$(FLOW_DIR) DTU_MODE=func $(LAYOUT) -log $(REPORT_DIR)/place_gate_func.log flow/place_checks.tcl > /dev/null
+	DTU_FLOW_DIR=$(FLOW_DIR) DTU_MODE=shift $(LAYOUT) -log $(REPORT_DIR)/place_gate_shift.log flow/place_checks.tcl > /dev/null
+	python3 scripts/place_gate.py $(REPORT_DIR)/place_gate_func.log $(REPORT_DIR)/place_gate_shift.log
+	@touch $@
+
+place-gate: $(REPORT_DIR)/place_gate.pass
+
+place-gate-selftest: $(FLOW_DIR)/03_place.odb
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f $(PLACE_GATE_CASE) $(SDC_FUNC) > $(SELFTEST_DIR)/misspelt_func.sdc
+	DTU_FLOW_DIR=$(FLOW_DIR) DTU_MODE=func DTU_SDC_FUNC=$(SELFTEST_DIR)/misspelt_func.sdc \
+	    $(LAYOUT) -log $(SELFTEST_DIR)/place_gate_func.log flow/place_checks.tcl > /dev/null
+	@if python3 scripts/place_gate.py $(SELFTEST_DIR)/place_gate_func.log; then \
+	    echo "place gate: misspelt port not detected"; exit 1; \
+	else echo "place gate: misspelt port detected"; fi

@@ -198,6 +198,9 @@ set_placement_padding -masters $tie_padding_master -left 1 -right 1
 detailed_placement
 check_placement
 
+# Scan output buffers and repair buffers join the supplies
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_design_area
