@@ -201,6 +201,7 @@ FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.sed)
 
 # Each stage writes its DEF beside its database
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+$(PLACED_NETLIST): $(FLOW_DIR)/03_place.odb ;
 
 $(eval $(call stamp_rule,timing,flow/timing.tcl $(FLOW_SHARED) $(FLOW_DIR)/03_place.odb,timing))
 $(eval $(call stamp_rule,picture,flow/picture.tcl flow/settings.tcl $(SRAM_LEF) $(PLACED_DEF),picture))
@@ -266,3 +267,38 @@ place-gate-selftest: $(FLOW_DIR)/03_place.odb
 	@if python3 scripts/place_gate.py $(SELFTEST_DIR)/place_gate_func.log; then \
 	    echo "place gate: misspelt port not detected"; exit 1; \
 	else echo "place gate: misspelt port detected"; fi
+
+# ---------------------------------------------------------------------------
+# Model number formats
+# ---------------------------------------------------------------------------
+
+.PHONY: model-check model-check-selftest
+
+# Both generators over a whole 10 s segment against the exact cubic
+model-check:
+	python3 scripts/model_error.py
+
+# Without the residues the same run must miss both bounds
+model-check-selftest:
+	@if python3 scripts/model_error.py --no-residues; then \
+	    echo "model check: plain 48-bit generators not detected"; exit 1; \
+	else echo "model check: plain 48-bit generators detected"; fi
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF := signoff run signoff/dtu.toml
+
+.PHONY: ci ci-function ci-layout ci-checks
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants
+
+ci-layout: place place-gate check-floorplan equiv-synth equiv-place
+	$(SIGNOFF) --early $(PLACED_DEF)
+
+ci-checks: place-gate-selftest check-floorplan-selftest scan-shift scan-shift-selftest \
+           xcheck xcheck-selftest model-check model-check-selftest
+
+ci: ci-function ci-layout ci-checks
