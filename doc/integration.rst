@@ -1,0 +1,88 @@
+.. ===========================================================================
+.. integration.rst: notes for placing dtu in the correlator chip
+.. ===========================================================================
+
+=====================
+DTU integration notes
+=====================
+
+1 Block
+=======
+
+``dtu`` is a hard block of the correlator chip, one per station. It is
+delivered as a placed and routed layout with its GDS, LEF abstract, timing
+views, netlist, parasitics and constraints. Its ports and registers are
+given in the DTU interface and register reference; the architecture in the
+DTU block specification.
+
+2 Outline and pins
+==================
+
+The core is 2,260.3 x 1,131.5 um (DTU block specification, section 9.1).
+Pins lie on three edges, as table 1 gives. No pin lies on the south edge.
+
+=====  ===========================================================================
+Edge   Pins
+=====  ===========================================================================
+west   ``smp_data``, ``smp_valid``, ``smp_epoch``
+east   ``out_data``, ``out_valid``, ``out_invalid``, ``out_epoch``
+north  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` above
+       the channel between columns 1 and 2; ``hclk``, ``hresetn`` and the AHB-Lite
+       ports above the east region
+=====  ===========================================================================
+
+Signals use met1 to met4 only. Met5 over the block is left to the chip's
+power straps.
+
+3 Power
+=======
+
+The block's grid ends in horizontal met5 straps across the whole core,
+over the SRAMs too. The chip's straps are expected to continue these at
+both the west and east edges, where the block's static IR-drop figure
+assumes its supply enters (``power.sources`` in the sign-off
+configuration). The block's limit is 3% per rail at 1.8 V with each SRAM
+taken at 6 mW; the drop up to the block's edge belongs to the chip.
+Supply nets are ``VDD`` and ``VSS``; the SRAMs' ``vccd1`` and ``vssd1`` are
+joined to them inside the block.
+
+4 Clocks and resets
+===================
+
+``clk`` (80 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. Each
+has its own tree inside the block, rooted at its pin. The port budgets in
+table 2 are measured from the mean clock arrival at the block's port
+registers, so the chip's clock tree must deliver each clock to the pin with
+its own insertion delay accounted for.
+
+===================  ==========================================================
+Ports                Budget outside the block
+===================  ==========================================================
+``smp_*``            input valid 5.0 ns after the ``clk`` edge, at the latest
+``out_*``            5.6 ns of the period are taken outside
+AHB-Lite (``h*``)    10 ns each way on ``hclk``
+``scan_*``           10 ns each way in both modes
+===================  ==========================================================
+
+``rst_n`` may be asserted at any time and is released inside through a
+two-stage synchronizer: ``smp_*`` are taken from the third ``clk`` edge
+after its release. ``hresetn`` must be released synchronously to ``hclk``,
+as AHB-Lite requires, because the slave takes the first transfer after
+it. Either reset may be applied alone; the other domain keeps running.
+
+5 Scan
+======
+
+Every flip-flop is on one of eight chains: ``scan_in[k]`` to ``scan_out[k]``,
+chains 0 to 6 clocked by ``clk`` and chain 7 by ``hclk``. Shift runs at 25
+MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses both
+reset synchronizers and keeps the SRAMs deselected, so their contents are
+not tested by scan.
+
+6 Latency for station alignment
+================================
+
+An output word leaves 11 ``clk`` cycles after the input word of the same
+slot, whatever the programmed delay, and ``out_epoch`` marks the word whose
+input slot carried ``smp_epoch``. Four stations with different delays are
+therefore aligned by their ``out_epoch`` flags alone.
