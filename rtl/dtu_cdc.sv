@@ -226,18 +226,23 @@ module dtu_cdc
   assign do_snapshot = accept & cmd_q[CMD_SNAPSHOT];
   assign do_clear    = accept & cmd_q[CMD_CLEAR];
 
-  // Acknowledge with its result bit
+  // Acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_last <= 1'b1;
       ack      <= 1'b0;
-      result_q <= 1'b0;
     end else begin
       req_last <= req_seen;
       ack      <= req_seen & (ack | act);
-      if (act) begin
-        result_q <= result;
-      end
+    end
+  end
+
+  // The result and the held counts have no reset. An acknowledge that the
+  // hclk side has already caught when rst_n falls must still come with the
+  // result and counts of the command that acted.
+  always_ff @(posedge clk) begin
+    if (act) begin
+      result_q <= result;
     end
   end
 
@@ -251,14 +256,9 @@ module dtu_cdc
     .gclk    (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_count <= '0;
-      hold_epoch <= '0;
-    end else begin
-      hold_count <= count;
-      hold_epoch <= epoch_count;
-    end
+  always_ff @(posedge hold_clk) begin
+    hold_count <= count;
+    hold_epoch <= epoch_count;
   end
 
 endmodule
