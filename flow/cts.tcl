@@ -1,5 +1,5 @@
 # ===========================================================================
-# cts.tcl: scan enable tree, clock trees and timing repair
+# cts.tcl: clock trees, scan enable tree, port buffers and repair
 # ===========================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -20,16 +20,105 @@ set summary $report_dir/cts.summary
 file delete $summary
 
 # ---------------------------------------------------------------------------
+# Cells that break npc.2
+# ---------------------------------------------------------------------------
+
+# and2_0 broke npc.2 beside o21ai, buf_1 and decap cells at sign-off. Each
+# one becomes and2_1, which has the same outline and pins, and repairs may
+# not bring it back.
+set npc_cell          sky130_fd_sc_hd__and2_0
+set npc_replacement   sky130_fd_sc_hd__and2_1
+
+set_dont_use $npc_cell
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $npc_cell} {
+        $inst swapMaster [$db findMaster $npc_replacement]
+        incr swapped
+    }
+}
+puts "npc: $swapped instances of $npc_cell swapped"
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+set port_cell         sky130_fd_sc_hd__buf_4
+
+# A cell with more than one signal input is logic. Buffers, inverters and
+# delay cells are not.
+proc is_logic {master} {
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
+    }
+    return [expr {$inputs > 1}]
+}
+
+# Sign-off wants a single-input cell at every port that switches, so a port
+# whose net meets logic gets a buffer of its own beside the pin. It is kept
+# out of later repairs, which would otherwise take it away again.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} continue
+    set direction [$bterm getIoType]
+    set meets_logic 0
+    foreach iterm [$net getITerms] {
+        set facing [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {$facing && [is_logic [[$iterm getInst] getMaster]]} { set meets_logic 1 }
+    }
+    if {!$meets_logic} continue
+    set box [$bterm getBBox]
+    set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set buffer [insert_buffer -buffer_cell $port_cell -net [$net getName] -location $location \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    lappend buffered [$bterm getName]
+}
+puts "ports: [llength $buffered] buffered: $buffered"
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+set clock_root_cell   sky130_fd_sc_hd__clkbuf_16
+set clock_cells       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_pin_slew    0.22
+
+# Sign-off allows 150 ps at the clock pins at the typical corner. Without
+# a limit the tree reached 142 ps there. This one gave 126 ps, where 0.18
+# gave 94 ps for 0.5 ns more latency, which the port paths pay for in
+# derate. It holds for the tree alone: the mode constraints replace it.
+set_max_transition -clock_path $clock_pin_slew [all_clocks]
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells
+puts "cts: trees built after [expr {[clock seconds] - $start}] s"
+
+# ---------------------------------------------------------------------------
 # Scan enable tree
 # ---------------------------------------------------------------------------
 
+# Buffer and widest group in microns of each level, leaves first. The
+# last entry, with no bound, serves every level above.
 set scan_fanout       16
-set scan_leaf_cell    sky130_fd_sc_hd__buf_4
-set scan_trunk_cell   sky130_fd_sc_hd__buf_8
+set scan_levels {
+    sky130_fd_sc_hd__buf_4   200
+    sky130_fd_sc_hd__buf_8   300
+    sky130_fd_sc_hd__buf_16  600
+    sky130_fd_sc_hd__buf_16    0
+}
 
 # Placement repair leaves scan_en as a chain of repeaters with over 1 ns of
 # slew at the far flops, because case analysis hides the net in both modes.
-# The repeaters are taken out and the SCE pins get a tree of their own.
+# The repeaters are taken out and the SCE pins get a tree of their own,
+# once the clock trees have put the clock gates in their final places.
 set scan_root [[$block findBTerm $scan_enable_port] getNet]
 set scan_loads {}
 set doomed {}
@@ -78,46 +167,45 @@ foreach inst $doomed {
 }
 puts "scan_en: $removed repeaters removed, [llength $scan_loads] scan enables"
 
-# Cut a set of pins into compact groups of at most $size: columns by x,
-# then runs by y within each column
-proc pin_groups {iterms size} {
+# Halve a set of pins across its longer side until each part holds at
+# most $size pins within $span microns (0: any span)
+proc pin_groups {points size span} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {$span > 0 && max($width, $height) > [dbu $span]}]
+    if {[llength $points] == 1 || ([llength $points] <= $size && !$wide)} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                   [pin_groups [lrange $sorted $half end] $size $span]]
+}
+
+# Each level puts a buffer at the middle of every group and hands the
+# buffer inputs to the level above. Timing never sees these buffers, since
+# scan_en is constant in both modes, so repairs would shrink them: they
+# are kept as built.
+set level 0
+set loads $scan_loads
+set scan_buffers {}
+while {[llength $loads] > 1} {
+    set entry [expr {min($level, [llength $scan_levels] / 2 - 1)}]
+    lassign [lrange $scan_levels [expr {2 * $entry}] [expr {2 * $entry + 1}]] cell span
+    set master [$db findMaster $cell]
+    set inputs {}
+    set index 0
     set points {}
-    foreach iterm $iterms {
+    foreach iterm $loads {
         lassign [$iterm getAvgXY] found x y
         if {!$found} { lassign [[$iterm getInst] getLocation] x y }
         lappend points [list $x $y $iterm]
     }
-    set count   [llength $points]
-    set groups  [expr {int(ceil(double($count) / $size))}]
-    set columns [expr {max(1, int(round(sqrt($groups))))}]
-    set by_x    [lsort -integer -index 0 $points]
-    set result  {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set first [expr {$column * $count / $columns}]
-        set last  [expr {($column + 1) * $count / $columns - 1}]
-        set by_y  [lsort -integer -index 1 [lrange $by_x $first $last]]
-        set runs  [expr {int(ceil(double([llength $by_y]) / $size))}]
-        for {set run 0} {$run < $runs} {incr run} {
-            set from [expr {$run * [llength $by_y] / $runs}]
-            set to   [expr {($run + 1) * [llength $by_y] / $runs - 1}]
-            lappend result [lrange $by_y $from $to]
-        }
-    }
-    return $result
-}
-
-# Each level puts a buffer at the middle of every group and hands the
-# buffer inputs to the level above
-set level 0
-set loads $scan_loads
-while {[llength $loads] > $scan_fanout} {
-    set master [$db findMaster [expr {$level == 0 ? $scan_leaf_cell : $scan_trunk_cell}]]
-    set inputs {}
-    set index 0
-    foreach group [pin_groups $loads $scan_fanout] {
-        set name "scan_en_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+    foreach group [pin_groups $points $scan_fanout $span] {
+        set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+        set net [odb::dbNet_create $block "scan_en_${level}_$index"]
         set sum_x 0
         set sum_y 0
         foreach point $group {
@@ -130,6 +218,7 @@ while {[llength $loads] > $scan_fanout} {
         [$buffer findITerm X] connect $net
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
+        lappend scan_buffers $buffer
         lappend inputs [$buffer findITerm A]
         incr index
     }
@@ -140,18 +229,9 @@ while {[llength $loads] > $scan_fanout} {
 foreach iterm $loads {
     $iterm connect $scan_root
 }
-detailed_placement
-
-# ---------------------------------------------------------------------------
-# Clock trees
-# ---------------------------------------------------------------------------
-
-set clock_root_cell   sky130_fd_sc_hd__clkbuf_16
-set clock_cells       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells
-puts "cts: trees built after [expr {[clock seconds] - $start}] s"
+foreach buffer $scan_buffers {
+    $buffer setDoNotTouch 1
+}
 
 detailed_placement
 
@@ -166,7 +246,8 @@ clock_summary tree $summary
 # Timing repair
 # ---------------------------------------------------------------------------
 
-set setup_margin      0.10
+# Port paths need the wide setup margin, see the route stage
+set setup_margin      0.30
 set hold_margin       0.10
 
 # Setup repair resizes thousands of cells, some of them down, so the
@@ -195,6 +276,7 @@ report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew capaci
 report_checks -path_delay min -group_path_count 5 -digits 3                 >> $report_dir/cts_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators        >> $report_dir/cts_timing.rpt
 report_design_area
+scan_enable_summary tree $summary
 puts "cts: done after [expr {[clock seconds] - $start}] s"
 
 save_stage 04_cts

@@ -27,7 +27,8 @@ proc scene_names {} {
 # Timing summary
 # ---------------------------------------------------------------------------
 
-# One line a scene: worst setup and hold slack and setup TNS, in ns
+# One line a scene: worst setup and hold slack and setup TNS, in ns, and
+# the count of pins over their slew, load and fanout limits
 proc timing_summary {stage file} {
     set lines {}
     foreach name [scene_names] {
@@ -37,6 +38,8 @@ proc timing_summary {stage file} {
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
             [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
     }
+    lappend lines [format "%-10s %-11s slew %d  capacitance %d  fanout %d over their limits" $stage all \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
     set out [open $file a]
     foreach line $lines {
         puts $line
@@ -65,10 +68,10 @@ proc clock_of_pin {pin} {
 }
 
 # For every clock and scene of the current mode: spread of the register
-# latencies, the SRAM clock pins, and how far the registers on port paths
-# stand from the mean
+# latencies, how far the registers on port paths stand from the mean, and
+# the latencies at the clock gates and the SRAM clock pins
 proc clock_summary {stage file} {
-    global sram_master
+    global sram_master clock_gate_masters
     set port_registers {}
     foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
         dict set port_registers [get_full_name $cell] 1
@@ -98,6 +101,14 @@ proc clock_summary {stage file} {
                 }
             }
         }
+        set gate_latency {}
+        foreach pattern $clock_gate_masters {
+            foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"] -filter "name == CLK"] {
+                set clock [clock_of_pin $pin]
+                set time [pin_latency $pin $name]
+                if {$clock ne "" && $time ne ""} { dict lappend gate_latency $clock $time }
+            }
+        }
         dict for {clock times} $latency {
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             set line [format "%-10s %-11s %-5s registers %5d  mean %6.3f  min %6.3f  max %6.3f" $stage $name $clock \
@@ -108,6 +119,11 @@ proc clock_summary {stage file} {
                     set gap [expr {max($gap, abs($time - $mean))}]
                 }
                 append line [format "  port registers %4d within %5.3f" [llength [dict get $port_latency $clock]] $gap]
+            }
+            if {[dict exists $gate_latency $clock]} {
+                set times [dict get $gate_latency $clock]
+                append line [format "  gates %2d at %6.3f to %6.3f" [llength $times] \
+                    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
             }
             if {[dict exists $macro_latency $clock]} {
                 set times [dict get $macro_latency $clock]
@@ -122,6 +138,39 @@ proc clock_summary {stage file} {
         puts $line
         puts $out $line
     }
+    close $out
+}
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+
+# Worst slew at the scan enables and their tree over all scenes. Case
+# analysis holds scan_en in both modes, which hides these slews from the
+# repairs but not from sign-off. It is lifted here and not restored, so
+# this comes last in a stage.
+proc scan_enable_summary {stage file} {
+    global scan_enable_port
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports $scan_enable_port]
+    }
+    set_mode func
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [concat [get_pins -hierarchical */SCE] [get_pins -quiet scan_en_buffer_*/A]] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    set line [format "%-10s %-11s scan enable slew %.3f at %s" $stage all $worst $worst_pin]
+    puts $line
+    set out [open $file a]
+    puts $out $line
     close $out
 }
 

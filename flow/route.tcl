@@ -10,10 +10,16 @@ open_stage 04_cts
 set ::clock_tree_built 1
 read_modes
 
-set_wire_rc -signal -resistance [lindex $wire_rc(signal) 0] -capacitance [lindex $wire_rc(signal) 1]
-set_wire_rc -clock  -resistance [lindex $wire_rc(clock) 0]  -capacitance [lindex $wire_rc(clock) 1]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_padding_master -left 1 -right 1
+
+# and2_0 breaks npc.2 beside many cells, as in the tree stage
+set_dont_use sky130_fd_sc_hd__and2_0
+
+# Estimates on global routes go by layer. The technology LEF's values give
+# half the wire capacitance that extraction finds on this block, and the
+# platform's correlated ones come within 3% of the maximum RC rules.
+source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 set summary $report_dir/route.summary
@@ -23,10 +29,12 @@ file delete $summary
 # Global route
 # ---------------------------------------------------------------------------
 
-# With 0.2 on every layer, 33 gcell edges overflowed, 26 of them on met3
-# at the channel mouths and beside the centre region, while met4 stayed
-# under 20% used. Met1 keeps a larger cut for pin access and rails, and
-# met3 and met4 give up only 5% of their tracks.
+# With 0.2 on every layer, 77 gcell edges overflowed by 89 tracks, 68 of
+# them on met3 in the channel beside the centre region and under the north
+# macros' pins, while met4 stayed under 20% used. Met1 keeps a larger cut
+# for pin access and rails, and met3 and met4 give up only 5% of their
+# tracks. That left 36 tracks over on 34 edges, which detailed routing
+# absorbs.
 set layer_adjustment {met1 0.30 met2 0.20 met3 0.05 met4 0.05}
 
 foreach {layer adjustment} $layer_adjustment {
@@ -42,12 +50,22 @@ timing_summary global $summary
 # Repair on global routes
 # ---------------------------------------------------------------------------
 
-set setup_margin      0.05
-set hold_margin       0.10
+# Sign-off reads port paths up to 0.12 ns worse than the flow, because its
+# own reading of the SDC picks another register as the mean clock arrival.
+# The fast scenes are estimated with the maximum RC values, which flatter
+# hold by about 0.07 ns against extraction. Each extra 10 ps of hold at the
+# scan and sample inputs costs about 25 ps of setup on the same paths, so
+# the hold margin covers that error and little more.
+set setup_margin      0.30
+set hold_margin       0.13
+
+# The detailed router's detours add load that the global routes do not show
+set route_slew_margin 30
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -82,13 +100,14 @@ set decap_cells {
     sky130_fd_sc_hd__decap_4  0.012
 }
 set decap_target      100.0
+set supply_voltage    1.80
 
 # Drop is taken at the real feed points, the ends of the met5 straps
 set sources $report_dir/decap_sources.csv
 set out [open $sources w]
 foreach feed [strap_feeds VDD] {
     lassign $feed net layer x y
-    puts $out [format "%.3f, %.3f, %.1f, %.2f" $x $y $strap_width 1.80]
+    puts $out [format "%.3f, %.3f, %.1f, %.2f" $x $y $strap_width $supply_voltage]
 }
 close $out
 
@@ -110,7 +129,11 @@ puts "route: detailed route on $route_threads threads, load $load"
 detailed_route -output_drc $report_dir/route_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 set_thread_count $stage_threads
-puts "route: detailed route after [expr {[clock seconds] - $start}] s"
+
+set report [open $report_dir/route_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "route: detailed route after [expr {[clock seconds] - $start}] s, $drc_count violations"
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -126,8 +149,12 @@ check_placement
 # Checks and timing
 # ---------------------------------------------------------------------------
 
-check_antennas -report_file $report_dir/antenna_routed.rpt
+set antenna_count [check_antennas -report_file $report_dir/antenna_routed.rpt]
 save_stage 05_route
+
+set out [open $summary a]
+puts $out [format "%-10s %-11s drc %d  antenna %s" routed all $drc_count $antenna_count]
+close $out
 
 set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set rc_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
@@ -135,4 +162,9 @@ set rc_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 read_routed_parasitics 05_route
 timing_summary routed $summary
 clock_summary routed $summary
+report_clock_skew                                                            > $report_dir/route_timing.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew capacitance fanout} >> $report_dir/route_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3                 >> $report_dir/route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators        >> $report_dir/route_timing.rpt
+scan_enable_summary routed $summary
 puts "route: done after [expr {[clock seconds] - $start}] s"

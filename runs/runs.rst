@@ -16,4 +16,5 @@ Run  Record               Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow
 ===  ===================  ==============  ========  ========  ========  ========  =====  ===========
 01   01_synthesis_taps    synthesis       -0.57     -4.09     \-        \-        \-     209,759
 02   02_placement         placement       +0.187    0.000     -0.514    1,410     \-     236,098
+03   03_route_signoff     sign-off        +0.248    0.000     +0.080    33        0      294,805
 ===  ===================  ==============  ========  ========  ========  ========  =====  ===========
