@@ -112,7 +112,6 @@ module dtu
   logic                 do_segment;
   logic                 do_cancel;
   logic                 do_tload;
-  logic                 do_snapshot;
   logic                 do_clear;
   logic                 pending;
   logic                 switch_now;
@@ -142,7 +141,6 @@ module dtu
     .do_segment   (do_segment),
     .do_cancel    (do_cancel),
     .do_tload     (do_tload),
-    .do_snapshot  (do_snapshot),
     .do_clear     (do_clear),
     .pending      (pending),
     .switch_now   (switch_now),

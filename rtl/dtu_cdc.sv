@@ -25,7 +25,6 @@ module dtu_cdc
   output logic                 do_segment,
   output logic                 do_cancel,
   output logic                 do_tload,
-  output logic                 do_snapshot,
   output logic                 do_clear,
   input  logic                 pending,
   input  logic                 switch_now,
@@ -223,7 +222,6 @@ module dtu_cdc
   assign do_segment  = accept & cmd_q[CMD_SEGMENT];
   assign do_cancel   = accept & cmd_q[CMD_CANCEL];
   assign do_tload    = accept & cmd_q[CMD_TIMELOAD];
-  assign do_snapshot = accept & cmd_q[CMD_SNAPSHOT];
   assign do_clear    = accept & cmd_q[CMD_CLEAR];
 
   // Acknowledge
@@ -251,7 +249,7 @@ module dtu_cdc
 
   dtu_clock_gate u_hold_gate (
     .clk     (clk),
-    .enable  (do_snapshot),
+    .enable  (accept & cmd_q[CMD_SNAPSHOT]),
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );
