@@ -309,3 +309,39 @@ ci-checks: place-gate-selftest check-floorplan-selftest scan-shift scan-shift-se
            xcheck xcheck-selftest model-check model-check-selftest
 
 ci: ci-function ci-layout ci-checks
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+FINAL_NETLIST := $(FLOW_DIR)/dtu_final.v
+
+.PHONY: signoff signoff-run idle-power idle-ratio idle-ratio-selftest scan-shift-final own-checks
+
+$(FINAL_NETLIST): $(FLOW_DIR)/final.gds ;
+
+# The sign-off command on revision A, then its power check over the idle
+# stretch, which the idle ratio compares with full load
+signoff-run: gds
+	signoff run signoff/dtu.toml || true
+	signoff run signoff/dtu_idle.toml --only power --out build/signoff/dtu-idle || true
+
+idle-ratio:
+	python3 scripts/idle_ratio.py
+
+# Full load against itself must miss the 15% bound
+idle-ratio-selftest:
+	@if python3 scripts/idle_ratio.py --idle build/signoff/dtu/report.json; then \
+	    echo "idle ratio: full load taken as idle not detected"; exit 1; \
+	else echo "idle ratio: full load taken as idle detected"; fi
+
+scan-shift-final: $(FINAL_NETLIST)
+	@$(call scan_shift,$(FINAL_NETLIST),$(SCAN_DIR)/final)
+
+own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-ratio-selftest
+
+# Verdicts are read from the reports: the sign-off command's last line, and
+# each own check's exit status.
+signoff: signoff-run
+	$(MAKE) own-checks
+	@python3 -c "import json,sys; v=json.load(open('build/signoff/dtu/report.json'))['verdict']; print('sign-off verdict:', v); sys.exit(v != 'PASS')"

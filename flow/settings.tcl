@@ -37,9 +37,11 @@ set cell_lib(fast)         $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 # Added to every SRAM input pin, which the kit's LEF leaves without antenna data
 set sram_antenna_gate_area 0.06
 
+# and2_0 beside some cells breaks npc.2 (run 03)
 set dont_use {
     sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
 }
 
 # ---------------------------------------------------------------------------
