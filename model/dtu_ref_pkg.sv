@@ -218,6 +218,8 @@ package dtu_ref_pkg;
     longint  cmd_slot;
     term_t   snap_count;
     term_t   snap_epoch;
+    term_t   snap_prior_count;
+    term_t   snap_prior_epoch;
 
     result_t ring [RING];
 
@@ -258,6 +260,8 @@ package dtu_ref_pkg;
       cmd_slot     = -1;
       snap_count   = '0;
       snap_epoch   = '0;
+      snap_prior_count = '0;
+      snap_prior_epoch = '0;
       foreach (ring[i]) begin
         ring[i]      = '{default: 0};
         ring[i].slot = -1;
@@ -302,6 +306,8 @@ package dtu_ref_pkg;
       other.cmd_slot      = cmd_slot;
       other.snap_count    = snap_count;
       other.snap_epoch    = snap_epoch;
+      other.snap_prior_count = snap_prior_count;
+      other.snap_prior_epoch = snap_prior_epoch;
       other.ring          = ring;
       other.switches        = switches;
       other.late_switches   = late_switches;
@@ -332,6 +338,7 @@ package dtu_ref_pkg;
       end
       if (cmd_applied != other.cmd_applied || cmd_ok != other.cmd_ok) return 0;
       if (snap_count != other.snap_count || snap_epoch != other.snap_epoch) return 0;
+      if (snap_prior_count != other.snap_prior_count || snap_prior_epoch != other.snap_prior_epoch) return 0;
       if (segment_slot != other.segment_slot || segment_set != other.segment_set) return 0;
       for (longint s = checked + 1; s <= slot; s++) begin
         if (s >= 0 && !same_result(ring[s % RING], other.ring[s % RING])) return 0;
@@ -609,18 +616,27 @@ package dtu_ref_pkg;
       widest        = 1;
     endfunction
 
-    // Sample-domain reset. The snapshot registers sit on the fabric side.
+    // Sample-domain reset. The snapshot registers sit on the fabric side, and
+    // a command in flight keeps what it did before the reset, because its
+    // acknowledge may still reach the fabric side.
     function void reset();
-      term_t count_kept = branches[0].snap_count;
-      term_t epoch_kept = branches[0].snap_epoch;
-      dtu_ref_state fresh = new(history, revision, taps);
-      fresh.snap_count = count_kept;
-      fresh.snap_epoch = epoch_kept;
+      dtu_ref_state old [$] = branches;
       history.clear();
       branches.delete();
-      branches.push_back(fresh);
+      foreach (old[i]) begin
+        dtu_ref_state fresh = new(history, revision, taps);
+        fresh.snap_count       = old[i].snap_count;
+        fresh.snap_epoch       = old[i].snap_epoch;
+        fresh.snap_prior_count = old[i].snap_prior_count;
+        fresh.snap_prior_epoch = old[i].snap_prior_epoch;
+        fresh.cmd_applied      = old[i].cmd_applied;
+        fresh.cmd_ok           = old[i].cmd_ok;
+        fresh.cmd_slot         = old[i].cmd_slot;
+        branches.push_back(fresh);
+      end
       command_open = 0;
       checked      = -1;
+      merge();
     endfunction
 
     function longint slot();
@@ -664,7 +680,11 @@ package dtu_ref_pkg;
     function void command_begin(command_t c);
       command      = c;
       command_open = 1;
-      foreach (branches[i]) branches[i].cmd_applied = 0;
+      foreach (branches[i]) begin
+        branches[i].cmd_applied      = 0;
+        branches[i].snap_prior_count = branches[i].snap_count;
+        branches[i].snap_prior_epoch = branches[i].snap_epoch;
+      end
     endfunction
 
     function void command_stop();
@@ -686,11 +706,41 @@ package dtu_ref_pkg;
       return keep.size();
     endfunction
 
+    // Response to a command whose handshake a sample reset cut. OKAY: the
+    // command acted before the reset, with OKAY. ERROR: whatever it did in
+    // the sample domain is gone, and COUNT and EPOCH keep their old value.
+    // own_error tells that the command may have ended with its own ERROR,
+    // which sets no LOST.
+    function int command_end_cut(bit ok, output bit own_error);
+      dtu_ref_state keep [$];
+      own_error    = 0;
+      command_open = 0;
+      foreach (branches[i]) begin
+        dtu_ref_state b = branches[i];
+        if (ok) begin
+          if (b.cmd_applied && b.cmd_ok) keep.push_back(b);
+        end else begin
+          if (b.cmd_applied && !b.cmd_ok) own_error = 1;
+          b.snap_count  = b.snap_prior_count;
+          b.snap_epoch  = b.snap_prior_epoch;
+          b.cmd_applied = 0;
+          b.cmd_ok      = 0;
+          keep.push_back(b);
+        end
+      end
+      if (keep.size() == 0) return 0;
+      branches = keep;
+      merge();
+      return keep.size();
+    endfunction
+
     // Fabric reset clears the snapshot registers
     function void clear_snapshot();
       foreach (branches[i]) begin
-        branches[i].snap_count = '0;
-        branches[i].snap_epoch = '0;
+        branches[i].snap_count       = '0;
+        branches[i].snap_epoch       = '0;
+        branches[i].snap_prior_count = '0;
+        branches[i].snap_prior_epoch = '0;
       end
     endfunction
 

@@ -8,10 +8,11 @@ module dtu_tb;
 
   import dtu_ref_pkg::*;
 
-  localparam real    HCLK_PERIOD = 20.0;
-  localparam longint NONE        = -(64'sd1 <<< 40);
-  localparam longint NEVER       = 64'sd1 <<< 60;
-  localparam int     LATENCY     = 11;
+  localparam real    HCLK_PERIOD  = 20.0;
+  localparam longint NONE         = -(64'sd1 <<< 40);
+  localparam longint NEVER        = 64'sd1 <<< 60;
+  localparam int     LATENCY      = 11;
+  localparam real    RESET_SETTLE = 3.0;
 
   localparam int ST_PENDING = 0;
   localparam int ST_GUARD   = 1;
@@ -100,6 +101,7 @@ module dtu_tb;
   logic [31:0] req_hwdata      = '0;
   logic        req_other_phase = 1'b0;
   logic        req_other_ready = 1'b1;
+  logic        req_test_mode   = 1'b0;
   event        apply_pins;
 
   always @(apply_pins) begin
@@ -116,6 +118,7 @@ module dtu_tb;
     hwdata      = req_hwdata;
     other_phase = req_other_phase;
     other_ready = req_other_ready;
+    test_mode   = req_test_mode;
   end
 
   // Edge counts
@@ -225,6 +228,9 @@ module dtu_tb;
     bit      reset_pending;
     int      rst_events;
     realtime rst_change;
+    realtime rst_fall;
+    longint  rst_edge;
+    longint  rst_slot0;
     logic [15:0] drive_data;
     bit      drive_valid;
     bit      drive_epoch;
@@ -255,6 +261,8 @@ module dtu_tb;
     bit          cmd_spawned;
     bit          error_seen;
     int          status_span;
+    int          cut_okay;
+    int          cut_error;
 
     function new(string test, real clk_period);
       this.test       = test;
@@ -281,6 +289,9 @@ module dtu_tb;
       reset_pending   = 0;
       rst_events      = 0;
       rst_change      = 0.0;
+      rst_fall        = 0.0;
+      rst_edge        = NONE;
+      rst_slot0       = NEVER;
       drive_data      = '0;
       drive_valid     = 0;
       drive_epoch     = 0;
@@ -306,6 +317,8 @@ module dtu_tb;
       cmd_spawned     = 0;
       error_seen      = 0;
       status_span     = int'($ceil(5.0 * HCLK_PERIOD / clk_period)) + 2;
+      cut_okay        = 0;
+      cut_error       = 0;
       regs            = new();
       model           = null;
     endfunction
@@ -418,8 +431,11 @@ module dtu_tb;
       if (req_rst_n && k >= slot0_edge - 2) taken_slot = k - slot0_edge;
       else taken_slot = NONE;
 
-      // The output registered at edge k belongs to the slot taken ten edges before
-      if (!req_rst_n) expect_quiet("sample reset");
+      // The output registered at edge k belongs to the slot taken ten edges
+      // before. A netlist needs a few ns to clear the outputs once rst_n falls.
+      if (!req_rst_n) begin
+        if ($realtime - rst_fall >= RESET_SETTLE) expect_quiet("sample reset");
+      end
       else if (taken_slot == NONE || taken_slot < LATENCY - 1) expect_quiet("pipeline empty after reset");
       else compare_output(taken_slot - (LATENCY - 1));
       if (req_rst_n && out_valid === 1'b1 && first_output_edge == NEVER) first_output_edge = k;
@@ -429,6 +445,9 @@ module dtu_tb;
       end
 
       if (reset_pending && !req_rst_n) begin
+        // rst_n fell after this clock's rising edge, which still took a slot
+        if (rst_edge == k && rst_slot0 != NEVER && k - rst_slot0 == model.slot() + 1)
+          model.take(k - rst_slot0, drive_valid, drive_epoch, drive_data);
         model.reset();
         reset_pending = 0;
       end
@@ -459,6 +478,9 @@ module dtu_tb;
       -> apply_pins;
       rst_events++;
       rst_change        = $realtime;
+      rst_fall          = $realtime;
+      rst_edge          = posedges;
+      rst_slot0         = slot0_edge;
       slot0_edge        = NEVER;
       reset_pending     = 1;
       first_valid_edge  = NEVER;
@@ -578,12 +600,29 @@ module dtu_tb;
         default: begin
           if (rst_events != cmd_rst_events) begin
             // A sample reset met the handshake and the model was reset with it.
-            // A command queued behind the previous handshake raises its request
+            // OKAY: the acknowledge won, so the command acted before the reset.
+            // ERROR: SRST won, and LOST sets once the request was raised. A
+            // command queued behind the previous handshake raises its request
             // only once that one has returned to zero.
+            bit own_error = 0;
+            bit raised    = rst_fall - cmd_time > 2.0 * HCLK_PERIOD &&
+                            rst_fall - cmd_done_time > 6.0 * HCLK_PERIOD;
+            if (x.error) cut_error++;
+            else cut_okay++;
+            if (!cmd_spawned) begin
+              if (!x.error)
+                fail($sformatf("COMMAND %h: OKAY while the sample domain was in reset", cmd_word));
+              raised = 0;
+            end else if (model.command_end_cut(!x.error, own_error) == 0) begin
+              fail($sformatf("COMMAND %h: OKAY across the sample reset, but no slot before it fits (Interface 6.3)",
+                             cmd_word));
+            end
             if (x.error) begin
               regs.lost       = 1;
-              regs.lost_known = rst_change - cmd_time > 2.0 * HCLK_PERIOD &&
-                                rst_change - cmd_done_time > 6.0 * HCLK_PERIOD;
+              regs.lost_known = raised && !own_error;
+            end else if (x.waits < 2) begin
+              fail($sformatf("COMMAND %h: OKAY after %0d wait states, before an acknowledge could return",
+                             cmd_word, x.waits));
             end
           end else if (!cmd_spawned || cmd_kind == CMD_MAYBE) begin
             // Written while SRST was changing: an ERROR means that it never acted
@@ -837,14 +876,18 @@ module dtu_tb;
       command_expect(CLEAR, 0, "CLEAR");
     endtask
 
-    task snapshot();
-      command_expect(SNAPSHOT, 0, "SNAPSHOT");
+    task read_snapshot();
       bus_q.delete();
       push_read(ADDR_COUNT);
       push_read(ADDR_COUNT + 4);
       push_read(ADDR_EPOCH);
       push_read(ADDR_EPOCH + 4);
       bus_run();
+    endtask
+
+    task snapshot();
+      command_expect(SNAPSHOT, 0, "SNAPSHOT");
+      read_snapshot();
     endtask
 
     task write_load_value(term_t value);
@@ -932,14 +975,14 @@ module dtu_tb;
       repeat (n) @(negedge clk);
     endtask
 
-    // First segment after reset, then GUARD and LATE cleared
-    task start_tracking(set_t s);
+    // First segment after reset, then GUARD, LATE and LOST cleared
+    task start_tracking(set_t s, bit clear = 1);
       longint at;
       wait_slot(4);
       at = model.slot() + 64;
       segment_at(s, at);
       wait_slot(at + 2);
-      clear_flags();
+      if (clear) clear_flags();
     endtask
 
     function void add_gap(longint first, longint last);
@@ -995,6 +1038,8 @@ module dtu_tb;
                cycles, words_checked, data_checked, words_flagged, reads_checked, commands_done,
                model == null ? 0 : model.widest);
       if (model != null) $display("dtu_tb: %s", model.branches[0].summary());
+      if (cut_okay + cut_error > 0)
+        $display("dtu_tb: commands cut by a sample reset: %0d OKAY, %0d ERROR", cut_okay, cut_error);
       $display("FIGURE cycles %0d", cycles);
       if (model != null && model.history.misses != 0)
         fail($sformatf("model read %0d samples it does not hold", model.history.misses));
@@ -1169,28 +1214,28 @@ module dtu_tb;
                worst_delay, worst_phase);
     endtask
 
-    // Pulls rst_n low phase hclk cycles after the next COMMAND address phase
-    task command_with_sample_reset(logic [31:0] bits, int phase);
-      int seen = cmd_taken;
+    // Pulls rst_n low delay ns after the edge that takes the COMMAND address
+    // phase, or before that edge when delay is negative
+    task command_with_sample_reset(logic [31:0] bits, real delay, output bit error);
+      realtime planned;
       fork
+        command(bits, error);
         begin
-          bit error;
-          command(bits, error);
-        end
-        begin
-          wait_command_taken(seen + 1);
-          repeat (phase) @(posedge hclk);
-          #7;
+          @(posedge hclk);
+          planned = $realtime + HCLK_PERIOD;
+          #(HCLK_PERIOD + delay);
           sample_reset_now();
         end
       join
+      if (cmd_time < planned - 0.01 || cmd_time > planned + 0.01)
+        fail($sformatf("COMMAND address phase taken at %0.1f ns, planned for %0.1f ns", cmd_time, planned));
     endtask
 
     // Sample reset alone, during each phase of a command, and the first slots after it
     task test_reset_sample();
       logic [31:0] value;
       longint      at;
-      watchdog_clocks = 8000;
+      watchdog_clocks = 9000;
       epoch_period = 64;
       epoch_offset = 9;
       start_tracking(linear(500.0, 0.001, 0.1, 0.01));
@@ -1202,6 +1247,14 @@ module dtu_tb;
       status_expect(ST_SRST, 1, "during sample reset");
       command_expect(CLEAR, 1, "COMMAND during sample reset");
       status_expect(ST_LOST, 0, "COMMAND refused at the write");
+
+      // test_mode takes rst_n past both reset synchronizers
+      req_test_mode = 1'b1;
+      -> apply_pins;
+      wait_clocks(LATENCY + 4);
+      status_expect(ST_SRST, 1, "sample reset in test mode");
+      req_test_mode = 1'b0;
+      -> apply_pins;
 
       // Distinct flags on the first slots, and an access in the first hclk cycle
       gap_first.delete();
@@ -1223,16 +1276,38 @@ module dtu_tb;
       if (!watch_checked) fail($sformatf("slot %0d, which reads words 0 to 2, was not compared", at));
       clear_flags();
 
-      // Command handshake cut by the sample reset
-      for (int phase = 0; phase < 10; phase++) begin
-        wait_clocks(30 + 7 * phase);
-        command_with_sample_reset(phase % 2 == 0 ? CLEAR : SNAPSHOT, phase);
+      // Command handshake cut by the sample reset. Either side of the race may
+      // win, and the response tells which (Interface, section 6.3).
+      snapshot();
+      for (int step = 0; step < 44; step++) begin
+        bit  error;
+        real delay = -19.0 + 2.9 * real'(step);
+        wait_clocks(30 + 7 * (step % 5));
+        command_with_sample_reset(step % 2 == 0 ? CLEAR : SNAPSHOT, delay, error);
         repeat (7) @(posedge hclk);
         read_status(value);
-        if (!value[ST_SRST]) fail($sformatf("phase %0d: SRST not set", phase));
-        sample_reset_release(clk_period / 2.0 - 0.3 * real'(phase % 4));
+        if (!value[ST_SRST]) fail($sformatf("rst_n %0.1f ns after COMMAND: SRST not set", delay));
+        if (delay > 2.0 * HCLK_PERIOD && value[ST_LOST] != error)
+          fail($sformatf("rst_n %0.1f ns after COMMAND: %s, and STATUS %h has LOST %0b (Interface 6.3)",
+                         delay, error ? "ERROR" : "OKAY", value, value[ST_LOST]));
+        read_snapshot();
+        sample_reset_release(clk_period / 2.0 - 0.3 * real'(step % 4));
         wait_srst_clear();
         clear_flags();
+      end
+      if (cut_okay == 0 || cut_error == 0)
+        fail($sformatf("cut commands ended %0d times OKAY and %0d times ERROR, so one side of the race went untested",
+                       cut_okay, cut_error));
+
+      // An empty COMMAND ends at once and starts no handshake for rst_n to cut
+      begin
+        bit error;
+        wait_clocks(30);
+        command_with_sample_reset(32'h0, 27.0, error);
+        repeat (7) @(posedge hclk);
+        status_expect(ST_LOST, 0, "empty COMMAND before a sample reset");
+        sample_reset_release(clk_period / 2.0);
+        wait_srst_clear();
       end
 
       // Second of two commands queued when rst_n falls
@@ -1254,6 +1329,7 @@ module dtu_tb;
             sample_reset_now();
           end
         join
+        read_snapshot();
         repeat (4) @(posedge clk);
         sample_reset_release(clk_period / 2.0);
         wait_srst_clear();
@@ -1287,24 +1363,33 @@ module dtu_tb;
     task test_reset_fabric();
       logic [31:0] value;
       longint      at;
+      real         delays [3] = '{67.0, 57.0, 47.0};
       watchdog_clocks = 7000;
       epoch_period = 128;
       epoch_offset = 11;
 
-      // LOST from a command cut by a sample reset
-      wait_clocks(30);
-      command_with_sample_reset(CLEAR, 3);
-      repeat (4) @(posedge clk);
-      sample_reset_release(clk_period / 2.0);
-      wait_srst_clear();
-      status_expect(ST_LOST, 1, "command cut by the sample reset");
+      // LOST from a CLEAR cut by a sample reset. Near 67 ns the acknowledge and
+      // SRST race, and an acknowledge that wins gives OKAY and clears LOST.
+      // Earlier cuts end with ERROR, which must leave LOST set for hresetn.
+      foreach (delays[i]) begin
+        bit error;
+        wait_clocks(30);
+        command_with_sample_reset(CLEAR, delays[i], error);
+        repeat (4) @(posedge clk);
+        sample_reset_release(clk_period / 2.0);
+        wait_srst_clear();
+        status_expect(ST_LOST, error, $sformatf("CLEAR cut %0.1f ns after its address phase", delays[i]));
+        if (error) break;
+      end
+      if (!regs.lost) fail("no cut command left LOST set, so its clear by hresetn goes unchecked");
 
-      start_tracking(linear(900.0, -0.0021, 0.6, 0.0123));
+      start_tracking(linear(900.0, -0.0021, 0.6, 0.0123), 0);
       wait_slot(300);
       at = 1500;
       segment_at(linear(905.0, 0.001, 0.1, -0.02), at);
       snapshot();
       status_expect(ST_PENDING, 1, "before hresetn");
+      status_expect(ST_LOST, 1, "before hresetn");
 
       // Alone, in mid-traffic, with a write in the first cycle after it
       fabric_reset_assert();
