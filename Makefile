@@ -126,10 +126,11 @@ $(eval $(call stage_rule,02_pdn,$(FLOW_DIR)/01_floorplan.odb))
 $(eval $(call stage_rule,03_place,$(FLOW_DIR)/02_pdn.odb))
 $(eval $(call stage_rule,04_cts,$(FLOW_DIR)/03_place.odb flow/reports.tcl))
 $(eval $(call stage_rule,05_route,$(FLOW_DIR)/04_cts.odb flow/reports.tcl))
-$(eval $(call stage_rule,06_finish,$(FLOW_DIR)/05_route.odb scripts/merge_gds.py flow/picture.tcl))
+$(eval $(call stage_rule,06_eco,$(FLOW_DIR)/05_route.odb flow/reports.tcl))
+$(eval $(call stage_rule,07_finish,$(FLOW_DIR)/06_eco.odb scripts/merge_gds.py flow/picture.tcl))
 
 # The finish stage also writes the DEF, netlists, GDS and picture for sign-off
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png: $(FLOW_DIR)/06_finish.odb ;
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png: $(FLOW_DIR)/07_finish.odb ;
 
 .PHONY: gds layout
 gds: $(FLOW_DIR)/final.gds

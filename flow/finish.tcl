@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 05_route
+open_stage 06_eco
 
 # ---------------------------------------------------------------------------
 # Database, DEF and netlists
@@ -12,7 +12,7 @@ open_stage 05_route
 
 set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1}
 
-save_stage 06_finish
+save_stage 07_finish
 write_def $flow_dir/final.def
 write_verilog $flow_dir/${design}_final.v -remove_cells $physical_cells
 write_verilog $flow_dir/${design}_final_power.v -include_pwr_gnd

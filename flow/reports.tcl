@@ -142,20 +142,49 @@ proc clock_summary {stage file} {
 }
 
 # ---------------------------------------------------------------------------
+# Test ports
+# ---------------------------------------------------------------------------
+
+# Case analysis holds scan_en and test_mode in both modes, so the repairs
+# see no slew on their nets, which sign-off still limits. A repair of slew
+# and load releases them for its own call, and they are held again at the
+# values of each mode before any timing repair.
+set test_ports {scan_en test_mode}
+
+proc release_test_ports {} {
+    global test_ports held_value
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach port $test_ports {
+            set pin [sta::get_port_pin_error port [get_ports $port]]
+            set held_value($mode,$port) [sta::pin_sim_logic_value $pin]
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    set_mode func
+}
+
+proc hold_test_ports {} {
+    global test_ports held_value
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach port $test_ports {
+            set_case_analysis $held_value($mode,$port) [get_ports $port]
+        }
+    }
+    set_mode func
+}
+
+# ---------------------------------------------------------------------------
 # Scan enable
 # ---------------------------------------------------------------------------
 
-# Worst slew at the scan enables and their tree over all scenes. Case
-# analysis holds scan_en in both modes, which hides these slews from the
-# repairs but not from sign-off. It is lifted here and not restored, so
-# this comes last in a stage.
+# Worst slew at the scan enables and their tree over all scenes, and the
+# count of pins over their slew limits with both test ports free, as
+# sign-off reads them. The ports are not held again, so this comes last in
+# a stage.
 proc scan_enable_summary {stage file} {
-    global scan_enable_port
-    foreach mode {func shift} {
-        set_mode $mode
-        unset_case_analysis [get_ports $scan_enable_port]
-    }
-    set_mode func
+    release_test_ports
     set worst 0.0
     set worst_pin ""
     foreach pin [concat [get_pins -hierarchical */SCE] [get_pins -quiet scan_en_buffer_*/A]] {
@@ -167,7 +196,8 @@ proc scan_enable_summary {stage file} {
             }
         }
     }
-    set line [format "%-10s %-11s scan enable slew %.3f at %s" $stage all $worst $worst_pin]
+    set line [format "%-10s %-11s scan enable slew %.3f at %s, slew %d over their limits with test ports free" \
+        $stage all $worst $worst_pin [sta::max_slew_violation_count]]
     puts $line
     set out [open $file a]
     puts $out $line

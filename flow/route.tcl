@@ -62,10 +62,16 @@ set hold_margin       0.13
 # The detailed router's detours add load that the global routes do not show
 set route_slew_margin 30
 
+# The test ports are free for the limit repairs, or the test_mode tree
+# keeps the chains of small inverters that timing repair left on it
 global_route -start_incremental
+release_test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+hold_test_ports
 repair_timing -setup -setup_margin $setup_margin
+release_test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+hold_test_ports
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

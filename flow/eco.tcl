@@ -1,0 +1,136 @@
+# ===========================================================================
+# eco.tcl: slew and timing repair on the routed block
+# ===========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set start [clock seconds]
+open_stage 05_route
+set ::clock_tree_built 1
+read_modes
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_padding_master -left 1 -right 1
+set_dont_use sky130_fd_sc_hd__and2_0
+
+# New nets have no extracted values and are estimated by layer
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set summary $report_dir/eco.summary
+file delete $summary
+
+# ---------------------------------------------------------------------------
+# Routed parasitics
+# ---------------------------------------------------------------------------
+
+set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+read_routed_parasitics 06_eco_input
+timing_summary routed $summary
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Sign-off reads about 0.04 ns less slew than this extraction at the
+# scan enables, so the ordinary margin is enough here
+set eco_slew_margin   10
+set setup_margin      0.10
+set hold_margin       0.05
+
+# Every cell that the repairs keep as it was is LOCKED for the legalizer,
+# so that only new and resized cells move
+set original_master [dict create]
+foreach inst [$block getInsts] {
+    dict set original_master [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+release_test_ports
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+hold_test_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $original_master $name] && [dict get $original_master $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        incr changed
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+puts "eco: $changed new or resized cells placed"
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+puts "eco: repaired after [expr {[clock seconds] - $start}] s"
+
+# ---------------------------------------------------------------------------
+# Detailed route and antennas
+# ---------------------------------------------------------------------------
+
+set diode_cell        sky130_fd_sc_hd__diode_2
+set antenna_margin    30
+
+# Rerouted long nets can break the antenna rule again, and each repair
+# needs another detailed route
+for {set pass 1} {$pass <= 3} {incr pass} {
+    detailed_route -output_drc $report_dir/eco_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    set antenna_count [check_antennas]
+    puts "eco: detailed route pass $pass, $antenna_count antenna violations"
+    if {$antenna_count == 0} break
+    repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+}
+
+set report [open $report_dir/eco_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "eco: detailed route after [expr {[clock seconds] - $start}] s, $drc_count violations"
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ---------------------------------------------------------------------------
+# Checks and timing
+# ---------------------------------------------------------------------------
+
+set antenna_count [check_antennas -report_file $report_dir/antenna_eco.rpt]
+save_stage 06_eco
+
+set out [open $summary a]
+puts $out [format "%-10s %-11s drc %d  antenna %s" eco all $drc_count $antenna_count]
+close $out
+
+read_routed_parasitics 06_eco
+timing_summary eco $summary
+clock_summary eco $summary
+report_clock_skew                                                            > $report_dir/eco_timing.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew capacitance fanout} >> $report_dir/eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3                 >> $report_dir/eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators        >> $report_dir/eco_timing.rpt
+report_design_area
+scan_enable_summary eco $summary
+puts "eco: done after [expr {[clock seconds] - $start}] s"
