@@ -300,8 +300,9 @@ SIGNOFF := signoff run signoff/dtu.toml
 
 .PHONY: ci ci-function ci-layout ci-checks
 
+# Coverage joins the function checks from RTL freeze on
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 ci-layout: place place-gate check-floorplan equiv-synth equiv-place
 	$(SIGNOFF) --early $(PLACED_DEF)

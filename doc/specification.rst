@@ -430,3 +430,26 @@ the output. The change saturates ``Dw`` at the violated bound before that
 register and ORs the registered flag into the word's invalid flag. It adds
 no gate to the one-cycle address path and stays within 150 cells beside the
 macros.
+
+14 RTL freeze
+=============
+
+The RTL was frozen at commit 9414e5b, after the first whole sign-off run
+and the testbench's last finding (a command result cleared by a sample
+reset). From then on an RTL change needs a reason from a report, a review
+or a failing test, and coverage is part of every CI run.
+
+Table 9 gives the figures that the outline and the limits take from the
+frozen design (runs 01, 02 and 04).
+
+======================================  ===============================
+Figure                                  Value
+======================================  ===============================
+logic cells, synthesized                20,667
+standard-cell area, synthesized         209,759 um^2
+standard-cell area, scan netlist        236,098 um^2
+standard-cell area, routed              about 297,000 um^2
+core at 44% utilization                 2,257.7 x 1,131.5 um
+die                                     2,268.2 x 1,153.3 um
+die area                                2,615,824 um^2
+======================================  ===============================
