@@ -1100,8 +1100,11 @@ module dtu_tb;
     endtask
 
     // A long invalid stretch with the model running, then valid again. It
-    // outlasts 16,384 slots, so its start must be held at that age.
+    // outlasts 16,384 slots, so its start must be held at that age. The
+    // window printed for the power measurement lies well after the last
+    // output word and the last bus access, and well before the input returns.
     task test_idle();
+      realtime from_ns;
       watchdog_clocks = 20000;
       epoch_period = 256;
       epoch_offset = 5;
@@ -1116,6 +1119,14 @@ module dtu_tb;
       wait_slot(2000);
       snapshot();
       status_expect(ST_PENDING, 0, "switch during idle");
+
+      // Quiet window
+      wait_slot(2400);
+      from_ns = $realtime;
+      wait_slot(4400);
+      $display("FIGURE idle_from_ns %0.1f", from_ns);
+      $display("FIGURE idle_to_ns %0.1f", $realtime);
+
       wait_slot(18900);
       status_expect(ST_GUARD, 0, "after idle");
     endtask
