@@ -411,6 +411,10 @@ The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
 meets. They are listed as macro pins with that reason, and the constraints
 set a realistic maximum transition.
 
+The block is implemented as one level, so the sign-off timing of the
+whole layout is already flat. No separate flat timing run across
+partitions exists, because there are no partitions.
+
 12 Test
 =======
 
