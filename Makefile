@@ -345,5 +345,66 @@ own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-
 # Verdicts are read from the reports: the sign-off command's last line, and
 # each own check's exit status.
 signoff: signoff-run
+	$(MAKE) handoff
 	$(MAKE) own-checks
 	@python3 -c "import json,sys; v=json.load(open('build/signoff/dtu/report.json'))['verdict']; print('sign-off verdict:', v); sys.exit(v != 'PASS')"
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the block
+# ---------------------------------------------------------------------------
+
+HANDOFF_DIR       := build/views
+HANDOFF_CORNERS   := slow typical fast
+HANDOFF_MODES     := func shift
+SIGNOFF_SPEF      := $(wildcard build/signoff/$(TOP)/parasitics/*.spef)
+TYPICAL_SRAM_LIB  := $(VIEW_DIR)/$(SRAM)_typical.lib
+
+HANDOFF_TIMING    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_SDC       := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_VIEWS     := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_TIMING) $(HANDOFF_SDC)
+HANDOFF_LOG       := $(HANDOFF_DIR)/logs
+
+# Sign-off's parasitics are copied where present, and extracted otherwise
+$(eval $(call stamp_rule,handoff,flow/views.tcl $(FLOW_SHARED) $(TYPICAL_SRAM_LIB) $(FLOW_DIR)/07_finish.odb $(SIGNOFF_SPEF),views))
+
+view_session = mkdir -p $(HANDOFF_LOG) && DTU_FLOW_DIR=$(FLOW_DIR) DTU_HANDOFF_DIR=$(HANDOFF_DIR) DTU_VIEW=$(1) \
+    $(LAYOUT) -log $(HANDOFF_LOG)/$(1).log flow/views.tcl > /dev/null || { tail -20 $(HANDOFF_LOG)/$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.sha256
+	$(call view_session,abstract)
+
+# Each corner in a session of its own, with only its views loaded
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMP_DIR)/handoff.sha256
+	$(call view_session,$*)
+
+$(HANDOFF_SDC) &: $(STAMP_DIR)/handoff.sha256 $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
+	$(call view_session,modes)
+
+# Every view must be there and not empty, the abstract must read back with
+# its pins on the edges, and the models and constraints must read in sta
+$(HANDOFF_DIR)/views.pass: $(HANDOFF_VIEWS) flow/views_abstract_check.tcl flow/views_timing_check.tcl
+	@for view in $(HANDOFF_VIEWS); do \
+	    test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; done
+	DTU_HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -exit flow/views_abstract_check.tcl > $(HANDOFF_LOG)/abstract_check.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOG)/abstract_check.log; exit 1; }
+	DTU_HANDOFF_DIR=$(HANDOFF_DIR) sta -no_init -exit flow/views_timing_check.tcl > $(HANDOFF_LOG)/timing_check.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOG)/timing_check.log; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	    DTU_HANDOFF_DIR=$(HANDOFF_DIR) DTU_MODE=$$mode sta -no_init -exit flow/views_timing_check.tcl \
+	        > $(HANDOFF_LOG)/sdc_check_$$mode.log 2>&1 || { tail -20 $(HANDOFF_LOG)/sdc_check_$$mode.log; exit 1; }; \
+	    if grep -i 'not found' $(HANDOFF_LOG)/sdc_check_$$mode.log; then exit 1; fi; done
+	@grep -h -e '^abstract check' -e '^timing check' $(HANDOFF_LOG)/*_check*.log
+	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+	@touch $@
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_DIR)/views.pass
