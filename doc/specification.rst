@@ -59,24 +59,24 @@ synchronizer and the reset synchronizer stand behind the wrappers
 with the cell estimate of the plan and the count of each unit synthesized
 alone at the slow corner.
 
-==================  ========================================================  =====  ======  ========
-Unit                Function                                                  Clock  Plan    Measured
-==================  ========================================================  =====  ======  ========
-``dtu_ahb``         AHB-Lite slave, register file, staging registers          hclk   3,000   1,087
-``dtu_cdc``         command handshake, status synchronizers, snapshots        both   300     252
-``dtu_timebase``    48-bit sample count, load at epoch, epoch count           clk    400     429
-``dtu_model``       two cubic generators, next-segment set, switch            clk    3,500   3,565
-``dtu_lanes``       per-lane delay, window offset, FIR phase, NCO phase       clk    1,500   1,382
-``dtu_write``       input register, write pointer, stretch list, SRAM port 0  clk    900     1,111
-``dtu_addr``        integer delay, guard, read pointer, rows, window flag     clk    600     252
-``dtu_bank`` x4     bank pair: two ``dtu_sram``, 16-bit capture register      clk    600     84
-``dtu_align``       bank rotation and per-lane window select                  clk    2,500   1,470
-``dtu_fir_lane`` x8 TAPS-tap, 16-phase polyphase FIR, requantized to 8 bits   clk    14,500  2,576
-``dtu_sincos`` x8   8-bit phase to 8-bit sine and cosine                      clk    3,200   1,984
-``dtu_rot_lane`` x8 two 8x8 multiplies, requantization to 4-bit I and Q       clk    6,800   3,184
-``dtu_out``         output register and flags                                 clk    200     156
-Total                                                                                37,500  17,532
-==================  ========================================================  =====  ======  ========
+===================  ========================================================  =====  ======  ========
+Unit                 Function                                                  Clock  Plan    Measured
+===================  ========================================================  =====  ======  ========
+``dtu_ahb``          AHB-Lite slave, register file, staging registers          hclk   3,000   1,087
+``dtu_cdc``          command handshake, status synchronizers, snapshots        both   300     252
+``dtu_timebase``     48-bit sample count, load at epoch, epoch count           clk    400     429
+``dtu_model``        two cubic generators, next-segment set, switch            clk    3,500   3,565
+``dtu_lanes``        per-lane delay, window offset, FIR phase, NCO phase       clk    1,500   1,382
+``dtu_write``        input register, write pointer, stretch list, SRAM port 0  clk    900     1,111
+``dtu_addr``         integer delay, guard, read pointer, rows, window flag     clk    600     252
+``dtu_bank`` x4      bank pair: two ``dtu_sram``, 16-bit capture register      clk    600     84
+``dtu_align``        bank rotation and per-lane window select                  clk    2,500   1,470
+``dtu_fir_lane`` x8  TAPS-tap, 16-phase polyphase FIR, requantized to 8 bits   clk    14,500  2,576
+``dtu_sincos`` x8    8-bit phase to 8-bit sine and cosine                      clk    3,200   1,984
+``dtu_rot_lane`` x8  two 8x8 multiplies, requantization to 4-bit I and Q       clk    6,800   3,184
+``dtu_out``          output register and flags                                 clk    200     156
+Total                                                                                 37,500  17,532
+===================  ========================================================  =====  ======  ========
 
 TAPS is the sizing parameter (``dtu_pkg``, 6 to 8). The plan took one tap in
 all eight lanes at about 1,450 cells. With 2-bit samples and fixed
@@ -157,18 +157,18 @@ and ``(N^3/6) e_2`` at the end of the segment. Each source below is held under
 
 Table 5 gives the resulting formats (Interface, table 4) and their errors.
 
-======  ==========  =========  ========  =================  ========================
-Term    Visible     Kept LSB   Range     Truncation error   Quantization of visible
-======  ==========  =========  ========  =================  ========================
-P       2^-32       2^-39      0..65536  N 2^-39 = 2^-9.4   2^-32 (once)
-D1      2^-52       2^-68      +-2^-5    2^58.2-68 = 2^-9.8 N 2^-53 = 2^-23.4
-D2      2^-68       2^-96      +-2^-21   exact              2^58.2-69 = 2^-10.8
-D3      2^-96       2^-96      +-2^-49   \-                 2^86.1-97 = 2^-10.9
-F       2^-48       2^-48      0..1      N 2^-48 = 2^-18.4  2^-48 (once)
-G1      2^-48       2^-72      +-2^-1    2^58.2-72 = 2^-13.8 N 2^-49 = 2^-19.4
-G2      2^-76       2^-100     +-2^-29   exact              2^58.2-77 = 2^-18.8
-G3      2^-100      2^-100     +-2^-53   \-                 2^86.1-101 = 2^-14.9
-======  ==========  =========  ========  =================  ========================
+====  =======  ========  ========  ===================  =======================
+Term  Visible  Kept LSB  Range     Truncation error     Quantization of visible
+====  =======  ========  ========  ===================  =======================
+P     2^-32    2^-39     0..65536  N 2^-39 = 2^-9.4     2^-32 (once)
+D1    2^-52    2^-68     +-2^-5    2^58.2-68 = 2^-9.8   N 2^-53 = 2^-23.4
+D2    2^-68    2^-96     +-2^-21   exact                2^58.2-69 = 2^-10.8
+D3    2^-96    2^-96     +-2^-49   \-                   2^86.1-97 = 2^-10.9
+F     2^-48    2^-48     0..1      N 2^-48 = 2^-18.4    2^-48 (once)
+G1    2^-48    2^-72     +-2^-1    2^58.2-72 = 2^-13.8  N 2^-49 = 2^-19.4
+G2    2^-76    2^-100    +-2^-29   exact                2^58.2-77 = 2^-18.8
+G3    2^-100   2^-100    +-2^-53   \-                   2^86.1-101 = 2^-14.9
+====  =======  ========  ========  ===================  =======================
 
 The sum for the delay is below 2^-8 sample (1/256, limit 1/64) and for the
 phase below 2^-12.5 turn (limit 1/512). The residues are the bits that a
@@ -396,16 +396,16 @@ about 1.2 ns there, so a stage holds about eight such levels.
 
 Table 8 gives the budgets.
 
-==============================================  ==========================================
-Path                                            Budget
-==============================================  ==========================================
-``smp_*`` to input register                     12.5 - 5.0 - 0.375 = 7.1 ns
-input register to ``din0``/``addr0`` of column 3    one cycle (about 2 mm)
-``Dw`` register to ``addr1`` of all eight SRAMs     one cycle, fixed by the architecture
-``dout1`` to capture register                   half a cycle less 0.56 ns
-output register to ``out_*``                    12.5 - 5.6 - 0.375 = 6.5 ns
-``h*`` to register, register to ``h*``          20 - 10 - 0.6 = 9.4 ns
-==============================================  ==========================================
+================================================  ====================================
+Path                                              Budget
+================================================  ====================================
+``smp_*`` to input register                       12.5 - 5.0 - 0.375 = 7.1 ns
+input register to ``din0``/``addr0`` of column 3  one cycle (about 2 mm)
+``Dw`` register to ``addr1`` of all eight SRAMs   one cycle, fixed by the architecture
+``dout1`` to capture register                     half a cycle less 0.56 ns
+output register to ``out_*``                      12.5 - 5.6 - 0.375 = 6.5 ns
+``h*`` to register, register to ``h*``            20 - 10 - 0.6 = 9.4 ns
+================================================  ====================================
 
 The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
 meets. They are listed as macro pins with that reason, and the constraints

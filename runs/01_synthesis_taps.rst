@@ -2,9 +2,9 @@
 .. 01_synthesis_taps.rst: first synthesis and the choice of TAPS
 .. ===========================================================================
 
-=========================================
+==========================================
 Run 01: first synthesis and choice of TAPS
-=========================================
+==========================================
 
 1 Purpose
 =========

@@ -20,26 +20,26 @@ both modes and all three corners, and its figures were recorded in
 
 Table 1 gives the main figures from its report.
 
-==================================  ====================  =======================
-Figure                              Value                 Limit
-==================================  ====================  =======================
-setup slack, func, ss               +0.309 ns             >= 0
-setup slack, shift, ss              +4.977 ns             >= 0
-hold slack, worst (ff)              +0.108 ns             >= 0
-clock latency / skew (ss)           3.836 / 0.223 ns      \-
-port register skew                  0.075 ns              3% or 0.5 ns
-clock slew (tt)                     117 ps                150 ps
-static IR drop                      0.35% (6.3 mV)        3%
-power, workload window              108.2 mW (SRAMs 72.1) \-
-DRC, router violations              0, 0                  0
-logic cells                         20,667                114,000
-line / branch coverage              99.5% / 98.6%         90%
-mutants caught, all / control       86.7% / 100%          85% / 70%
-samples per clock / latency         8.0 / 11 clocks       >= 8 / <= 14
-standard-cell area                  297,457 um^2          \-
-core / die                          2,257.7 x 1,131.5 um  \-
-                                    / 2,268.2 x 1,153.3
-==================================  ====================  =======================
+=============================  =======================  ============
+Figure                         Value                    Limit
+=============================  =======================  ============
+setup slack, func, ss          +0.309 ns                >= 0
+setup slack, shift, ss         +4.977 ns                >= 0
+hold slack, worst (ff)         +0.108 ns                >= 0
+clock latency / skew (ss)      3.836 / 0.223 ns         \-
+port register skew             0.075 ns                 3% or 0.5 ns
+clock slew (tt)                117 ps                   150 ps
+static IR drop                 0.35% (6.3 mV)           3%
+power, workload window         108.2 mW, SRAMs 72.1 mW  \-
+DRC, router violations         0, 0                     0
+logic cells                    20,667                   114,000
+line / branch coverage         99.5% / 98.6%            90%
+mutants caught, all / control  86.7% / 100%             85% / 70%
+samples per clock / latency    8.0 / 11 clocks          >= 8 / <= 14
+standard-cell area             297,457 um^2             \-
+core                           2,257.7 x 1,131.5 um     \-
+die                            2,268.2 x 1,153.3 um     \-
+=============================  =======================  ============
 
 2 Notes from the report
 =======================
