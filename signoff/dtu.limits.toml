@@ -1,7 +1,7 @@
 # dtu: limits from the block specification
 kind = "block"
 kit  = "sky130hd"
-cells = 76000
+cells = 42000
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +77,7 @@ min    = 8.0
 [[goal]]
 figure = "bench_latency_clocks"
 max    = 14
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2616000
