@@ -181,3 +181,81 @@ that a test reaches the wrap. A switch count that is not a multiple of 8
 takes effect at the first word that reaches it. Each write strip lies under
 a met5 strap. The latency of 11 edges stands, because the guard keeps every
 window written before it is read.
+
+4 Review of the changes after freeze
+====================================
+
+The plans for revision B (DTU specification, section 13) and for the idle
+power changes (section 8.1) were reviewed in the same way against the
+requirements before any patch was written. Table 2 lists the findings.
+B1 to B3 concern revision B and P1 to P3 the idle changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A time base whose upper part is clocked only on the carry of the
+       lower part misses an epoch load in a slot without a carry: with a
+       count of 0x0000_0001_2340 and 0x0123_4567_89A8 armed, the count
+       becomes 0x0000_0001_89A8, and COUNT, EPOCH and a pending switch go
+       wrong.
+     - serious
+     - The upper part's gate opens on the carry or on a load, and its D
+       input takes the loaded or the incremented value.
+     - ``epoch`` run (loads in idle on and off a carry slot)
+   * - P2
+     - If the start of an open stretch moved with its age, gating the list
+       on open, close and drop events would freeze it through a long idle,
+       and a stretch closed after 65,536 slots would look 200 slots long.
+     - serious
+     - The start never moves: a held bit, set once when the start reaches
+       16,384 slots of age, stays on the free clock, and only the starts
+       and ends are gated.
+     - ``idle`` run (an idle of more than 16,384 slots)
+   * - P3
+     - Moving the ``clk`` pin to the north-east corner lengthens the
+       always-running tree from about 1.8 to 2.7 mm, since the flags and the
+       write pointer stay at the west end, and every gated tree would be
+       padded to that latency.
+     - minor
+     - The pin stays above the channel between columns 1 and 2, with the
+       gate cluster at the root there.
+     - clock report and idle power of the clock-structure run
+   * - B1
+     - "ORs the flags into the invalid flag at E3" can be read as an OR after
+       the E3 register, which pairs window ``m`` with guard ``m + 1`` and
+       leaves the last held word unflagged at an exit.
+     - minor
+     - The OR is at the D input of the E3 register, beside the window flag
+       of the same slot. The slack of that path (1.32 ns in run 06) and of
+       the model-to-``Dw`` path (1.67 ns) is stated, and both are checked
+       after the ECO.
+     - ``guard`` and ``delay_steps`` runs on revision B; sign-off timing of
+       revision B
+   * - B2
+     - Offsets computed from the held ``Dw`` would leave the range 0 to 16
+       (93 after a reset) and read outside the window, giving X in RTL.
+     - minor
+     - The lanes take their offsets from the computed ``Dw``, which keeps
+       them in range; only the bank rows use the held value.
+     - ``reset_sample`` and ``guard`` runs on revision B; equivalence of the
+       ECO netlist
+   * - B3
+     - Section 13 gave eleven clocks from E3 to the output (it is eight),
+       said that CLEAR clears GUARD only (it also clears LATE and LOST), and
+       placed every ECO cell beside ``dtu_addr``, although the ID constant
+       lies in ``dtu_ahb``.
+     - minor
+     - The text is corrected, and the ECO places the ID cells beside the
+       AHB read multiplexer.
+     - ``ahb`` run; the ECO stage's placement report
+
+The review found the held window inside written data and inside the buffer
+at both bounds for the whole of an event, a one-sample step across either
+bound without a jump of the window, and no flip-flop needed by the change.

@@ -304,6 +304,38 @@ the stretch list, the time base and the six running generator terms with
 their residues (about 550 flip-flops). The third-order terms, the
 next-segment set and the register file load only through enabled gates.
 
+8.1 Idle activity after freeze
+------------------------------
+
+The first layout took 25.7% in idle (run 06). Three changes are planned
+against the causes that the idle power table shows, each measured on a
+routed layout with the same power runs:
+
+- Clock structure. The ``clk`` pin stays above the channel between
+  columns 1 and 2 (section 9.2), and every ``clk`` clock gate is placed in
+  a cluster beside the root there. The root net drives the gates and one
+  buffer for the always-running registers, and each gate output and that
+  buffer get a tree of their own. The trees are then brought to a common
+  latency by clock buffers inserted at the root of each shorter tree,
+  below its gate where there is one, so that in idle only the cluster, the
+  always-running tree and its few inserted buffers switch. The
+  always-running registers of the model, the time base and the command
+  crossing are kept together in the north-east corner, and the flags and
+  the lower part of the write pointer beside the write ports.
+- Activity. The lanes' delay and phase arithmetic takes the model's
+  visible terms through an AND with the lane stage's enable, so its inputs
+  stop while no valid word enters. The upper part of the time base and of
+  the slot counter is clocked through a gate that opens on the carry of
+  the lower part, or on a load, which sets both parts. The starts and ends
+  of the stretch list load only through a gate enabled when a stretch
+  opens, closes or is dropped. The held bit that stops an open stretch's
+  age at 16,384 slots stays on the free clock, so a long idle still ages
+  the open stretch. The window registers of ``dtu_addr`` (``Dw``, guard
+  flags, slot and row bases) load only in a slot with ``in_valid`` high.
+  None of this changes the model, which advances on every clock, or the
+  latency.
+- Both together, followed by what the table shows next.
+
 9 Floorplan
 ===========
 
@@ -427,13 +459,78 @@ high.
 13 Revision B
 =============
 
+13.1 Behaviour
+--------------
+
 Revision B holds the read position at the guard bound and flags the words
-(Interface, section 4.3). Revision A already registers the below and above
-flags beside ``Dw`` and carries an invalid flag from the address generator to
-the output. The change saturates ``Dw`` at the violated bound before that
-register and ORs the registered flag into the word's invalid flag. It adds
-no gate to the one-cycle address path and stays within 150 cells beside the
-macros.
+(Interface, section 4.3). Revision A reads on at the computed window and
+only sets the sticky GUARD bit. Both revisions detect the event in the same
+way: slot ``m`` is a guard event when ``d[0] < 16 x D_min`` (below) or
+``d[0] > 16 x D_max`` (above), with ``d[0]`` the lane-0 delay of that slot.
+
+Table 9 gives the guard position of each side, as the window delay that
+revision B reads with. It is the ``Dw`` of the bound itself, so the window
+does not jump when the delay crosses a bound.
+
+=====  =======================  ==========================  =================
+Side   Condition                Held ``Dw`` (words)         Newest word read
+=====  =======================  ==========================  =================
+below  ``d[0] < 16 x 88``       (88 + 11) >> 3 = 12         ``m - 10``
+above  ``d[0] > 16 x 32,680``   (32,680 + 11) >> 3 = 4,086  ``m - 4,084``
+=====  =======================  ==========================  =================
+
+The decision is made for every slot on its own, with no hysteresis. The
+first slot whose ``d[0]`` is out of range is the entry slot: its window and
+every later one up to the exit are read at the held ``Dw``. The first slot
+whose ``d[0]`` is in range again is the exit slot and is read at its
+computed ``Dw``. Entry and exit therefore take effect on the clock that
+reads the slot's window (E3), with no slot of delay, and the word leaves
+eight clocks later. Every output word of a held slot carries
+``out_invalid``; its ``out_data`` is not specified. The lanes still take
+their offsets from the computed ``Dw``, so each offset stays within 0 to
+16 and the align unit selects defined samples from the held window.
+
+The cases that the testbench must cover follow from this rule:
+
+- One-sample steps across a bound. Below: every ``d[0]`` from 16 x 87 + 1
+  to 16 x 88 - 1 rounds to ``c[0]`` = 88 and ``Dw`` = 12, so the held and
+  the computed windows are the same word, and only ``out_invalid`` changes.
+  Above: the computed ``Dw`` just inside the bound is 4,086 as well.
+- A segment switch. The first slot of the new segment takes its guard flags
+  from the new ``P``, worked out when the set landed, so a switch can enter,
+  leave or stay in a guard event at exactly the switch slot.
+- An invalid stretch. ``out_invalid`` is the OR of the window flag, taken
+  at the window actually read, and the guard flag.
+- Resets. A sample-domain reset clears the registered flags and the model
+  (``P`` = 0), so in revision B every valid slot after it is a guard event
+  below, and its words carry ``out_invalid``, until a segment with a delay
+  in range is loaded. ``hresetn`` alone does not change the flags or the
+  held read. CLEAR clears GUARD, LATE and LOST and does not change the
+  held read, which follows the delay alone.
+
+The ID register gives revision 1 (``0x4454_0108`` with eight taps).
+
+13.2 Implementation
+-------------------
+
+Revision A already registers the below and above flags beside ``Dw`` at E2
+and carries an invalid flag from the address generator to the output. The
+change puts the held value into ``Dw`` before that register, selected by
+the two flags, and ORs the registered flags into the D input of the E3
+invalid-flag register, beside the window flag of the same slot. The
+one-cycle path from the ``Dw`` register to the SRAM address pins gains no
+gate. The path from the model into the ``Dw`` register (1.67 ns of slack
+at the slow corner in run 06) and the path from the ``Dw`` register
+through the stretch compare to the invalid flag (1.32 ns) each gain one
+level of logic, about 0.3 to 0.5 ns.
+
+The change is taken as a functional ECO on revision A's signed-off routed
+database. About 25 cells are expected (14 bits of ``Dw``, the flag OR and
+the ID constant), against a limit of 150 added or moved cells. No flip-flop
+is added, so no clock leaf or scan chain changes. The cells of ``Dw`` and
+the flag are placed beside ``dtu_addr``, where placement density is held
+at or below 50%, and those of the ID constant beside the read multiplexer
+of ``dtu_ahb``.
 
 14 RTL freeze
 =============
@@ -443,7 +540,7 @@ and the testbench's last finding (a command result cleared by a sample
 reset). From then on an RTL change needs a reason from a report, a review
 or a failing test, and coverage is part of every CI run.
 
-Table 9 gives the figures that the outline and the limits take from the
+Table 10 gives the figures that the outline and the limits take from the
 frozen design (runs 01, 02 and 04).
 
 ======================================  ===============================
