@@ -10,6 +10,9 @@ package dtu_ref_pkg;
   // Constants
   // -------------------------------------------------------------------------
 
+  // Revision of the design under test (A = 0, B = 1)
+  localparam int     REVISION    = 0;
+
   localparam int     LANES       = 8;
   localparam int     D_MIN       = 88;
   localparam int     D_MAX       = 32680;
@@ -157,6 +160,10 @@ package dtu_ref_pkg;
       if (slot < 0) return 0;
       index = int'(slot % HISTORY);
       return tag[index] == slot && epoch[index];
+    endfunction
+
+    function logic [15:0] data_at(longint slot);
+      return slot < 0 ? '0 : data[int'(slot % HISTORY)];
     endfunction
 
     // Value of input sample s (code 00 is -3, 11 is +3)

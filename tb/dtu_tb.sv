@@ -4,6 +4,46 @@
 
 `timescale 1ns/1ps
 
+// ===========================================================================
+// SRAM port records
+// ===========================================================================
+
+// Filled by the SRAM port probe in builds that bind it to the macros
+package dtu_tb_sram_pkg;
+
+  typedef struct {
+    int          macro;
+    bit          write;
+    logic [9:0]  row;
+    logic [7:0]  data;
+    logic        web;
+    logic        wmask;
+    realtime     at;
+  } access_t;
+
+  int      macros = 0;
+  access_t accesses [$];
+
+  function automatic int attach();
+    macros++;
+    return macros - 1;
+  endfunction
+
+  function automatic void seen(int macro, bit write, logic [9:0] row, logic [7:0] data,
+                               logic web, logic wmask);
+    access_t a;
+    a.macro = macro;
+    a.write = write;
+    a.row   = row;
+    a.data  = data;
+    a.web   = web;
+    a.wmask = wmask;
+    a.at    = $realtime;
+    accesses.push_back(a);
+  endfunction
+
+endpackage
+
 module dtu_tb;
 
   import dtu_ref_pkg::*;
@@ -13,6 +53,7 @@ module dtu_tb;
   localparam longint NEVER        = 64'sd1 <<< 60;
   localparam int     LATENCY      = 11;
   localparam real    RESET_SETTLE = 3.0;
+  localparam int     SRAM_MACROS  = 8;
 
   localparam int ST_PENDING = 0;
   localparam int ST_GUARD   = 1;
@@ -127,7 +168,10 @@ module dtu_tb;
   int      hresetn_high   = 0;
   int      hresetn_low    = 0;
 
+  realtime last_clk_rise  = 0.0;
+
   always @(posedge clk) posedges <= posedges + 1;
+  always @(posedge clk) last_clk_rise = $realtime;
 
   always @(posedge hclk) begin
     last_hclk_rise = $realtime;
@@ -264,6 +308,20 @@ module dtu_tb;
     int          cut_okay;
     int          cut_error;
 
+    // SRAM ports, seen where the probe is bound
+    bit          sram_required;
+    bit          sram_seen;
+    bit          sram_mapped;
+    int          macro_pair [SRAM_MACROS];
+    int          macro_half [SRAM_MACROS];
+    longint      sram_writes;
+    longint      sram_reads;
+    longint      guard_reads [2];
+    int          guard_entries [2];
+    int          guard_exits [2];
+    longint      last_read_slot;
+    int          last_side;
+
     function new(string test, real clk_period);
       this.test       = test;
       this.clk_period = clk_period;
@@ -319,6 +377,20 @@ module dtu_tb;
       status_span     = int'($ceil(5.0 * HCLK_PERIOD / clk_period)) + 2;
       cut_okay        = 0;
       cut_error       = 0;
+      sram_required   = $test$plusargs("sram_check");
+      sram_seen       = 0;
+      sram_mapped     = 0;
+      foreach (macro_pair[j]) begin
+        macro_pair[j] = -1;
+        macro_half[j] = -1;
+      end
+      sram_writes     = 0;
+      sram_reads      = 0;
+      guard_reads     = '{0, 0};
+      guard_entries   = '{0, 0};
+      guard_exits     = '{0, 0};
+      last_read_slot  = NONE;
+      last_side       = 0;
       regs            = new();
       model           = null;
     endfunction
@@ -420,6 +492,171 @@ module dtu_tb;
         fail($sformatf("slot %0d: model phase off the polynomial by %g turn", b.slot, error));
     endfunction
 
+    // ======================================================================
+    // SRAM ports
+    // ======================================================================
+
+    // Guard side of a slot: 0 inside the bounds, 1 below, 2 above
+    function int guard_side(result_t r);
+      if (!r.guard) return 0;
+      return r.delay < 16 * D_MIN ? 1 : 2;
+    endfunction
+
+    // Port 0 at E2 of slot w. A macro's bank pair and half are learnt from
+    // its first write, and every later write must agree with them.
+    function void check_write(dtu_tb_sram_pkg::access_t a, longint w);
+      logic [15:0] word;
+      int          pair;
+      if (w < 0 || !model.history.valid_at(w)) begin
+        fail($sformatf("SRAM %0d written at the edge of slot %0d, which carries no valid word (Specification 6.1)",
+                       a.macro, w));
+        return;
+      end
+      word = model.history.data_at(w);
+      pair = int'(w & 3);
+      if (a.web !== 1'b0 || a.wmask !== 1'b1)
+        fail($sformatf("SRAM %0d port 0 at slot %0d: web0 %b wmask0 %b, expected a write", a.macro, w,
+                       a.web, a.wmask));
+      if (a.row !== 10'(w >>> 2))
+        fail($sformatf("SRAM %0d: slot %0d written at row %0d, expected %0d (Specification 6.1)", a.macro, w,
+                       a.row, 10'(w >>> 2)));
+      if (macro_pair[a.macro] < 0) macro_pair[a.macro] = pair;
+      if (macro_half[a.macro] < 0 && word[7:0] != word[15:8]) begin
+        if (a.data === word[7:0]) macro_half[a.macro] = 0;
+        else if (a.data === word[15:8]) macro_half[a.macro] = 1;
+        else fail($sformatf("SRAM %0d: slot %0d written with %h, which is neither half of %h", a.macro, w,
+                            a.data, word));
+      end
+      if (macro_pair[a.macro] != pair)
+        fail($sformatf("SRAM %0d of bank pair %0d written with slot %0d (Specification 6.1)", a.macro,
+                       macro_pair[a.macro], w));
+      else if (macro_half[a.macro] >= 0 && a.data !== word[8 * macro_half[a.macro] +: 8])
+        fail($sformatf("SRAM %0d: slot %0d written with %h, expected %h", a.macro, w, a.data,
+                       word[8 * macro_half[a.macro] +: 8]));
+      sram_writes++;
+    endfunction
+
+    // Rows of window W: pair b reads row (W >> 2) + (b < W mod 4), and pair
+    // (W + 3) mod 4 is not read
+    function string read_mismatch(longint window, bit read_seen [SRAM_MACROS],
+                                  logic [9:0] read_row [SRAM_MACROS]);
+      int o    = int'(window & 3);
+      int idle = (o + 3) & 3;
+      for (int j = 0; j < SRAM_MACROS; j++) begin
+        int         pair = macro_pair[j];
+        logic [9:0] row  = 10'((window >>> 2) + (pair < o ? 1 : 0));
+        if (pair == idle && read_seen[j])
+          return $sformatf("SRAM %0d of idle pair %0d read at row %0d", j, pair, read_row[j]);
+        if (pair != idle && !read_seen[j])
+          return $sformatf("SRAM %0d of pair %0d not read", j, pair);
+        if (pair != idle && read_row[j] !== row)
+          return $sformatf("SRAM %0d of pair %0d read row %0d, expected %0d", j, pair, read_row[j], row);
+      end
+      return "";
+    endfunction
+
+    // Port 1 at E3 of slot r, against the window that each branch reads
+    function void check_reads(longint r, bit read_seen [SRAM_MACROS], logic [9:0] read_row [SRAM_MACROS]);
+      dtu_ref_state keep [$];
+      string        why = $sformatf("model holds no result for slot %0d", r);
+      int           side;
+      foreach (model.branches[i]) begin
+        result_t res = model.branches[i].ring[r % RING];
+        string   s;
+        if (res.slot != r) continue;
+        s = read_mismatch(res.window, read_seen, read_row);
+        if (s == "") keep.push_back(model.branches[i]);
+        else if (keep.size() == 0)
+          why = $sformatf("slot %0d: %s for W = %0d (Specification 6.2, Interface 4.3) %s", r, s,
+                          res.window, model.describe(res));
+      end
+      if (keep.size() == 0) begin
+        fail(why);
+        return;
+      end
+      model.branches = keep;
+      sram_reads++;
+
+      // Entries and exits between consecutive valid slots
+      side = guard_side(keep[0].ring[r % RING]);
+      if (side != 0) guard_reads[side - 1]++;
+      if (r == last_read_slot + 1 && side != last_side) begin
+        if (side != 0) guard_entries[side - 1]++;
+        if (last_side != 0) guard_exits[last_side - 1]++;
+      end
+      last_read_slot = r;
+      last_side      = side;
+    endfunction
+
+    // Accesses made at the last rising edge: writes of the slot taken one
+    // edge before it, reads of the slot taken two edges before it
+    function void check_sram();
+      dtu_tb_sram_pkg::access_t seen [$];
+      longint     w, r;
+      int         writes;
+      bit         read_seen [SRAM_MACROS];
+      logic [9:0] read_row [SRAM_MACROS];
+
+      seen = dtu_tb_sram_pkg::accesses;
+      dtu_tb_sram_pkg::accesses.delete();
+      if (dtu_tb_sram_pkg::macros == 0) return;
+      if (!sram_seen) begin
+        sram_seen = 1;
+        if (dtu_tb_sram_pkg::macros != SRAM_MACROS)
+          fail($sformatf("the probe found %0d SRAM macros, expected %0d", dtu_tb_sram_pkg::macros, SRAM_MACROS));
+      end
+      if (!req_rst_n || reset_pending || taken_slot == NONE) return;
+
+      w      = taken_slot - 1;
+      r      = taken_slot - 2;
+      writes = 0;
+      foreach (read_seen[j]) begin
+        read_seen[j] = 0;
+        read_row[j]  = '0;
+      end
+      foreach (seen[i]) begin
+        if (seen[i].macro >= SRAM_MACROS) continue;
+        if (seen[i].at != last_clk_rise) begin
+          fail($sformatf("SRAM %0d accessed at %0.3f ns, off the rising edge of clk", seen[i].macro, seen[i].at));
+          continue;
+        end
+        if (seen[i].write) begin
+          check_write(seen[i], w);
+          writes++;
+        end else begin
+          read_seen[seen[i].macro] = 1;
+          read_row[seen[i].macro]  = seen[i].row;
+        end
+      end
+
+      if (!sram_mapped) begin
+        bit taken [4][2];
+        sram_mapped = 1;
+        foreach (macro_pair[j]) if (macro_pair[j] < 0 || macro_half[j] < 0) sram_mapped = 0;
+        if (!sram_mapped) return;
+        foreach (macro_pair[j]) begin
+          if (taken[macro_pair[j]][macro_half[j]])
+            fail($sformatf("SRAM %0d holds the same half of bank pair %0d as another", j, macro_pair[j]));
+          taken[macro_pair[j]][macro_half[j]] = 1;
+        end
+      end
+      if (w >= 0 && model.history.valid_at(w) && writes != 2)
+        fail($sformatf("slot %0d written to %0d SRAMs, expected the 2 of bank pair %0d", w, writes, w & 3));
+      if (r >= 0 && model.history.valid_at(r)) check_reads(r, read_seen, read_row);
+    endfunction
+
+    function void sram_summary();
+      if (dtu_tb_sram_pkg::macros == 0) begin
+        $display("dtu_tb: SRAM ports not checked, no probe in this build");
+        if (sram_required) fail("+sram_check asks for the SRAM port checks, but no probe is bound");
+        return;
+      end
+      if (!sram_mapped) fail("the bank pair of every SRAM was never learnt, so no read was checked");
+      $display("dtu_tb: SRAM ports: %0d writes, %0d slots of reads checked; in guard events %0d below, %0d above; entries %0d/%0d, exits %0d/%0d",
+               sram_writes, sram_reads, guard_reads[0], guard_reads[1], guard_entries[0], guard_entries[1],
+               guard_exits[0], guard_exits[1]);
+    endfunction
+
     // Runs at every falling edge of clk; the module drives the word it leaves
     function void stream_step();
       longint      k = posedges;
@@ -443,6 +680,7 @@ module dtu_tb;
         rate_clocks++;
         if (out_valid === 1'b1) rate_words++;
       end
+      check_sram();
 
       if (reset_pending && !req_rst_n) begin
         // rst_n fell after this clock's rising edge, which still took a slot
@@ -483,6 +721,7 @@ module dtu_tb;
       rst_slot0         = slot0_edge;
       slot0_edge        = NEVER;
       reset_pending     = 1;
+      last_read_slot    = NONE;
       first_valid_edge  = NEVER;
       first_output_edge = NEVER;
     endfunction
@@ -1015,8 +1254,8 @@ module dtu_tb;
       req_hresetn = 1'b1;
       -> apply_pins;
 
-      // Revision and TAPS come from ID
-      model         = new(0, 8);
+      // TAPS comes from ID, the revision from the reference package
+      model         = new(REVISION, dtu_pkg::TAPS);
       reset_pending = 1;
       read(ADDR_ID, value);
       id_value = value;
@@ -1024,10 +1263,14 @@ module dtu_tb;
       if (value[31:16] != 16'h4454 || value[15:12] != 4'd0 || value[11:8] > 4'd1 ||
           value[7:0] < 8'd6 || value[7:0] > 8'd8)
         fail($sformatf("ID %h is not 0x4454_0000 + 256 x revision + TAPS", value));
-      if (value != dtu_pkg::ID_VALUE) fail($sformatf("ID %h, package gives %h", value, dtu_pkg::ID_VALUE));
-      model = new(int'(value[11:8]), int'(value[7:0]));
+      if (value[11:8] != 4'(REVISION))
+        fail($sformatf("ID %h gives revision %0d, the bench expects %0d (Interface, table 5)", value,
+                       value[11:8], REVISION));
+      if (value[7:0] != 8'(dtu_pkg::TAPS))
+        fail($sformatf("ID %h gives TAPS %0d, the package %0d", value, value[7:0], dtu_pkg::TAPS));
+      model = new(REVISION, int'(value[7:0]));
       $display("dtu_tb: test %s, revision %s, TAPS %0d, clk %0.3f ns", test,
-               value[11:8] == 0 ? "A" : "B", value[7:0], clk_period);
+               REVISION == 0 ? "A" : "B", value[7:0], clk_period);
       sample_reset_release(clk_period / 2.0);
     endtask
 
@@ -1038,6 +1281,7 @@ module dtu_tb;
                cycles, words_checked, data_checked, words_flagged, reads_checked, commands_done,
                model == null ? 0 : model.widest);
       if (model != null) $display("dtu_tb: %s", model.branches[0].summary());
+      sram_summary();
       if (cut_okay + cut_error > 0)
         $display("dtu_tb: commands cut by a sample reset: %0d OKAY, %0d ERROR", cut_okay, cut_error);
       $display("FIGURE cycles %0d", cycles);
@@ -1131,26 +1375,80 @@ module dtu_tb;
       status_expect(ST_GUARD, 0, "after idle");
     endtask
 
-    // Both guard bounds, crossed slowly in both directions
+    // Switch about 100 slots ahead and stay hold slots past the switch
+    task switch_soon(set_t s, int hold);
+      longint at = model.slot() + 100;
+      segment_at(s, at);
+      wait_slot(at + hold);
+    endtask
+
+    // GUARD after CLEAR is set again while a guard event lasts
+    task guard_after_clear(bit level, string what);
+      clear_flags();
+      status_expect(ST_GUARD, level, what);
+    endtask
+
+    // Delay steps near one bound, each with the GUARD level that it gives
+    task guard_steps(real delays [], bit levels [], string bound);
+      foreach (delays[i]) begin
+        switch_soon(linear(delays[i], 0.0, 0.1 + 0.07 * real'(i), 0.013), 30);
+        guard_after_clear(levels[i], $sformatf("step to %0.4f samples near %s", delays[i], bound));
+      end
+    endtask
+
+    // Both guard bounds: slow crossings, switches that enter, stay and leave,
+    // sixteenth and one-sample steps, single guard slots, gaps, both resets
     task test_guard();
-      watchdog_clocks = 7000;
+      longint at;
+      watchdog_clocks = 12000;
       epoch_period = 500;
       epoch_offset = 3;
+
+      // Slowly out of the lower guard, from P = 0 after reset
       start_tracking(linear(80.0, 0.031, 0.2, 0.011));
       wait_slot(600);
       status_expect(ST_GUARD, 1, "rising through D_min");
-      clear_flags();
-      status_expect(ST_GUARD, 0, "above D_min");
-      segment_at(linear(60.0, 0.0, 0.3, -0.02), 700);
-      wait_slot(760);
-      clear_flags();
-      status_expect(ST_GUARD, 1, "held below D_min");
-      segment_at(linear(120.0, 0.0, 0.3, 0.02), 850);
-      wait_slot(900);
-      clear_flags();
-      status_expect(ST_GUARD, 0, "back above D_min");
+      guard_after_clear(0, "above D_min");
+
+      // Into the lower guard, within it and out again. The gap touches the
+      // computed windows before the exit, the held ones and the exit's own.
+      switch_soon(linear(60.0, 0.0, 0.3, -0.02), 40);
+      guard_after_clear(1, "held below D_min");
+      switch_soon(linear(40.0, 0.0, 0.35, 0.02), 20);
+      at = model.slot() + 100;
+      add_gap(at - 10, at - 7);
+      segment_at(linear(120.0, 0.0, 0.3, 0.02), at);
+      wait_slot(at + 40);
+      guard_after_clear(0, "back above D_min");
+
+      // A single guard slot at the switch slot, first without a valid word
+      at = model.slot() + 100;
+      add_gap(at, at);
+      segment_at(linear(88.0 - 1.0 / 64.0, 1.0 / 64.0, 0.4, 0.01), at);
+      wait_slot(at + 20);
+      status_expect(ST_GUARD, 0, "guard slot without a valid word");
+      switch_soon(linear(88.0 - 1.0 / 64.0, 1.0 / 64.0, 0.45, 0.01), 20);
+      status_expect(ST_GUARD, 1, "one guard slot below D_min");
+      guard_after_clear(0, "after one guard slot");
+
+      // Around D_min, where the held and the computed window differ only from 84 samples down
+      guard_steps('{89.0, 88.0, 87.9375, 88.0, 87.0, 86.0, 84.0}, '{0, 0, 1, 0, 1, 1, 1}, "D_min");
+
+      // hresetn alone, during a guard event and after one
+      fabric_reset_assert();
+      repeat (3) @(posedge hclk);
+      bus_release = 1;
+      status_expect(ST_GUARD, 1, "hresetn during a guard event");
+      switch_soon(linear(89.0, 0.0, 0.2, 0.01), 30);
+      status_expect(ST_GUARD, 1, "sticky after the guard event");
+      fabric_reset_assert();
+      repeat (3) @(posedge hclk);
+      bus_release = 1;
+      status_expect(ST_GUARD, 1, "hresetn after the guard event");
+      guard_after_clear(0, "CLEAR after hresetn");
 
       // Upper bound once the buffer holds 4,096 words
+      if (model.slot() > 4200) fail($sformatf("slot %0d: the lower bound part ran too long", model.slot()));
       segment_at(linear(32670.0, 0.031, 0.1, 0.005), 4300);
       wait_slot(4310);
       segment_at(linear(33000.0, 0.0, 0.1, 0.005), 4800);
@@ -1175,7 +1473,38 @@ module dtu_tb;
       wait_slot(5950);
       clear_flags();
       status_expect(ST_GUARD, 0, "inside the bounds again");
-      wait_slot(6100);
+
+      // Around D_max, where the held and the computed window differ from 32,685 samples up
+      guard_steps('{32679.0, 32680.0, 32680.0625, 32680.0, 32681.0, 32690.0, 32679.0},
+                  '{0, 0, 1, 0, 1, 1, 0}, "D_max");
+      switch_soon(linear(32680.0625, -1.0 / 32.0, 0.6, 0.01), 20);
+      status_expect(ST_GUARD, 1, "one guard slot above D_max");
+      guard_after_clear(0, "after one guard slot above D_max");
+
+      // From above straight to below, and back inside
+      switch_soon(linear(33000.0, 0.0, 0.2, 0.02), 30);
+      guard_after_clear(1, "above D_max again");
+      switch_soon(linear(60.0, 0.0, 0.25, 0.02), 30);
+      guard_after_clear(1, "from above to below");
+      switch_soon(linear(500.0, 0.0, 0.3, 0.02), 30);
+      guard_after_clear(0, "inside after both bounds");
+
+      // A sample reset leaves P = 0, below D_min, until a segment in range lands
+      gap_first.delete();
+      gap_last.delete();
+      sample_reset_assert(3.1);
+      repeat (8) @(posedge hclk);
+      sample_reset_release(clk_period / 2.0);
+      wait_srst_clear();
+      wait_slot(200);
+      status_expect(ST_GUARD, 1, "P = 0 after a sample reset");
+      start_tracking(linear(300.0, 0.0005, 0.2, 0.01));
+      status_expect(ST_GUARD, 0, "first segment after the sample reset");
+      wait_slot(model.slot() + 100);
+
+      if (dtu_tb_sram_pkg::macros > 0 && (guard_entries[0] == 0 || guard_entries[1] == 0 ||
+                                          guard_exits[0] == 0 || guard_exits[1] == 0))
+        fail("the SRAM reads took in no entry or no exit at one of the bounds");
     endtask
 
     // Gaps at a large delay, merges, and stretches that age out

@@ -1,0 +1,172 @@
+.. ===========================================================================
+.. testbench.rst: structure, runs and mutation results of the dtu bench
+.. ===========================================================================
+
+=================
+DTU testbench
+=================
+
+1 Design
+========
+
+``dtu_tb`` drives every port of ``dtu`` and checks what it sees there
+against a bit-exact reference model written from the DTU interface and
+register reference and the DTU block specification. The bench is one module
+with a bus functional model in a class, because Verilator inlines timed tasks
+only in classes. The model package holds the input history, the sample-domain
+state and the fabric-side registers.
+
+A command acts in the sample domain at a slot that the bench cannot know in
+advance, so the model keeps one branch for every slot at which it may have
+landed. Each output word, STATUS read, command response and snapshot read
+drops the branches that disagree with it, and a check fails only when no
+branch is left. Output words are compared on every clock (``out_valid``,
+``out_epoch``, ``out_invalid``, and ``out_data`` where it is specified), and
+the outputs must be 0 during and just after a sample-domain reset.
+
+The revision under test is the constant ``REVISION`` of the reference
+package (A = 0, B = 1). The model takes its guard behaviour from it, and the
+bench checks the revision field of ID against it.
+
+2 Runs
+======
+
+Table 1 lists the runs, which design.json gives as ``+test=NAME``. Every run
+compares every output word, ends with ``BENCH PASS`` or ``BENCH FAIL`` and
+prints ``FIGURE cycles``.
+
+============  ===========================================  ==========================================  =====================
+Run           Stimulus                                     Checks beyond the output words              Figures
+============  ===========================================  ==========================================  =====================
+workload      valid traffic, moving delay, rotating        GUARD stays 0, rate and latency             ``steady_from_ns``,
+              phase, epochs, SNAPSHOT                                                                  ``steady_to_ns``,
+                                                                                                       ``samples_per_clock``,
+                                                                                                       ``latency_clocks``
+idle          a 17,003-slot invalid stretch with the       stretch start held at 16,384 slots,         ``idle_from_ns``,
+              model running, a switch inside it            flags after the input returns               ``idle_to_ns``
+guard         both bounds (section 4)                      GUARD, ``out_invalid`` and read rows        \-
+                                                           of the revision under test
+dropouts      gaps at a delay of 20,000 samples, random    merges and drops of the stretch list        \-
+              drops, stretches that age out
+model         cubic segments with large higher terms       kept terms against the exact polynomial     worst delay and phase
+                                                                                                       error (printed)
+reset_sample  ``rst_n`` alone, in test mode, and across    SRST, LOST, responses of cut commands,      \-
+              44 command handshakes                        first slots after reset
+reset_fabric  ``hresetn`` alone and across SEGMENT and     LOST, COUNT, EPOCH, PENDING, first          \-
+              SNAPSHOT handshakes                          access after reset
+delay_steps   whole-sample and sixteenth steps, fastest    lane positions, shared and skipped          \-
+              rates both ways                              samples
+segment       future, refused, cancelled, late and         PENDING, LATE, command responses            \-
+              wrapped switches
+ahb           register map, sizes, alignment,              AHB-Lite responses and read data            \-
+              pipelining, wait states of another slave
+epoch         time-base loads, a load over an invalid      COUNT, EPOCH, switch on a loaded count      \-
+              epoch, load and switch on one slot
+mixed         twelve random segments, 2% random drops,     all of the above at random                  \-
+              random commands
+============  ===========================================  ==========================================  =====================
+
+The twelve runs are the most that sign-off allows. Together they take about
+4 s in Verilator on the RTL.
+
+3 Selection and builds
+======================
+
+A run is selected by ``+test=NAME`` (``workload`` when it is missing), and
+sign-off adds ``+period_ns`` with the ``clk`` period. An unknown name fails.
+A run fails on its own watchdog when it overruns its planned length.
+
+The SRAM port probe (``tb/dtu_tb_sram.sv``) is bound to every
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` instance, so it finds the macros in the
+RTL and in a flat gate-level netlist alike. Sign-off does not allow a
+``bind`` among the bench's own files, so design.json leaves the probe out,
+and a build that adds it after ``tb/dtu_tb.sv`` gets the port checks. With
+the probe, the bench learns the bank pair and half of each macro from its
+writes and then checks the following on every clock:
+
+- every write (row, data, and that only the pair of a valid slot is written),
+- every read of a valid slot (the rows of the window that the model reads,
+  and that the fourth pair is not read).
+
+The run prints how many slots of reads were checked, how many of them lie in
+guard events on each side, and the entries and exits seen. ``+sram_check``
+makes a build without the probe fail instead of printing that the ports were
+not checked.
+
+4 Guard bounds and revision B
+=============================
+
+The guard run covers the cases of the DTU block specification, section 13.1,
+in both revisions:
+
+- slow crossings of both bounds in both directions,
+- switches that enter, stay in and leave a guard event at the switch slot,
+  below, above and from above straight to below,
+- sixteenth and one-sample steps across each bound, where the held and the
+  computed window are the same word,
+- a single guard slot at a switch (1,407 and 522,881 sixteenths, each
+  followed by an in-range slot), first on an invalid slot, which must leave
+  GUARD clear,
+- a gap that touches the computed windows before an exit, the held windows
+  and the exit slot's own window,
+- ``hresetn`` during a guard event and after one, CLEAR during and after one,
+- a sample-domain reset, after which every valid slot lies below ``D_min``
+  until a segment in range lands.
+
+Revision A is checked for GUARD, for ``out_invalid`` from invalid stretches
+alone, and for reads at the computed window. Revision B is checked for
+GUARD, for ``out_invalid`` on every word of a held slot, and for reads held
+at a window delay of 12 words below and 4,086 words above. With the probe,
+the guard run fails unless it has checked an entry and an exit at each
+bound.
+
+Without the probe, the held read of revision B is seen only through
+``out_invalid``, GUARD and the data of the words after each exit.
+
+The patch ``eco/testbench.patch`` sets ``REVISION`` to 1. It applies with
+``patch -p1`` to a copy of the ``model`` and ``tb`` folders, and nothing else
+in the bench changes between the revisions. The bench of one revision fails
+on the RTL of the other at the ID check and at the first read of a guard
+event.
+
+5 Mutation results
+==================
+
+The sign-off mutation check caught 26 of the 30 mutants of its default draw
+over all modules, and all 20 of the control draw once the two equivalent
+ones were replaced. The four survivors in table 2 stay, because no input
+makes an output differ from the specification.
+
+======  ======================================  ========================================================
+Number  Mutant                                  Why no input reaches it
+======  ======================================  ========================================================
+1       ``dtu_align.sv:39``, ``off_q[9]``       Bit 9 is bit 4 of the window offset of lane 1, so it is
+        stuck at 0                              set only by an offset of 16 or more. The offset is
+                                                8 Dw - c[1] - 2, where 8 Dw - c[0] lies in 4 to 11 and
+                                                c[1] lies within one of c[0], so it lies in 1 to 10.
+                                                The lanes take offsets modulo 32 from delays modulo 512
+                                                sixteenths, and the delay wraps at a multiple of that,
+                                                so guard events and the wrap keep the range.
+9       ``dtu_rot_lane.sv:92``, ``level < -8``  With y at least -128 and the table at most 127 in
+        stuck at 0 (lane 6)                     magnitude, y C + 1,024 is at least -15,232, which
+                                                shifted by 11 is -8. The lower clamp is never taken,
+                                                for I or Q.
+11      ``dtu_write.sv:128``, held flag of      The flag matters only when four stretches are listed
+        entry 3 moved to entry 2 on a drop,     and the oldest is dropped. The newest starts after the
+        stuck at 0                              oldest ends, and the oldest is dropped 16,384 slots
+                                                after its end, so the newest start is younger than
+                                                16,384 slots and its flag is 0. With fewer stretches
+                                                the flag is that of an unused entry, which is cleared
+                                                when a stretch opens there.
+25      ``dtu_model.sv:100``,                   The lower bound, 16 x 88 = 1,408, is a multiple of 8,
+        ``stage_delay[2]`` stuck at 0 in the    so the comparison depends on bits 19 to 3 alone. The
+        below flag of a loaded segment          mutant is equivalent to the design.
+======  ======================================  ========================================================
+
+Mutant 1 was expected to be reached by the guard run in a guard event. That
+does not hold: the bit is never set for any input, and a copy of the RTL
+that reports it saw it in none of the twelve runs. In a guard event the
+output data are not specified in either revision, so even a reached bit
+could not be checked there. The proof in the mutation check gives up on
+mutants 9 and 11, because of the multipliers and of the 16,384-slot
+ordering, which is why they are drawn as survivors.
