@@ -284,6 +284,7 @@ module dtu_tb;
     bit     watch_checked;
     longint first_valid_edge;
     longint first_output_edge;
+    realtime last_output_ns;
     bit     rate_window;
     longint rate_clocks;
     longint rate_words;
@@ -355,6 +356,7 @@ module dtu_tb;
       drive_epoch     = 0;
       first_valid_edge  = NEVER;
       first_output_edge = NEVER;
+      last_output_ns    = 0;
       watch_slot      = NONE;
       watch_checked   = 0;
       rate_window     = 0;
@@ -676,6 +678,7 @@ module dtu_tb;
       else if (taken_slot == NONE || taken_slot < LATENCY - 1) expect_quiet("pipeline empty after reset");
       else compare_output(taken_slot - (LATENCY - 1));
       if (req_rst_n && out_valid === 1'b1 && first_output_edge == NEVER) first_output_edge = k;
+      if (out_valid === 1'b1) last_output_ns = $realtime;
       if (rate_window) begin
         rate_clocks++;
         if (out_valid === 1'b1) rate_words++;
@@ -1370,6 +1373,11 @@ module dtu_tb;
       wait_slot(4400);
       $display("FIGURE idle_from_ns %0.1f", from_ns);
       $display("FIGURE idle_to_ns %0.1f", $realtime);
+
+      // The window must start once the read side has drained
+      if (last_output_ns >= from_ns) fail("idle: a valid word left the output inside the power window");
+      $display("idle: delay 1,990.25 samples from slot 1,500; last valid word out at %0.1f ns, power window %0.1f to %0.1f ns",
+               last_output_ns, from_ns, $realtime);
 
       wait_slot(18900);
       status_expect(ST_GUARD, 0, "after idle");
