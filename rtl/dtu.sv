@@ -153,6 +153,7 @@ module dtu
   dtu_timebase u_timebase (
     .clk         (clk),
     .rst_n       (rst_clk_n),
+    .scan_en     (scan_en),
     .smp_valid   (smp_valid),
     .smp_epoch   (smp_epoch),
     .do_tload    (do_tload),
@@ -192,6 +193,7 @@ module dtu
   );
 
   logic                       rd_valid;
+  logic                       in_valid;
   logic [LANES*OFF_BITS-1:0]  lane_off;
   logic [LANES*FRAC_BITS-1:0] lane_frac;
   logic [LANES*NCO_BITS-1:0]  lane_nco;
@@ -201,6 +203,7 @@ module dtu
     .rst_n     (rst_clk_n),
     .scan_en   (scan_en),
     .enable    (rd_valid),
+    .in_valid  (in_valid),
     .dly_p     (dly_p),
     .dly_d1    (dly_d1),
     .phs_f     (phs_f),
@@ -214,7 +217,6 @@ module dtu
   // Write side and read addressing
   // ------------------------------------------------------------------------
 
-  logic                 in_valid;
   logic                 in_epoch;
   logic [SLOT_BITS-1:0] wr_ptr;
   logic [BANKS-1:0]     wr_csb;
@@ -251,6 +253,7 @@ module dtu
   dtu_addr u_addr (
     .clk          (clk),
     .rst_n        (rst_clk_n),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .dw_next      (dw_next),
     .below_next   (below_next),

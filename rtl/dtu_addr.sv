@@ -7,6 +7,7 @@ module dtu_addr
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      test_mode,
   input  logic [DW_BITS-1:0]        dw_next,
   input  logic                      below_next,
@@ -45,28 +46,45 @@ module dtu_addr
   logic [SLOT_BITS-1:0] slot_q;
   logic [ROW_SPAN-1:0]  row_base_q [BANKS];
 
-  always_ff @(posedge clk) begin
+  // The window registers matter only for a valid slot, so they take the
+  // clock only when one enters
+  logic slot_clk;
+
+  dtu_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     dw_q <= dw_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      below_q <= 1'b0;
-      above_q <= 1'b0;
       valid_q <= 1'b0;
       epoch_q <= 1'b0;
+    end else begin
+      valid_q <= in_valid;
+      epoch_q <= in_epoch;
+    end
+  end
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      below_q <= 1'b0;
+      above_q <= 1'b0;
       slot_q  <= '0;
     end else begin
       below_q <= below_next;
       above_q <= above_next;
-      valid_q <= in_valid;
-      epoch_q <= in_epoch;
       slot_q  <= wr_ptr;
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_row_base
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         row_base_q[b] <= '0;
       end else begin

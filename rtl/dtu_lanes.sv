@@ -9,6 +9,7 @@ module dtu_lanes
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic                       enable,
+  input  logic                       in_valid,
   input  logic [TERM_BITS-1:0]       dly_p,
   input  logic [TERM_BITS-1:0]       dly_d1,
   input  logic [TERM_BITS-1:0]       phs_f,
@@ -35,6 +36,29 @@ module dtu_lanes
   logic [LANES*NCO_BITS-1:0]  nco_next;
   logic [LOW_BITS-1:0]        delay_low [LANES];
 
+  // Model terms into the lane arithmetic. Between valid slots they are held
+  // at zero, so the arithmetic stops switching while the model runs on. The
+  // enable is a local copy of the E2 valid flag, registered here beside the
+  // lanes.
+  logic                 active_q;
+  logic [TERM_BITS-1:0] delay_p;
+  logic [TERM_BITS-1:0] delay_rate;
+  logic [TERM_BITS-1:0] phase_f;
+  logic [TERM_BITS-1:0] phase_rate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= in_valid;
+    end
+  end
+
+  assign delay_p    = dly_p & {TERM_BITS{active_q}};
+  assign delay_rate = dly_d1 & {TERM_BITS{active_q}};
+  assign phase_f    = phs_f & {TERM_BITS{active_q}};
+  assign phase_rate = phs_g1 & {TERM_BITS{active_q}};
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [PRODUCT_BITS-1:0] delay_product;
     logic [PRODUCT_BITS-1:0] phase_product;
@@ -44,14 +68,14 @@ module dtu_lanes
     logic [1:0]              window_word;
 
     // Lane offsets of delay and phase
-    assign delay_product = {{3{dly_d1[TERM_BITS-1]}}, dly_d1} * PRODUCT_BITS'(l);
-    assign phase_product = {{3{phs_g1[TERM_BITS-1]}}, phs_g1} * PRODUCT_BITS'(l);
+    assign delay_product = {{3{delay_rate[TERM_BITS-1]}}, delay_rate} * PRODUCT_BITS'(l);
+    assign phase_product = {{3{phase_rate[TERM_BITS-1]}}, phase_rate} * PRODUCT_BITS'(l);
     assign delay_step    = TERM_BITS'($signed(delay_product) >>> DELAY_LANE_SHIFT);
     assign phase_step    = TERM_BITS'(phase_product >> PHASE_LANE_SHIFT);
 
     // d[l] and phi[l]
-    assign delay_low[l] = LOW_BITS'((dly_p + delay_step) >> DELAY_SHIFT);
-    assign nco_next[l*NCO_BITS +: NCO_BITS] = NCO_BITS'((phs_f + phase_step) >> (TERM_BITS - NCO_BITS));
+    assign delay_low[l] = LOW_BITS'((delay_p + delay_step) >> DELAY_SHIFT);
+    assign nco_next[l*NCO_BITS +: NCO_BITS] = NCO_BITS'((phase_f + phase_step) >> (TERM_BITS - NCO_BITS));
 
     // c[l] = (d[l] + 15) >> 4 and Dw = (d[0] + 191) >> 7, low bits only
     assign lane_sample = OFF_BITS'((delay_low[l] + LOW_BITS'(15)) >> 4);

@@ -41,16 +41,40 @@ module dtu_write
     wr_data <= smp_data;
   end
 
-  // The pointer resets to all ones, so the first slot after reset is 0
+  // The pointer resets to all ones, so the first slot after reset is 0.
+  // Its upper part takes the clock only on the carry of the lower part.
+  localparam int PTR_LOW_BITS = 4;
+
+  logic [PTR_LOW_BITS-1:0]         ptr_low;
+  logic [SLOT_BITS-1:PTR_LOW_BITS] ptr_high;
+  logic                            ptr_clk;
+
+  assign wr_ptr = {ptr_high, ptr_low};
+
+  dtu_clock_gate u_ptr_gate (
+    .clk     (clk),
+    .enable  (&ptr_low),
+    .scan_en (scan_en),
+    .gclk    (ptr_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_epoch <= 1'b0;
-      wr_ptr   <= '1;
+      ptr_low  <= '1;
     end else begin
       in_valid <= smp_valid;
       in_epoch <= smp_epoch & smp_valid;
-      wr_ptr   <= wr_ptr + 1'b1;
+      ptr_low  <= ptr_low + 1'b1;
+    end
+  end
+
+  always_ff @(posedge ptr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptr_high <= '1;
+    end else begin
+      ptr_high <= ptr_high + 1'b1;
     end
   end
 
@@ -82,6 +106,7 @@ module dtu_write
   logic [STRETCHES-1:0][SLOT_BITS-1:0]  end_next;
   logic [STRETCHES-1:0]                 held_next;
   logic                                 oldest_closed;
+  logic                                 drop;
 
   assign horizon = wr_ptr - SLOT_BITS'(STRETCH_AGE);
 
@@ -125,7 +150,8 @@ module dtu_write
 
     // Drop the oldest stretch when its end reaches the horizon
     oldest_closed = (count_next > COUNT_BITS'(1)) || (count_next == COUNT_BITS'(1) && !open_next);
-    if (oldest_closed && end_next[0] == horizon) begin
+    drop          = oldest_closed && end_next[0] == horizon;
+    if (drop) begin
       for (int i = 0; i < STRETCHES - 1; i++) begin
         start_next[i] = start_next[i+1];
         end_next[i]   = end_next[i+1];
@@ -153,7 +179,20 @@ module dtu_write
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Starts and ends change only when a stretch opens, closes or is dropped
+  logic list_event;
+  logic list_clk;
+
+  assign list_event = (!in_valid && !stretch_open) || (in_valid && stretch_open) || drop;
+
+  dtu_clock_gate u_list_gate (
+    .clk     (clk),
+    .enable  (list_event),
+    .scan_en (scan_en),
+    .gclk    (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     stretch_start <= start_next;
     stretch_end   <= end_next;
   end
