@@ -3,15 +3,15 @@ Revision B: hold the read at the guard bound and flag the words
 diff -ru a/rtl/dtu_addr.sv b/rtl/dtu_addr.sv
 --- a/rtl/dtu_addr.sv
 +++ b/rtl/dtu_addr.sv
-@@ -45,8 +45,18 @@
-   logic [SLOT_BITS-1:0] slot_q;
-   logic [ROW_SPAN-1:0]  row_base_q [BANKS];
+@@ -57,8 +57,18 @@
+     .gclk    (slot_clk)
+   );
  
 +  // In a guard event the read is held at the violated bound
 +  localparam logic [DW_BITS-1:0] DW_BELOW = DW_BITS'((D_MIN + 11) >> 3);
 +  localparam logic [DW_BITS-1:0] DW_ABOVE = DW_BITS'((D_MAX + 11) >> 3);
 +
-   always_ff @(posedge clk) begin
+   always_ff @(posedge slot_clk) begin
 -    dw_q <= dw_next;
 +    if (below_next) begin
 +      dw_q <= DW_BELOW;
@@ -23,7 +23,7 @@ diff -ru a/rtl/dtu_addr.sv b/rtl/dtu_addr.sv
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -104,7 +114,7 @@
+@@ -122,7 +132,7 @@
      end else begin
        a3_valid   <= valid_q;
        a3_epoch   <= epoch_q;
