@@ -26,7 +26,12 @@ PROVE_INPUTS    = tools/eqcheck/job.yaml tools/eqcheck/prove.sh
 # ---------------------------------------------------------------------------
 
 LAYOUT_THREADS ?= 4
-LAYOUT          = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
+# Hold repair (repair_hold in the flow) keeps to the endpoints under its
+# margin. Without this option laypnr also pads endpoints that meet the
+# margin narrowly (RSZ-9495), 128 buffers in revision A's ECO stage.
+LAYOUT_HOLD     = -hold_missed_only
+LAYOUT          = DTU_HOLD_OPTIONS=$(LAYOUT_HOLD) laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
 # ---------------------------------------------------------------------------
 # Simulation (poppy)
@@ -49,3 +54,11 @@ TOOL_VERSIONS   = gatesyn --version; laypnr --version; poppy --version; eqcheck 
 # unit delay, so that a flop behind a clock gate never samples a neighbour
 # that a free clock has already changed.
 SIM_CELLS       = $(SIMULATE) -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' --top $(1)
+
+# ---------------------------------------------------------------------------
+# Equivalence verdicts (eqcheck)
+# ---------------------------------------------------------------------------
+
+# Exit status of $(PROVE) when it finds the two designs different. Any
+# other failure (no answer, refused input, crash) is not a verdict.
+PROVE_DIFFERS   = 1
