@@ -86,3 +86,16 @@ An output word leaves 11 ``clk`` cycles after the input word of the same
 slot, whatever the programmed delay, and ``out_epoch`` marks the word whose
 input slot carried ``smp_epoch``. Four stations with different delays are
 therefore aligned by their ``out_epoch`` flags alone.
+
+7 Metal density
+===============
+
+The block is not filled for metal density. Its GDS holds the cells, wires
+and macros of the layout and no fill shapes on any layer. Free sites in the
+standard-cell rows hold the kit's filler cells (``fill_1`` to ``fill_8``)
+and decap cells, which only continue the wells and supply rails of the rows.
+The block's DRC sign-off runs without the density rules.
+
+Density fill and its check therefore belong to the chip integrator at the
+top level, where the fill can take the neighbouring blocks and the chip's
+met5 straps into account.

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] detail.tcl]
 
 set start [clock seconds]
 open_stage 05_route
@@ -39,6 +40,10 @@ timing_summary routed $summary
 # scan enables, so the ordinary margin is enough here
 set eco_slew_margin   10
 set setup_margin      0.10
+
+# Sign-off extracts with the same minimum RC rules at the fast corner, and
+# still reads up to 0.042 ns less hold slack than this stage at the
+# endpoints under 0.3 ns
 set hold_margin       0.05
 
 # Every cell that the repairs keep as it was is LOCKED for the legalizer,
@@ -55,7 +60,8 @@ release_test_ports
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 hold_test_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_endpoint_report $report_dir/hold_eco_before.tsv
+repair_hold $hold_margin
 
 set locked {}
 set changed 0
@@ -81,37 +87,13 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 puts "eco: repaired after [expr {[clock seconds] - $start}] s"
 
 # ---------------------------------------------------------------------------
-# Detailed route and antennas
+# Detailed route and fill
 # ---------------------------------------------------------------------------
 
-set diode_cell        sky130_fd_sc_hd__diode_2
-set antenna_margin    30
-
-# Rerouted long nets can break the antenna rule again, and each repair
-# needs another detailed route
-for {set pass 1} {$pass <= 3} {incr pass} {
-    detailed_route -output_drc $report_dir/eco_drc.rpt \
-        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-    set antenna_count [check_antennas]
-    puts "eco: detailed route pass $pass, $antenna_count antenna violations"
-    if {$antenna_count == 0} break
-    repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-}
-
-set report [open $report_dir/eco_drc.rpt]
-set drc_count [regexp -all -line {^violation type} [read $report]]
-close $report
+set drc_count [route_detail eco]
 puts "eco: detailed route after [expr {[clock seconds] - $start}] s, $drc_count violations"
 
-# ---------------------------------------------------------------------------
-# Fill
-# ---------------------------------------------------------------------------
-
-set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-
-filler_placement $filler_cells
-global_connect
-check_placement
+place_fill
 
 # ---------------------------------------------------------------------------
 # Checks and timing
@@ -126,6 +108,7 @@ close $out
 
 read_routed_parasitics 06_eco
 timing_summary eco $summary
+hold_endpoint_report $report_dir/hold_eco_after.tsv
 clock_summary eco $summary
 report_clock_skew                                                            > $report_dir/eco_timing.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew capacitance fanout} >> $report_dir/eco_timing.rpt

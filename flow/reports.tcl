@@ -49,6 +49,57 @@ proc timing_summary {stage file} {
 }
 
 # ---------------------------------------------------------------------------
+# Hold slack by endpoint
+# ---------------------------------------------------------------------------
+
+# One line an endpoint: its name and its hold slack in every scene, in ns,
+# worst first by the fast scene of func. An endpoint that a scene does not
+# time gets a dash.
+proc hold_endpoint_report {file} {
+    set names [scene_names]
+    set slack [dict create]
+    foreach name $names {
+        with_output_to_variable report [list report_checks -path_delay min -scenes $name \
+            -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4]
+        foreach line [split $report \n] {
+            if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((MET|VIOLATED)\)} $line -> pin value]} continue
+            if {[dict exists $slack $pin $name] && [dict get $slack $pin $name] <= $value} continue
+            dict set slack $pin $name $value
+        }
+    }
+    if {![dict size $slack]} {
+        error "hold_endpoint_report: no endpoint read from report_checks"
+    }
+
+    set rows {}
+    dict for {pin values} $slack {
+        set row [list $pin]
+        foreach name $names {
+            lappend row [expr {[dict exists $values $name] ? [dict get $values $name] : "-"}]
+        }
+        lappend rows $row
+    }
+    set key [expr {"fast" in $names ? [lsearch $names fast] + 1 : 1}]
+    set rows [lsort -command [list compare_slack $key] $rows]
+
+    set out [open $file w]
+    puts $out [join [concat endpoint $names] \t]
+    foreach row $rows {
+        puts $out [join $row \t]
+    }
+    close $out
+    puts "hold: [dict size $slack] endpoints in $file"
+}
+
+proc compare_slack {index left right} {
+    set a [lindex $left $index]
+    set b [lindex $right $index]
+    if {$a eq "-"} { set a 1e9 }
+    if {$b eq "-"} { set b 1e9 }
+    return [expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}]
+}
+
+# ---------------------------------------------------------------------------
 # Clock summary
 # ---------------------------------------------------------------------------
 
@@ -173,6 +224,18 @@ proc hold_test_ports {} {
         }
     }
     set_mode func
+}
+
+# ---------------------------------------------------------------------------
+# Hold repair
+# ---------------------------------------------------------------------------
+
+# Only endpoints under the margin are repaired. The router may also pad
+# endpoints that meet the margin narrowly, and the option that stops this
+# comes from the tool settings as DTU_HOLD_OPTIONS.
+proc repair_hold {margin} {
+    set options [expr {[info exists ::env(DTU_HOLD_OPTIONS)] ? $::env(DTU_HOLD_OPTIONS) : ""}]
+    repair_timing -hold -hold_margin $margin {*}$options
 }
 
 # ---------------------------------------------------------------------------

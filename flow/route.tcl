@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] detail.tcl]
 
 set start [clock seconds]
 open_stage 04_cts
@@ -52,12 +53,14 @@ timing_summary global $summary
 
 # Sign-off reads port paths up to 0.12 ns worse than the flow, because its
 # own reading of the SDC picks another register as the mean clock arrival.
-# The fast scenes are estimated with the maximum RC values, which flatter
-# hold by about 0.07 ns against extraction. Each extra 10 ps of hold at the
-# scan and sample inputs costs about 25 ps of setup on the same paths, so
-# the hold margin covers that error and little more.
 set setup_margin      0.30
-set hold_margin       0.13
+
+# At the fast corner sign-off reads up to 0.046 ns less hold slack than
+# these estimates at 99% of the endpoints under 0.3 ns, and 0.103 ns at
+# the worst one. The margin covers the first figure, and the ECO stage
+# repairs the rest on extracted wires. Each extra 10 ps of hold at the
+# scan and sample inputs costs about 25 ps of setup on the same paths.
+set hold_margin       0.05
 
 # The detailed router's detours add load that the global routes do not show
 set route_slew_margin 30
@@ -72,22 +75,21 @@ repair_timing -setup -setup_margin $setup_margin
 release_test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 hold_test_ports
-repair_timing -hold -hold_margin $hold_margin
+hold_endpoint_report $report_dir/hold_route_before.tsv
+repair_hold $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 timing_summary repaired $summary
+hold_endpoint_report $report_dir/hold_route_repaired.tsv
 clock_summary repaired $summary
 puts "route: repaired after [expr {[clock seconds] - $start}] s"
 
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
-
-set diode_cell        sky130_fd_sc_hd__diode_2
-set antenna_margin    30
 
 repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
 check_antennas -report_file $report_dir/antenna_global.rpt
@@ -122,34 +124,13 @@ insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
 global_connect
 
 # ---------------------------------------------------------------------------
-# Detailed route
+# Detailed route and fill
 # ---------------------------------------------------------------------------
 
-# Eight threads when the machine has room for them
-set stage_threads [thread_count]
-set load [lindex [split [string trim [exec cat /proc/loadavg]]] 0]
-set route_threads [expr {$load < 6.0 ? 8 : $stage_threads}]
-set_thread_count $route_threads
-puts "route: detailed route on $route_threads threads, load $load"
-
-detailed_route -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-set_thread_count $stage_threads
-
-set report [open $report_dir/route_drc.rpt]
-set drc_count [regexp -all -line {^violation type} [read $report]]
-close $report
+set drc_count [route_detail route]
 puts "route: detailed route after [expr {[clock seconds] - $start}] s, $drc_count violations"
 
-# ---------------------------------------------------------------------------
-# Fill
-# ---------------------------------------------------------------------------
-
-set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-
-filler_placement $filler_cells
-global_connect
-check_placement
+place_fill
 
 # ---------------------------------------------------------------------------
 # Checks and timing
@@ -167,6 +148,7 @@ set rc_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 
 read_routed_parasitics 05_route
 timing_summary routed $summary
+hold_endpoint_report $report_dir/hold_route_after.tsv
 clock_summary routed $summary
 report_clock_skew                                                            > $report_dir/route_timing.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew capacitance fanout} >> $report_dir/route_timing.rpt

@@ -5,10 +5,16 @@
 design  = "design.json"
 patience = 3
 
+# The layout folders can be pointed elsewhere (-D flow=... -D synth=...)
+# to measure a trial layout with the same settings
+[vars]
+synth = "build/synth"
+flow  = "build/flow"
+
 [files]
-synth = "build/synth/dtu.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$synth/dtu.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
