@@ -97,9 +97,48 @@ set clock_pin_slew    0.22
 # derate. It holds for the tree alone: the mode constraints replace it.
 set_max_transition -clock_path $clock_pin_slew [all_clocks]
 
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells
-puts "cts: trees built after [expr {[clock seconds] - $start}] s"
+# The clock gates of clk sit in a cluster under the pin, so that the part
+# of the tree that runs in idle stops at the cluster instead of reaching
+# each gate across the die. The tree builder then builds one balanced tree
+# through them. Gates held by a fence leave it.
+set cluster_columns   8
+set cluster_pitch_x   10.58
+set cluster_pitch_y   2.72
+
+proc is_clock_gate {master} {
+    foreach pattern $::clock_gate_masters {
+        if {[string match $pattern [$master getName]]} { return 1 }
+    }
+    return 0
+}
+
+if {$clock_gate_cluster == 2} {
+    set bterm [$block findBTerm clk]
+    set box   [$bterm getBBox]
+    set core  [$block getCoreArea]
+    set cluster_x [expr {([$box xMin] + [$box xMax]) / 2 - [dbu [expr {$cluster_columns * $cluster_pitch_x / 2}]]}]
+    set cluster_y [expr {[$core yMax] - [dbu $cluster_pitch_y]}]
+    set moved 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_clock_gate [$inst getMaster]]} continue
+        if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+        $inst setLocation [expr {$cluster_x + ($moved % $cluster_columns) * [dbu $cluster_pitch_x]}] \
+                          [expr {$cluster_y - ($moved / $cluster_columns) * [dbu $cluster_pitch_y]}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    detailed_placement
+    puts "cts: $moved clk gates in the cluster under the pin"
+}
+
+if {$clock_gate_cluster == 1} {
+    source [file join [file dirname [info script]] clock_cluster.tcl]
+} else {
+    estimate_parasitics -placement
+    clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells
+    puts "cts: trees built after [expr {[clock seconds] - $start}] s"
+}
 
 # ---------------------------------------------------------------------------
 # Scan enable tree

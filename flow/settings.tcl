@@ -180,3 +180,13 @@ set fill_masters           {sky130_fd_sc_hd__fill_* sky130_ef_sc_hd__fill_*}
 set keepout_masters        {sky130_fd_sc_hd__conb_1}
 set chain_balance          2
 
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# 2: clk gates in a cluster under the pin, one tree built through them
+# (DTU specification, section 8.1); 1: the same cluster for every clock,
+# a tree for each gate and delay cells to balance them (runs 08 and 10,
+# not kept); 0: one tree a clock around the gates where placement left them
+set clock_gate_cluster     2
