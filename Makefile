@@ -124,9 +124,9 @@ endef
 $(eval $(call stage_rule,01_floorplan,$(NETLIST)))
 $(eval $(call stage_rule,02_pdn,$(FLOW_DIR)/01_floorplan.odb))
 $(eval $(call stage_rule,03_place,$(FLOW_DIR)/02_pdn.odb))
-$(eval $(call stage_rule,04_cts,$(FLOW_DIR)/03_place.odb flow/reports.tcl))
-$(eval $(call stage_rule,05_route,$(FLOW_DIR)/04_cts.odb flow/reports.tcl))
-$(eval $(call stage_rule,06_eco,$(FLOW_DIR)/05_route.odb flow/reports.tcl))
+$(eval $(call stage_rule,04_cts,$(FLOW_DIR)/03_place.odb flow/reports.tcl flow/clock_cluster.tcl))
+$(eval $(call stage_rule,05_route,$(FLOW_DIR)/04_cts.odb flow/reports.tcl flow/detail.tcl))
+$(eval $(call stage_rule,06_eco,$(FLOW_DIR)/05_route.odb flow/reports.tcl flow/detail.tcl))
 $(eval $(call stage_rule,07_finish,$(FLOW_DIR)/06_eco.odb scripts/merge_gds.py flow/picture.tcl))
 
 # The finish stage also writes the DEF, netlists, GDS and picture for sign-off
@@ -221,6 +221,23 @@ $(REPORT_DIR)/timing_func.summary $(REPORT_DIR)/timing_shift.summary &: $(STAMP_
 
 timing: $(REPORT_DIR)/timing_func.summary $(REPORT_DIR)/timing_shift.summary
 	@cat $^
+
+# Insertion delay, skew and tree size of each clock at both corners, on
+# extracted wires once the stage is routed. CLOCK_REPORT_DIR may lie
+# outside FLOW_DIR, so that a finished layout is only read.
+CLOCK_STAGE      ?= 06_eco
+CLOCK_REPORT_DIR ?= $(REPORT_DIR)
+
+.PHONY: clock-report
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@for corner in slow fast; do \
+	    log=$(CLOCK_REPORT_DIR)/clock_$(CLOCK_STAGE)_$$corner.log; \
+	    DTU_FLOW_DIR=$(FLOW_DIR) DTU_STAGE=$(CLOCK_STAGE) DTU_CORNER=$$corner DTU_CLOCK_DIR=$(CLOCK_REPORT_DIR) \
+	        $(LAYOUT) -log $$log flow/clock_report.tcl > /dev/null || { tail -20 $$log; exit 1; }; \
+	    cat $(CLOCK_REPORT_DIR)/clock_$(CLOCK_STAGE)_$$corner.rpt; echo; \
+	done
 
 $(PLACED_PICTURE): $(STAMP_DIR)/picture.sha256
 	DTU_PICTURE_DEF=$(PLACED_DEF) DTU_PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -318,15 +335,19 @@ ci: ci-function ci-layout ci-checks
 
 FINAL_NETLIST := $(FLOW_DIR)/dtu_final.v
 
-.PHONY: signoff signoff-run idle-power idle-ratio idle-ratio-selftest scan-shift-final own-checks
+.PHONY: signoff signoff-run signoff-revb idle-ratio idle-ratio-selftest scan-shift-final own-checks own-checks-revb handoff-revb
 
 $(FINAL_NETLIST): $(FLOW_DIR)/final.gds ;
 
 # The sign-off command on revision A, then its power check over the idle
 # stretch, which the idle ratio compares with full load
 signoff-run: gds
-	signoff run signoff/dtu.toml || true
+	signoff run signoff/dtu.toml --record || true
 	signoff run signoff/dtu_idle.toml --only power --out build/signoff/dtu-idle || true
+
+# The sign-off command on revision B, the ECO on revision A's routed block
+signoff-revb: revb-eco
+	signoff run signoff/dtu_b.toml --record || true
 
 idle-ratio:
 	python3 scripts/idle_ratio.py
@@ -342,12 +363,29 @@ scan-shift-final: $(FINAL_NETLIST)
 
 own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-ratio-selftest
 
-# Verdicts are read from the reports: the sign-off command's last line, and
-# each own check's exit status.
-signoff: signoff-run
-	$(MAKE) handoff
-	$(MAKE) own-checks
-	@python3 -c "import json,sys; v=json.load(open('build/signoff/dtu/report.json'))['verdict']; print('sign-off verdict:', v); sys.exit(v != 'PASS')"
+own-checks-revb: revb-count revb-count-selftest revb-equiv revb-equiv-reva revb-scan-shift revb-xcheck
+
+# Hand-off views of revision B, from its ECO database and its sign-off
+# parasitics. The ECO stage's results are taken as they are.
+REVB_HANDOFF_DIR := build/views_b
+
+handoff-revb: revb-eco
+	$(MAKE) handoff FLOW_DIR=$(REVB_FLOW) HANDOFF_DIR=$(REVB_HANDOFF_DIR) SIGNOFF_NAME=dtu-b \
+	    STAMP_DIR=$(REVB_DIR)/stamps -o $(REVB_FLOW)/07_finish.odb -o $(REVB_FLOW)/final.gds
+
+# Both revisions from a clean checkout. Every step runs, and the verdicts
+# are read at the end from the reports: the sign-off command's last line
+# for each revision, and each own check's exit status.
+signoff: signoff-run signoff-revb
+	@status=0; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-revb || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-revb || status=1; \
+	for name in dtu dtu-b; do \
+	    python3 -c "import json,sys; v=json.load(open('build/signoff/$$name/report.json'))['verdict']; print('sign-off verdict $$name:', v); sys.exit(v != 'PASS')" || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Hand-off views of the block
@@ -356,7 +394,8 @@ signoff: signoff-run
 HANDOFF_DIR       := build/views
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
-SIGNOFF_SPEF      := $(wildcard build/signoff/$(TOP)/parasitics/*.spef)
+SIGNOFF_NAME      ?= $(TOP)
+SIGNOFF_SPEF      := $(wildcard build/signoff/$(SIGNOFF_NAME)/parasitics/*.spef)
 TYPICAL_SRAM_LIB  := $(VIEW_DIR)/$(SRAM)_typical.lib
 
 HANDOFF_TIMING    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
@@ -368,6 +407,7 @@ HANDOFF_LOG       := $(HANDOFF_DIR)/logs
 $(eval $(call stamp_rule,handoff,flow/views.tcl $(FLOW_SHARED) $(TYPICAL_SRAM_LIB) $(FLOW_DIR)/07_finish.odb $(SIGNOFF_SPEF),views))
 
 view_session = mkdir -p $(HANDOFF_LOG) && DTU_FLOW_DIR=$(FLOW_DIR) DTU_HANDOFF_DIR=$(HANDOFF_DIR) DTU_VIEW=$(1) \
+    DTU_SIGNOFF_DIR=build/signoff/$(SIGNOFF_NAME) \
     $(LAYOUT) -log $(HANDOFF_LOG)/$(1).log flow/views.tcl > /dev/null || { tail -20 $(HANDOFF_LOG)/$(1).log; exit 1; }
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
@@ -408,3 +448,151 @@ $(HANDOFF_DIR)/views.pass: $(HANDOFF_VIEWS) flow/views_abstract_check.tcl flow/v
 .PHONY: handoff
 
 handoff: $(HANDOFF_DIR)/views.pass
+
+# ---------------------------------------------------------------------------
+# Revision B
+# ---------------------------------------------------------------------------
+
+# Revision B is a functional ECO on revision A's signed-off routed block.
+# REVA_DIR names the flow folder of that block, which is read and never
+# written. REVB_BASE holds the rtl, tb and model folders that the patches
+# apply to, and must be the sources that built REVA_DIR.
+REVA_DIR         ?= $(FLOW_DIR)
+REVB_BASE        ?= .
+REVB_DIR         := build/revb
+REVB_SRC         := $(REVB_DIR)/src
+REVB_RTL_PATCH   ?= eco/rtl.patch
+REVB_BENCH_PATCH ?= eco/testbench.patch
+REVB_DESIGN      := $(REVB_DIR)/design.json
+REVB_RTL         := $(addprefix $(REVB_SRC)/,$(RTL))
+REVB_SYNTH_DIR   := $(REVB_DIR)/synth
+REVB_NETLIST     := $(REVB_SYNTH_DIR)/$(TOP).v
+REVB_FLOW        := $(REVB_DIR)/flow
+REVB_FINAL       := $(REVB_FLOW)/$(TOP)_final.v
+REVB_SOURCES     := $(shell find $(addprefix $(REVB_BASE)/,rtl tb model) -type f 2>/dev/null | sort)
+
+.PHONY: revb-src revb-synth
+
+# Sources
+$(eval $(call stamp_rule,revb-src,$(REVB_SOURCES) $(wildcard $(REVB_RTL_PATCH) $(REVB_BENCH_PATCH)),patch -p1))
+
+# The RTL patch must be there, the bench patch may follow later. Patches
+# must apply exactly, without fuzz.
+$(REVB_SRC)/sources.sha256: $(STAMP_DIR)/revb-src.sha256
+	@test -f $(REVB_RTL_PATCH) || { echo "revb-src: no $(REVB_RTL_PATCH)"; exit 1; }
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r $(addprefix $(REVB_BASE)/,rtl tb model) $(REVB_SRC)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(REVB_SRC) -i $(abspath $(REVB_RTL_PATCH))
+	@if [ -f $(REVB_BENCH_PATCH) ]; then \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(REVB_SRC) -i $(abspath $(REVB_BENCH_PATCH)) || exit 1; \
+	else echo "revb-src: no $(REVB_BENCH_PATCH), bench and model as in revision A"; fi
+	python3 -c 'import json, sys; fix = lambda v: {k: fix(x) for k, x in v.items()} if isinstance(v, dict) else \
+	    [fix(x) for x in v] if isinstance(v, list) else sys.argv[2] + "/" + v \
+	    if isinstance(v, str) and v.split("/")[0] in ("rtl", "tb", "model") else v; \
+	    json.dump(fix(json.load(open(sys.argv[1]))), open(sys.argv[3], "w"), indent=2)' design.json $(REVB_SRC) $(REVB_DESIGN)
+	cd $(REVB_SRC) && find rtl tb model -type f | sort | xargs sha256sum > sources.sha256
+
+$(REVB_DESIGN) $(REVB_RTL): $(REVB_SRC)/sources.sha256 ;
+
+revb-src: $(REVB_SRC)/sources.sha256
+
+# Synthesis, with the script of revision A
+$(eval $(call stamp_rule,revb-synth,$(REVB_SRC)/sources.sha256 $(CONSTRAINTS) $(SYNTH_INPUTS),effort $(SYNTH_EFFORT)))
+
+$(REVB_NETLIST): $(STAMP_DIR)/revb-synth.sha256
+	@mkdir -p $(REVB_SYNTH_DIR)
+	$(SYNTHESIZE) $(REVB_SYNTH_DIR) $(SDC_FUNC) $(REVB_RTL) > $(REVB_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(REVB_SYNTH_DIR)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(REVB_SYNTH_DIR)/synth.log
+
+revb-synth: $(REVB_NETLIST)
+
+# Revision A's files are hashed into stamps of revision B and are never
+# prerequisites, so that make cannot rebuild revision A from here.
+# $(1): stamp name, $(2): files of revision A, $(3): command words
+define reva_stamp
+$(REVB_DIR)/stamps/$(1).sha256: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) || exit 1; echo '$(3)'; } > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+REVA_NETLIST     := $(REVA_DIR)/$(TOP)_final.v
+REVA_VIEWS       := $(addprefix $(REVA_DIR)/views/$(SRAM),.lef _slow.lib _fast.lib)
+REVB_ECO_DIR     := $(REVB_DIR)/eco
+REVB_PATCH       := $(REVB_ECO_DIR)/eco_patch.tcl
+REVB_CELL_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: revb-patch revb-eco
+
+$(eval $(call reva_stamp,reva-netlist,$(REVA_NETLIST) $(REVA_VIEWS),netlist))
+$(eval $(call reva_stamp,reva-layout,$(REVA_DIR)/07_finish.odb $(REVA_DIR)/06_eco_slow.spef $(REVA_DIR)/06_eco_fast.spef $(REVA_VIEWS),layout))
+
+# Functional patch: B's changed cones in A's terms
+$(REVB_PATCH): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_NETLIST) scripts/eco_patch.py
+	@mkdir -p $(REVB_ECO_DIR)
+	python3 scripts/eco_patch.py $(REVA_NETLIST) $(REVB_NETLIST) \
+	    --liberty $(REVB_CELL_LIB) --liberty $(REVA_DIR)/views/$(SRAM)_slow.lib \
+	    --tcl $@ --points $(REVB_ECO_DIR)/points.txt --report $(REVB_ECO_DIR)/eco_patch.txt
+
+revb-patch: $(REVB_PATCH)
+
+# ECO stage on A's routed database, into B's own flow folder
+$(REVB_FLOW)/07_finish.odb: $(REVB_DIR)/stamps/reva-layout.sha256 $(REVB_PATCH) flow/eco_b.tcl \
+        flow/settings.tcl flow/common.tcl flow/reports.tcl flow/detail.tcl $(CONSTRAINTS) scripts/merge_gds.py
+	@mkdir -p $(REVB_FLOW)
+	DTU_FLOW_DIR=$(REVB_FLOW) DTU_REVA_DIR=$(REVA_DIR) DTU_ECO_PATCH=$(REVB_PATCH) \
+	    DTU_ECO_POINTS=$(REVB_ECO_DIR)/points.txt \
+	    $(LAYOUT) -log $(REVB_FLOW)/eco_b.log flow/eco_b.tcl
+
+$(REVB_FLOW)/final.def $(REVB_FLOW)/final.gds $(REVB_FINAL): $(REVB_FLOW)/07_finish.odb ;
+
+revb-eco: $(REVB_FLOW)/07_finish.odb
+	@cat $(REVB_FLOW)/reports/eco_b.summary
+
+# Cells added, removed, resized and moved against revision A. Over the
+# budget the excess goes on the sign-off pending list.
+REVB_COUNT_CASE := tests/cases/eco_count_moved.sed
+
+.PHONY: revb-count revb-count-selftest
+
+revb-count: $(REVB_FLOW)/final.def
+	python3 scripts/eco_count.py $(REVA_DIR)/final.def $(REVB_FLOW)/final.def \
+	    --list $(REVB_FLOW)/reports/eco_cells.txt --pending signoff/pending
+
+# The case moves 200 cells of revision A's own DEF, which must fail the
+# count without touching the pending list
+revb-count-selftest:
+	@mkdir -p $(REVB_DIR)/selftest
+	sed -f $(REVB_COUNT_CASE) $(REVA_DIR)/final.def > $(REVB_DIR)/selftest/eco_count_moved.def
+	@if python3 scripts/eco_count.py $(REVA_DIR)/final.def $(REVB_DIR)/selftest/eco_count_moved.def \
+	        --pending $(REVB_DIR)/selftest/pending > $(REVB_DIR)/selftest/eco_count.log 2>&1; then \
+	    echo "eco count: moved cells not detected"; exit 1; \
+	else grep -h 'over the limit' $(REVB_DIR)/selftest/eco_count.log; echo "eco count: moved cells detected"; fi
+
+# Equivalence of B's final netlist with B's RTL, and the same proof on
+# revision A's final netlist, which must find the change
+.PHONY: revb-equiv revb-equiv-reva
+
+revb-equiv: $(REVB_FINAL) $(REVB_NETLIST)
+	@mkdir -p $(REVB_DIR)/equiv
+	$(PROVE) $(REVB_FINAL) $(REVB_SYNTH_DIR)/stages $(REVB_DIR)/equiv/final $(REVB_RTL) \
+	    > $(REVB_DIR)/equiv/final.log 2>&1 || { tail -20 $(REVB_DIR)/equiv/final.log; exit 1; }
+	@$(PROVE_SUMMARY) $(REVB_DIR)/equiv/final.log
+
+revb-equiv-reva: $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_NETLIST)
+	@mkdir -p $(REVB_DIR)/equiv
+	@$(PROVE) $(REVA_NETLIST) $(REVB_SYNTH_DIR)/stages $(REVB_DIR)/equiv/reva $(REVB_RTL) \
+	    > $(REVB_DIR)/equiv/reva.log 2>&1; status=$$?; \
+	$(PROVE_SUMMARY) $(REVB_DIR)/equiv/reva.log; \
+	if [ $$status -eq $(PROVE_DIFFERS) ]; then echo "revision A against B's RTL: change detected"; \
+	else echo "revision A against B's RTL: change not detected (status $$status)"; exit 1; fi
+
+# Scan chains and the four-state reset check on B's final netlist
+.PHONY: revb-scan-shift revb-xcheck
+
+revb-scan-shift: $(REVB_FINAL)
+	@$(call scan_shift,$(REVB_FINAL),$(REVB_DIR)/scan)
+
+revb-xcheck: $(REVB_FINAL)
+	@echo "Netlist $(REVB_FINAL)"; $(call reset_x,$(REVB_DIR)/xcheck,$(REVB_FINAL))

@@ -27,7 +27,7 @@ set rc_rules(slow)         $rules_dir/rules.openrcx.sky130A.max.calibre
 set rc_rules(typical)      $rules_dir/rules.openrcx.sky130A.nom.calibre
 set rc_rules(fast)         $rules_dir/rules.openrcx.sky130A.min.calibre
 
-set signoff_parasitics     build/signoff/$design/parasitics
+set signoff_parasitics     [expr {[info exists ::env(DTU_SIGNOFF_DIR)] ? $::env(DTU_SIGNOFF_DIR) : "build/signoff/$design"}]/parasitics
 
 # ---------------------------------------------------------------------------
 # Abstract
