@@ -596,6 +596,77 @@ class Patch:
             order.pop()
         return self.reused.get(net) or self.created[net]
 
+    def one_cell_nets(self, new_net, depth=5, limit=200):
+        """B nets near the top of new_net's cone that one copied cell gives
+        from nets of A, as candidate selects."""
+        found = {}
+        frontier = [new_net]
+        seen = {new_net}
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                driver = self.new.driver.get(net)
+                if driver is None or driver[0] in ("port", "assign"):
+                    continue
+                instance = self.new.netlist.instances[driver[0]]
+                cell = self.new.cells[instance.cell]
+                if self.new.is_leaf_cell(cell):
+                    continue
+                for pin in cell.inputs:
+                    source = instance.pins.get(pin)
+                    if source in (None, 0, 1) or source in seen:
+                        continue
+                    seen.add(source)
+                    following.append(source)
+            for net in following:
+                value = self.new_free.net(net)
+                ones = popcount(value)
+                if value in self.by_value or min(ones, self.width - ones) < self.min_ones:
+                    continue
+                driver = self.new.driver.get(net)
+                if driver is None or driver[0] in ("port", "assign"):
+                    continue
+                instance = self.new.netlist.instances[driver[0]]
+                cell = self.new.cells[instance.cell]
+                if self.new.is_leaf_cell(cell):
+                    continue
+                inputs = [instance.pins.get(pin) for pin in cell.inputs]
+                if all(source in (0, 1) or source in self.reused or source in self.created
+                       or self.new_free.net(source) in self.by_value for source in inputs if source is not None):
+                    found.setdefault(value, net)
+                if len(found) >= limit:
+                    return found
+            frontier = following
+        return found
+
+    def register_leaves(self, new_net, limit=64):
+        """Registers and ports in new_net's cone that have an equal net in
+        A, nearest first, with their values and A nets."""
+        leaves = []
+        frontier = [new_net]
+        seen = {new_net}
+        while frontier and len(leaves) < limit:
+            following = []
+            for net in frontier:
+                driver = self.new.driver.get(net)
+                if driver is None:
+                    continue
+                if driver[0] in ("port", "assign") or self.new.is_leaf_cell(
+                        self.new.cells[self.new.netlist.instances[driver[0]].cell]):
+                    value = self.new_free.net(net)
+                    if value in self.by_value:
+                        leaves.append((value, self.choose(self.by_value[value])))
+                    continue
+                instance = self.new.netlist.instances[driver[0]]
+                for pin in self.new.cells[instance.cell].inputs:
+                    source = instance.pins.get(pin)
+                    if source in (None, 0, 1) or source in seen:
+                        continue
+                    seen.add(source)
+                    following.append(source)
+            frontier = following
+        return leaves[:limit]
+
     def resubstitute(self, new_net, old_net, library, near=""):
         """One cell that gives B's function from the old one and at most two
         nets of A that select where it changes, where such a cell exists."""
@@ -608,12 +679,28 @@ class Patch:
 
         # The first select must meet the change, with B's function constant
         # where it is set; the second does the same where the first is clear.
+        # Besides nets of A, a net of B that one copied cell gives may
+        # select, and so may an OR or AND of two registers of the cone
+        extra = [(value, ("copy", net)) for value, net in self.one_cell_nets(new_net).items()]
+        known = set(self.by_value) | {value for value, _ in extra}
+        leaves = self.register_leaves(new_net)
+        for first in range(len(leaves)):
+            for second in range(first + 1, len(leaves)):
+                (value_a, net_a), (value_b, net_b) = leaves[first], leaves[second]
+                for kind, value in (("or", value_a | value_b), ("and", value_a & value_b)):
+                    ones = popcount(value)
+                    if value in known or min(ones, self.width - ones) < self.min_ones:
+                        continue
+                    known.add(value)
+                    extra.append((value, ("gate", kind, net_a, net_b)))
+
         def selects_within(region):
             scored = []
-            for value, nets in self.by_value.items():
+            pool = [(value, self.choose(nets, near)) for value, nets in self.by_value.items()] + extra
+            for value, chosen in pool:
                 inside = value & region
                 if inside & change and (target & inside == 0 or target & inside == inside):
-                    scored.append((-popcount(inside & change), -popcount(value), value, self.choose(nets, near)))
+                    scored.append((-popcount(inside & change), -popcount(value), value, chosen))
             scored.sort(key=lambda item: item[:2])
             return [(net, value) for _, _, value, net in scored[:self.select_limit]]
 
@@ -672,13 +759,24 @@ class Patch:
                         found = self.match_cell(tuple(nets), flipped, library)
                         if found:
                             master, pins = found
+                            def materialize(net):
+                                if isinstance(net, tuple) and net[0] == "copy":
+                                    return self.net_for(net[1])
+                                if isinstance(net, tuple) and net[0] == "gate":
+                                    master = f"sky130_fd_sc_hd__{net[1]}2_1"
+                                    return self.add_cell(master, f"{net[1]} of A nets {net[2]}, {net[3]}",
+                                                         {"A": net[2], "B": net[3], "X": None})
+                                return net
                             for pin, net in pins.items():
                                 if net == "old":
                                     pins[pin] = old_net
                                 elif isinstance(net, tuple) and net[0] == "invert":
-                                    pins[pin] = self.add_cell(self.inverter, f"A net {net[1]} inverted",
-                                                              {"A": net[1], "Y": None})
-                            selects = [net if not isinstance(net, tuple) else net[1] for net in nets]
+                                    source = materialize(net[1])
+                                    pins[pin] = self.add_cell(self.inverter, f"net {source} inverted",
+                                                              {"A": source, "Y": None})
+                                else:
+                                    pins[pin] = materialize(net)
+                            selects = [str(net) if not isinstance(net, tuple) else " ".join(map(str, net[1:])) for net in nets]
                             return self.add_cell(master, f"B net {new_net} from old net {old_net} "
                                                          f"and select {', '.join(selects)}", pins)
         return None
