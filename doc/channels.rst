@@ -84,3 +84,18 @@ The central channel came out at 157 um instead of the planned 277 um,
 because the core was sized from the measured cell area. The first global
 route found its met1 the most crowded layer (run 02); the clock-tree and
 routing runs record whether it routes clean.
+
+6 Revision B
+============
+
+Revision B is an ECO on revision A's routed block, with every cell of
+revision A locked in place. Its cells take free sites next to the
+registers that they drive: the ``Dw`` and invalid-flag logic beside
+``dtu_addr`` in the central channel between columns 1 and 2, where
+placement density was held at or below 50% for this purpose (47% of cells
+and 33% of decap, with 2,965 free sites, in the last build), and the ID
+constant's logic next to the AHB read path in the east region. The
+buffers that the repair put on the new loads stand along those nets.
+Only the new and changed nets were rerouted, incrementally, on met1 to
+met4; the other wires, the clock tree and the supply grid are those of
+revision A. Counts and slacks are in the revision B run record.

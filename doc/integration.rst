@@ -99,3 +99,43 @@ The block's DRC sign-off runs without the density rules.
 Density fill and its check therefore belong to the chip integrator at the
 top level, where the fill can take the neighbouring blocks and the chip's
 met5 straps into account.
+
+8 Revisions
+===========
+
+Two revisions are delivered, with the same outline, pins, macros, clock
+tree and power grid. Revision B is a functional ECO on revision A's routed
+layout (DTU block specification, section 13). Table 3 gives what differs
+at the ports and registers.
+
+=====================  ==============================  ==================================
+Item                   Revision A                      Revision B
+=====================  ==============================  ==================================
+ports                  as listed in the interface      the same
+                       reference
+ID register            ``0x4454_0008``                 ``0x4454_0108``
+guard event            sticky GUARD bit only; the      GUARD bit; the read is held at the
+                       read goes on at the computed    violated bound and every word of
+                       window                          the slot carries ``out_invalid``
+=====================  ==============================  ==================================
+
+In revision A, ``out_invalid`` marks only words whose window touches an
+invalid input stretch, and a word read during a guard event may carry old
+or overwritten data without a flag; software must watch GUARD. In revision
+B, the correlator array may treat ``out_invalid`` as the only flag it
+needs: a word read during a guard event is flagged, and its ``out_data``
+is not specified. The use of the flag for guard events needs the
+correlator array's agreement before revision B is taken.
+
+9 Scan timing at the chip
+=========================
+
+The Liberty views model the functional mode, where ``scan_en`` and
+``test_mode`` are held low and the scan ports have no arcs to registers.
+No shift-mode timing model is delivered. In shift mode the block takes
+``scan_in`` into the first register of each chain and drives ``scan_out``
+from the last one, and sign-off times these ports in the block's shift
+mode against 10 ns of the 40 ns period outside the block on each side
+(table 2), together with ``scan_en`` and ``test_mode``. The chip's scan
+wiring therefore needs only these budgets, which the delivered shift-mode
+SDC states, and not a model of the block's inside.

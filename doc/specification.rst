@@ -540,6 +540,12 @@ and the testbench's last finding (a command result cleared by a sample
 reset). From then on an RTL change needs a reason from a report, a review
 or a failing test, and coverage is part of every CI run.
 
+One change was made after freeze, with the idle power table of run 07 as
+its reason: the event-gated registers and the isolated lane arithmetic of
+section 8.1 (run 09). It raised the synthesized design from 20,667 to
+20,942 logic cells. The outline stayed as frozen, so the change moved
+only the utilization, which the floorplan stage reports after each build.
+
 Table 10 gives the figures that the outline and the limits take from the
 frozen design (runs 01, 02 and 04).
 
