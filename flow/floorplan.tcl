@@ -72,7 +72,10 @@ set row_height [um [$site_master getHeight]]
 set tap_cell   [$db findMaster $tap_master]
 set tap_share  [expr {[um [$tap_cell getWidth]] * [um [$tap_cell getHeight]] / (2.0 * $tap_distance * $row_height)}]
 
-set cell_area [cell_area [$block getInsts]]
+# The outline is sized from the scan netlist's area at RTL freeze, so that
+# a later change moves the utilization and not the outline
+set cell_area   [cell_area [$block getInsts]]
+set sizing_area $frozen_cell_area
 
 # The blocked part (macros, strips and column channels) is exactly the
 # macro columns' width times the macro rows' height.  The rest of the core,
@@ -84,7 +87,7 @@ set endcap_cell    [$db findMaster $endcap_master]
 set row_end_area   [expr {2 * ([um [$endcap_cell getWidth]] + [um [$tap_cell getWidth]]) * $row_height}]
 set row_end_total  0.0
 foreach pass {1 2} {
-    set free_area      [expr {($cell_area + $row_end_total) / ($target_util - $tap_share)}]
+    set free_area      [expr {($sizing_area + $row_end_total) / ($target_util - $tap_share)}]
     set core_height    [expr {sqrt(($free_area + $blocked_width * $blocked_height) / $aspect)}]
     set row_end_total  [expr {$core_height / $row_height * $row_end_area}]
 }
@@ -93,6 +96,7 @@ set channel_height [expr {$core_height - $blocked_height}]
 set east_width     [expr {$core_width - $blocked_width}]
 
 set derivation [list \
+    [format "%-30s %10.0f um2" "standard cells at freeze" $sizing_area] \
     [format "%-30s %10.0f um2" "standard cells, scan netlist" $cell_area] \
     [format "%-30s %10.4f" "tap share of free rows" $tap_share] \
     [format "%-30s %10.0f um2" "row ends, endcaps and taps" $row_end_total] \

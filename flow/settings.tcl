@@ -50,6 +50,8 @@ set dont_use {
 
 set site                   unithd
 set target_util            0.44
+# Scan netlist area at RTL freeze (run 06), which fixes the outline
+set frozen_cell_area       235083.0
 set aspect                 2.0
 set die_margin             5.0
 
