@@ -46,8 +46,9 @@ idle          a 17,003-slot invalid stretch with the       stretch start held at
               model running, a switch inside it            flags after the input returns               ``idle_to_ns``
 guard         both bounds (section 4)                      GUARD, ``out_invalid`` and read rows        \-
                                                            of the revision under test
-dropouts      gaps at a delay of 20,000 samples, random    merges and drops of the stretch list        \-
-              drops, stretches that age out
+dropouts      gaps at a delay of 20,000 samples, random    merges and drops of the stretch list,       \-
+              drops, stretches that age out, a burst of    valid words read just before the burst
+              four gaps once the list is empty
 model         cubic segments with large higher terms       kept terms against the exact polynomial     worst delay and phase
                                                                                                        error (printed)
 reset_sample  ``rst_n`` alone, in test mode, and across    SRST, LOST, responses of cut commands,      \-
@@ -61,13 +62,31 @@ segment       future, refused, cancelled, late and         PENDING, LATE, comman
 ahb           register map, sizes, alignment,              AHB-Lite responses and read data            \-
               pipelining, wait states of another slave
 epoch         time-base loads, a load over an invalid      COUNT, EPOCH, switch on a loaded count      \-
-              epoch, load and switch on one slot
+              epoch, load and switch on one slot, loads
+              armed in idle on and off a carry slot
 mixed         twelve random segments, 2% random drops,     all of the above at random                  \-
               random commands
 ============  ===========================================  ==========================================  =====================
 
 The twelve runs are the most that sign-off allows. Together they take about
 4 s in Verilator on the RTL.
+
+The dropouts run ends with four one-slot gaps at slots 35,992, 35,998,
+36,004 and 36,010. The last stretch before them closes at slot 19,605 and is
+dropped at slot 35,989, so the list is empty when the burst begins and holds
+only the four new stretches after it. A list that kept the old stretch
+would merge it with the first gap of the burst when the fourth gap opens.
+The merged stretch then flags the valid words just before the burst, which
+the window of about 37 slots still reads for 16 slots. The fourth gap
+opens less than 32 slots after the drop, so a drop that comes 32 slots late
+is caught as well.
+
+The epoch run arms two loads inside gaps of at least 40 slots, each issued
+after its gap has begun. The first valid slot after each gap is an epoch
+slot, placed so that bits 6 to 3 of the count carry into the upper part
+there (load value 0x0123_4567_89F8) or do not (0x0000_8765_4325). Every
+load is followed by a SNAPSHOT and by a switch 150 slots after the load
+slot, whose switch count is computed from the loaded value.
 
 3 Selection and builds
 ======================
@@ -132,10 +151,15 @@ event.
 5 Mutation results
 ==================
 
-The sign-off mutation check caught 26 of the 30 mutants of its default draw
-over all modules, and all 20 of the control draw once the two equivalent
-ones were replaced. The four survivors in table 2 stay, because no input
-makes an output differ from the specification.
+The sign-off mutation check caught 27 of the 30 mutants of its default draw
+over all modules, and all 20 of the control draw besides 3 that it proved
+equivalent. The three survivors in table 2 stay, because no input makes an
+output differ from the specification.
+
+Two mutants of the stretch drop are caught only by the burst at the end of
+the dropouts run (section 2). Mutant 112 of the control draw never drops a
+stretch, and mutant 27 of the default draw inverts bit 5 of the horizon, so
+it drops a stretch 32 slots early or late.
 
 ======  ======================================  ========================================================
 Number  Mutant                                  Why no input reaches it
@@ -151,13 +175,6 @@ Number  Mutant                                  Why no input reaches it
         stuck at 0 (lane 6)                     magnitude, y C + 1,024 is at least -15,232, which
                                                 shifted by 11 is -8. The lower clamp is never taken,
                                                 for I or Q.
-11      ``dtu_write.sv:128``, held flag of      The flag matters only when four stretches are listed
-        entry 3 moved to entry 2 on a drop,     and the oldest is dropped. The newest starts after the
-        stuck at 0                              oldest ends, and the oldest is dropped 16,384 slots
-                                                after its end, so the newest start is younger than
-                                                16,384 slots and its flag is 0. With fewer stretches
-                                                the flag is that of an unused entry, which is cleared
-                                                when a stretch opens there.
 25      ``dtu_model.sv:100``,                   The lower bound, 16 x 88 = 1,408, is a multiple of 8,
         ``stage_delay[2]`` stuck at 0 in the    so the comparison depends on bits 19 to 3 alone. The
         below flag of a loaded segment          mutant is equivalent to the design.
@@ -168,5 +185,5 @@ does not hold: the bit is never set for any input, and a copy of the RTL
 that reports it saw it in none of the twelve runs. In a guard event the
 output data are not specified in either revision, so even a reached bit
 could not be checked there. The proof in the mutation check gives up on
-mutants 9 and 11, because of the multipliers and of the 16,384-slot
-ordering, which is why they are drawn as survivors.
+mutant 9 because of the multipliers, which is why it is drawn as a
+survivor.

@@ -1517,7 +1517,7 @@ module dtu_tb;
 
     // Gaps at a large delay, merges, and stretches that age out
     task test_dropouts();
-      watchdog_clocks = 21000;
+      watchdog_clocks = 37500;
       add_gap(300, 300);
       add_gap(320, 322);
       add_gap(600, 639);
@@ -1546,6 +1546,18 @@ module dtu_tb;
       add_gap(19537, 19537);
       add_gap(19600, 19604);
       wait_slot(19750);
+
+      // Burst once the list is empty
+      // The last stretch closes at 19,605 and is dropped at 35,989. A list
+      // that kept it would merge it with the first gap of the burst at the
+      // fourth one and flag the valid words just before the burst, which the
+      // window of about 37 slots still reads. The fourth gap comes less than
+      // 32 slots after the drop, so a drop that runs that much late shows too.
+      add_gap(35992, 35992);
+      add_gap(35998, 35998);
+      add_gap(36004, 36004);
+      add_gap(36010, 36010);
+      wait_slot(36100);
     endtask
 
     // A cubic with large higher terms, checked against the exact polynomial
@@ -2029,6 +2041,41 @@ module dtu_tb;
       read(ADDR_COMMAND, value);
     endtask
 
+    // TIMELOAD armed inside a gap. The first valid slot after the gap is an
+    // epoch slot, placed so that the count's bits 6 to 3 carry into its upper
+    // part there or not.
+    task load_after_idle(term_t value, bit carry, set_t s);
+      longint first, load_slot, at;
+      term_t  prior;
+
+      first     = model.slot() + 20;
+      load_slot = first + 40;
+      prior     = model.count_at(load_slot - 1);
+      while ((&prior[6:3]) != carry) begin
+        load_slot++;
+        prior = model.count_at(load_slot - 1);
+      end
+      add_gap(first, load_slot - 1);
+      epoch_extra.push_back(load_slot);
+
+      write_load_value(value);
+      wait_slot(first + 1);
+      command_expect(TIMELOAD, 0, carry ? "TIMELOAD in idle, carry slot" : "TIMELOAD in idle, no carry");
+      if (model.slot() >= load_slot - 1)
+        fail($sformatf("TIMELOAD in idle ended at slot %0d, too close to the load at %0d",
+                       model.slot(), load_slot));
+
+      // Count, epoch and a switch on the loaded count
+      wait_slot(load_slot + 20);
+      snapshot();
+      at = load_slot + 150;
+      segment_count(s, value + term_t'(8 * (at - load_slot)), 0, "SEGMENT on a count loaded in idle");
+      wait_slot(at + 10);
+      status_expect(ST_PENDING, 0, "switch on a count loaded in idle");
+      status_expect(ST_LATE, 0, "switch on a count loaded in idle");
+      snapshot();
+    endtask
+
     // Time-base loads while data flows
     task test_epoch();
       term_t  value;
@@ -2072,6 +2119,11 @@ module dtu_tb;
       status_expect(ST_LATE, 0, "switch on the loaded count");
       snapshot();
       wait_slot(1800);
+
+      // Loads armed in idle, on and off a carry slot
+      load_after_idle(48'h0123_4567_89F8, 1, linear(801.5, -0.0009, 0.6, 0.017));
+      load_after_idle(48'h0000_8765_4325, 0, linear(798.0, 0.0012, 0.35, -0.024));
+      wait_slot(model.slot() + 100);
     endtask
 
     // Random segments, dropouts and commands
