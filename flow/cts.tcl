@@ -45,19 +45,12 @@ puts "npc: $swapped instances of $npc_cell swapped"
 
 set port_cell         sky130_fd_sc_hd__buf_4
 
-# A cell with more than one signal input is logic. Buffers, inverters and
-# delay cells are not.
-proc is_logic {master} {
-    set inputs 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
-    }
-    return [expr {$inputs > 1}]
-}
-
-# Sign-off wants a single-input cell at every port that switches, so a port
-# whose net meets logic gets a buffer of its own beside the pin. It is kept
-# out of later repairs, which would otherwise take it away again.
+# Sign-off wants a single-input cell at every port that switches, so every
+# port that meets a cell other than a tie gets a buffer of its own beside
+# the pin, also where a repeater stands there now: later repairs may remove
+# that repeater and put logic on the port net (smp_epoch and hwdata[28] in
+# the first build after freeze). The buffer is kept out of those repairs.
+# The scan enable gets its own tree below.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -67,12 +60,13 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} continue
     set direction [$bterm getIoType]
-    set meets_logic 0
+    if {[$bterm getName] eq $scan_enable_port} continue
+    set meets_cell 0
     foreach iterm [$net getITerms] {
         set facing [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        if {$facing && [is_logic [[$iterm getInst] getMaster]]} { set meets_logic 1 }
+        if {$facing && [[$iterm getInst] getMaster] ne [$db findMaster $tie_padding_master]} { set meets_cell 1 }
     }
-    if {!$meets_logic} continue
+    if {!$meets_cell} continue
     set box [$bterm getBBox]
     set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set buffer [insert_buffer -buffer_cell $port_cell -net [$net getName] -location $location \
