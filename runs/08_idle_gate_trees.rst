@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 08_idle_clock_structure.rst: clock gates at the root, trees balanced
+.. 08_idle_gate_trees.rst: clock gates at the root, trees balanced
 .. ===========================================================================
 
 =====================================================
@@ -50,8 +50,25 @@ were balanced on their mean latency, but each spans up to 1.4 ns, and the
 port registers at the late end miss their budgets (``scan_out[5]`` at
 -0.64 ns in ``func``).
 
+The clock report (``flow/clock_report.tcl``, slow corner, extracted
+wires, no derate) gives the trees of this run beside run 06:
+
+=======================================  ======================  ======================
+Figure                                   Run 06                  Run 08
+=======================================  ======================  ======================
+``clk`` insertion: min/mean/max (ns)     3.656 / 3.769 / 3.899   4.041 / 4.727 / 5.406
+``clk`` spread over all registers        0.243 ns                1.365 ns
+``clk`` port registers: spread           0.118 ns                0.987 ns
+``hclk`` spread over all registers       0.116 ns                0.762 ns
+``clk`` part running in idle             152 buffers, 24.9 mm    97 buffers, 19.6 mm
+``clk`` tree: buffers, wire              442, 73.8 mm            818, 191.5 mm
+=======================================  ======================  ======================
+
 3 Conclusion
 ============
 
 Clustering the gates does not pay while the free registers are spread over
-the die. The attempt was not kept.
+the die. The attempt was not kept. The script stays as an option of the
+clock tree stage; run 10a added a trim step of single clock buffers to
+its balance, so a rebuild of run 08 with the present script differs in
+the last rounds of the balance.

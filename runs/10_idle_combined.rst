@@ -40,6 +40,19 @@ setup, slow corner, flow (ns)       +0.11        -1.14        +0.16
 ``clk`` register latency (ns)       3.93-4.33    4.21-5.51    3.66-4.00
 ==================================  ===========  ===========  ===========
 
+The clock report (slow corner, extracted wires, no derate) gives the
+trees of both variants:
+
+=======================================  ======================  ======================
+Figure                                   Run 10a                 Run 10b
+=======================================  ======================  ======================
+``clk`` insertion: min/mean/max (ns)     4.212 / 4.644 / 5.511   3.662 / 3.804 / 4.002
+``clk`` spread over all registers        1.299 ns                0.340 ns
+``clk`` port registers: spread           0.976 ns                0.232 ns
+``clk`` part running in idle             83 buffers, 16.2 mm     145 buffers, 21.5 mm
+``clk`` tree: buffers, wire              853, 200.4 mm           522, 80.5 mm
+=======================================  ======================  ======================
+
 Run 10a reads 12.3% only because its full load rose by 11.5 mW: the
 delay cells and the unshared gated trees switch whenever their gate is
 open. Its idle power fell by 0.45 mW, its trees span 1.3 ns, and setup
@@ -63,5 +76,44 @@ serve the model, which must advance on every clock through idle so that
 the unit resumes sample-exact. Moving the model next to the ``clk`` pin
 would shorten the free tree, but the pin lies between SRAM columns where
 there is no room for the model's 47,000 um^2, and moving the pin to the
-model lengthens the free branch to the write side (review case P3). The
-miss stays in ``signoff/pending`` with this figure.
+model lengthens the free branch to the write side (review case P3). A
+check of that case, variant 10c, moved the ``clk`` pin of the flow of run
+11 to the north edge of the east region, beside the model, with the
+cluster under it (in ``flow/settings.tcl``, ``clk`` taken from
+``pin_group(centre)`` into ``pin_group(ahb)``): idle 6.10 mW (run 11:
+6.31 mW), 17.3%, setup +0.02 ns. The tree above the gates kept
+172 buffers (2.83 mW), because the tree builder balances the short free
+branch against the long gated ones with buffers above the gates; of the
+buffers above the gates, only 8 (0.08 mW) form chains that serve one gate
+alone and could move below it. The miss stays in ``signoff/pending`` with
+the figure of run 10b, the best of the attempts.
+
+4 Clock trees before and after
+==============================
+
+``make clock-report`` (``flow/clock_report.tcl``) measured the routed
+trees of run 06 and of the layout that the flow now builds (the rebuild of
+run 11, same settings as run 10b), on extracted wires without derate. The
+arrival at every register is in the report's table (``clock_*.tsv``);
+table 2 gives the summary.
+
+=======================================  ======================  ======================
+Figure                                   Run 06                  Run 11
+=======================================  ======================  ======================
+``clk`` insertion, ss: min/mean/max      3.656 / 3.769 / 3.899   4.103 / 4.217 / 4.358
+``clk`` spread over all registers, ss    0.243 ns                0.255 ns
+``clk`` insertion, ff: mean, spread      1.380, 0.075 ns         1.532, 0.082 ns
+``clk`` port registers, ss: spread       0.118 ns (198)          0.201 ns (197)
+``clk`` port registers, ff: spread       0.064 ns                0.060 ns
+``hclk`` insertion, ss: mean, spread     1.894, 0.116 ns         2.109, 0.072 ns
+``clk`` tree: buffers, wire              442, 73.8 mm            464, 79.3 mm
+``clk`` part running in idle             152 buffers, 24.9 mm,   180 buffers, 24.1 mm,
+                                         69 gates, 808 registers 75 gates, 452 registers
+=======================================  ======================  ======================
+
+With the gates under the pin, the part of the tree that runs in idle kept
+its wire length: it no longer reaches the gates across the die, but it
+still reaches the 452 free-running registers, most of them the model's in
+the north-east corner, and the tree builder added buffers above the gate
+cluster to balance the long gated branches against them. The 3.8 ns of
+insertion delay across a 2.3 mm block becomes 4.2 ns at the slow corner.

@@ -20,4 +20,15 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 04   04_routed_eco       sign-off, part  +0.309    0.000     +0.108     13        0    297,460
 05   05_idle_clock_tree  clock tree      -0.826    -1.631    +0.349     \-        \-   \-
 06   06_signoff          sign-off        +0.309    0.000     +0.108     13        0    297,457
+07   07_idle_causes      power table     \-        \-        \-         \-        \-   \-
+08   08_idle_gate_trees  route, power    -0.643    -1.870    +0.480     \-        0    \-
+09   09_idle_activity    route, power    +0.110    0.000     +0.125     \-        0    \-
+10a  10_idle_combined    route, power    -1.140    -5.108    +0.126     \-        0    \-
+10b  10_idle_combined    route, power    +0.158    0.000     +0.127     \-        0    \-
+10c  10_idle_combined    route, power    +0.020    0.000     +0.082     \-        0    \-
+11   11_signoff_a        sign-off        +0.119    0.000     +0.077     \-        0    298,272
+12   12_signoff_b        sign-off        +0.115    0.000     +0.078     \-        0    298,977
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
+
+Runs 08 to 10 give the flow's own figures after its ECO stage (slow
+corner for setup, fast for hold), not sign-off's, and were not signed off.
