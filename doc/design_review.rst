@@ -187,8 +187,11 @@ window written before it is read.
 
 The plans for revision B (DTU specification, section 13) and for the idle
 power changes (section 8.1) were reviewed in the same way against the
-requirements before any patch was written. Table 2 lists the findings.
-B1 to B3 concern revision B and P1 to P3 the idle changes.
+requirements, before the revision B patch and the clock-structure trials
+were written. The activity changes, which leave the architecture as it
+is, were written while the review ran, and P1 and P2 were checked against
+them. Table 2 lists the findings. B1 to B3 concern revision B and P1 to
+P3 the idle changes.
 
 .. list-table::
    :header-rows: 1
