@@ -336,6 +336,12 @@ routed layout with the same power runs:
   latency.
 - Both together, followed by what the table shows next.
 
+The flow keeps the activity changes and the gate cluster under the pin,
+with one tree built through the gates (``clock_gate_cluster`` = 2):
+separate trees per gate, balanced by delay cells, raised full-load power
+by 11 mW and missed setup (runs 08 and 10a). The limit is still missed
+(17.9% in run 11), and the miss is listed with its cause.
+
 9 Floorplan
 ===========
 
