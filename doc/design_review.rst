@@ -190,8 +190,13 @@ power changes (section 8.1) were reviewed in the same way against the
 requirements, before the revision B patch and the clock-structure trials
 were written. The activity changes, which leave the architecture as it
 is, were written while the review ran, and P1 and P2 were checked against
-them. Table 2 lists the findings. B1 to B3 concern revision B and P1 to
-P3 the idle changes.
+them. The plan for the pipeline clock gate (section 8.2) was reviewed in
+the same way while its trial layout was built. Its RTL was already
+written, so P4 to P15 were also worked through that RTL, through the
+testbench runs of both revisions on it and through the routed clock tree
+of the trial. Table 3 lists the findings. B1 to B3 concern revision B,
+P1 to P3 the idle changes of section 8.1 and P4 to P15 the pipeline
+clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +225,9 @@ P3 the idle changes.
      - The start never moves: a held bit, set once when the start reaches
        16,384 slots of age, stays on the free clock, and only the starts
        and ends are gated.
-     - ``idle`` run (an idle of more than 16,384 slots)
+     - ``idle`` run (an idle of more than 16,384 slots), which does not
+       detect a held bit that is never set (testbench documentation,
+       section 6)
    * - P3
      - Moving the ``clk`` pin to the north-east corner lengthens the
        always-running tree from about 1.8 to 2.7 mm, since the flags and the
@@ -258,7 +265,204 @@ P3 the idle changes.
      - The text is corrected, and the ECO places the ID cells beside the
        AHB read multiplexer.
      - ``ahb`` run; the ECO stage's placement report
+   * - P4
+     - ``smp_valid`` enables ``u_pipe_gate``, whose clock pin the routed
+       trial reaches 0.65 ns after the ``clk`` pin, while the registers
+       take their clock at 4.18 ns on average (slow corner). The input
+       delay of 5.0 ns counts from that mean, so the enable has
+       7.1 - (4.18 - 0.65) = 3.6 ns, less the latch setup, for the port
+       buffer, the 1.1 mm from the pin on the west edge to the gate at
+       (1,114.6, 609.3) um and an OR of twelve inputs. Section 11 gives
+       ``smp_*`` 7.1 ns, and every nanosecond of insertion added below
+       the gate comes off this path.
+     - minor
+     - Table 9 gets the path, with its budget taken from the gate's clock
+       arrival, and each layout reports its slack. The trial does not
+       list it among its worst setup paths. Should sign-off find it
+       short, the input stage goes back to ``clk`` (``u_in_gate``,
+       ``wr_data``, ``in_valid`` and ``in_epoch``, beside the write
+       pointer, whose branch runs in idle anyway) and the enable becomes
+       ``in_valid | rd_valid | (|pipe_valid)``, all register outputs.
+       That variant passes the twelve runs and the case of P5 on the RTL.
+     - sign-off setup in ``func`` at the slow corner, ending at ``GATE``
+       of ``u_pipe_gate``; the timing report of the trial layout
+   * - P5
+     - A lone valid slot after a drained pipeline, for example slot 901
+       between gaps from 703 to 900 and from 902 to 17,705 of the
+       ``idle`` run, whose window (words 650 to 652) was written before
+       the first gap. At its E2 only ``in_valid`` holds the gate open, at
+       E3 only ``rd_valid``, and so on to ``pipe_valid[11]``. In a burst
+       of two or more words the previous word's flag one stage ahead
+       keeps the gate open, so in the twelve runs only ``smp_valid`` and
+       ``pipe_valid[11]`` are ever alone. With ``in_valid``,
+       ``rd_valid`` or ``pipe_valid[5]`` left out of ``pipe_busy`` all
+       twelve runs still pass. With slot 901 added, each of the three
+       fails there (``out_valid`` 0, expected 1).
+     - serious
+     - The plan handles the case. On the changed RTL the word leaves 11
+       clocks after its input with the model's data, and ``pipe_clk``
+       stops after it. The bench must contain such a slot, so that every
+       term of the enable is checked and the mutation check can kill
+       mutants of it.
+     - ``idle`` run, with the lone slot to be added (the gaps above keep
+       the held stretch start and the power window)
+   * - P6
+     - Revision B after the change. The committed revision B patch does
+       not apply to the changed ``dtu_addr``, whose context now reads
+       ``posedge pipe_clk``, and the build applies it without fuzz. A
+       rebuilt revision A also renames the cells of synthesis and repair,
+       so the swept cells that revision B's sign-off excepts from the
+       frozen layout by name (30 cells, such as ``_18409_`` and
+       ``rebuffer2951``) no longer match. The slacks of section 13.2
+       (1.67 and 1.32 ns) belong to the old layout, and both paths now
+       run from the free branch into leaves below the gate (P7).
+     - minor
+     - The refreshed patch (hunks at lines 58 and 123, with ``pipe_clk``
+       in the context) passes ``git apply --check`` on a copy of the
+       changed RTL and lands with the RTL. The held ``Dw`` still loads
+       through ``slot_clk``, and the guard flags still enter the E3
+       invalid-flag register, which now runs on ``pipe_clk``, so the
+       behaviour is unchanged. Revision A is signed off again, the ECO is
+       taken again on that database, the except list is taken from the
+       ECO stage's summary, and section 13.2 gets the new slacks.
+     - the twelve runs on revision B, which pass on the patched RTL with
+       the gate; build of revision B's sources; sign-off of revision B
+   * - P7
+     - In idle only the root, the gate's clock pin and the branches of
+       table 6 are to switch, with ``u_pipe_gate`` in the cluster under
+       the ``clk`` pin and 154 of the 180 buffers of run 13 counted as
+       serving the band. In the routed trial the tree builder moved
+       ``u_pipe_gate`` to the centre of the central channel, two buffers
+       below the pin, and the eight other gates of the root net beside
+       their registers (``u_ptr_gate`` to the west end, ``u_const_gate``
+       to the north-east corner). The part that runs in idle still holds
+       132 buffers and 13.2 mm of wire for 418 registers and nine gates,
+       48 buffers fewer than before. Of these, 67 serve the model alone
+       and 35 serve only the 16 registers and two gates of the write
+       side, GUARD and the reset synchronizer, padded to the 4.2 ns of
+       the gated leaves. Because the two trees part so near the root,
+       paths between them get little common-path credit (0.065 ns on
+       ``u_model.p[36]`` to ``scan_out[5]``, which misses by 0.094 ns at
+       the trial's route stage). A ``pipe_busy`` tied to 1 passes every
+       run.
+     - minor
+     - Section 8.2 describes the tree as built, and the saving stands
+       only on the trial's idle ratio, not on the count of run 13. The
+       idle power check is the only check that sees the gate close.
+     - clock report (part running in idle) and idle ratio of the trial
+       layout; sign-off setup in ``func``
+   * - P8
+     - Section 8 still lists the valid, invalid and epoch flags among the
+       always-clocked registers (about 550 flip-flops). With the change
+       they run on ``pipe_clk``, 418 registers stay on ``clk`` in the
+       trial, and a reader of section 8 alone would take the flags as
+       free-running.
+     - minor
+     - Section 8 refers to table 6 for the always-clocked registers. R3
+       keeps its wording, which describes the plan it reviewed.
+     - text only
+   * - P9
+     - The model, the time base and the slot index must advance through
+       idle. In the frozen RTL ``ptr_low`` shares one always block with
+       ``in_valid``, so moving that block to ``pipe_clk`` would stop the
+       slot index in idle, and every word after an idle would be written
+       and read at the wrong slot.
+     - none
+     - The change gives ``ptr_low`` its own block on ``clk``. The carry
+       gate of ``ptr_high``, the stretch list with its held bits, the
+       model and the time base stay on ``clk``. The idle run passes on
+       the changed RTL, with no ``pipe_clk`` edge in its power window.
+     - ``idle`` run (17,003 idle slots with a switch inside them)
+   * - P10
+     - A register behind the gate that loads a new value while
+       ``pipe_busy`` is low, or a stage gate whose enable ``pipe_busy``
+       does not contain.
+     - none
+     - Each of the 67 stage gates behind ``pipe_clk`` is enabled by
+       ``smp_valid``, ``in_valid``, ``rd_valid`` or bits of
+       ``pipe_valid``. With all of them low every flag loads the 0 it
+       holds, because ``in_epoch``, ``epoch_q`` and ``a3_invalid`` enter
+       qualified by valid and ``active_q`` copies ``in_valid`` as
+       ``valid_q`` does. From the first valid slot on, ``a3_rot`` holds
+       ``(slot_q - dw_q) mod 4``, and those registers load only with
+       ``in_valid`` high, which keeps the gate open for the next edge
+       (P15 gives the slots before it). ``out_data`` takes 0 on the edge
+       after the last word. The registers left on ``clk`` read only
+       ``in_valid``, ``valid_q``, ``below_q`` and ``above_q`` from behind
+       the gate, and these hold the values that they would load.
+     - every run, which compares every output word on every clock
+   * - P11
+     - Commands and reads while the pipeline is idle: CLEAR during a guard
+       event, TIMELOAD armed in idle, a SEGMENT that switches in idle,
+       SNAPSHOT and STATUS.
+     - none
+     - All of them act on registers of table 6. GUARD is set by
+       ``valid_q & (below_q | above_q)``, and ``valid_q`` holds 0 in
+       idle, so CLEAR in idle clears GUARD and only the next valid slot
+       in a guard event sets it again (section 13.1). The time base takes
+       ``smp_valid`` and ``smp_epoch`` from the ports, not from behind the
+       gate.
+     - ``guard``, ``epoch`` and ``idle`` runs, which pass on the changed
+       RTL
+   * - P12
+     - ``rst_n`` falls in the middle of a burst while ``smp_valid`` stays
+       high through the reset.
+     - none
+     - The reset clears every flag at once, and ``pipe_busy`` falls to
+       ``smp_valid``. A fall while ``clk`` is high leaves the latched
+       enable in place until the falling edge, so ``pipe_clk`` gives no
+       short pulse. During the reset ``wr_data`` follows the port as
+       before, with the SRAM gate closed. After the release the pipeline
+       starts from cleared flags, as with the free clock.
+     - ``reset_sample`` run, which passes on the changed RTL
+   * - P13
+     - Scan shift and capture through two gates in series
+       (``u_pipe_gate``, then a stage gate).
+     - none
+     - ``scan_en`` opens ``u_pipe_gate`` as it opens every other gate, so
+       shift clocks every flip-flop behind it, and each chain keeps one
+       clock because ``pipe_clk`` is ``clk`` for timing. In capture the
+       enable is a function of scan flip-flops and ``smp_valid``, which
+       the test patterns control. The shift test passes on all eight
+       chains of the trial's placed netlist.
+     - scan shift simulation through every chain of the final netlist,
+       with its self-test of a gate without its test enable
+   * - P14
+     - Four-state reset check with ``smp_valid`` tied low: an unknown
+       enable or clock behind the gate, and the registers without a
+       reset (``dw_q``, ``wr_data`` and the stage data).
+     - none
+     - Every flag in ``pipe_busy`` has an asynchronous reset, so the
+       enable is 0 from the start of the reset and ``pipe_clk`` is never
+       unknown. ``dw_q`` stays unknown until the first valid slot, as
+       before, and only valid slots read it. The check passes on the
+       changed RTL and on its synthesized netlist (597 ``clk`` cycles, no
+       unknown value). It now clocks nothing behind the gate after the
+       reset, so the first edges of the flags after a reset are checked
+       by the bench.
+     - four-state reset check on the RTL and the netlist;
+       ``reset_sample`` run
+   * - P15
+     - Whether a check proves the gate. Equivalence compares the netlist
+       with the changed RTL, gate included. A proof against the frozen
+       RTL cannot succeed, although no output differs: ``a3_rot`` holds 0
+       after a reset where the frozen RTL loads ``(0 - dw_q) mod 4``,
+       until the first valid slot reloads it, and register-by-register
+       comparison needs invariants such as ``in_epoch`` implies
+       ``in_valid``.
+     - none
+     - The gate is an integrated cell, so timing checks its enable as the
+       cell's setup and hold of ``GATE`` to ``CLK`` in both modes, which
+       is the clock-gating check here. That no output and no latency
+       changes rests on the testbench, with the case of P5 added.
+     - sign-off setup and hold in ``func`` and ``shift``; every run
 
 The review found the held window inside written data and inside the buffer
 at both bounds for the whole of an event, a one-sample step across either
 bound without a jump of the window, and no flip-flop needed by the change.
+
+For the pipeline clock gate the review found no register behind the gate
+that loads a new value while ``pipe_busy`` is low once a valid slot has
+passed, no stage gate whose enable ``pipe_busy`` leaves out, and no
+command or status read that needs ``pipe_clk``. The twelve runs pass on
+the changed RTL of both revisions.

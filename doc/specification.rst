@@ -299,10 +299,12 @@ stage or held in it, so every edge that a word needs is given, the SRAM read
 and capture edges among them. The pipeline starts on the first valid word
 and flushes its last one.
 
-Always clocked are the valid, invalid and epoch flags, the write pointer,
-the stretch list, the time base and the six running generator terms with
-their residues (about 550 flip-flops). The third-order terms, the
-next-segment set and the register file load only through enabled gates.
+At RTL freeze the valid, invalid and epoch flags, the write pointer, the
+stretch list, the time base and the six running generator terms with their
+residues (about 550 flip-flops) were always clocked. Since the pipeline
+clock gate (section 8.2) the flags run behind that gate, and table 6 lists
+what stays on the free clock. The third-order terms, the next-segment set
+and the register file load only through enabled gates.
 
 8.1 Idle activity after freeze
 ------------------------------
@@ -339,8 +341,59 @@ routed layout with the same power runs:
 The flow keeps the activity changes and the gate cluster under the pin,
 with one tree built through the gates (``clock_gate_cluster`` = 2):
 separate trees per gate, balanced by delay cells, raised full-load power
-by 11 mW and missed setup (runs 08 and 10a). The limit is still missed
-(17.9% in run 11), and the miss is listed with its cause.
+by 11 mW and missed setup (runs 08 and 10a). That left 17.9% in idle (run
+11). The tree builder places each stage gate beside its registers, so the
+trunk above the gates spans the whole pipeline band and runs in idle: 180
+buffers and 24 mm of wire, of which 154 buffers serve the band's gates and
+its 63 always-clocked flags rather than the model (run 13).
+
+8.2 Pipeline clock gate
+-----------------------
+
+A fourth change gates that trunk at the root. One clock gate,
+``u_pipe_gate`` in the top level, derives ``pipe_clk`` from ``clk`` with the
+enable
+
+    ``pipe_busy = smp_valid | in_valid | rd_valid | (|pipe_valid)``
+
+which is high while a valid sample is at the input or any valid flag is set
+from E1 to E11. ``pipe_clk`` clocks every stage gate of the pipeline (input
+register, SRAM clocks, window registers, capture registers, lane, align,
+FIR, sine, rotator and output stages) and the flags that run beside the
+words: the input valid and epoch flags, the E2 and E3 flags and bank
+rotation of ``dtu_addr``, the lanes' active flag and the E4 to E11 flags
+of ``dtu_out``. Table 6 lists what stays on ``clk``.
+
+=========================  ================================================
+Unit                       Registers and gates on ``clk``
+=========================  ================================================
+``dtu_model``              running terms, residues, set and switch gates
+``dtu_timebase``           lower count, load gates
+``dtu_cdc``                command crossing and its hold gate
+``dtu_write``              lower write pointer and its carry gate, stretch
+                           count, open and held bits, stretch list gate
+``dtu_addr``               CLEAR delay and GUARD status
+``dtu_reset_sync``         reset synchronizer
+=========================  ================================================
+
+No register behind the gate changes while ``pipe_busy`` is low. Each stage
+gate's enable is a valid flag that ``pipe_busy`` contains. With no valid
+sample at the input and every valid flag low, each flag loads 0 and already
+holds 0, since the invalid and epoch flags enter qualified by valid and
+move in step with it. The bank rotation loads ``(slot - Dw) mod 4`` from
+registers that load only in a slot with ``in_valid`` high, which opens the
+gate on the following edge too, so the rotation it holds is the one it
+would load. The gate therefore changes no output and no latency. In
+``shift`` ``scan_en`` opens it, as every other gate.
+
+The gate is placed in the cluster under the ``clk`` pin, and the tree
+builder moves it to the central channel, two buffers below the pin. In
+idle only that root, the gate's clock pin and the branches to the
+registers of table 6 switch. The write pointer, the stretch list and
+GUARD keep a branch to the write side, which the tree builder pads to the
+latency of the gated trunk. In the routed layout of run 13 the part that
+runs in idle holds 145 buffers and 13.3 mm of wire (180 and 24.1 mm
+before), and idle takes 13.5% of full load.
 
 9 Floorplan
 ===========
@@ -363,7 +416,7 @@ follows from:
 
 The plan assumed about 0.50 mm^2 of cells, which gave a core of about
 2,500 x 1,250 um. The scan netlist measures 0.236 mm^2 (run 02), and the
-outline follows from that figure. Table 6 gives the derivation, which the
+outline follows from that figure. Table 7 gives the derivation, which the
 floorplan stage prints.
 
 ======================================  ====================================
@@ -392,7 +445,7 @@ Column ``c`` (west to east) holds bank pair ``c``. The south row is placed
 their read-port side pins, and columns 1 and 2 with their write-port side
 pins.
 
-Table 7 places the units.
+Table 8 places the units.
 
 =========================================  ===============================================
 Region                                     Contents
@@ -432,12 +485,17 @@ The budgets are for the slow corner (ss, 1.60 V, 100 C) with 5% OCV (10% on
 the SRAMs, which have only a typical view). A full adder or a 4:1 mux costs
 about 1.2 ns there, so a stage holds about eight such levels.
 
-Table 8 gives the budgets.
+Table 9 gives the budgets.
 
 ================================================  ====================================
 Path                                              Budget
 ================================================  ====================================
 ``smp_*`` to input register                       12.5 - 5.0 - 0.375 = 7.1 ns
+``smp_valid`` to ``GATE`` of ``u_pipe_gate``      7.1 ns less the gate's lead on the mean
+                                                  register clock (about 3.5 ns) and the
+                                                  latch setup
+``scan_in`` to and from the chain ends            12.5 - 10 - 0.375 = 2.1 ns in ``func``,
+                                                  over about 1 mm to the model's chains
 input register to ``din0``/``addr0`` of column 3  one cycle (about 2 mm)
 ``Dw`` register to ``addr1`` of all eight SRAMs   one cycle, fixed by the architecture
 ``dout1`` to capture register                     half a cycle less 0.56 ns
@@ -474,7 +532,7 @@ only sets the sticky GUARD bit. Both revisions detect the event in the same
 way: slot ``m`` is a guard event when ``d[0] < 16 x D_min`` (below) or
 ``d[0] > 16 x D_max`` (above), with ``d[0]`` the lane-0 delay of that slot.
 
-Table 9 gives the guard position of each side, as the window delay that
+Table 10 gives the guard position of each side, as the window delay that
 revision B reads with. It is the ``Dw`` of the bound itself, so the window
 does not jump when the delay crosses a bound.
 
@@ -546,13 +604,15 @@ and the testbench's last finding (a command result cleared by a sample
 reset). From then on an RTL change needs a reason from a report, a review
 or a failing test, and coverage is part of every CI run.
 
-One change was made after freeze, with the idle power table of run 07 as
-its reason: the event-gated registers and the isolated lane arithmetic of
-section 8.1 (run 09). It raised the synthesized design from 20,667 to
-20,942 logic cells. The outline stayed as frozen, so the change moved
+Two changes were made after freeze, each with an idle power table as its
+reason. The first, with the table of run 07, added the event-gated
+registers and the isolated lane arithmetic of section 8.1 (run 09). It
+raised the synthesized design from 20,667 to 20,942 logic cells. The
+second, with the table of run 11, added the pipeline clock gate of
+section 8.2 (run 13). The outline stayed as frozen, so the change moved
 only the utilization, which the floorplan stage reports after each build.
 
-Table 10 gives the figures that the outline and the limits take from the
+Table 11 gives the figures that the outline and the limits take from the
 frozen design (runs 01, 02 and 04).
 
 ======================================  ===============================
