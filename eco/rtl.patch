@@ -3,7 +3,7 @@ Revision B: hold the read at the guard bound and flag the words
 diff -ru a/rtl/dtu_addr.sv b/rtl/dtu_addr.sv
 --- a/rtl/dtu_addr.sv
 +++ b/rtl/dtu_addr.sv
-@@ -57,8 +57,18 @@
+@@ -58,8 +58,18 @@
      .gclk    (slot_clk)
    );
  
@@ -22,8 +22,8 @@ diff -ru a/rtl/dtu_addr.sv b/rtl/dtu_addr.sv
 +    end
    end
  
-   always_ff @(posedge clk or negedge rst_n) begin
-@@ -122,7 +132,7 @@
+   always_ff @(posedge pipe_clk or negedge rst_n) begin
+@@ -123,7 +133,7 @@
      end else begin
        a3_valid   <= valid_q;
        a3_epoch   <= epoch_q;

@@ -58,6 +58,29 @@ module dtu
   );
 
   // ------------------------------------------------------------------------
+  // Pipeline clock
+  // ------------------------------------------------------------------------
+
+  // The pipeline registers and the gates of its stages run on a clock that
+  // stops while no valid word is at the input or in flight. In idle only
+  // the model, the time base, the write pointer and the stretch list are
+  // clocked, so the tree behind this gate stops at the root.
+  logic        rd_valid;
+  logic        in_valid;
+  logic [11:3] pipe_valid;
+  logic        pipe_busy;
+  logic        pipe_clk;
+
+  assign pipe_busy = smp_valid | in_valid | rd_valid | (|pipe_valid);
+
+  dtu_clock_gate u_pipe_gate (
+    .clk     (clk),
+    .enable  (pipe_busy),
+    .scan_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
+  // ------------------------------------------------------------------------
   // Control: AHB slave, crossings, time base, model, lanes
   // ------------------------------------------------------------------------
 
@@ -192,14 +215,12 @@ module dtu
     .phs_g1       (phs_g1)
   );
 
-  logic                       rd_valid;
-  logic                       in_valid;
   logic [LANES*OFF_BITS-1:0]  lane_off;
   logic [LANES*FRAC_BITS-1:0] lane_frac;
   logic [LANES*NCO_BITS-1:0]  lane_nco;
 
   dtu_lanes u_lanes (
-    .clk       (clk),
+    .clk       (pipe_clk),
     .rst_n     (rst_clk_n),
     .scan_en   (scan_en),
     .enable    (rd_valid),
@@ -227,6 +248,7 @@ module dtu
 
   dtu_write u_write (
     .clk         (clk),
+    .pipe_clk    (pipe_clk),
     .rst_n       (rst_clk_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -252,6 +274,7 @@ module dtu
 
   dtu_addr u_addr (
     .clk          (clk),
+    .pipe_clk     (pipe_clk),
     .rst_n        (rst_clk_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -282,7 +305,7 @@ module dtu
   logic sram_clk;
 
   dtu_clock_gate u_sram_gate (
-    .clk     (clk),
+    .clk     (pipe_clk),
     .enable  (in_valid | rd_valid),
     .scan_en (scan_en),
     .gclk    (sram_clk)
@@ -292,7 +315,7 @@ module dtu
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     dtu_bank u_bank (
-      .clk      (clk),
+      .clk      (pipe_clk),
       .sram_clk (sram_clk),
       .scan_en  (scan_en),
       .wr_csb   (wr_csb[b]),
@@ -309,12 +332,11 @@ module dtu
   // Align, interpolate, rotate, output
   // ------------------------------------------------------------------------
 
-  logic [11:3] pipe_valid;
   logic [LANES*WORD_BITS-1:0] lane_win;
   logic [LANES*FRAC_BITS-1:0] lane_frac5;
 
   dtu_align u_align (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .rst_n      (rst_clk_n),
     .scan_en    (scan_en),
     .pipe_valid (pipe_valid),
@@ -333,7 +355,7 @@ module dtu
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     dtu_fir_lane u_fir (
-      .clk        (clk),
+      .clk        (pipe_clk),
       .scan_en    (scan_en),
       .pipe_valid (pipe_valid),
       .samples    (lane_win[l*WORD_BITS +: WORD_BITS]),
@@ -342,7 +364,7 @@ module dtu
     );
 
     dtu_sincos u_sincos (
-      .clk        (clk),
+      .clk        (pipe_clk),
       .scan_en    (scan_en),
       .pipe_valid (pipe_valid),
       .nco        (lane_nco[l*NCO_BITS +: NCO_BITS]),
@@ -351,7 +373,7 @@ module dtu
     );
 
     dtu_rot_lane u_rot (
-      .clk        (clk),
+      .clk        (pipe_clk),
       .scan_en    (scan_en),
       .pipe_valid (pipe_valid),
       .y          (fir_y[l*8 +: 8]),
@@ -362,7 +384,7 @@ module dtu
   end
 
   dtu_out u_out (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .rst_n       (rst_clk_n),
     .scan_en     (scan_en),
     .a3_valid    (a3_valid),

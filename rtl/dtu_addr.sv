@@ -6,6 +6,7 @@ module dtu_addr
   import dtu_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      pipe_clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      test_mode,
@@ -51,7 +52,7 @@ module dtu_addr
   logic slot_clk;
 
   dtu_clock_gate u_slot_gate (
-    .clk     (clk),
+    .clk     (pipe_clk),
     .enable  (in_valid),
     .scan_en (scan_en),
     .gclk    (slot_clk)
@@ -61,7 +62,7 @@ module dtu_addr
     dw_q <= dw_next;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       epoch_q <= 1'b0;
@@ -113,7 +114,7 @@ module dtu_addr
   // Stage 3 flags (E3)
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       a3_valid   <= 1'b0;
       a3_epoch   <= 1'b0;

@@ -6,6 +6,7 @@ module dtu_write
   import dtu_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 pipe_clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
@@ -31,7 +32,7 @@ module dtu_write
   logic in_clk;
 
   dtu_clock_gate u_in_gate (
-    .clk     (clk),
+    .clk     (pipe_clk),
     .enable  (smp_valid | in_valid),
     .scan_en (scan_en),
     .gclk    (in_clk)
@@ -58,15 +59,21 @@ module dtu_write
     .gclk    (ptr_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_epoch <= 1'b0;
-      ptr_low  <= '1;
     end else begin
       in_valid <= smp_valid;
       in_epoch <= smp_epoch & smp_valid;
-      ptr_low  <= ptr_low + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptr_low <= '1;
+    end else begin
+      ptr_low <= ptr_low + 1'b1;
     end
   end
 
