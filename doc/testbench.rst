@@ -42,8 +42,9 @@ workload      valid traffic, moving delay, rotating        GUARD stays 0, rate a
               phase, epochs, SNAPSHOT                                                                  ``steady_to_ns``,
                                                                                                        ``samples_per_clock``,
                                                                                                        ``latency_clocks``
-idle          a 17,003-slot invalid stretch with the       stretch start held at 16,384 slots,         ``idle_from_ns``,
-              model running, a switch inside it            flags after the input returns               ``idle_to_ns``
+idle          input invalid from slot 703 to 17,705        the lone word of slot 901, stretch          ``idle_from_ns``,
+              except a lone valid slot 901, model          start held at 16,384 slots, flags after     ``idle_to_ns``
+              running, a switch inside the idle            the input returns
 guard         both bounds (section 4)                      GUARD, ``out_invalid`` and read rows        \-
                                                            of the revision under test
 dropouts      gaps at a delay of 20,000 samples, random    merges and drops of the stretch list,       \-
@@ -70,6 +71,23 @@ mixed         twelve random segments, 2% random drops,     all of the above at r
 
 The twelve runs are the most that sign-off allows. Together they take about
 4 s in Verilator on the RTL.
+
+The idle run keeps the input invalid from slot 703 to slot 17,705, except
+for slot 901. That slot is valid on its own, long after the pipeline has
+drained, so no word ahead of it holds the pipeline clock gate open (DTU
+block specification, section 8.2). Each term of ``pipe_busy`` must then
+keep ``pipe_clk`` running alone while the word is in its stage, and a term
+left out of the enable loses the word. Its window (words 650 to 652) was
+written before the first gap, so the word carries data, which are compared
+like those of every other word. The run also fails if slot 901 was not
+compared with data. The stretch from slot 902 lasts 16,804 slots, longer
+than 16,384, and the switch at slot 1,500 falls inside it.
+
+The power window of the idle run spans slots 2,400 to 4,400, which are
+30,200 to 55,200 ns with the 12.5 ns clock. The word of slot 901 leaves the
+output at 11,575 ns, and no bus access and no valid slot fall inside the
+window, so it covers idle alone. The run fails if a valid word leaves the
+output inside the window. The lone slot does not move either figure.
 
 The dropouts run ends with four one-slot gaps at slots 35,992, 35,998,
 36,004 and 36,010. The last stretch before them closes at slot 19,605 and is
@@ -187,3 +205,31 @@ output data are not specified in either revision, so even a reached bit
 could not be checked there. The proof in the mutation check gives up on
 mutant 9 because of the multipliers, which is why it is drawn as a
 survivor.
+
+Three mutants of the pipeline clock gate were made by hand, each leaving
+one term out of ``pipe_busy``. Without slot 901 all twelve runs pass on
+each of them, because in a burst the word one stage ahead keeps the gate
+open. With it, the idle run fails on each of them at slot 901 and every
+other run passes. Table 3 gives the first failure of the idle run, without
+and with the SRAM port probe.
+
+=======================  ================================  ==========================================
+Term left out            Without the probe                 With the probe
+=======================  ================================  ==========================================
+``in_valid``             slot 901, ``out_valid`` 0,        slot 901 written to no SRAM, expected the
+                         expected 1                        two of bank pair 1
+``rd_valid``             slot 901, ``out_valid`` 0,        slot 901, SRAM 0 of pair 0 not read for
+                         expected 1                        ``W`` = 650
+``pipe_valid[5]``        slot 901, ``out_valid`` 0,        slot 901, ``out_valid`` 0, expected 1
+                         expected 1
+=======================  ================================  ==========================================
+
+6 Known gaps
+============
+
+The idle run does not detect a held bit of the stretch list that is never
+set. Its open stretch lasts 16,804 slots, and the window check compares
+16-bit slot differences, which wrap only after 32,768 slots, so a start
+that keeps aging gives the same verdict as a held one. A mutant that never
+sets the held bit passes every run. An idle longer than 32,768 slots would
+catch it, and is not in the bench.

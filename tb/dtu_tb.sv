@@ -1355,10 +1355,19 @@ module dtu_tb;
       watchdog_clocks = 20000;
       epoch_period = 256;
       epoch_offset = 5;
-      add_gap(703, 17705);
+
+      // Slot 901 is the only valid slot between two gaps, long after the
+      // pipeline has drained. With no word ahead of it, each term of
+      // pipe_busy alone keeps pipe_clk running for the stage that it covers.
+      add_gap(703, 900);
+      add_gap(902, 17705);
+      watch_slot = 901;
+
+      // Short gaps after the input returns
       add_gap(18001, 18001);
       add_gap(18107, 18111);
       add_gap(18333, 18338);
+
       start_tracking(linear(2000.7, -0.0013, 0.4, 0.0071));
       wait_slot(600);
       status_expect(ST_GUARD, 0, "before idle");
@@ -1366,6 +1375,7 @@ module dtu_tb;
       wait_slot(2000);
       snapshot();
       status_expect(ST_PENDING, 0, "switch during idle");
+      if (!watch_checked) fail("idle: the lone word of slot 901 was not compared with data");
 
       // Quiet window
       wait_slot(2400);
