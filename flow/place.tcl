@@ -68,8 +68,10 @@ proc clock_root {net} {
 
 # Chains fan out from the scan pins in wedges of equal count.  Each wedge
 # is walked outwards in bands, back and forth, and the chain takes every
-# other flop on the way out and the rest on the way back, so that both of
-# its ends lie at the pins.  The scan ports are timed in functional mode.
+# other flop on the way out and the rest on the way back.  The scan ports
+# are timed in functional mode, so every chain starts and ends at flops
+# taken from those nearest the pins: a wedge that lay wholly in the model,
+# 1.3 mm from the pins, missed the port budget (run 13).
 set pin_x {}
 set pin_y {}
 foreach bterm [$block getBTerms] {
@@ -101,13 +103,16 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set dx [expr {$x - $origin_x}]
     set dy [expr {$y - $origin_y}]
-    lappend flops($domain) [list [expr {atan2($dy, $dx)}] [expr {int(hypot($dx, $dy) / $band)}] $inst]
+    lappend flops($domain) [list [expr {atan2($dy, $dx)}] [expr {int(hypot($dx, $dy) / $band)}] $inst [expr {hypot($dx, $dy)}]]
 }
 
 set chain_report [open $report_dir/scan_chains.rpt w]
 puts $chain_report [format "%-6s %-6s %8s  %s" chain domain length "first .. last"]
 foreach domain {clk hclk} {
-    set by_angle [lsort -real -index 0 $flops($domain)]
+    set by_distance [lsort -real -index 3 $flops($domain)]
+    set end_count [expr {2 * $chain_count($domain)}]
+    set ends [lrange $by_distance 0 [expr {$end_count - 1}]]
+    set by_angle [lsort -real -index 0 [lrange $by_distance $end_count end]]
     set count [llength $by_angle]
     for {set part 0} {$part < $chain_count($domain)} {incr part} {
         set chain [expr {$chain_first($domain) + $part}]
@@ -127,7 +132,9 @@ foreach domain {clk hclk} {
             lappend outward $even
             if {$odd ne ""} { lappend inward $odd }
         }
-        set members [concat $outward [lreverse $inward]]
+        set head [lindex $ends [expr {2 * $part}] 2]
+        set tail [lindex $ends [expr {2 * $part + 1}] 2]
+        set members [concat [list $head] $outward [lreverse $inward] [list $tail]]
 
         # A synchronizer's first stage may not drive the scan output
         for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
