@@ -30,36 +30,35 @@ gds   = "build/revb/flow/final.gds"
 start  = "$reva/final.def"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 except = [
-    "_18409_",
-    "_18410_",
-    "_18411_",
-    "_18416_",
-    "_18421_",
-    "_18425_",
-    "_18428_",
-    "_18429_",
-    "_18430_",
-    "_18698_",
-    "_18699_",
-    "_18700_",
-    "_18701_",
-    "_18702_",
-    "_18703_",
-    "load_slew8105",
-    "rebuffer2951",
-    "rebuffer2952",
-    "rebuffer3230",
-    "rebuffer3231",
-    "rebuffer3255",
-    "rebuffer3659",
-    "rebuffer4728",
-    "rebuffer4729",
-    "rebuffer7790",
-    "rebuffer7791",
-    "remap9687",
-    "remap9688",
-    "remap9689",
-    "remap9692",
+    "_18462_",
+    "_18463_",
+    "_18464_",
+    "_18465_",
+    "_18466_",
+    "_18484_",
+    "_18485_",
+    "_18486_",
+    "_18487_",
+    "_18488_",
+    "_18489_",
+    "_18490_",
+    "_18491_",
+    "_18837_",
+    "load_slew8107",
+    "rebuffer2969",
+    "rebuffer2970",
+    "rebuffer2971",
+    "rebuffer3187",
+    "rebuffer3188",
+    "rebuffer3189",
+    "rebuffer3190",
+    "rebuffer3683",
+    "rebuffer3685",
+    "rebuffer4526",
+    "remap11353",
+    "remap11354",
+    "remap9752",
+    "remap9753",
 ]
 reason = "gates and buffers of revision A that the revision B patch (DTU specification, section 13.2) left without loads, removed by the ECO stage's sweep"
 
