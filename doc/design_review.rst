@@ -225,9 +225,9 @@ clock gate.
      - The start never moves: a held bit, set once when the start reaches
        16,384 slots of age, stays on the free clock, and only the starts
        and ends are gated.
-     - ``idle`` run (an idle of more than 16,384 slots), which does not
-       detect a held bit that is never set (testbench documentation,
-       section 6)
+     - ``idle`` run (a stretch of 34,000 slots, whose first windows after
+       the input returns lie more than 32,768 slots past its start), which
+       fails on a held bit that is never set (DTU testbench, section 5)
    * - P3
      - Moving the ``clk`` pin to the north-east corner lengthens the
        always-running tree from about 1.8 to 2.7 mm, since the flags and the
@@ -288,7 +288,7 @@ clock gate.
        of ``u_pipe_gate``; the timing report of the trial layout
    * - P5
      - A lone valid slot after a drained pipeline, for example slot 901
-       between gaps from 703 to 900 and from 902 to 17,705 of the
+       between gaps from 703 to 900 and from 902 to 34,901 of the
        ``idle`` run, whose window (words 650 to 652) was written before
        the first gap. At its E2 only ``in_valid`` holds the gate open, at
        E3 only ``rd_valid``, and so on to ``pipe_valid[11]``. In a burst

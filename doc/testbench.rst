@@ -42,9 +42,11 @@ workload      valid traffic, moving delay, rotating        GUARD stays 0, rate a
               phase, epochs, SNAPSHOT                                                                  ``steady_to_ns``,
                                                                                                        ``samples_per_clock``,
                                                                                                        ``latency_clocks``
-idle          input invalid from slot 703 to 17,705        the lone word of slot 901, stretch          ``idle_from_ns``,
-              except a lone valid slot 901, model          start held at 16,384 slots, flags after     ``idle_to_ns``
-              running, a switch inside the idle            the input returns
+idle          input invalid from slot 703 to 34,901        the lone word of slot 901, stretch          ``idle_from_ns``,
+              except a lone valid slot 901, model          start held at 16,384 slots, flags of        ``idle_to_ns``
+              running, a switch inside the idle            windows more than 32,768 slots past
+                                                           that start, flags after the input
+                                                           returns
 guard         both bounds (section 4)                      GUARD, ``out_invalid`` and read rows        \-
                                                            of the revision under test
 dropouts      gaps at a delay of 20,000 samples, random    merges and drops of the stretch list,       \-
@@ -72,7 +74,7 @@ mixed         twelve random segments, 2% random drops,     all of the above at r
 The twelve runs are the most that sign-off allows. Together they take about
 4 s in Verilator on the RTL.
 
-The idle run keeps the input invalid from slot 703 to slot 17,705, except
+The idle run keeps the input invalid from slot 703 to slot 34,901, except
 for slot 901. That slot is valid on its own, long after the pipeline has
 drained, so no word ahead of it holds the pipeline clock gate open (DTU
 block specification, section 8.2). Each term of ``pipe_busy`` must then
@@ -80,14 +82,26 @@ keep ``pipe_clk`` running alone while the word is in its stage, and a term
 left out of the enable loses the word. Its window (words 650 to 652) was
 written before the first gap, so the word carries data, which are compared
 like those of every other word. The run also fails if slot 901 was not
-compared with data. The stretch from slot 902 lasts 16,804 slots, longer
-than 16,384, and the switch at slot 1,500 falls inside it.
+compared with data.
+
+The stretch from slot 902 lasts 34,000 slots, and the switch at slot 1,500
+falls inside it. Its start is held once it is 16,384 slots old (DTU block
+specification, section 6.5). The window check compares 16-bit slot
+differences, which wrap after 32,768 slots, so a start that kept aging
+would make the windows after the stretch appear to lie before it. The
+input returns at slot 34,902 with a delay of about 2,127 samples
+(``Dw`` = 267). The windows of the 267 words of slots 34,902 to 35,168
+reach back into the stretch, 33,733 to 33,999 slots after its start, and
+each of these words must carry ``out_invalid``. The run fails unless the
+word of slot 34,902 was flagged with a window at least 32,768 slots after
+the start.
 
 The power window of the idle run spans slots 2,400 to 4,400, which are
 30,200 to 55,200 ns with the 12.5 ns clock. The word of slot 901 leaves the
 output at 11,575 ns, and no bus access and no valid slot fall inside the
 window, so it covers idle alone. The run fails if a valid word leaves the
-output inside the window. The lone slot does not move either figure.
+output inside the window. The figures do not depend on the lone slot or
+on the length of the stretch.
 
 The dropouts run ends with four one-slot gaps at slots 35,992, 35,998,
 36,004 and 36,010. The last stretch before them closes at slot 19,605 and is
@@ -224,12 +238,18 @@ Term left out            Without the probe                 With the probe
                          expected 1
 =======================  ================================  ==========================================
 
+A fourth mutant, also made by hand, never sets the held bit of the stretch
+list (the compare of each start with the horizon is left out of
+``held_next``), so the start of an open stretch keeps aging. With the
+earlier idle stretch of 16,804 slots all twelve runs passed on it, because
+the 16-bit difference did not wrap. With the stretch of 34,000 slots the
+idle run fails on it, with and without the probe, at slot 34,902
+(``out_invalid`` 0, expected 1) and on each of the 267 words that read the
+stretch. The other eleven runs pass.
+
 6 Known gaps
 ============
 
-The idle run does not detect a held bit of the stretch list that is never
-set. Its open stretch lasts 16,804 slots, and the window check compares
-16-bit slot differences, which wrap only after 32,768 slots, so a start
-that keeps aging gives the same verdict as a held one. A mutant that never
-sets the held bit passes every run. An idle longer than 32,768 slots would
-catch it, and is not in the bench.
+No run reaches slot 65,536, where the 16-bit slot indices of the stretch
+list wrap, so the list's compares across that wrap are not exercised.
+The longest runs (idle and dropouts) end near slot 36,100.

@@ -282,6 +282,8 @@ module dtu_tb;
     // Figures
     longint watch_slot;
     bit     watch_checked;
+    longint flag_slot;
+    longint flag_window;
     longint first_valid_edge;
     longint first_output_edge;
     realtime last_output_ns;
@@ -359,6 +361,8 @@ module dtu_tb;
       last_output_ns    = 0;
       watch_slot      = NONE;
       watch_checked   = 0;
+      flag_slot       = NONE;
+      flag_window     = NONE;
       rate_window     = 0;
       rate_clocks     = 0;
       rate_words      = 0;
@@ -448,6 +452,7 @@ module dtu_tb;
       words_checked++;
       if (was_checked) data_checked++;
       if (was_checked && m == watch_slot) watch_checked = 1;
+      if (was_flagged && m == flag_slot) flag_window = model.branches[0].ring[m % RING].window;
       if (was_flagged) words_flagged++;
       if (why != "") fail($sformatf("slot %0d: %s", m, why), 1);
     endfunction
@@ -1352,7 +1357,7 @@ module dtu_tb;
     // output word and the last bus access, and well before the input returns.
     task test_idle();
       realtime from_ns;
-      watchdog_clocks = 20000;
+      watchdog_clocks = 37500;
       epoch_period = 256;
       epoch_offset = 5;
 
@@ -1360,13 +1365,18 @@ module dtu_tb;
       // pipeline has drained. With no word ahead of it, each term of
       // pipe_busy alone keeps pipe_clk running for the stage that it covers.
       add_gap(703, 900);
-      add_gap(902, 17705);
+      add_gap(902, 34901);
       watch_slot = 901;
 
+      // The stretch from slot 902 lasts 34,000 slots. A start that kept aging
+      // past 32,768 slots would wrap the 16-bit window compare and clear the
+      // flag of the first words after the input returns.
+      flag_slot = 34902;
+
       // Short gaps after the input returns
-      add_gap(18001, 18001);
-      add_gap(18107, 18111);
-      add_gap(18333, 18338);
+      add_gap(35197, 35197);
+      add_gap(35303, 35307);
+      add_gap(35529, 35534);
 
       start_tracking(linear(2000.7, -0.0013, 0.4, 0.0071));
       wait_slot(600);
@@ -1389,8 +1399,13 @@ module dtu_tb;
       $display("idle: delay 1,990.25 samples from slot 1,500; last valid word out at %0.1f ns, power window %0.1f to %0.1f ns",
                last_output_ns, from_ns, $realtime);
 
-      wait_slot(18900);
+      wait_slot(36100);
       status_expect(ST_GUARD, 0, "after idle");
+      if (flag_window == NONE || flag_window < 902 + 32768)
+        fail("idle: slot 34,902 was not flagged from a window 32,768 slots past the stretch start");
+      else
+        $display("idle: slot 34,902 flagged, window at word %0d, %0d slots after the stretch start",
+                 flag_window, flag_window - 902);
     endtask
 
     // Switch about 100 slots ahead and stay hold slots past the switch
