@@ -380,6 +380,7 @@ signoff: signoff-run signoff-revb
 	@status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-revb || status=1; \
+	$(MAKE) views-corners-selftest || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-revb || status=1; \
 	for name in dtu dtu-b; do \
@@ -430,7 +431,7 @@ $(HANDOFF_SDC) &: $(STAMP_DIR)/handoff.sha256 $(HANDOFF_DIR)/$(TOP)_slow.spef $(
 
 # Every view must be there and not empty, the abstract must read back with
 # its pins on the edges, and the models and constraints must read in sta
-$(HANDOFF_DIR)/views.pass: $(HANDOFF_VIEWS) flow/views_abstract_check.tcl flow/views_timing_check.tcl
+$(HANDOFF_DIR)/views.pass: $(HANDOFF_VIEWS) flow/views_abstract_check.tcl flow/views_timing_check.tcl scripts/views_corners.py
 	@for view in $(HANDOFF_VIEWS); do \
 	    test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; done
 	DTU_HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -exit flow/views_abstract_check.tcl > $(HANDOFF_LOG)/abstract_check.log 2>&1 \
@@ -441,13 +442,22 @@ $(HANDOFF_DIR)/views.pass: $(HANDOFF_VIEWS) flow/views_abstract_check.tcl flow/v
 	    DTU_HANDOFF_DIR=$(HANDOFF_DIR) DTU_MODE=$$mode sta -no_init -exit flow/views_timing_check.tcl \
 	        > $(HANDOFF_LOG)/sdc_check_$$mode.log 2>&1 || { tail -20 $(HANDOFF_LOG)/sdc_check_$$mode.log; exit 1; }; \
 	    if grep -i 'not found' $(HANDOFF_LOG)/sdc_check_$$mode.log; then exit 1; fi; done
-	@grep -h -e '^abstract check' -e '^timing check' $(HANDOFF_LOG)/*_check*.log
+	python3 scripts/views_corners.py $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+	    > $(HANDOFF_LOG)/corners_check.log || { cat $(HANDOFF_LOG)/corners_check.log; exit 1; }
+	@grep -h -e '^abstract check' -e '^timing check' -e '^views corners' $(HANDOFF_LOG)/*_check*.log
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 	@touch $@
 
-.PHONY: handoff
+.PHONY: handoff views-corners-selftest
 
 handoff: $(HANDOFF_DIR)/views.pass
+
+# The slow model in place of the fast one must be caught
+views-corners-selftest: $(HANDOFF_DIR)/views.pass
+	@if python3 scripts/views_corners.py --slow $(HANDOFF_DIR)/$(TOP)_slow.lib \
+	        --typical $(HANDOFF_DIR)/$(TOP)_typical.lib --fast $(HANDOFF_DIR)/$(TOP)_slow.lib; then \
+	    echo "views corners: slow model taken as fast not detected"; exit 1; \
+	else echo "views corners: slow model taken as fast detected"; fi
 
 # ---------------------------------------------------------------------------
 # Revision B
