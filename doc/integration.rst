@@ -77,7 +77,8 @@ Every flip-flop is on one of eight chains: ``scan_in[k]`` to ``scan_out[k]``,
 chains 0 to 6 clocked by ``clk`` and chain 7 by ``hclk``. Shift runs at 25
 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses both
 reset synchronizers and keeps the SRAMs deselected, so their contents are
-not tested by scan.
+not tested by scan. The first and last flop of every chain lie about
+0.5 mm from the scan pins.
 
 6 Latency for station alignment
 ================================

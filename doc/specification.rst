@@ -495,7 +495,7 @@ Path                                              Budget
                                                   register clock (about 3.5 ns) and the
                                                   latch setup
 ``scan_in`` to and from the chain ends            12.5 - 10 - 0.375 = 2.1 ns in ``func``,
-                                                  over about 1 mm to the model's chains
+                                                  over about 0.5 mm to the nearest flops
 input register to ``din0``/``addr0`` of column 3  one cycle (about 2 mm)
 ``Dw`` register to ``addr1`` of all eight SRAMs   one cycle, fixed by the architecture
 ``dout1`` to capture register                     half a cycle less 0.56 ns
@@ -516,9 +516,11 @@ partitions exists, because there are no partitions.
 
 Every flip-flop is a scan flip-flop, in eight chains stitched by location
 after global placement. Chains 0 to 6 hold the ``clk`` domain, balanced, and
-chain 7 the ``hclk`` domain, so no chain changes clock. No chain ends on a
-synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is
-high.
+chain 7 the ``hclk`` domain, so no chain changes clock. Each chain covers
+a wedge of the die seen from the scan pins, and starts and ends at flops
+taken from those nearest the pins, because the scan ports are timed in
+``func`` too (table 9). No chain ends on a synchronizer's first stage.
+Clock gates pass the clock while ``scan_en`` is high.
 
 13 Revision B
 =============
