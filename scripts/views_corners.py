@@ -53,9 +53,14 @@ def output_arcs(path):
         for kind, _, cell in blocks(library, 0):
             if kind != "cell":
                 continue
-            for kind, pin, body in blocks(cell, 0):
-                if kind != "pin":
-                    continue
+            pins = []
+            for kind, name, body in blocks(cell, 0):
+                if kind == "pin":
+                    pins.append((name, body))
+                elif kind == "bus":
+                    pins += [(name_, body_) for kind_, name_, body_ in blocks(body, 0) if kind_ == "pin"]
+                    pins.append((name, body))
+            for pin, body in pins:
                 for kind, _, timing in blocks(body, 0):
                     if kind != "timing":
                         continue
