@@ -230,7 +230,10 @@ global_connect
 # Each new cell starts at the mean place of the cells that it drives, so
 # that the patch sits beside the changed registers and the old nets keep
 # their long-wire buffers. A cell that drives only new cells follows them,
-# and one with no placed neighbour at all starts in dtu_addr.
+# and one with no placed neighbour at all starts in dtu_addr. A cell of
+# drive 4 or more starts beside its drivers instead and drives the long
+# wire itself: at its sinks, the copied select gate of Dw left 1 mm of
+# wire to weak gates of the model, and the patch took 145 repair cells.
 set new_cells [insts_matching {^eco_}]
 set addr_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
 set addr_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
@@ -259,7 +262,11 @@ proc neighbour_mean {inst direction} {
 
 for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst $new_cells {
-        set place [neighbour_mean $inst sinks]
+        set place {}
+        if {[regexp {_(\d+)$} [[$inst getMaster] getName] -> drive] && $drive >= 4} {
+            set place [neighbour_mean $inst drivers]
+        }
+        if {$place eq {}} { set place [neighbour_mean $inst sinks] }
         if {$place eq {}} { set place [neighbour_mean $inst drivers] }
         if {$place eq {}} { set place [list $addr_x $addr_y] }
         $inst setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
@@ -323,7 +330,11 @@ set placed [legalize_new]
 note "placement  $placed new cells legalized around unchanged cells"
 
 # Revision A has no slew or load miss, so the limit repair works on the
-# patch's own nets only. Its buffers are legalized like the patch.
+# patch's own nets only. Its buffers are legalized like the patch. The
+# repairs use no buffer weaker than buf_4: the estimates read the long hops
+# of the patch's repeaters short, and a buf_2 with 442 um of routed wire
+# gave 0.77 ns of slew.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 release_test_ports
 protect_original 1
 repair_design -slew_margin 10 -cap_margin $cap_margin
@@ -445,6 +456,58 @@ if {[llength $repairs]} {
     read_routed_parasitics 07_finish
     changed_slack repaired
     timing_summary repaired $summary
+}
+# A weak flop of revision A whose net gained loads of the patch can end
+# over its slew limit after routing (u_addr.above_q, 0.55 ns), and the
+# repair, which must not touch the flop, leaves it there. Such a net gets
+# one buffer at its driver, which then drives that buffer alone.
+proc slew_nets {} {
+    global block
+    release_test_ports
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+    hold_test_ports
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend nets [[$iterm getNet] getName]
+    }
+    return [lsort -unique $nets]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    set isolated {}
+    foreach name [slew_nets] {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [string match eco_* [$driver getName]] || [llength [$net getITerms]] < 3} continue
+        lassign [$driver getLocation] x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $name -location [list [um $x] [um $y]] \
+            -buffer_name eco_isolate -net_name eco_isolate_net
+        lappend isolated $name
+    }
+    if {![llength $isolated]} break
+    remove_fillers
+    global_route -start_incremental
+    rename_added
+    legalize_new
+    set touched {}
+    foreach net [$block getNets] {
+        if {[string match eco_isolate_net* [$net getName]]} { lappend touched [$net getName] }
+    }
+    note "repair     isolate $round, [llength $isolated] nets buffered at their drivers, [destroy_wires [lsort -unique [concat $isolated $touched]]] wires destroyed"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_b_repair.rpt
+    route_and_fill isolated
+    save_stage 07_finish
+    read_routed_parasitics 07_finish
+    changed_slack isolated
+    timing_summary isolated $summary
 }
 clock_summary after $summary
 
