@@ -28,7 +28,12 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 10c  10_idle_combined    route, power    +0.020    0.000     +0.082     \-        0    \-
 11   11_signoff_a        sign-off        +0.119    0.000     +0.077     \-        0    298,272
 12   12_signoff_b        sign-off        +0.115    0.000     +0.078     \-        0    298,977
+13a  13_pipeline_gate    slack, power    -0.090    -0.090    +0.086     \-        0    \-
+13b  13_pipeline_gate    route           -0.198    -0.311    +0.055     \-        0    \-
+13c  13_pipeline_gate    slack, power    +0.108    0.000     +0.089     \-        0    \-
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
-Runs 08 to 10 give the flow's own figures after its ECO stage (slow
-corner for setup, fast for hold), not sign-off's, and were not signed off.
+Runs 08 to 10 and 13b give the flow's own figures after its ECO stage
+(slow corner for setup, fast for hold), not sign-off's, and were not
+signed off. Runs 13a and 13c give sign-off's timing and power checks
+alone (``--only``).
