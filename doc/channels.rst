@@ -92,10 +92,15 @@ Revision B is an ECO on revision A's routed block, with every cell of
 revision A locked in place. Its cells take free sites next to the
 registers that they drive: the ``Dw`` and invalid-flag logic beside
 ``dtu_addr`` in the central channel between columns 1 and 2, where
-placement density was held at or below 50% for this purpose (47% of cells
-and 33% of decap, with 2,965 free sites, in the last build), and the ID
-constant's logic next to the AHB read path in the east region. The
-buffers that the repair put on the new loads stand along those nets.
+placement density was held at or below 50% for this purpose (50.6% of
+cells and 37.7% of decap, with 1,743 free sites, in run 15), and the ID
+constant's logic next to the AHB read path in the east region. The one
+strong gate of the patch, which selects the held ``Dw``, stands instead
+beside the model's gates that drive it and carries the select across the
+1 mm to ``dtu_addr`` itself. The buffers that the repair put on the new
+loads stand along those nets, and the registered guard flags of
+``dtu_addr`` (``below_q``, ``above_q``), whose nets gained loads of the
+patch, each drive one buffer beside them.
 Only the new and changed nets were rerouted, incrementally, on met1 to
 met4; the other wires, the clock tree and the supply grid are those of
 revision A. Counts and slacks are in the revision B run record.

@@ -588,7 +588,12 @@ one-cycle path from the ``Dw`` register to the SRAM address pins gains no
 gate. The path from the model into the ``Dw`` register (1.67 ns of slack
 at the slow corner in run 06) and the path from the ``Dw`` register
 through the stretch compare to the invalid flag (1.32 ns) each gain one
-level of logic, about 0.3 to 0.5 ns.
+level of logic, about 0.3 to 0.5 ns. On the gated layout of run 14 the
+worst changed path has 1.05 ns before the change (at the invalid flag),
+and 0.06 ns after the ECO of run 15 (at a bit of ``Dw``), both from the
+ECO stage's own extraction at the slow corner. The select of the held
+value comes from the model's compare, 1 mm from ``dtu_addr``, and takes
+most of the margin.
 
 The change is taken as a functional ECO on revision A's signed-off routed
 database. About 25 cells are expected (14 bits of ``Dw``, the flag OR and
@@ -611,7 +616,8 @@ reason. The first, with the table of run 07, added the event-gated
 registers and the isolated lane arithmetic of section 8.1 (run 09). It
 raised the synthesized design from 20,667 to 20,942 logic cells. The
 second, with the table of run 11, added the pipeline clock gate of
-section 8.2 (run 13). The outline stayed as frozen, so the change moved
+section 8.2 (run 13), with 20,742 logic cells in the signed-off layout
+(run 14). The outline stayed as frozen, so the change moved
 only the utilization, which the floorplan stage reports after each build.
 
 Table 11 gives the figures that the outline and the limits take from the
