@@ -73,3 +73,17 @@ floorplan check, the model format check, the idle ratio and its selftest,
 and the hand-off views' checks, including the new corner-order check of
 the timing models, which is seen to fail on the slow model given as the
 fast one.
+
+4 Notes of the report
+=====================
+
+The sign-off command's comparison of the layout's netlist with the RTL
+notes that it compared with ``scan_en`` and ``test_mode`` at 0, left the
+scan outputs out, and that 3 of its 12,960 compare points (bits of the
+lane offsets and NCO phases behind the lane multipliers) rest on 20,000
+random cycles rather than a proof. ``signoff run --release`` on the same
+checkout gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -79,3 +79,13 @@ Setup slack at ss is +0.111 ns, hold at ff +0.089 ns, shift setup at ss
 7 items passed, with 0 changes of placement, clock tree, pins, pin order,
 outline and ports beyond the 29 listed cells, and no listed name without
 a change. Its start is revision A's routed DEF of run 14.
+
+The sign-off command's comparison of the layout's netlist with revision
+B's RTL notes that 1 of its 12,960 compare points (``u_lanes.lane_nco[40]``)
+rests on 20,000 random cycles rather than a proof; the project's own
+proof of the ECO netlist against B's RTL (section 2) is complete.
+``signoff run --release`` on the same checkout gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu-b: 31 passed; not applicable: rebuilt, levels, faults
