@@ -335,7 +335,7 @@ ci: ci-function ci-layout ci-checks
 
 FINAL_NETLIST := $(FLOW_DIR)/dtu_final.v
 
-.PHONY: signoff signoff-run signoff-revb idle-ratio idle-ratio-selftest scan-shift-final own-checks own-checks-revb handoff-revb
+.PHONY: signoff signoff-run signoff-revb idle-ratio idle-ratio-revb idle-ratio-selftest scan-shift-final own-checks own-checks-revb handoff-revb
 
 $(FINAL_NETLIST): $(FLOW_DIR)/final.gds ;
 
@@ -345,12 +345,18 @@ signoff-run: gds
 	signoff run signoff/dtu.toml --record || true
 	signoff run signoff/dtu_idle.toml --only power --out build/signoff/dtu-idle || true
 
-# The sign-off command on revision B, the ECO on revision A's routed block
+# The sign-off command on revision B, the ECO on revision A's routed block,
+# then its own idle power check
 signoff-revb: revb-eco
 	signoff run signoff/dtu_b.toml --record || true
+	signoff run signoff/dtu_b_idle.toml --only power --out build/signoff/dtu-b-idle || true
 
 idle-ratio:
 	python3 scripts/idle_ratio.py
+
+idle-ratio-revb:
+	python3 scripts/idle_ratio.py --full build/signoff/dtu-b/report.json \
+	    --idle build/signoff/dtu-b-idle/report.json
 
 # Full load against itself must miss the 15% bound
 idle-ratio-selftest:
@@ -363,7 +369,8 @@ scan-shift-final: $(FINAL_NETLIST)
 
 own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-ratio-selftest
 
-own-checks-revb: revb-count revb-count-selftest revb-equiv revb-equiv-reva revb-scan-shift revb-xcheck
+own-checks-revb: revb-count revb-count-selftest revb-equiv revb-equiv-reva revb-scan-shift revb-xcheck \
+    idle-ratio-revb
 
 # Hand-off views of revision B, from its ECO database and its sign-off
 # parasitics. The ECO stage's results are taken as they are.
