@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=idle",
       "+test=guard",
-      "+test=dropouts",
+      "+test=wrap",
       "+test=model",
       "+test=reset_sample",
       "+test=reset_fabric",

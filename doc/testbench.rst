@@ -31,9 +31,9 @@ bench checks the revision field of ID against it.
 2 Runs
 ======
 
-Table 1 lists the runs, which design.json gives as ``+test=NAME``. Every run
-compares every output word, ends with ``BENCH PASS`` or ``BENCH FAIL`` and
-prints ``FIGURE cycles``.
+Table 1 lists the runs, each selected by ``+test=NAME``. Every run compares
+every output word, ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints
+``FIGURE cycles``.
 
 ============  ===========================================  ==========================================  =====================
 Run           Stimulus                                     Checks beyond the output words              Figures
@@ -43,15 +43,19 @@ workload      valid traffic, moving delay, rotating        GUARD stays 0, rate a
                                                                                                        ``samples_per_clock``,
                                                                                                        ``latency_clocks``
 idle          input invalid from slot 703 to 34,901        the lone word of slot 901, stretch          ``idle_from_ns``,
-              except a lone valid slot 901, model          start held at 16,384 slots, flags of        ``idle_to_ns``
-              running, a switch inside the idle            windows more than 32,768 slots past
-                                                           that start, flags after the input
-                                                           returns
+              except a lone valid slot 901 and from        start held at 16,384 slots, flags of        ``idle_to_ns``
+              49,152 to 82,299, model running, a switch    windows more than 32,768 slots past
+              inside the idle                              that start, flags after the input
+                                                           returns, a start held across the
+                                                           slot-index wrap
 guard         both bounds (section 4)                      GUARD, ``out_invalid`` and read rows        \-
                                                            of the revision under test
 dropouts      gaps at a delay of 20,000 samples, random    merges and drops of the stretch list,       \-
               drops, stretches that age out, a burst of    valid words read just before the burst
               four gaps once the list is empty
+wrap          the dropouts run, then a delay of about      stretches across slot 65,536, a drop        \-
+              31,990 samples and gaps around slot          after it, words written before it and
+              65,536                                       read after it
 model         cubic segments with large higher terms       kept terms against the exact polynomial     worst delay and phase
                                                                                                        error (printed)
 reset_sample  ``rst_n`` alone, in test mode, and across    SRST, LOST, responses of cut commands,      \-
@@ -71,8 +75,11 @@ mixed         twelve random segments, 2% random drops,     all of the above at r
               random commands
 ============  ===========================================  ==========================================  =====================
 
-The twelve runs are the most that sign-off allows. Together they take about
-4 s in Verilator on the RTL.
+Sign-off allows twelve runs at most. The wrap run starts with the whole
+dropouts run, so design.json lists wrap in place of dropouts, and
+``+test=dropouts`` still runs that part alone. The twelve runs of
+design.json take about 5 s together in Verilator on the RTL, the wrap and
+idle runs about 2 s each.
 
 The idle run keeps the input invalid from slot 703 to slot 34,901, except
 for slot 901. That slot is valid on its own, long after the pipeline has
@@ -96,12 +103,24 @@ each of these words must carry ``out_invalid``. The run fails unless the
 word of slot 34,902 was flagged with a window at least 32,768 slots after
 the start.
 
+The input is invalid again from slot 49,152 to slot 82,299. The stretch
+list keeps slots as 16-bit indices, which wrap at slot 65,536, and a start
+from slot 49,152 on is 16,384 slots old only after that wrap, so its hold
+must follow the 16-bit difference across it. The input returns at slot
+82,300 with a delay of about 2,322 samples (``Dw`` = 291). The windows of
+the 291 words of slots 82,300 to 82,590 reach back into the stretch,
+32,857 to 33,147 slots after its start, and each of these words must carry
+``out_invalid``. The run fails unless slot 82,300 was flagged with a window
+at least 32,768 slots after the start. The gap opens while the list is
+full, so the two oldest stretches merge there, long after any window has
+read them.
+
 The power window of the idle run spans slots 2,400 to 4,400, which are
 30,200 to 55,200 ns with the 12.5 ns clock. The word of slot 901 leaves the
 output at 11,575 ns, and no bus access and no valid slot fall inside the
 window, so it covers idle alone. The run fails if a valid word leaves the
-output inside the window. The figures do not depend on the lone slot or
-on the length of the stretch.
+output inside the window. The figures do not depend on the lone slot, on
+the length of the first stretch or on the second one.
 
 The dropouts run ends with four one-slot gaps at slots 35,992, 35,998,
 36,004 and 36,010. The last stretch before them closes at slot 19,605 and is
@@ -112,6 +131,43 @@ The merged stretch then flags the valid words just before the burst, which
 the window of about 37 slots still reads for 16 slots. The fourth gap
 opens less than 32 slots after the drop, so a drop that comes 32 slots late
 is caught as well.
+
+The wrap run continues the dropouts run past slot 65,536, where the 16-bit
+slot indices of the stretch list wrap, so slot 65,536 is index 0 (DTU
+block specification, section 6.5). A switch at slot 36,400 sets a delay of
+about 31,990 samples (``Dw`` = 4,000). The window of slot ``m`` is then
+words ``m - 4,000`` to ``m - 3,998``, and the words of the last 4,000
+slots before the wrap are read after it. The four gaps of the dropouts
+burst are read again at this delay, by slots 39,990 to 40,010, and are
+dropped at slots 52,377 to 52,395.
+
+Table 2 lists the gaps of the second part, with the indices of the start
+and end that the list keeps and the slots whose windows touch each gap.
+These slots carry ``out_invalid``. The list holds at most four stretches
+in this part, so nothing merges, and every other valid word reads a window
+outside the list and carries data, which are compared.
+
+=================  ==============  ================  ================================================
+Gap (slots)        Start, end      Flagged slots     Case
+=================  ==============  ================  ================================================
+52,600 to 52,607   52,600, 52,608  56,598 to 56,607  ends before the wrap, dropped after it
+65,440 to 65,499   65,440, 65,500  69,438 to 69,499  closes 36 slots before the wrap, read after it
+65,530 to 65,541   65,530, 6       69,528 to 69,541  opens before the wrap and closes after it
+65,560 to 65,569   24, 34          69,558 to 69,569  after the wrap, while windows before it are read
+68,993             3,457, 3,458    none in the run   fills the list one slot after the drop
+=================  ==============  ================  ================================================
+
+The stretch from slot 52,600 is dropped at slot 68,992, whose index 3,456
+lies 16,384 past the end index 52,608 only across the wrap. The gap at
+slot 68,993 then makes the fourth stretch. A list that kept the old
+stretch would merge it there with the stretch from slot 65,440 and flag
+the valid words of slots 68,994 to 69,437, whose windows lie between the
+two, so a drop that comes even one slot late is caught. From slot 65,570
+to slot 69,535 the list holds the stretch after the wrap while every
+window still lies before it, and none of these windows may be flagged by
+it. The run fails unless slot 69,000 (window 65,000) was compared with
+data and slot 69,538 was flagged from window 65,538, which lies after the
+wrap inside the stretch across it.
 
 The epoch run arms two loads inside gaps of at least 40 slots, each issued
 after its gap has begun. The first valid slot after each gap is an epoch
@@ -185,11 +241,12 @@ event.
 
 The sign-off mutation check caught 27 of the 30 mutants of its default draw
 over all modules, and all 20 of the control draw besides 3 that it proved
-equivalent. The three survivors in table 2 stay, because no input makes an
+equivalent. The three survivors in table 3 stay, because no input makes an
 output differ from the specification.
 
 Two mutants of the stretch drop are caught only by the burst at the end of
-the dropouts run (section 2). Mutant 112 of the control draw never drops a
+the dropouts run (section 2), which sign-off runs as the first part of the
+wrap run. Mutant 112 of the control draw never drops a
 stretch, and mutant 27 of the default draw inverts bit 5 of the horizon, so
 it drops a stretch 32 slots early or late.
 
@@ -224,7 +281,7 @@ Three mutants of the pipeline clock gate were made by hand, each leaving
 one term out of ``pipe_busy``. Without slot 901 all twelve runs pass on
 each of them, because in a burst the word one stage ahead keeps the gate
 open. With it, the idle run fails on each of them at slot 901 and every
-other run passes. Table 3 gives the first failure of the idle run, without
+other run passes. Table 4 gives the first failure of the idle run, without
 and with the SRAM port probe.
 
 =======================  ================================  ==========================================
@@ -245,11 +302,51 @@ earlier idle stretch of 16,804 slots all twelve runs passed on it, because
 the 16-bit difference did not wrap. With the stretch of 34,000 slots the
 idle run fails on it, with and without the probe, at slot 34,902
 (``out_invalid`` 0, expected 1) and on each of the 267 words that read the
-stretch. The other eleven runs pass.
+stretch, and again on the 291 words from slot 82,300. The other eleven runs
+pass.
+
+Four more mutants of the stretch list in ``dtu_write`` were made by hand in
+a copy of the RTL for the wrap of the slot index. Each replaces a 16-bit
+modular step with a plain one. Table 5 gives the change, the runs that fail
+on it and the first failure, which is the same with and without the SRAM
+port probe. Every run not named passes.
+
+====  =============================================  ================  ==============================================
+Name  Change                                         Caught by         First failure
+====  =============================================  ================  ==============================================
+W1    start side of the window check made a plain    wrap              slot 65,570, ``out_invalid`` 1, expected 0
+      unsigned compare (``win_base >= reach`` in                       (window 61,570 taken as later than the start
+      place of the sign of their difference)                           at index 24)
+W2    drop on a 17-bit age (``{1'b0, wr_ptr} -       wrap              slot 68,994, ``out_invalid`` 1, expected 0
+      {1'b0, end_next[0]}`` equal to 16,384)                           (the stretch from slot 52,600, never dropped,
+                                                                       merged with the next one)
+W3    end side of the window check made a plain      every run but     slot 0, ``out_invalid`` 0, expected 1 (window
+      unsigned compare (``win_base <                 workload          -1, index 65,535, against the end index 0 of
+      stretch_end[i]``)                                                the stretch before slot 0)
+W4    hold on a 17-bit age (``{1'b0, wr_ptr} -       idle              slot 82,300, ``out_invalid`` 0, expected 1
+      {1'b0, start_next[i]}`` equal to 16,384)                         (window 82,009, 32,857 slots after the start
+                                                                       at slot 49,152)
+====  =============================================  ================  ==============================================
+
+W1 also leaves unflagged the windows of slots 69,536 to 69,541, which lie
+after the wrap inside the stretch across it. W3 shows that the end side
+was already exercised before the wrap run, since the window of slot 0
+starts at word -1. W4 passed every run while the idle run still ended at
+slot 36,100, and the wrap run cannot take its case. The stretch must open
+at slot 49,152 or later and stay open for more than 32,766 slots, so the
+input is invalid across the whole wrap, where the wrap run needs valid
+words. The second stretch of the idle run was added for it (section 2).
 
 6 Known gaps
 ============
 
-No run reaches slot 65,536, where the 16-bit slot indices of the stretch
-list wrap, so the list's compares across that wrap are not exercised.
-The longest runs (idle and dropouts) end near slot 36,100.
+The wrap run takes the stretch list across slot 65,536, where its 16-bit
+slot indices wrap. It covers a stretch across the wrap, stretches closed
+before it and read after it, a stretch after it while the windows still
+lie before it, and a drop after the wrap of a stretch that ended before
+it. The idle run holds a start across the wrap. Three edge values are not
+taken on their own: a stretch that starts at slot 65,536 or 65,537, which
+the windows from words 65,534 and 65,535 touch across the wrap, and one
+that ends at slot 65,536 (end index 0). They use the same 16-bit
+differences as the stretch across the wrap, and the list has no room for
+them beside the cases of table 2. No other gap is known.

@@ -1310,6 +1310,7 @@ module dtu_tb;
         "idle":         test_idle();
         "guard":        test_guard();
         "dropouts":     test_dropouts();
+        "wrap":         test_wrap();
         "model":        test_model();
         "reset_sample": test_reset_sample();
         "reset_fabric": test_reset_fabric();
@@ -1351,13 +1352,14 @@ module dtu_tb;
       wait_slot(1500);
     endtask
 
-    // A long invalid stretch with the model running, then valid again. It
-    // outlasts 16,384 slots, so its start must be held at that age. The
-    // window printed for the power measurement lies well after the last
-    // output word and the last bus access, and well before the input returns.
+    // Long invalid stretches with the model running, then valid again. Each
+    // outlasts 16,384 slots, so its start must be held at that age, the
+    // second only after the slot index has wrapped. The window printed for
+    // the power measurement lies well after the last output word and the
+    // last bus access, and well before the input returns.
     task test_idle();
       realtime from_ns;
-      watchdog_clocks = 37500;
+      watchdog_clocks = 84000;
       epoch_period = 256;
       epoch_offset = 5;
 
@@ -1406,6 +1408,20 @@ module dtu_tb;
       else
         $display("idle: slot 34,902 flagged, window at word %0d, %0d slots after the stretch start",
                  flag_window, flag_window - 902);
+
+      // Hold across the wrap. The stretch from slot 49,152 is 16,384 slots
+      // old only after the 16-bit slot index has wrapped, and it lasts long
+      // enough for the windows after it to lie 32,768 slots past its start.
+      add_gap(49152, 82299);
+      flag_slot   = 82300;
+      flag_window = NONE;
+      wait_slot(82600);
+      status_expect(ST_GUARD, 0, "after the stretch across the wrap");
+      if (flag_window == NONE || flag_window < 49152 + 32768)
+        fail("idle: slot 82,300 was not flagged from a window 32,768 slots past the start at slot 49,152");
+      else
+        $display("idle: slot 82,300 flagged, window at word %0d, %0d slots after the start at slot 49,152",
+                 flag_window, flag_window - 49152);
     endtask
 
     // Switch about 100 slots ahead and stay hold slots past the switch
@@ -1583,6 +1599,42 @@ module dtu_tb;
       add_gap(36004, 36004);
       add_gap(36010, 36010);
       wait_slot(36100);
+    endtask
+
+    // The dropouts run, then on past slot 65,536, where the 16-bit slot
+    // indices of the stretch list wrap
+    task test_wrap();
+      test_dropouts();
+      watchdog_clocks = 71000;
+
+      // Windows 4,000 words back from slot 36,400 on
+      segment_at(linear(31990.3, 0.0001, 0.35, -0.0027), 36400);
+      wait_slot(36500);
+      status_expect(ST_GUARD, 0, "large delay before the wrap");
+
+      // Ends before the wrap, dropped after it at slot 68,992
+      add_gap(52600, 52607);
+
+      // Closed 36 slots before the wrap, across it, and after it
+      add_gap(65440, 65499);
+      add_gap(65530, 65541);
+      add_gap(65560, 65569);
+
+      // The list is full again one slot after the drop. A list that still
+      // held the stretch from slot 52,600 would merge it with the one from
+      // slot 65,440 here, and flag the valid words between them that the
+      // windows up to slot 69,437 read.
+      add_gap(68993, 68993);
+      watch_slot = 69000;
+      flag_slot  = 69538;
+
+      wait_slot(69700);
+      status_expect(ST_GUARD, 0, "after the wrap");
+      if (!watch_checked) fail("wrap: slot 69,000, read after the drop, was not compared with data");
+      if (flag_window != 65538)
+        fail("wrap: slot 69,538 was not flagged from window 65,538, past the wrap inside the stretch across it");
+      else
+        $display("wrap: slot 69,000 compared with data, slot 69,538 flagged from window %0d", flag_window);
     endtask
 
     // A cubic with large higher terms, checked against the exact polynomial
