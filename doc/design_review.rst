@@ -51,7 +51,8 @@ Table 1 lists the findings of the first review.
      - A list of four invalid stretches, the open one ending at the write
        pointer; a window touching a stretch is invalid; a full list merges its
        two oldest entries, which errs only toward flagging.
-     - ``dropouts`` run, every ``out_invalid`` against the reference model
+     - ``dropouts`` part of the ``wrap`` run and the ``wrap`` run past slot
+       65,536, every ``out_invalid`` against the reference model
    * - R3
      - Gating a stage's clock while it holds no valid word never clocks the
        first valid word in; enabling from the incoming valid alone leaves
