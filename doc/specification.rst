@@ -603,6 +603,10 @@ the flag are placed beside ``dtu_addr``, where placement density is held
 at or below 50%, and those of the ID constant beside the read multiplexer
 of ``dtu_ahb``.
 
+Revision B adds no register, clock gate or clock buffer. In the layout of
+run 16 its idle standard-cell power is 13.5% of full load (4.854 of
+35.946 mW), as revision A's.
+
 14 RTL freeze
 =============
 

@@ -33,6 +33,8 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 13c  13_pipeline_gate    slack, power    +0.108    0.000     +0.089     \-        0    \-
 14   14_signoff_a        sign-off        +0.108    0.000     +0.089     \-        0    299,672
 15   15_signoff_b        sign-off        +0.111    0.000     +0.089     \-        0    300,378
+16a  16_signoff_wrap     sign-off        +0.108    0.000     +0.089     \-        0    299,672
+16b  16_signoff_wrap     sign-off        +0.111    0.000     +0.089     \-        0    300,378
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10 and 13b give the flow's own figures after its ECO stage
