@@ -2,9 +2,9 @@
 .. 16_signoff_wrap.rst: both revisions with the wrap run, signed off
 .. ===========================================================================
 
-=====================================================
+======================================================
 Run 16: both revisions with the wrap run, make signoff
-=====================================================
+======================================================
 
 1 Result
 ========
