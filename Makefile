@@ -407,8 +407,10 @@ SIGNOFF_SPEF      := $(wildcard build/signoff/$(SIGNOFF_NAME)/parasitics/*.spef)
 TYPICAL_SRAM_LIB  := $(VIEW_DIR)/$(SRAM)_typical.lib
 
 HANDOFF_TIMING    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_SHIFT     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 HANDOFF_SDC       := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
-HANDOFF_VIEWS     := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_TIMING) $(HANDOFF_SDC)
+HANDOFF_VIEWS     := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_TIMING) \
+                     $(HANDOFF_SHIFT) $(HANDOFF_SDC)
 HANDOFF_LOG       := $(HANDOFF_DIR)/logs
 
 # Sign-off's parasitics are copied where present, and extracted otherwise
@@ -433,6 +435,10 @@ $(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.sha256
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMP_DIR)/handoff.sha256
 	$(call view_session,$*)
 
+# Shift-mode models read the parasitics of their corner
+$(HANDOFF_SHIFT): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(STAMP_DIR)/handoff.sha256 $(HANDOFF_DIR)/$(TOP)_%.spef
+	$(call view_session,shift_$*)
+
 $(HANDOFF_SDC) &: $(STAMP_DIR)/handoff.sha256 $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
 	$(call view_session,modes)
 
@@ -451,6 +457,8 @@ $(HANDOFF_DIR)/views.pass: $(HANDOFF_VIEWS) flow/views_abstract_check.tcl flow/v
 	    if grep -i 'not found' $(HANDOFF_LOG)/sdc_check_$$mode.log; then exit 1; fi; done
 	python3 scripts/views_corners.py $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
 	    > $(HANDOFF_LOG)/corners_check.log || { cat $(HANDOFF_LOG)/corners_check.log; exit 1; }
+	python3 scripts/views_corners.py $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib) \
+	    > $(HANDOFF_LOG)/corners_check_shift.log || { cat $(HANDOFF_LOG)/corners_check_shift.log; exit 1; }
 	@grep -h -e '^abstract check' -e '^timing check' -e '^views corners' $(HANDOFF_LOG)/*_check*.log
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 	@touch $@

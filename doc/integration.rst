@@ -131,12 +131,30 @@ correlator array's agreement before revision B is taken.
 9 Scan timing at the chip
 =========================
 
-The Liberty views model the functional mode, where ``scan_en`` and
-``test_mode`` are held low and the scan ports have no arcs to registers.
-No shift-mode timing model is delivered. In shift mode the block takes
-``scan_in`` into the first register of each chain and drives ``scan_out``
-from the last one, and sign-off times these ports in the block's shift
-mode against 10 ns of the 40 ns period outside the block on each side
-(table 2), together with ``scan_en`` and ``test_mode``. The chip's scan
-wiring therefore needs only these budgets, which the delivered shift-mode
-SDC states, and not a model of the block's inside.
+Each corner has two Liberty models of the routed block, one for each mode,
+written with that corner's parasitics and the mode's constraints (table 4).
+The chip times functional operation with the first and scan shift with the
+second.
+
+==========================  ========================  ==========================
+Corner                      Functional mode           Shift mode
+==========================  ========================  ==========================
+slow (ss, 100 C, 1.60 V)    ``dtu_slow.lib``          ``dtu_shift_slow.lib``
+typical (tt, 25 C, 1.80 V)  ``dtu_typical.lib``       ``dtu_shift_typical.lib``
+fast (ff, -40 C, 1.95 V)    ``dtu_fast.lib``          ``dtu_shift_fast.lib``
+==========================  ========================  ==========================
+
+Both models of a corner hold arcs from ``scan_in`` and to ``scan_out``,
+because the model writer keeps the arcs through a scan multiplexer whose
+select is held by case analysis. They differ only at ``rst_n``, apart from
+rounding in the last digit. In shift mode ``test_mode`` bypasses the reset
+synchronizer, so ``rst_n`` reaches the register clears directly and its
+recovery arc to ``clk`` is that of a plain register. In shift mode the
+scan ports are timed against 10 ns of the 40 ns period outside the block
+on each side (table 2).
+
+``scan_en`` and ``test_mode`` are held constant by the constraints of
+both modes, so neither model has arcs on them and the block does not time
+them. The chip must hold ``test_mode`` for the whole test and give
+``scan_en`` at least one shift period to settle on either side of a
+capture edge.

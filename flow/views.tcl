@@ -64,18 +64,21 @@ if {$view eq "abstract"} {
     }
 
 # ---------------------------------------------------------------------------
-# Parasitics and timing model of one corner
+# Parasitics and timing model of one corner and mode
 # ---------------------------------------------------------------------------
 
 # Only this corner is loaded. With more, every model takes the slow
-# clock-to-output, which hides hold at the top.
-} elseif {[info exists corner_name($view)]} {
-    set corner $view
+# clock-to-output, which hides hold at the top. The functional session of a
+# corner writes its parasitics, and the shift session reads them back.
+} elseif {[regexp {^(?:(shift)_)?(slow|typical|fast)$} $view -> shift corner]} {
+    set mode [expr {$shift eq "" ? "func" : "shift"}]
     open_stage 07_finish $corner
 
     set spef $handoff_dir/${design}_$corner.spef
     set signoff_spef $signoff_parasitics/$corner_name($corner).spef
-    if {[file exists $signoff_spef]} {
+    if {$mode eq "shift"} {
+        puts "views: $spef read for the shift model"
+    } elseif {[file exists $signoff_spef]} {
         file copy -force $signoff_spef $spef
         file mtime $spef [clock seconds]
         puts "views: $spef copied from sign-off ($signoff_spef)"
@@ -86,12 +89,11 @@ if {$view eq "abstract"} {
     }
     read_spef $spef
 
-    # The model counts a port's driving cell into every arc, so the
-    # functional SDC is read from a copy of the constraints without
-    # set_driving_cell.
-    set model_sdc_dir $work_dir/constraints_$corner
+    # The model counts a port's driving cell into every arc, so the mode's
+    # SDC is read from a copy of the constraints without set_driving_cell.
+    set model_sdc_dir $work_dir/constraints_${mode}_$corner
     file mkdir $model_sdc_dir
-    foreach source [glob [file dirname $sdc(func)]/*.sdc [file dirname $sdc(func)]/*.tcl] {
+    foreach source [glob [file dirname $sdc($mode)]/*.sdc [file dirname $sdc($mode)]/*.tcl] {
         set in [open $source]
         set out [open $model_sdc_dir/[file tail $source] w]
         while {[gets $in line] >= 0} {
@@ -102,11 +104,11 @@ if {$view eq "abstract"} {
         close $out
     }
     set ::clock_tree_built 1
-    read_sdc $model_sdc_dir/[file tail $sdc(func)]
+    read_sdc $model_sdc_dir/[file tail $sdc($mode)]
 
-    set model $handoff_dir/${design}_$corner.lib
-    write_timing_model -corner $corner -library_name ${design}_$corner $model
-    puts "views: $model"
+    set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_shift_$corner"}]
+    write_timing_model -corner $corner -library_name $library $handoff_dir/$library.lib
+    puts "views: $handoff_dir/$library.lib"
 
 } else {
     error "views: unknown view $view"

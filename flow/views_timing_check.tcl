@@ -43,10 +43,11 @@ if {$mode ne ""} {
     close $in
     if {[lsort $lef_pins] ne $netlist_ports} { lappend faults "abstract pins differ from the netlist ports" }
 
-    foreach corner {slow typical fast} {
-        set file $handoff_dir/${design}_$corner.lib
+    foreach library [concat [lmap corner {slow typical fast} { string cat ${design}_$corner }] \
+                            [lmap corner {slow typical fast} { string cat ${design}_shift_$corner }]] {
+        set file $handoff_dir/$library.lib
         read_liberty $file
-        set cell [lindex [get_lib_cells -quiet ${design}_$corner/$design] 0]
+        set cell [lindex [get_lib_cells -quiet $library/$design] 0]
         if {$cell eq ""} {
             lappend faults "$file holds no cell $design"
             continue

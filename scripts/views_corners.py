@@ -12,6 +12,7 @@ compared by the largest value of its cell_rise and cell_fall tables.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -109,7 +110,8 @@ def main():
         if not fast < typical < slow:
             faults.append(f"{arc[1]} to {arc[0]} ({arc[2]}): fast {fast:.3f}, typical {typical:.3f}, slow {slow:.3f}")
     ratio = min(corners["slow"][arc] / corners["fast"][arc] for arc in common if corners["fast"][arc] > 0)
-    print(f"views corners: {len(common)} clock-to-output arcs, slow over fast at least {ratio:.2f}")
+    print(f"views corners: {os.path.basename(args.slow)} and its corners, {len(common)} clock-to-output arcs, "
+          f"slow over fast at least {ratio:.2f}")
     for fault in faults[:10]:
         print(f"views corners: {fault}")
     if faults:
