@@ -335,7 +335,7 @@ ci: ci-function ci-layout ci-checks
 
 FINAL_NETLIST := $(FLOW_DIR)/dtu_final.v
 
-.PHONY: signoff signoff-run signoff-revb idle-ratio idle-ratio-revb idle-ratio-selftest scan-shift-final own-checks own-checks-revb handoff-revb
+.PHONY: signoff signoff-run signoff-revb idle-ratio idle-ratio-revb idle-ratio-selftest scan-shift-final equiv-final own-checks own-checks-revb handoff-revb
 
 $(FINAL_NETLIST): $(FLOW_DIR)/final.gds ;
 
@@ -367,7 +367,15 @@ idle-ratio-selftest:
 scan-shift-final: $(FINAL_NETLIST)
 	@$(call scan_shift,$(FINAL_NETLIST),$(SCAN_DIR)/final)
 
-own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-ratio-selftest
+# The routed netlist against the RTL by proof. The sign-off command's own
+# comparison settles a few compare points by random cycles only.
+equiv-final: $(FINAL_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
+	$(PROVE) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/final $(RTL) \
+	    > $(EQUIV_DIR)/final.log 2>&1 || { tail -20 $(EQUIV_DIR)/final.log; exit 1; }
+	@$(PROVE_SUMMARY) $(EQUIV_DIR)/final.log
+
+own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-ratio-selftest equiv-final
 
 own-checks-revb: revb-count revb-count-selftest revb-equiv revb-equiv-reva revb-scan-shift revb-xcheck \
     idle-ratio-revb
