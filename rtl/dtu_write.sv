@@ -208,7 +208,7 @@ module dtu_write
   // Window check
   // ------------------------------------------------------------------------
 
-  // Every slot compared here lies within 2^14 of the others, so the sign
+  // Every slot compared here lies within 2^15 of the others, so the sign
   // bit of a 16-bit difference orders them across the pointer wrap.
   logic [STRETCHES-1:0] hit;
 
