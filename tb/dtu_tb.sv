@@ -284,6 +284,8 @@ module dtu_tb;
     bit     watch_checked;
     longint flag_slot;
     longint flag_window;
+    bit     window_flag [longint];
+    bit     window_seen [longint];
     longint first_valid_edge;
     longint first_output_edge;
     realtime last_output_ns;
@@ -440,8 +442,9 @@ module dtu_tb;
     endfunction
 
     function void compare_output(longint m);
-      string why;
-      bit    was_checked, was_flagged;
+      string  why;
+      bit     was_checked, was_flagged;
+      longint window;
       if ($isunknown({out_valid, out_invalid, out_epoch, out_data})) begin
         fail($sformatf("slot %0d: unknown output %b%b%b %h", m, out_valid, out_invalid,
                        out_epoch, out_data));
@@ -452,7 +455,10 @@ module dtu_tb;
       words_checked++;
       if (was_checked) data_checked++;
       if (was_checked && m == watch_slot) watch_checked = 1;
-      if (was_flagged && m == flag_slot) flag_window = model.branches[0].ring[m % RING].window;
+      window = model.branches[0].ring[m % RING].window;
+      if (was_flagged && m == flag_slot) flag_window = window;
+      if (window_flag.exists(window) && (window_flag[window] ? was_flagged : was_checked))
+        window_seen[window] = 1;
       if (was_flagged) words_flagged++;
       if (why != "") fail($sformatf("slot %0d: %s", m, why), 1);
     endfunction
@@ -1237,6 +1243,23 @@ module dtu_tb;
       gap_last.push_back(last);
     endfunction
 
+    // A gap whose windows must be flagged, with the unflagged window on
+    // either side of them compared with data
+    function void watch_gap(longint first, longint last);
+      add_gap(first, last);
+      window_flag[first - 3] = 0;
+      for (longint w = first - 2; w <= last; w++) window_flag[w] = 1;
+      window_flag[last + 1] = 0;
+    endfunction
+
+    function void check_watched(string run);
+      foreach (window_flag[w]) begin
+        if (window_seen.exists(w)) continue;
+        if (window_flag[w]) fail($sformatf("%s: window %0d (index %0d) was not flagged", run, w, w % 65536));
+        else fail($sformatf("%s: window %0d (index %0d) was not compared with data", run, w, w % 65536));
+      end
+    endfunction
+
     // ======================================================================
     // Power-up, run and finish
     // ======================================================================
@@ -1602,10 +1625,10 @@ module dtu_tb;
     endtask
 
     // The dropouts run, then on past slot 65,536, where the 16-bit slot
-    // indices of the stretch list wrap
+    // indices of the stretch list wrap, and past three more wraps
     task test_wrap();
       test_dropouts();
-      watchdog_clocks = 71000;
+      watchdog_clocks = 263000;
 
       // Windows 4,000 words back from slot 36,400 on
       segment_at(linear(31990.3, 0.0001, 0.35, -0.0027), 36400);
@@ -1635,6 +1658,24 @@ module dtu_tb;
         fail("wrap: slot 69,538 was not flagged from window 65,538, past the wrap inside the stretch across it");
       else
         $display("wrap: slot 69,000 compared with data, slot 69,538 flagged from window %0d", flag_window);
+
+      // Short delay for the later wraps
+      segment_at(linear(150.3, 0.00002, 0.6, 0.0019), 69800);
+
+      // Start index 0, start index 1 and end index 0, each at a wrap of
+      // its own. Starts at index 0 and 1 would join into one gap, and an
+      // end at index 0 before a start at index 1 leaves no window between
+      // them that touches neither.
+      watch_gap(131072, 131075);
+      watch_gap(196609, 196612);
+      watch_gap(262140, 262143);
+
+      wait_slot(262200);
+      status_expect(ST_GUARD, 0, "after the later wraps");
+      check_watched("wrap");
+      if (window_seen.num() == window_flag.num())
+        $display("wrap: the %0d windows around slots 131,072, 196,608 and 262,144 flagged or compared as planned",
+                 window_flag.num());
     endtask
 
     // A cubic with large higher terms, checked against the exact polynomial
