@@ -55,7 +55,9 @@ dropouts      gaps at a delay of 20,000 samples, random    merges and drops of t
               four gaps once the list is empty
 wrap          the dropouts run, then a delay of about      stretches across slot 65,536, a drop        \-
               31,990 samples and gaps around slot          after it, words written before it and
-              65,536                                       read after it
+              65,536, then a delay of about 150 samples    read after it, starts at index 0 and 1
+              and one gap at each of the next three        and an end at index 0 of the slot index
+              wraps
 model         cubic segments with large higher terms       kept terms against the exact polynomial     worst delay and phase
                                                                                                        error (printed)
 reset_sample  ``rst_n`` alone, in test mode, and across    SRST, LOST, responses of cut commands,      \-
@@ -78,8 +80,8 @@ mixed         twelve random segments, 2% random drops,     all of the above at r
 Sign-off allows twelve runs at most. The wrap run starts with the whole
 dropouts run, so design.json lists wrap in place of dropouts, and
 ``+test=dropouts`` still runs that part alone. The twelve runs of
-design.json take about 5 s together in Verilator on the RTL, the wrap and
-idle runs about 2 s each.
+design.json take about 9 s together in Verilator on the RTL, of which the
+wrap run takes about 6 s and the idle run 1 to 2 s.
 
 The idle run keeps the input invalid from slot 703 to slot 34,901, except
 for slot 901. That slot is valid on its own, long after the pipeline has
@@ -141,21 +143,33 @@ slots before the wrap are read after it. The four gaps of the dropouts
 burst are read again at this delay, by slots 39,990 to 40,010, and are
 dropped at slots 52,377 to 52,395.
 
-Table 2 lists the gaps of the second part, with the indices of the start
-and end that the list keeps and the slots whose windows touch each gap.
-These slots carry ``out_invalid``. The list holds at most four stretches
-in this part, so nothing merges, and every other valid word reads a window
-outside the list and carries data, which are compared.
+A second switch at slot 69,800 sets a delay of about 150 samples (``Dw`` =
+20), so the window of slot ``m`` is words ``m - 20`` to ``m - 18``. The
+run then goes on to slot 262,200, past the next three wraps of the index
+at slots 131,072, 196,608 and 262,144, and places one gap at each. The
+list is empty from slot 85,378 on, when the stretch from slot 68,993 is
+dropped, and each of these gaps is dropped long before the next wrap, so
+each is alone in the list.
 
-=================  ==============  ================  ================================================
-Gap (slots)        Start, end      Flagged slots     Case
-=================  ==============  ================  ================================================
-52,600 to 52,607   52,600, 52,608  56,598 to 56,607  ends before the wrap, dropped after it
-65,440 to 65,499   65,440, 65,500  69,438 to 69,499  closes 36 slots before the wrap, read after it
-65,530 to 65,541   65,530, 6       69,528 to 69,541  opens before the wrap and closes after it
-65,560 to 65,569   24, 34          69,558 to 69,569  after the wrap, while windows before it are read
-68,993             3,457, 3,458    none in the run   fills the list one slot after the drop
-=================  ==============  ================  ================================================
+Table 2 lists the gaps after the dropouts part, with the indices of the
+start and end that the list keeps and the slots whose windows touch each
+gap. These slots carry ``out_invalid``. The list holds at most four
+stretches after the dropouts part, so nothing merges, and every other
+valid word reads a window outside the list and carries data, which are
+compared.
+
+==================  ==============  ==================  ================================================
+Gap (slots)         Start, end      Flagged slots       Case
+==================  ==============  ==================  ================================================
+52,600 to 52,607    52,600, 52,608  56,598 to 56,607    ends before the wrap, dropped after it
+65,440 to 65,499    65,440, 65,500  69,438 to 69,499    closes 36 slots before the wrap, read after it
+65,530 to 65,541    65,530, 6       69,528 to 69,541    opens before the wrap and closes after it
+65,560 to 65,569    24, 34          69,558 to 69,569    after the wrap, while windows before it are read
+68,993              3,457, 3,458    none in the run     fills the list one slot after the drop
+131,072 to 131,075  0, 4            131,090 to 131,095  starts at index 0
+196,609 to 196,612  1, 5            196,627 to 196,632  starts at index 1
+262,140 to 262,143  65,532, 0       262,158 to 262,163  ends at index 0
+==================  ==============  ==================  ================================================
 
 The stretch from slot 52,600 is dropped at slot 68,992, whose index 3,456
 lies 16,384 past the end index 52,608 only across the wrap. The gap at
@@ -168,6 +182,25 @@ window still lies before it, and none of these windows may be flagged by
 it. The run fails unless slot 69,000 (window 65,000) was compared with
 data and slot 69,538 was flagged from window 65,538, which lies after the
 wrap inside the stretch across it.
+
+A window whose first word lies at index 65,534 or 65,535 holds words on
+both sides of index 0. Against the start at index 0 both windows 131,070
+and 131,071 are flagged (slots 131,090 and 131,091), and window 131,069
+(slot 131,089) is compared with data. Against the start at index 1 only
+window 196,607 (index 65,535, slot 196,627) is flagged, and window
+196,606 (index 65,534, slot 196,626) is compared with data. The gap that
+ends at index 0 flags window 262,143 (index 65,535, slot 262,163), and
+window 262,144 (index 0, slot 262,164) is compared with data. The run
+fails unless every flagged slot of these three gaps was flagged and the
+slot on either side of them was compared with data.
+
+Each of the three values needs a wrap of its own, and none fits at slot
+65,536, where the gap from slot 65,530 covers indices 0 and 1. Starts at
+index 0 and 1 at one wrap would make a single gap. An end at index 0
+followed by a start at index 1 leaves one valid slot between them, and
+every window from one gap to the other then touches one of them, so
+neither gap has a window beside it that is compared with data. The wrap
+run therefore ends at slot 262,200 (3.28 ms).
 
 The epoch run arms two loads inside gaps of at least 40 slots, each issued
 after its gap has begun. The first valid slot after each gap is an epoch
@@ -305,11 +338,12 @@ idle run fails on it, with and without the probe, at slot 34,902
 stretch, and again on the 291 words from slot 82,300. The other eleven runs
 pass.
 
-Four more mutants of the stretch list in ``dtu_write`` were made by hand in
-a copy of the RTL for the wrap of the slot index. Each replaces a 16-bit
-modular step with a plain one. Table 5 gives the change, the runs that fail
-on it and the first failure, which is the same with and without the SRAM
-port probe. Every run not named passes.
+Seven more mutants of the stretch list in ``dtu_write`` were made by hand
+in a copy of the RTL for the wrap of the slot index. W1 to W4 each replace
+a 16-bit modular step with a plain one. W5 to W7 are each wrong at one of
+the edge values in the last three rows of table 2. Table 5 gives the
+change, the runs that fail on it and the first failure, which is the same
+with and without the SRAM port probe. Every run not named passes.
 
 ====  =============================================  ================  ==============================================
 Name  Change                                         Caught by         First failure
@@ -326,6 +360,15 @@ W3    end side of the window check made a plain      every run but     slot 0, `
 W4    hold on a 17-bit age (``{1'b0, wr_ptr} -       idle              slot 82,300, ``out_invalid`` 0, expected 1
       {1'b0, start_next[i]}`` equal to 16,384)                         (window 82,009, 32,857 slots after the start
                                                                        at slot 49,152)
+W5    reach of the start made a plain subtraction    wrap              slot 131,090, ``out_invalid`` 0, expected 1
+      that stops at 0 (``stretch_start[i] < 2 ? 0                      (window 131,070, index 65,534, against the
+      : stretch_start[i] - 2``)                                        start at index 0)
+W6    the same for a start at index 1 alone          wrap              slot 196,627, ``out_invalid`` 0, expected 1
+      (``stretch_start[i] == 1 ? 0 :                                   (window 196,607, index 65,535, against the
+      stretch_start[i] - 2``)                                          start at index 1)
+W7    end index 0 of a stretch that is not held      wrap              slot 262,164, ``out_invalid`` 1, expected 0
+      read as open (``stretch_end[i] == 0 &&                           (window 262,144, index 0, just after the end
+      !stretch_held[i]`` added to the end side)                        at index 0)
 ====  =============================================  ================  ==============================================
 
 W1 also leaves unflagged the windows of slots 69,536 to 69,541, which lie
@@ -337,16 +380,21 @@ at slot 49,152 or later and stay open for more than 32,766 slots, so the
 input is invalid across the whole wrap, where the wrap run needs valid
 words. The second stretch of the idle run was added for it (section 2).
 
+W5 also leaves slot 131,091 and slot 196,627 unflagged, so it fails at
+both starts. W1 and W3 fail at the later wraps as well. The stretch that
+covers every slot before slot 0 after reset also ends at index 0 when
+slot 0 is valid, but it is held, so its start is never compared. A mutant
+that reads every end index 0 as open fails every run but workload at
+slot 1, whose window starts at word 0. W7 leaves held stretches alone for
+that reason, and only the gap from slot 262,140 catches it.
+
 6 Known gaps
 ============
 
 The wrap run takes the stretch list across slot 65,536, where its 16-bit
-slot indices wrap. It covers a stretch across the wrap, stretches closed
-before it and read after it, a stretch after it while the windows still
-lie before it, and a drop after the wrap of a stretch that ended before
-it. The idle run holds a start across the wrap. Three edge values are not
-taken on their own: a stretch that starts at slot 65,536 or 65,537, which
-the windows from words 65,534 and 65,535 touch across the wrap, and one
-that ends at slot 65,536 (end index 0). They use the same 16-bit
-differences as the stretch across the wrap, and the list has no room for
-them beside the cases of table 2. No other gap is known.
+slot indices wrap, and across the next three wraps. It covers a stretch
+across the wrap, stretches closed before it and read after it, a stretch
+after it while the windows still lie before it, a drop after the wrap of
+a stretch that ended before it, stretches that start at index 0 and at
+index 1, and one that ends at index 0. The idle run holds a start across
+the wrap. No gap is known.
