@@ -335,7 +335,7 @@ ci: ci-function ci-layout ci-checks
 
 FINAL_NETLIST := $(FLOW_DIR)/dtu_final.v
 
-.PHONY: signoff signoff-run signoff-revb idle-ratio idle-ratio-revb idle-ratio-selftest scan-shift-final equiv-final own-checks own-checks-revb handoff-revb
+.PHONY: signoff signoff-run signoff-revb idle-ratio idle-ratio-revb idle-ratio-selftest scan-shift-final equiv-final scan-enable scan-enable-selftest own-checks own-checks-revb handoff-revb revb-scan-enable
 
 $(FINAL_NETLIST): $(FLOW_DIR)/final.gds ;
 
@@ -375,10 +375,15 @@ equiv-final: $(FINAL_NETLIST)
 	    > $(EQUIV_DIR)/final.log 2>&1 || { tail -20 $(EQUIV_DIR)/final.log; exit 1; }
 	@$(PROVE_SUMMARY) $(EQUIV_DIR)/final.log
 
-own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-ratio-selftest equiv-final
+own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-ratio-selftest equiv-final \
+    scan-enable scan-enable-selftest
 
 own-checks-revb: revb-count revb-count-selftest revb-equiv revb-equiv-reva revb-scan-shift revb-xcheck \
-    idle-ratio-revb
+    idle-ratio-revb revb-scan-enable
+
+revb-scan-enable: revb-eco
+	$(MAKE) scan-enable FLOW_DIR=$(REVB_FLOW) HANDOFF_DIR=$(REVB_HANDOFF_DIR) SIGNOFF_NAME=dtu-b \
+	    STAMP_DIR=$(REVB_DIR)/stamps -o $(REVB_FLOW)/07_finish.odb -o $(REVB_FLOW)/final.gds
 
 # Hand-off views of revision B, from its ECO database and its sign-off
 # parasitics. The ECO stage's results are taken as they are.
@@ -481,6 +486,28 @@ views-corners-selftest: $(HANDOFF_DIR)/views.pass
 	        --typical $(HANDOFF_DIR)/$(TOP)_typical.lib --fast $(HANDOFF_DIR)/$(TOP)_slow.lib; then \
 	    echo "views corners: slow model taken as fast not detected"; exit 1; \
 	else echo "views corners: slow model taken as fast detected"; fi
+
+# Scan enable against the shift-mode port budget, on the hand-off
+# parasitics at both flow corners
+SCAN_EN_CORNERS := slow fast
+SCAN_EN_BUDGET  ?= 10.0
+SCAN_EN_DIR     ?= $(FLOW_DIR)/scan_enable
+
+scan-enable: $(FLOW_DIR)/07_finish.odb $(foreach corner,$(SCAN_EN_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+	@mkdir -p $(SCAN_EN_DIR)
+	@for corner in $(SCAN_EN_CORNERS); do \
+	    DTU_FLOW_DIR=$(FLOW_DIR) DTU_CORNER=$$corner DTU_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
+	    DTU_SCAN_EN_BUDGET=$(SCAN_EN_BUDGET) DTU_SCAN_EN_DIR=$(SCAN_EN_DIR) \
+	    $(LAYOUT) -log $(SCAN_EN_DIR)/$$corner.log flow/scan_enable.tcl > /dev/null; status=$$?; \
+	    grep -h '^scan enable' $(SCAN_EN_DIR)/$$corner.log || exit 1; \
+	    [ $$status -eq 0 ] || exit 1; done
+
+# A budget that leaves 1 ns of the shift period inside the block must fail
+scan-enable-selftest:
+	@$(MAKE) --no-print-directory scan-enable SCAN_EN_BUDGET=39.0 SCAN_EN_DIR=$(SCAN_EN_DIR)/selftest > /dev/null 2>&1; \
+	if grep -q '^scan enable: setup slack -' $(SCAN_EN_DIR)/selftest/slow.log; \
+	then echo "scan enable: 39 ns budget detected"; \
+	else echo "scan enable: 39 ns budget not detected"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Revision B
