@@ -154,7 +154,22 @@ scan ports are timed against 10 ns of the 40 ns period outside the block
 on each side (table 2).
 
 ``scan_en`` and ``test_mode`` are held constant by the constraints of
-both modes, so neither model has arcs on them and the block does not time
-them. The chip must hold ``test_mode`` for the whole test and give
-``scan_en`` at least one shift period to settle on either side of a
-capture edge.
+both modes, so neither model has arcs on them. ``test_mode`` must stay
+high for the whole test. ``scan_en`` toggles between shift and capture,
+and the project's scan enable check times it on the routed block with the
+budget of the other shift-mode ports, against the mean clock arrival of
+each domain's registers. Table 5 gives the slacks from the check on the
+layout of run 18.
+
+=======  ==========================  ==========================  =========
+Corner   Setup, A and B (ns)         Hold, A and B (ns)          Endpoints
+=======  ==========================  ==========================  =========
+slow     +22.010 and +22.002         +2.195 and +2.196           4,291
+fast     +26.941 and +26.939         +0.778 and +0.779           4,291
+=======  ==========================  ==========================  =========
+
+The ``hclk`` tree is about 2.7 ns shorter than the ``clk`` tree at the
+slow corner. With the edges of both clocks aligned at the ports in shift,
+one ``scan_en`` edge meets the budgets of both domains when it falls
+between the mean ``clk`` arrival and 10 ns after the mean ``hclk``
+arrival, a window of about 7.3 ns that the slacks of table 5 widen.
