@@ -35,6 +35,10 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 15   15_signoff_b        sign-off        +0.111    0.000     +0.089     \-        0    300,378
 16a  16_signoff_wrap     sign-off        +0.108    0.000     +0.089     \-        0    299,672
 16b  16_signoff_wrap     sign-off        +0.111    0.000     +0.089     \-        0    300,378
+17a  17_signoff_edges    sign-off        +0.108    0.000     +0.089     \-        0    299,672
+17b  17_signoff_edges    sign-off        +0.111    0.000     +0.089     \-        0    300,378
+18a  18_signoff_scan_en  sign-off        +0.108    0.000     +0.089     \-        0    299,672
+18b  18_signoff_scan_en  sign-off        +0.111    0.000     +0.089     \-        0    300,378
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10 and 13b give the flow's own figures after its ECO stage
