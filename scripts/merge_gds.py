@@ -96,7 +96,12 @@ def merge(args):
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(top.name).copy_tree(top)
-    result.write(str(args.output))
+
+    # Date records are written as zero, so that a rebuild from the same DEF
+    # gives the same file byte for byte
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(str(args.output), save)
     print(f"merge_gds: {args.output}, top {top.name}, {len(placed)} cell masters, "
           f"{result.cells()} cells in all")
     return 0
