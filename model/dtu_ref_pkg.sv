@@ -766,7 +766,11 @@ package dtu_ref_pkg;
         return $sformatf("out_epoch exp %0b got %0b (Interface 4.1)", r.epoch, ep);
       if (r.invalid != inv)
         return $sformatf("out_invalid exp %0b got %0b (%s, Interface 4.3/4.4) %s",
-                         r.invalid, inv, r.window_invalid ? "window" : "guard", describe(r));
+                         r.invalid, inv,
+                         string'(!r.valid         ? "no valid word" :
+                                 r.window_invalid ? "window" :
+                                 r.guard          ? "guard" : "no invalid expected"),
+                         describe(r));
       if (!v && data != '0)
         return $sformatf("out_data exp 0 got %h with out_valid low (Interface 4.1)", data);
       if (r.check_data && data != r.data) begin
