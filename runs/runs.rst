@@ -39,6 +39,8 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 17b  17_signoff_edges    sign-off        +0.111    0.000     +0.089     \-        0    300,378
 18a  18_signoff_scan_en  sign-off        +0.108    0.000     +0.089     \-        0    299,672
 18b  18_signoff_scan_en  sign-off        +0.111    0.000     +0.089     \-        0    300,378
+19a  19_signoff_gds      sign-off        +0.108    0.000     +0.089     \-        0    299,672
+19b  19_signoff_gds      sign-off        +0.111    0.000     +0.089     \-        0    300,378
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10 and 13b give the flow's own figures after its ECO stage
