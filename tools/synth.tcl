@@ -74,6 +74,13 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Tie cells of the ID revision field stay as written, so that the read
+# multiplexer keeps an input for each bit that metal can change
+set revision_ties [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 synthesize -effort $effort -stages $out_dir/stages
 
 # ---------------------------------------------------------------------------
