@@ -4,6 +4,7 @@
     "rtl/dtu_pkg.sv",
     "rtl/dtu_coef_pkg.sv",
     "rtl/dtu_clock_gate.sv",
+    "rtl/dtu_tie.sv",
     "rtl/dtu_sync.sv",
     "rtl/dtu_reset_sync.sv",
     "rtl/dtu_sram.sv",

@@ -267,11 +267,26 @@ module dtu_ahb
     status[ST_SRST]    = st_srst;
   end
 
+  // The revision field comes from tie cells, so that a later stepping can
+  // change it in metal alone
+  logic [31:0] id_word;
+  logic [7:0]  revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    dtu_tie #(
+      .VALUE (ID_VALUE[8 + i])
+    ) u_tie (
+      .q (revision[i])
+    );
+  end
+
+  assign id_word = {ID_VALUE[31:16], revision, ID_VALUE[7:0]};
+
   always_comb begin
     hrdata = '0;
     if (read_q) begin
       case (read_word_q)
-        read_index_t'(ID_WORD):        hrdata = ID_VALUE;
+        read_index_t'(ID_WORD):        hrdata = id_word;
         read_index_t'(STATUS_WORD):    hrdata = status;
         read_index_t'(COUNT_WORD):     hrdata = snap_count[31:0];
         read_index_t'(COUNT_HIGH):     hrdata = 32'(snap_count[TERM_BITS-1:32]);
