@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] reports.tcl]
 set start [clock seconds]
 open_stage 03_place
 read_sdc $sdc(func)
+read_reserve
 
 set_wire_rc -signal -resistance [lindex $wire_rc(signal) 0] -capacitance [lindex $wire_rc(signal) 1]
 set_wire_rc -clock  -resistance [lindex $wire_rc(clock) 0]  -capacitance [lindex $wire_rc(clock) 1]
@@ -271,6 +272,7 @@ detailed_placement
 # Port budgets now count from the mean clock arrival
 set ::clock_tree_built 1
 read_modes
+read_reserve func
 estimate_parasitics -placement
 timing_summary tree $summary
 clock_summary tree $summary

@@ -10,6 +10,7 @@ set start [clock seconds]
 open_stage 05_route
 set ::clock_tree_built 1
 read_modes
+read_reserve func
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_padding_master -left 1 -right 1

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 02_pdn
 read_sdc $sdc(func)
+source [file join [file dirname [info script]] reports.tcl]
+read_reserve
 set_wire_estimates
 
 set block [ord::get_db_block]
@@ -35,6 +37,8 @@ detailed_placement
 foreach blockage $hard_twins {
     odb::dbBlockage_destroy $blockage
 }
+
+source [file join [file dirname [info script]] spares.tcl]
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -8,6 +8,17 @@
 
 # Both modes are timed in one session, so that repairs see the shift paths
 # too. The corners of read_views become the scenes of func.
+# Setup reserve of the late change's registers, for revision A's own
+# stages only: the sign-off constraints stay as they are
+proc read_reserve {{mode ""}} {
+    global sdc
+    if {$mode eq ""} {
+        read_sdc $sdc(reserve)
+    } else {
+        read_sdc -mode $mode $sdc(reserve)
+    }
+}
+
 proc read_modes {} {
     global sdc corners cell_lib sram_lib
     read_sdc -mode func $sdc(func)

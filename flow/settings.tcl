@@ -14,6 +14,7 @@ set report_dir             $flow_dir/reports
 
 set sdc(func)              [expr {[info exists ::env(DTU_SDC_FUNC)]  ? $::env(DTU_SDC_FUNC)  : "constraints/dtu_func.sdc"}]
 set sdc(shift)             [expr {[info exists ::env(DTU_SDC_SHIFT)] ? $::env(DTU_SDC_SHIFT) : "constraints/dtu_shift.sdc"}]
+set sdc(reserve)           constraints/dtu_eco_reserve.sdc
 
 # ---------------------------------------------------------------------------
 # Views
@@ -157,17 +158,57 @@ set scan_band              40.0
 # First stages of dtu_sync and dtu_reset_sync, which may not end a chain
 set sync_first_regexp      {(sync|u_rst_\w+)\W+stage1_q\W}
 
+# Spare cells (DTU specification, section 15): islands in proportion to
+# the synthesized logic of each tile of the free regions, 1% of it in all,
+# and a bank beside the registers of each control unit, sized for a new
+# next value of a 16-bit register field
+set spare_share            0.01
+set spare_tile             150.0
+set spare_exclude_regexp   {^(rebuffer|load_slew)}
+set spare_island {
+    sky130_fd_sc_hd__nand2_2   2
+    sky130_fd_sc_hd__nor2_2    2
+    sky130_fd_sc_hd__inv_2     2
+    sky130_fd_sc_hd__a21oi_2   1
+    sky130_fd_sc_hd__o21ai_2   1
+    sky130_fd_sc_hd__mux2_2    2
+    sky130_fd_sc_hd__xor2_2    1
+    sky130_fd_sc_hd__buf_2     1
+    sky130_fd_sc_hd__buf_8     1
+    sky130_fd_sc_hd__sdfrtp_1  1
+}
+set spare_banks {
+    u_addr      clk
+    u_write     clk
+    u_timebase  clk
+    u_cdc       hclk
+    u_ahb       hclk
+}
+set spare_bank {
+    sky130_fd_sc_hd__mux2_2    16
+    sky130_fd_sc_hd__nor2_4    4
+    sky130_fd_sc_hd__nand2_4   4
+    sky130_fd_sc_hd__inv_4     4
+    sky130_fd_sc_hd__a21oi_2   1
+    sky130_fd_sc_hd__o21ai_2   1
+    sky130_fd_sc_hd__xor2_2    1
+    sky130_fd_sc_hd__buf_2     1
+    sky130_fd_sc_hd__buf_8     3
+    sky130_fd_sc_hd__sdfrtp_1  2
+}
+set spare_bank_rows        4
+
 # ---------------------------------------------------------------------------
 # Checks of the placed block
 # ---------------------------------------------------------------------------
 
 # Start target 44% on the scan netlist and taps.  Repair of slew and load
-# at the slow corner adds up to eight points in placement, and no region
-# may pass 58%, so that the tree and hold repair end below the 68% that
-# routes cleanly on met1 to met4.  Around dtu_addr the cells of revision B
-# need free sites.
+# at the slow corner adds up to eight points in placement and the spare
+# cells 0.7 (section 15 of the specification), and no region may pass 58%,
+# so that the tree and hold repair end below the 68% that routes cleanly
+# on met1 to met4.  Around dtu_addr the bank of spares needs free sites.
 set util_limit(start)      0.445
-set util_limit(total)      0.52
+set util_limit(total)      0.53
 set util_limit(region)     0.58
 set util_limit(addr)       0.50
 set addr_regexp            {^u_addr\W}
