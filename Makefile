@@ -123,7 +123,7 @@ endef
 
 $(eval $(call stage_rule,01_floorplan,$(NETLIST)))
 $(eval $(call stage_rule,02_pdn,$(FLOW_DIR)/01_floorplan.odb))
-$(eval $(call stage_rule,03_place,$(FLOW_DIR)/02_pdn.odb))
+$(eval $(call stage_rule,03_place,$(FLOW_DIR)/02_pdn.odb flow/spares.tcl flow/reports.tcl))
 $(eval $(call stage_rule,04_cts,$(FLOW_DIR)/03_place.odb flow/reports.tcl flow/clock_cluster.tcl))
 $(eval $(call stage_rule,05_route,$(FLOW_DIR)/04_cts.odb flow/reports.tcl flow/detail.tcl))
 $(eval $(call stage_rule,06_eco,$(FLOW_DIR)/05_route.odb flow/reports.tcl flow/detail.tcl))
@@ -586,7 +586,7 @@ REVB_CELL_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_s
 .PHONY: revb-patch revb-eco
 
 $(eval $(call reva_stamp,reva-netlist,$(REVA_NETLIST) $(REVA_VIEWS),netlist))
-$(eval $(call reva_stamp,reva-layout,$(REVA_DIR)/07_finish.odb $(REVA_DIR)/06_eco_slow.spef $(REVA_DIR)/06_eco_fast.spef $(REVA_VIEWS),layout))
+$(eval $(call reva_stamp,reva-layout,$(REVA_DIR)/final.def $(REVA_DIR)/06_eco_slow.spef $(REVA_DIR)/06_eco_fast.spef $(REVA_VIEWS),layout))
 
 # Functional patch: B's changed cones in A's terms
 $(REVB_PATCH): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_NETLIST) scripts/eco_patch.py
@@ -597,15 +597,27 @@ $(REVB_PATCH): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_NETLIST) scripts/ec
 
 revb-patch: $(REVB_PATCH)
 
-# ECO stage on A's routed database, into B's own flow folder
-$(REVB_FLOW)/07_finish.odb: $(REVB_DIR)/stamps/reva-layout.sha256 $(REVB_PATCH) flow/eco_b.tcl \
-        flow/settings.tcl flow/common.tcl flow/reports.tcl flow/detail.tcl $(CONSTRAINTS) scripts/merge_gds.py
+# ECO stage on A's routed block, into B's own flow folder: the patch on
+# A's spare cells and a route of the changed nets alone, then those nets
+# spliced into A's DEF, then timing and views of the result
+REVB_METAL       ?= eco/revb_metal.tcl
+
+$(REVB_FLOW)/eco_b_routed.def: $(REVB_DIR)/stamps/reva-layout.sha256 $(REVB_PATCH) $(REVB_METAL) \
+        flow/eco_b.tcl flow/eco_b_report.tcl flow/settings.tcl flow/common.tcl flow/reports.tcl $(CONSTRAINTS)
 	@mkdir -p $(REVB_FLOW)
-	DTU_FLOW_DIR=$(REVB_FLOW) DTU_REVA_DIR=$(REVA_DIR) DTU_ECO_PATCH=$(REVB_PATCH) \
+	DTU_FLOW_DIR=$(REVB_FLOW) DTU_REVA_DIR=$(REVA_DIR) DTU_ECO_PATCH=$(REVB_METAL) \
 	    DTU_ECO_POINTS=$(REVB_ECO_DIR)/points.txt \
 	    $(LAYOUT) -log $(REVB_FLOW)/eco_b.log flow/eco_b.tcl
 
-$(REVB_FLOW)/final.def $(REVB_FLOW)/final.gds $(REVB_FINAL): $(REVB_FLOW)/07_finish.odb ;
+$(REVB_FLOW)/final.def: $(REVB_FLOW)/eco_b_routed.def scripts/def_splice.py
+	python3 scripts/def_splice.py $(REVA_DIR)/final.def $< $(REVB_FLOW)/eco_b_nets.txt $@
+
+$(REVB_FLOW)/07_finish.odb: $(REVB_FLOW)/final.def flow/eco_b_finish.tcl flow/eco_b_report.tcl \
+        flow/settings.tcl flow/common.tcl flow/reports.tcl $(CONSTRAINTS) scripts/merge_gds.py
+	DTU_FLOW_DIR=$(REVB_FLOW) DTU_REVA_DIR=$(REVA_DIR) DTU_ECO_POINTS=$(REVB_ECO_DIR)/points.txt \
+	    $(LAYOUT) -log $(REVB_FLOW)/eco_b_finish.log flow/eco_b_finish.tcl
+
+$(REVB_FLOW)/final.gds $(REVB_FINAL): $(REVB_FLOW)/07_finish.odb ;
 
 revb-eco: $(REVB_FLOW)/07_finish.odb
 	@cat $(REVB_FLOW)/reports/eco_b.summary
@@ -617,7 +629,7 @@ REVB_COUNT_CASE := tests/cases/eco_count_moved.sed
 .PHONY: revb-count revb-count-selftest
 
 revb-count: $(REVB_FLOW)/final.def
-	python3 scripts/eco_count.py $(REVA_DIR)/final.def $(REVB_FLOW)/final.def \
+	python3 scripts/eco_count.py --metal-only $(REVA_DIR)/final.def $(REVB_FLOW)/final.def \
 	    --list $(REVB_FLOW)/reports/eco_cells.txt --pending signoff/pending
 
 # The case moves 200 cells of revision A's own DEF, which must fail the
@@ -625,7 +637,7 @@ revb-count: $(REVB_FLOW)/final.def
 revb-count-selftest:
 	@mkdir -p $(REVB_DIR)/selftest
 	sed -f $(REVB_COUNT_CASE) $(REVA_DIR)/final.def > $(REVB_DIR)/selftest/eco_count_moved.def
-	@if python3 scripts/eco_count.py $(REVA_DIR)/final.def $(REVB_DIR)/selftest/eco_count_moved.def \
+	@if python3 scripts/eco_count.py --metal-only $(REVA_DIR)/final.def $(REVB_DIR)/selftest/eco_count_moved.def \
 	        --pending $(REVB_DIR)/selftest/pending > $(REVB_DIR)/selftest/eco_count.log 2>&1; then \
 	    echo "eco count: moved cells not detected"; exit 1; \
 	else grep -h 'over the limit' $(REVB_DIR)/selftest/eco_count.log; echo "eco count: moved cells detected"; fi

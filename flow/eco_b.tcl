@@ -1,533 +1,647 @@
 # ===========================================================================
-# eco_b.tcl: revision B patch on revision A's routed block
+# eco_b.tcl: revision B on revision A's spare cells, metal only
 # ===========================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
-source [file join [file dirname [info script]] detail.tcl]
 
 set start      [clock seconds]
 set reva_dir   $::env(DTU_REVA_DIR)
-set patch_tcl  $::env(DTU_ECO_PATCH)
+set patch_file $::env(DTU_ECO_PATCH)
 set patch_pins $::env(DTU_ECO_POINTS)
 
-# The SRAM views are revision A's own
 set view_dir   $reva_dir/views
 set sram_lef   $view_dir/$sram_master.lef
 set sram_lib(slow) $view_dir/${sram_master}_slow.lib
 set sram_lib(fast) $view_dir/${sram_master}_fast.lib
 
+# Revision A's routed block, from its DEF
 read_views
-read_db $reva_dir/07_finish.odb
+read_def $reva_dir/final.def
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_modes
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_padding_master -left 1 -right 1
-set_dont_use sky130_fd_sc_hd__and2_0
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
-set summary $report_dir/eco_b.summary
+source [file join [file dirname [info script]] eco_b_report.tcl]
 file delete $summary
 
-proc note {line} {
-    global summary
-    puts $line
-    set out [open $summary a]
-    puts $out $line
-    close $out
-}
-
 # ---------------------------------------------------------------------------
-# Changed paths
+# Changed paths before the change
 # ---------------------------------------------------------------------------
 
-set changed_pins {}
-set in [open $patch_pins]
-foreach line [split [read $in] "\n"] {
-    if {[string trim $line] ne ""} { lappend changed_pins [string trim $line] }
-}
-close $in
-
-# Worst setup and hold slack over the changed endpoints, for each corner
-proc changed_slack {stage} {
-    global changed_pins corners
-    set pins {}
-    foreach point $changed_pins {
-        lassign $point kind name
-        set found [expr {$kind eq "port" ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
-        if {![llength $found]} { error "eco_b: changed $kind $name not found" }
-        lappend pins $found
-    }
-    set result {}
-    foreach corner $corners {
-        foreach {delay label} {max setup min hold} {
-            with_output_to_variable text \
-                [list report_checks -to $pins -path_delay $delay -scene $corner -format end -digits 3 -group_path_count 1000]
-            set worst ""
-            set worst_pin ""
-            foreach line [split $text "\n"] {
-                if {[regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
-                    if {$worst eq "" || $slack < $worst} {
-                        set worst $slack
-                        set worst_pin $pin
-                    }
-                }
-            }
-            if {$worst eq ""} { error "eco_b: no $label path to the changed pins at $corner" }
-            note [format "%-10s %-11s changed paths %-5s %8.3f at %s" $stage $corner $label $worst $worst_pin]
-            dict set result $corner,$label $worst
-        }
-    }
-    return $result
-}
-
-# Revision A's sign-off parasitics give the slack before the patch
 foreach corner $corners {
     read_spef -corner $corner $reva_dir/06_eco_$corner.spef
 }
 changed_slack before
 
 # ---------------------------------------------------------------------------
-# Room around dtu_addr
+# Spare cells
 # ---------------------------------------------------------------------------
 
-set site_width  [[lindex [$block getRows] 0] getSite]
-set site_area   [expr {[um [$site_width getWidth]] * [um [$site_width getHeight]]}]
-set addr_cells  [insts_matching $addr_regexp]
-set xs {}
-set ys {}
-foreach inst $addr_cells {
+proc plain {name} { string map {\\ {}} $name }
+
+proc location {inst} {
     lassign [$inst getLocation] x y
-    lappend xs [um $x]
-    lappend ys [um $y]
+    return [list [um $x] [um $y]]
 }
-set window [list [expr {[tcl::mathfunc::min {*}$xs] - $addr_window_margin}] \
-                 [expr {[tcl::mathfunc::min {*}$ys] - $addr_window_margin}] \
-                 [expr {[tcl::mathfunc::max {*}$xs] + $addr_window_margin}] \
-                 [expr {[tcl::mathfunc::max {*}$ys] + $addr_window_margin}]]
-lassign $window window_x0 window_y0 window_x1 window_y1
-set used_area 0.0
-set fill_area 0.0
-set decap_area 0.0
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "eco_b: [$inst getName] has no output"
+}
+
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# Free spares of each island by type (nand2_2, mux2_2 ...)
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    lassign [$inst getLocation] x y
-    set x [um $x]
-    set y [um $y]
-    if {$x < $window_x0 || $x > $window_x1 || $y < $window_y0 || $y > $window_y1} continue
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isFiller] || [string match sky130_fd_sc_hd__fill_* [$master getName]]} {
-        set fill_area [expr {$fill_area + $area}]
-    } elseif {[string match sky130_fd_sc_hd__decap_* [$master getName]]} {
-        set decap_area [expr {$decap_area + $area}]
-    } else {
-        set used_area [expr {$used_area + $area}]
+    if {![regexp {^(spare_[a-z]+_(?:\d+|bank))_([a-z0-9]+_\d+)_\d+$} [$inst getName] -> island type]} continue
+    set net [[output_iterm $inst] getNet]
+    if {$net ne "NULL" && [loads $net]} continue
+    lappend free($island,$type) $inst
+    lappend island_places($island) [location $inst]
+    dict incr free_count $type
+}
+foreach island [array names island_places] {
+    set xs [lmap place $island_places($island) { lindex $place 0 }]
+    set ys [lmap place $island_places($island) { lindex $place 1 }]
+    set island_centre($island) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+dict for {type count} $free_count {
+    note [format "spares     %-8s %3d free in %d islands" $type $count [array size island_centre]]
+}
+
+# Registers by their RTL name, which the netlist extends by the cell kind
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp {^([^$]+)\$} [plain [$inst getName]] -> rtl_name]} {
+        set register($rtl_name) $inst
     }
 }
-set window_area [expr {($window_x1 - $window_x0) * ($window_y1 - $window_y0)}]
-note [format "room       around dtu_addr (%.0f %.0f) - (%.0f %.0f): cells %.1f%%, decap %.1f%%, %d free sites (%.0f um2)" \
-    $window_x0 $window_y0 $window_x1 $window_y1 [expr {100.0 * $used_area / $window_area}] \
-    [expr {100.0 * $decap_area / $window_area}] [expr {round($fill_area / $site_area)}] $fill_area]
+
+proc register_inst {name} {
+    global register
+    if {![info exists register($name)]} { error "eco_b: no register $name" }
+    return $register($name)
+}
+
+# ---------------------------------------------------------------------------
+# Nets that carry a signal
+# ---------------------------------------------------------------------------
+
+proc is_repeater {inst} {
+    global repeater_masters
+    foreach pattern $repeater_masters {
+        if {[string match $pattern [[$inst getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc inputs_of {inst} {
+    lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Box of a net's pins in microns
+proc net_box {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [location [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc box_distance {box x y} {
+    lassign $box x0 y0 x1 y1
+    return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+}
+
+# The nets that carry a register's D value back through its repeater
+# chain, or its Q value forward through repeaters, each with its
+# polarity: {net polarity sink} for D, {net polarity} for Q.
+proc chain_nets {pin name} {
+    set inst [register_inst $name]
+    set iterm [$inst findITerm $pin]
+    set found {}
+    if {$pin eq "D"} {
+        set polarity 0
+        set sink $iterm
+        while {1} {
+            set net [$sink getNet]
+            set driver [driver_of $net]
+            if {$driver eq "" || [llength [$net getBTerms]]} break
+            lappend found [list $net $polarity $sink]
+            set inputs [inputs_of [$driver getInst]]
+            if {![is_repeater [$driver getInst]] || [llength $inputs] != 1 || [loads $net] != 1} break
+            if {[string match *inv* [[[$driver getInst] getMaster] getName]]} { set polarity [expr {1 - $polarity}] }
+            set sink [lindex $inputs 0]
+        }
+    } else {
+        set queue [list [list [$iterm getNet] 0]]
+        while {[llength $queue]} {
+            set queue [lassign $queue entry]
+            lappend found $entry
+            lassign $entry net polarity
+            foreach other [$net getITerms] {
+                if {![$other isInputSignal] || ![is_repeater [$other getInst]]} continue
+                set output [output_iterm [$other getInst]]
+                if {[$output getNet] eq "NULL"} continue
+                set flip [string match *inv* [[[$other getInst] getMaster] getName]]
+                lappend queue [list [$output getNet] [expr {$polarity ^ $flip}]]
+            }
+        }
+    }
+    return $found
+}
+
+source $patch_file
+
+# Every named signal in both polarities, as the nets that carry it. Only
+# a repeater, or the register itself, may drive a tapped net, since a tap
+# on the output of the logic that computes the value slows every path
+# through it.
+foreach spec $metal_signals {
+    lassign $spec signal pin name input
+    if {$pin eq "input"} {
+        # A pin of the cell that drives the register's D input
+        set driver [driver_of [[[register_inst $name] findITerm D] getNet]]
+        if {$driver eq ""} { error "eco_b: nothing drives $name/D" }
+        set iterm [[$driver getInst] findITerm $input]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_b: [[$driver getInst] getName] has no net on $input" }
+        lappend carriers(${signal}0) [$iterm getNet]
+        continue
+    }
+    foreach entry [chain_nets $pin $name] {
+        lassign $entry net polarity
+        set driver [driver_of $net]
+        if {$driver eq "" || !([is_repeater [$driver getInst]] || [[[$driver getInst] getMaster] isSequential])} continue
+        lappend carriers($signal[expr {$polarity}]) $net
+    }
+}
+
+# Wire that a new load adds to a net weighs four times behind a driver of
+# strength 2 or less, and every load that the patch already added to the
+# net counts as 40 um, so that taps spread over the strong repeaters
+proc wire_weight {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> drive]} { return 4.0 }
+    return [expr {$drive <= 2 ? 4.0 : 1.0}]
+}
+
+proc tap_cost {net x y} {
+    global added_loads
+    set extra [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
+    return [expr {[wire_weight $net] * [box_distance [net_box $net] $x $y] + 40.0 * $extra}]
+}
+
+# Cheapest net that carries a signal reference (such as below0) to a place
+proc carrier {reference x y} {
+    global carriers
+    if {![info exists carriers($reference)]} { return {} }
+    set best {}
+    set best_cost 1e12
+    foreach net $carriers($reference) {
+        set cost [tap_cost $net $x $y]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    return [list $best $best_cost]
+}
+set added_loads [dict create]
 
 # ---------------------------------------------------------------------------
 # Patch
 # ---------------------------------------------------------------------------
 
-set original_master [dict create]
-set idle_before [dict create]
+set touched [dict create]
+set used {}
 
-# Output nets of a cell that nothing reads
-proc unread {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getBTerms]] > 0} { return 0 }
-        foreach other [$net getITerms] {
-            if {[$other isInputSignal]} { return 0 }
-        }
-    }
-    return 1
+proc touch {net} {
+    global touched
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
 }
 
-proc sweepable {inst} {
+# Cost of a form in an island at a cut: the gate's output wire to the
+# sink weighs three times, since a spare drives it, the wires from the cut
+# net and from each signal as their taps cost, and each level of logic,
+# selects included while the island has not built them, as 20 um of wire,
+# or 150 um through a multiplexer's select pin, which takes 0.9 ns at the
+# slow corner against 0.3 to 0.4 ns for a NAND or NOR gate
+set gate_level 20.0
+set mux_level  150.0
+
+# Spares that a form and the selects it lacks take from an island, and
+# the cost of those selects
+proc form_needs {form island} {
+    global metal_selects select_net gate_level
+    set need [dict create]
+    set cost 0.0
+    set pending {}
+    foreach gate $form {
+        dict incr need [lindex $gate 0]
+        foreach {pin reference} [lindex $gate 1] { lappend pending $reference }
+    }
+    set seen {}
+    lassign [island_centre_of $island] x y
+    while {[llength $pending]} {
+        set pending [lassign $pending reference]
+        if {[regexp {^[a-z_]+[01]$} $reference] && ![info exists select_net($island,$reference)]} {
+            if {$reference in $seen} continue
+            lappend seen $reference
+            set found [carrier $reference $x $y]
+            if {$found eq {}} { return {} }
+            set cost [expr {$cost + [lindex $found 1]}]
+            if {[llength [free_buffers $island]] > [dict size [dict filter $need key buf_*]]} {
+                set cost [expr {$cost + $gate_level}]
+            }
+            continue
+        }
+        if {![dict exists $metal_selects $reference] || [info exists select_net($island,$reference)] || $reference in $seen} continue
+        lappend seen $reference
+        lassign [dict get $metal_selects $reference] type connections
+        dict incr need $type
+        set cost [expr {$cost + $gate_level}]
+        foreach {pin input} $connections { lappend pending $input }
+    }
+    return [list $need $cost]
+}
+
+proc form_cost {form island cut} {
+    global free island_centre gate_level mux_level
+    lassign $cut net polarity sink
+    lassign [island_centre_of $island] x y
+    set needs [form_needs $form $island]
+    if {$needs eq {}} { return {} }
+    lassign $needs need cost
+    dict for {type count} $need {
+        if {[llength [free_list $island $type]] < $count} { return {} }
+    }
+    lassign [location [$sink getInst]] sx sy
+    set cost [expr {$cost + 3.0 * (abs($sx - $x) + abs($sy - $y)) + [tap_cost $net $x $y]}]
+    foreach gate $form {
+        set cost [expr {$cost + ([string match mux2* [lindex $gate 0]] && [dict get [lindex $gate 1] S] ne "old" ? $mux_level : $gate_level)}]
+    }
+    return $cost
+}
+
+# Free spares of an island of a type, such as nor2_2, or of any strength
+# of a function, such as nor2, strongest first
+proc free_list {island type} {
+    global free
+    if {[regexp {_\d+$} $type]} {
+        return [expr {[info exists free($island,$type)] ? $free($island,$type) : {}}]
+    }
+    set found {}
+    foreach key [lsort -decreasing -dictionary [array names free "$island,${type}_*"]] {
+        lappend found {*}$free($key)
+    }
+    return $found
+}
+
+# Free buffers of an island, strongest first
+proc free_buffers {island} {
+    global free
+    set found {}
+    foreach type {buf_8 buf_2} {
+        if {[info exists free($island,$type)]} { lappend found {*}[lmap inst $free($island,$type) { list $type $inst }] }
+    }
+    return $found
+}
+
+# One spare of an island, its inputs moved from the tie to their nets
+proc take_gate {island type connections label resolve} {
+    global free block used
+    set candidates [free_list $island $type]
+    if {![llength $candidates]} { error "eco_b: $island has no free $type" }
+    set inst [lindex $candidates 0]
+    regexp {_([a-z0-9]+_\d+)_\d+$} [$inst getName] -> kind
+    set free($island,$kind) [lsearch -all -inline -not -exact $free($island,$kind) $inst]
+    foreach {pin reference} $connections {
+        set net [{*}$resolve $reference]
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco_b: [$inst getName] has no pin $pin" }
+        touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        touch $net
+    }
+    set output [odb::dbNet_create $block eco_$label]
+    [output_iterm $inst] connect $output
+    touch $output
+    lappend used [list $label $inst]
+    return $output
+}
+
+# A signal reaches the gates of an island through one buffer of the
+# island, while one is free, so that each island adds a single load to
+# the nets that carry the signal. Selects are built once an island.
+proc island_net {island reference} {
+    global select_net metal_selects added_loads block
+    if {[info exists select_net($island,$reference)]} { return $select_net($island,$reference) }
+    switch -regexp -- $reference {
+        {^low$}  { return [$block findNet ${island}_low] }
+        {^high$} { return [$block findNet ${island}_high] }
+        {^[a-z_]+[01]$} {
+            lassign [island_centre_of $island] x y
+            set net [lindex [carrier $reference $x $y] 0]
+            dict incr added_loads [$net getName]
+            set buffers [free_buffers $island]
+            if {[llength $buffers]} {
+                lassign [lindex $buffers 0] type inst
+                set net [take_gate $island $type [list A $reference] ${island}_$reference [list literal_net $net]]
+            }
+        }
+        default {
+            if {![dict exists $metal_selects $reference]} { error "eco_b: unknown net $reference in the patch" }
+            lassign [dict get $metal_selects $reference] type connections
+            set net [take_gate $island $type $connections ${island}_$reference [list island_net $island]]
+        }
+    }
+    set select_net($island,$reference) $net
+    return $net
+}
+
+proc literal_net {net reference} { return $net }
+
+proc form_net {island old outputs reference} {
+    switch -regexp -- $reference {
+        {^old$}  { return $old }
+        {^@\d+$} { return [lindex $outputs [string range $reference 1 end]] }
+        default  { return [island_net $island $reference] }
+    }
+}
+
+proc build_form {label form island cut} {
+    global block
+    lassign $cut old polarity sink
+    set outputs {}
+    set index 0
+    foreach gate $form {
+        lassign $gate type connections
+        lappend outputs [take_gate $island $type $connections ${label}_$index [list form_net $island $old $outputs]]
+        incr index
+    }
+    touch $old
+    $sink disconnect
+    $sink connect [lindex $outputs end]
+}
+
+proc island_centre_of {island} {
+    global island_centre
+    return $island_centre($island)
+}
+
+# The changed pins take their spares in the order of their setup slack
+# before the change, the tightest first, so that it gets the nearest
+proc setup_slack {pin} {
+    with_output_to_variable text \
+        [list report_checks -to [get_pins $pin] -path_delay max -scene slow -format end -digits 3]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\S+\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> slack]} { return $slack }
+    }
+    error "eco_b: no setup path to $pin"
+}
+
+set ordered {}
+foreach change $metal_pins {
+    lassign $change name pin
+    lappend ordered [list [setup_slack [[register_inst $name] getName]/$pin] $change]
+}
+set ordered [lsort -real -index 0 $ordered]
+
+# Each changed pin can take its gates at the pin or at any net of the
+# repeater chain that feeds it alone, since each such net carries the old
+# value, inverted after an odd number of inverters. The forms of a pin are
+# given for each polarity of the cut, in order of preference, and a form
+# is taken only when no island can take one before it. An island takes a
+# whole form.
+set covered {}
+foreach entry $ordered {
+    lassign $entry slack change
+    lassign $change name pin forms
+    set best {}
+    set best_cost 1e12
+    set cuts [chain_nets $pin $name]
+    for {set choice 0} {$best eq {} && $choice < 4} {incr choice} {
+        foreach cut $cuts {
+            set polarity [lindex $cut 1]
+            if {![dict exists $forms $polarity]} continue
+            set form [lindex [dict get $forms $polarity] $choice]
+            if {$form eq {}} continue
+            foreach island [array names island_centre] {
+                set cost [form_cost $form $island $cut]
+                if {$cost ne {} && $cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $form $island $cut]
+                }
+            }
+        }
+    }
+    if {$best eq {}} { error "eco_b: no island holds a form of $name/$pin" }
+    lassign $best form island cut
+    lassign $cut net polarity sink
+    build_form [regsub -all {\W+} "${name}_$pin" _] $form $island $cut
+    lappend covered [list pin [[register_inst $name] getName]/$pin]
+    lassign [island_centre_of $island] x y
+    lassign [location [$sink getInst]] sx sy
+    note [format "changed    %-18s %-2s %d gates in %-17s at %s (%s), %3.0f um from it, %.3f ns before" $name $pin \
+        [llength $form] $island [plain [[$sink getInst] getName]]/[[$sink getMTerm] getName] \
+        [expr {$polarity ? "inverted" : "true"}] [expr {abs($sx - $x) + abs($sy - $y)}] $slack]
+}
+
+# Revision field: loads move to the other output of the same tie cell
+foreach tie $metal_ties {
+    lassign $tie name from to point
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco_b: no tie cell $name" }
+    set source [[$inst findITerm $from] getNet]
+    set target [[$inst findITerm $to] getNet]
+    if {$target eq "NULL"} {
+        set target [odb::dbNet_create $block eco_[regsub -all {\W+} $name _]_$to]
+        [$inst findITerm $to] connect $target
+    }
+    foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $target
+        }
+    }
+    touch $source
+    touch $target
+    lappend covered $point
+    note "changed    $name $from to $to"
+}
+
+foreach entry $used {
+    lassign $entry name inst
+    note [format "spare      %-28s %-26s %s" $name [$inst getName] [[$inst getMaster] getName]]
+}
+
+# Every point that synthesis of the patched RTL changed must be covered,
+# and nothing else
+set expected [lsort [lmap point $changed_points { list [lindex $point 0] [plain [lindex $point 1]] }]]
+set covered  [lsort [lmap point $covered { list [lindex $point 0] [plain [lindex $point 1]] }]]
+if {$expected ne $covered} {
+    error "eco_b: the patch covers $covered, synthesis changed $expected"
+}
+note "patch      [llength $used] spare cells used, [llength $covered] changed points covered"
+
+# Cells of revision A that the patch leaves without loads stay in place
+set orphans 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller] || [$master isSequential]} { return 0 }
-    if {[$master getType] ne "CORE"} { return 0 }
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} { return 1 }
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[dict exists $touched [$net getName]] && ![loads $net]} {
+            note "unloaded   [$inst getName] [$master getName] [[$iterm getMTerm] getName]"
+            incr orphans
+        }
+    }
+}
+note "patch      $orphans outputs of revision A left without loads"
+
+# ---------------------------------------------------------------------------
+# Route the changed nets alone
+# ---------------------------------------------------------------------------
+
+# A spare's unconnected pins lie under revision A's met1, which its own
+# route was free to run there. Signal nets with wire on li1 or met1 over
+# a used spare may give way; every other net, clock nets included, becomes
+# a special net whose shapes are its wires, so the router keeps them as
+# they are and routes only around them. Antennas are cured by bridges in
+# metal alone.
+set spare_boxes {}
+foreach entry $used {
+    set box [[lindex $entry 1] getBBox]
+    lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc over_spare {shape} {
+    global spare_boxes
+    if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+    } else {
+        set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni {li1 met1}} { return 0 }
+    foreach box $spare_boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} { return 1 }
     }
     return 0
 }
 
-foreach inst [$block getInsts] {
-    dict set original_master [$inst getName] [[$inst getMaster] getName]
-    if {[sweepable $inst] && [unread $inst]} {
-        dict set idle_before [$inst getName] 1
+proc wire_text {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "" }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set text {}
+    while {[$shapes next $shape]} {
+        lappend text [list [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
+    return [lsort $text]
 }
 
-remove_fillers
-global_route -start_incremental
-
-source $patch_tcl
-
-# Nets whose pins change
-set touched [dict create]
-foreach endpoint $eco_endpoints {
-    lassign $endpoint kind name old_net
-    dict set touched [$old_net getName] 1
-}
-foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
-        }
-    }
-}
-
-# Cells that the patch left without loads, until none is left
-set swept {}
-while {1} {
-    set dead {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $idle_before [$inst getName]]} continue
-        if {[sweepable $inst] && [unread $inst]} { lappend dead $inst }
-    }
-    if {![llength $dead]} break
-    foreach inst $dead {
-        lappend swept "[$inst getName] [[$inst getMaster] getName]"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            dict set touched [$net getName] 1
-        }
-        odb::dbInst_destroy $inst
-    }
-}
+set held_nets {}
+set released {}
+set shape [odb::dbShape]
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-    }
-}
-note "patch      [llength [insts_matching {^eco_}]] cells added, [llength $swept] swept"
-foreach item $swept {
-    note "swept      $item"
-}
-
-global_connect
-
-# ---------------------------------------------------------------------------
-# Placement
-# ---------------------------------------------------------------------------
-
-# Each new cell starts at the mean place of the cells that it drives, so
-# that the patch sits beside the changed registers and the old nets keep
-# their long-wire buffers. A cell that drives only new cells follows them,
-# and one with no placed neighbour at all starts in dtu_addr. A cell of
-# drive 4 or more starts beside its drivers instead and drives the long
-# wire itself: at its sinks, the copied select gate of Dw left 1 mm of
-# wire to weak gates of the model, and the patch took 145 repair cells.
-set new_cells [insts_matching {^eco_}]
-set addr_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-set addr_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-
-proc neighbour_mean {inst direction} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        if {$direction eq "sinks" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-            set owner [$other getInst]
-            if {$owner eq $inst || [$owner getPlacementStatus] eq "NONE"} continue
-            if {$direction eq "sinks" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
-            lassign [$owner getLocation] x y
-            set sum_x [expr {$sum_x + [um $x]}]
-            set sum_y [expr {$sum_y + [um $y]}]
-            incr count
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set over 0
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[over_spare $shape]} {
+            set over 1
+            break
         }
     }
-    if {!$count} { return {} }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-for {set pass 0} {$pass < 3} {incr pass} {
-    foreach inst $new_cells {
-        set place {}
-        if {[regexp {_(\d+)$} [[$inst getMaster] getName] -> drive] && $drive >= 4} {
-            set place [neighbour_mean $inst drivers]
-        }
-        if {$place eq {}} { set place [neighbour_mean $inst sinks] }
-        if {$place eq {}} { set place [neighbour_mean $inst drivers] }
-        if {$place eq {}} { set place [list $addr_x $addr_y] }
-        $inst setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
-        $inst setPlacementStatus PLACED
+    if {$over && [$net getSigType] ne "CLOCK"} {
+        lappend released [list $net [wire_text $net]]
+        continue
     }
-}
-
-# Repairs may add buffers but never resize or move a cell of revision A.
-# Cells that a repair adds take the patch's prefix, so that the frozen
-# check can name every added cell by one pattern.
-proc protect_original {on} {
-    global original_master block protected
-    if {$on} {
-        set protected {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $original_master $name] && ![string match eco_* $name] && ![$inst isDoNotTouch]} {
-                $inst setDoNotTouch 1
-                lappend protected $inst
-            }
-        }
-    } else {
-        foreach inst $protected { $inst setDoNotTouch 0 }
-    }
-}
-
-proc rename_added {} {
-    global original_master block
-    set index 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $original_master $name] || [string match eco_* $name]} continue
-        while {[$block findInst eco_repair_$index] ne "NULL"} { incr index }
-        $inst rename eco_repair_$index
-    }
-}
-
-proc legalize_new {} {
-    global original_master block
-    set locked {}
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {[dict exists $original_master $name] && [dict get $original_master $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set box [$via getBBox]
+            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
         } else {
-            incr moved
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-    return $moved
+    odb::dbWire_destroy $wire
+    lappend held_nets $net
 }
-
-set placed [legalize_new]
-note "placement  $placed new cells legalized around unchanged cells"
-
-# Revision A has no slew or load miss, so the limit repair works on the
-# patch's own nets only. Its buffers are legalized like the patch. The
-# repairs use no buffer weaker than buf_4: the estimates read the long hops
-# of the patch's repeaters short, and a buf_2 with 442 um of routed wire
-# gave 0.77 ns of slew.
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
-release_test_ports
-protect_original 1
-repair_design -slew_margin 10 -cap_margin $cap_margin
-protect_original 0
-rename_added
-hold_test_ports
-note "placement  [legalize_new] new cells legalized after the limit repair"
-foreach inst $new_cells {
-    lassign [$inst getLocation] x y
-    note [format "placed     %-8s %-28s at %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
+set rerouted {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend rerouted $name
 }
+note "route      [llength $held_nets] nets held, [llength $released] over used spares free to give way, [llength $rerouted] changed nets to route"
 
-# ---------------------------------------------------------------------------
-# Route
-# ---------------------------------------------------------------------------
+# The held wires fill whole gcells for the global router, which then
+# reports overflow where the detailed router still finds tracks
+global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco_b.rpt
+detailed_route -output_drc $report_dir/eco_b_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_end_iter 20 -bridge_antennas -verbose 1
+set report [open $report_dir/eco_b_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $report]]
+close $report
+set antenna_count [check_antennas -report_file $report_dir/antenna_eco_b.rpt]
+note [format "routed     all         drc %d  antenna %s  after %d s" $drc_count $antenna_count [expr {[clock seconds] - $start}]]
 
-proc destroy_wires {names} {
-    global block
-    set count 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
-
-# Nets of new and resized cells join those that the patch touched
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $original_master $name] && [dict get $original_master $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+# Nets that gave way leave with the changed ones
+set moved {}
+foreach entry $released {
+    lassign $entry net before
+    if {[wire_text $net] ne $before} {
+        lappend moved [$net getName]
+        lappend rerouted [$net getName]
     }
 }
-note "route      [destroy_wires [dict keys $touched]] wires of [dict size $touched] touched nets destroyed"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_b.rpt
+note "route      [llength $moved] of [llength $released] nets over used spares moved: [lsort $moved]"
 
-proc route_and_fill {label} {
-    global report_dir start
-    set drc_count [route_detail eco_b]
-    place_fill
-    set antenna_count [check_antennas -report_file $report_dir/antenna_eco_b.rpt]
-    note [format "%-10s %-11s drc %d  antenna %s  after %d s" $label all $drc_count $antenna_count \
-        [expr {[clock seconds] - $start}]]
+# Only the changed nets leave this session, so the held nets' special
+# shapes, which DEF cannot always write, are dropped first
+foreach net $held_nets {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
 }
-
-route_and_fill routed
-
-# ---------------------------------------------------------------------------
-# Timing
-# ---------------------------------------------------------------------------
-
-set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set rc_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-
-save_stage 07_finish
-read_routed_parasitics 07_finish
-set after [changed_slack after]
-timing_summary after $summary
-
-# Only a real miss is repaired, with the margins of revision A's own ECO
-# stage, and routed again: negative slack on a changed path, or a pin over
-# its slew, load or fanout limit, of which revision A has none.
-set setup_margin 0.10
-set hold_margin  0.05
-set repairs {}
-foreach corner $corners {
-    if {[dict get $after $corner,setup] < 0} { lappend repairs -setup }
-    if {[dict get $after $corner,hold] < 0}  { lappend repairs -hold }
-}
-release_test_ports
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
-    lappend repairs -limits
-}
-hold_test_ports
-set repairs [lsort -unique $repairs]
-if {[llength $repairs]} {
-    foreach inst [$block getInsts] {
-        if {![dict exists $original_master [$inst getName]]} {
-            dict set original_master [$inst getName] [[$inst getMaster] getName]
-        }
-    }
-    remove_fillers
-    global_route -start_incremental
-    protect_original 1
-    foreach kind $repairs {
-        if {$kind eq "-limits"} {
-            release_test_ports
-            repair_design -slew_margin 10 -cap_margin $cap_margin
-            hold_test_ports
-        } elseif {$kind eq "-setup"} {
-            repair_timing -setup -setup_margin $setup_margin
-        } else {
-            repair_timing -hold -hold_margin $hold_margin
-        }
-    }
-    protect_original 0
-    rename_added
-    note "repair     [legalize_new] cells placed by [join $repairs { and }] repair"
-    set repaired_nets {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $original_master $name] && [dict get $original_master $name] eq [[$inst getMaster] getName]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend repaired_nets [$net getName] }
-        }
-    }
-    note "repair     [destroy_wires [lsort -unique $repaired_nets]] wires destroyed"
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_b_repair.rpt
-    route_and_fill repaired
-    save_stage 07_finish
-    read_routed_parasitics 07_finish
-    changed_slack repaired
-    timing_summary repaired $summary
-}
-# A weak flop of revision A whose net gained loads of the patch can end
-# over its slew limit after routing (u_addr.above_q, 0.55 ns), and the
-# repair, which must not touch the flop, leaves it there. Such a net gets
-# one buffer at its driver, which then drives that buffer alone.
-proc slew_nets {} {
-    global block
-    release_test_ports
-    with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
-    hold_test_ports
-    set nets {}
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend nets [[$iterm getNet] getName]
-    }
-    return [lsort -unique $nets]
-}
-
-for {set round 1} {$round <= 2} {incr round} {
-    set isolated {}
-    foreach name [slew_nets] {
-        set net [$block findNet $name]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || [string match eco_* [$driver getName]] || [llength [$net getITerms]] < 3} continue
-        lassign [$driver getLocation] x y
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $name -location [list [um $x] [um $y]] \
-            -buffer_name eco_isolate -net_name eco_isolate_net
-        lappend isolated $name
-    }
-    if {![llength $isolated]} break
-    remove_fillers
-    global_route -start_incremental
-    rename_added
-    legalize_new
-    set touched {}
-    foreach net [$block getNets] {
-        if {[string match eco_isolate_net* [$net getName]]} { lappend touched [$net getName] }
-    }
-    note "repair     isolate $round, [llength $isolated] nets buffered at their drivers, [destroy_wires [lsort -unique [concat $isolated $touched]]] wires destroyed"
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_b_repair.rpt
-    route_and_fill isolated
-    save_stage 07_finish
-    read_routed_parasitics 07_finish
-    changed_slack isolated
-    timing_summary isolated $summary
-}
-clock_summary after $summary
-
-# ---------------------------------------------------------------------------
-# Final views
-# ---------------------------------------------------------------------------
-
-set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1}
-
-write_def $flow_dir/final.def
-write_verilog $flow_dir/${design}_final.v -remove_cells $physical_cells
-write_verilog $flow_dir/${design}_final_power.v -include_pwr_gnd
-
-set python    [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-set cell_gds  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
-set sram_gds  $sram_dir/gds/$sram_master.gds
-
-puts [exec $python scripts/merge_gds.py $flow_dir/final.def $flow_dir/final.gds \
-    --lef $tech_lef --lef $cell_lef --lef $sram_lef \
-    --gds $cell_gds --gds $sram_gds 2>@1]
-
-scan_enable_summary eco_b $summary
+write_def $flow_dir/eco_b_routed.def
+set out [open $flow_dir/eco_b_nets.txt w]
+puts $out [join [lsort $rerouted] "\n"]
+close $out
 puts "eco_b: done after [expr {[clock seconds] - $start}] s"

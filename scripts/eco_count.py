@@ -40,6 +40,43 @@ def read_components(path):
     return components
 
 
+NET = re.compile(r"^\s*-\s+(\S+)")
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+SPARE = re.compile(r"^spare_([a-z]+)_(?:\d+|bank)_([a-z0-9]+_\d+)_\d+$")
+
+
+def used_spares(path):
+    """Spare cells whose output drives a net, by region and type, from the NETS section."""
+    used = {}
+    inside = False
+    statement = ""
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        statement += " " + line.strip()
+        if not statement.rstrip().endswith(";"):
+            continue
+        head = statement.split("+", 1)[0]
+        pins = PIN.findall(head)
+        statement = ""
+        if len(pins) < 2:
+            continue
+        # A spare flop's Q always drives the next scan input, which is no use
+        loads = [(instance, pin) for instance, pin in pins if pin not in ("X", "Y", "Q", "SCD")]
+        for instance, pin in pins:
+            match = SPARE.match(instance.replace("\\", ""))
+            if match and pin in ("X", "Y", "Q") and loads:
+                used[instance] = match.groups()
+    if not inside:
+        raise ValueError(f"{path}: no NETS section")
+    return used
+
+
 def write_pending(path, key, reason):
     lines = []
     if path.exists():
@@ -59,12 +96,17 @@ def main():
     parser.add_argument("--pending", help="pending list that takes the excess")
     parser.add_argument("--key", default="revb_eco_cells")
     parser.add_argument("--list", help="file for the names of every counted cell")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="no cell of any kind, fill included, may be added, removed, resized or moved")
     args = parser.parse_args()
 
     def counted(components):
         return {name: item for name, item in components.items()
                 if not any(re.fullmatch(pattern, item[0]) for pattern in args.ignore)}
 
+    if args.metal_only:
+        args.ignore = []
+        args.limit = 0
     start = counted(read_components(args.start))
     final = counted(read_components(args.final))
 
@@ -79,7 +121,21 @@ def main():
     for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         print(f"{label:10s} {len(names):6d}")
     budget = len(added) + len(moved)
-    print(f"added and moved {budget}, limit {args.limit}")
+    if args.metal_only:
+        budget += len(removed) + len(resized)
+        print(f"added, removed, resized and moved {budget}, fill included, limit 0")
+        used = used_spares(args.final)
+        print()
+        print("Table 2: spare cells that drive a net, by region and type")
+        print(f"{'region':10s} {'type':12s} {'cells':>6s}")
+        tally = {}
+        for region, kind in used.values():
+            tally[(region, kind)] = tally.get((region, kind), 0) + 1
+        for (region, kind), count in sorted(tally.items()):
+            print(f"{region:10s} {kind:12s} {count:6d}")
+        print(f"{'all':10s} {'':12s} {len(used):6d}")
+    else:
+        print(f"added and moved {budget}, limit {args.limit}")
 
     if args.list:
         lines = []
@@ -93,8 +149,12 @@ def main():
     if args.pending:
         reason = ""
         if over:
-            reason = (f"the revision B ECO adds and moves {budget} cells ({len(added)} added, {len(moved)} moved), "
-                      f"{budget - args.limit} over the limit of {args.limit} (scripts/eco_count.py)")
+            if args.metal_only:
+                reason = (f"the metal-only revision B changes {budget} cells ({len(added)} added, {len(removed)} removed, "
+                          f"{len(resized)} resized, {len(moved)} moved), none allowed (scripts/eco_count.py)")
+            else:
+                reason = (f"the revision B ECO adds and moves {budget} cells ({len(added)} added, {len(moved)} moved), "
+                          f"{budget - args.limit} over the limit of {args.limit} (scripts/eco_count.py)")
         write_pending(pathlib.Path(args.pending), args.key, reason)
     if over:
         print(f"eco count: {budget - args.limit} cells over the limit", file=sys.stderr)

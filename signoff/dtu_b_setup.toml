@@ -2,7 +2,7 @@
 # dtu_b_setup.toml: sign-off settings shared by the revision B runs
 # ===========================================================================
 
-# Revision B is a functional ECO on revision A's routed block. The settings
+# Revision B is a metal-only ECO on revision A's routed block. The settings
 # are revision A's with B's sources, netlists and layout. The variable
 # reva names revision A's flow folder (-D reva=...).
 design   = "build/revb/design.json"
@@ -20,45 +20,13 @@ gds   = "build/revb/flow/final.gds"
 # Revision A's layout
 # ---------------------------------------------------------------------------
 
-# Placement, clock tree, pins and outline stay as revision A signed them
-# off. Added cells are not changes of placement; the cells that the ECO
-# stage swept because the patch left them without loads are. Their names
-# follow revision A's build and are listed by the stage (reports/eco_b.summary).
+# Revision B changes metal and via layers only. Every cell of revision A,
+# fill, taps and decap included, stays in its place, and the clock tree,
+# pins and outline stay as revision A signed them off. The change uses
+# spare cells that revision A's base already holds.
 [frozen]
 start  = "$reva/final.def"
-keep   = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-except = [
-    "_18462_",
-    "_18463_",
-    "_18464_",
-    "_18465_",
-    "_18466_",
-    "_18484_",
-    "_18485_",
-    "_18486_",
-    "_18487_",
-    "_18488_",
-    "_18489_",
-    "_18490_",
-    "_18491_",
-    "_18837_",
-    "load_slew8107",
-    "rebuffer2969",
-    "rebuffer2970",
-    "rebuffer2971",
-    "rebuffer3187",
-    "rebuffer3188",
-    "rebuffer3189",
-    "rebuffer3190",
-    "rebuffer3683",
-    "rebuffer3685",
-    "rebuffer4526",
-    "remap11353",
-    "remap11354",
-    "remap9752",
-    "remap9753",
-]
-reason = "gates and buffers of revision A that the revision B patch (DTU specification, section 13.2) left without loads, removed by the ECO stage's sweep"
+keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
 # ---------------------------------------------------------------------------
 # Modes
