@@ -239,6 +239,27 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	    cat $(CLOCK_REPORT_DIR)/clock_$(CLOCK_STAGE)_$$corner.rpt; echo; \
 	done
 
+# Worst path of each timing group of the routed block on the sign-off
+# parasitics, one session for each mode and corner. Revision B takes
+# FLOW_DIR=build/revb/flow SIGNOFF_NAME=dtu-b. PATH_REPORT_DIR may lie
+# outside FLOW_DIR, so that a finished layout is only read.
+PATH_MODES      := func shift
+PATH_CORNERS    := slow fast
+PATH_REPORT_DIR ?= $(REPORT_DIR)
+
+.PHONY: path-report
+
+path-report:
+	@mkdir -p $(PATH_REPORT_DIR)
+	@for mode in $(PATH_MODES); do for corner in $(PATH_CORNERS); do \
+	    name=paths_$${mode}_$$corner; \
+	    DTU_FLOW_DIR=$(FLOW_DIR) DTU_SIGNOFF_DIR=build/signoff/$(SIGNOFF_NAME) DTU_PATHS_DIR=$(PATH_REPORT_DIR) \
+	    DTU_MODE=$$mode DTU_CORNER=$$corner \
+	        $(LAYOUT) -log $(PATH_REPORT_DIR)/$$name.log flow/path_report.tcl > /dev/null \
+	        || { tail -20 $(PATH_REPORT_DIR)/$$name.log; exit 1; }; \
+	    cat $(PATH_REPORT_DIR)/$$name.txt; echo; \
+	done; done
+
 $(PLACED_PICTURE): $(STAMP_DIR)/picture.sha256
 	DTU_PICTURE_DEF=$(PLACED_DEF) DTU_PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
