@@ -31,7 +31,11 @@ LAYOUT_THREADS ?= 4
 # margin. Without this option laypnr also pads endpoints that meet the
 # margin narrowly (RSZ-9495), 128 buffers in revision A's ECO stage.
 LAYOUT_HOLD     = -hold_missed_only
-LAYOUT          = DTU_HOLD_OPTIONS=$(LAYOUT_HOLD) laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+# The metal-only ECO route cures antennas with metal bridges alone, so that
+# it adds no diode or repeater.
+LAYOUT_BRIDGE   = -bridge_antennas
+LAYOUT          = DTU_HOLD_OPTIONS=$(LAYOUT_HOLD) DTU_BRIDGE_OPTIONS=$(LAYOUT_BRIDGE) \
+                  laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
 # ---------------------------------------------------------------------------
 # Simulation (poppy)
