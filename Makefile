@@ -424,6 +424,8 @@ signoff: signoff-run signoff-revb
 	$(MAKE) views-corners-selftest || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-revb || status=1; \
+	$(MAKE) path-report || status=1; \
+	$(MAKE) path-report FLOW_DIR=$(REVB_FLOW) SIGNOFF_NAME=dtu-b || status=1; \
 	for name in dtu dtu-b; do \
 	    python3 -c "import json,sys; v=json.load(open('build/signoff/$$name/report.json'))['verdict']; print('sign-off verdict $$name:', v); sys.exit(v != 'PASS')" || status=1; \
 	done; \

@@ -531,8 +531,8 @@ note "patch      $orphans outputs of revision A left without loads"
 # route was free to run there. Signal nets with wire on li1 or met1 over
 # a used spare may give way; every other net, clock nets included, becomes
 # a special net whose shapes are its wires, so the router keeps them as
-# they are and routes only around them. Antennas are cured by bridges in
-# metal alone.
+# they are and routes only around them. Antennas may be cured by metal
+# bridges alone, which the tool settings ask for as DTU_BRIDGE_OPTIONS.
 set spare_boxes {}
 foreach entry $used {
     set box [[lindex $entry 1] getBBox]
@@ -615,8 +615,9 @@ note "route      [llength $held_nets] nets held, [llength $released] over used s
 # The held wires fill whole gcells for the global router, which then
 # reports overflow where the detailed router still finds tracks
 global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco_b.rpt
+set antenna_options [expr {[info exists ::env(DTU_BRIDGE_OPTIONS)] ? $::env(DTU_BRIDGE_OPTIONS) : ""}]
 detailed_route -output_drc $report_dir/eco_b_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_end_iter 20 -bridge_antennas -verbose 1
+    -droute_end_iter 20 {*}$antenna_options -verbose 1
 set report [open $report_dir/eco_b_drc.rpt]
 set drc_count [regexp -all -line {^violation type} [read $report]]
 close $report
