@@ -160,8 +160,8 @@ set sync_first_regexp      {(sync|u_rst_\w+)\W+stage1_q\W}
 
 # Spare cells (DTU specification, section 15): islands in proportion to
 # the synthesized logic of each tile of the free regions, 1% of it in all,
-# and a bank beside the registers of each control unit, sized for a new
-# next value of a 16-bit register field
+# and a bank beside the registers of each control unit, in two halves,
+# sized for a new next value of a 16-bit register field
 set spare_share            0.01
 set spare_tile             150.0
 set spare_exclude_regexp   {^(rebuffer|load_slew)}
@@ -185,18 +185,19 @@ set spare_banks {
     u_ahb       hclk
 }
 set spare_bank {
-    sky130_fd_sc_hd__mux2_2    16
-    sky130_fd_sc_hd__nor2_4    4
-    sky130_fd_sc_hd__nand2_4   4
-    sky130_fd_sc_hd__inv_4     4
+    sky130_fd_sc_hd__mux2_2    8
+    sky130_fd_sc_hd__nor2_4    2
+    sky130_fd_sc_hd__nand2_4   2
+    sky130_fd_sc_hd__inv_4     2
     sky130_fd_sc_hd__a21oi_2   1
     sky130_fd_sc_hd__o21ai_2   1
     sky130_fd_sc_hd__xor2_2    1
     sky130_fd_sc_hd__buf_2     1
-    sky130_fd_sc_hd__buf_8     3
-    sky130_fd_sc_hd__sdfrtp_1  2
+    sky130_fd_sc_hd__buf_8     2
+    sky130_fd_sc_hd__sdfrtp_1  1
 }
-set spare_bank_rows        4
+set spare_bank_rows        2
+set spare_bank_spacing     60.0
 
 # ---------------------------------------------------------------------------
 # Checks of the placed block

@@ -186,7 +186,7 @@ puts $report [format "%-18s %9s %9s %6s  %-6s %s" island x y cells domain "clock
 # the given domain (of the given unit's registers, if one is named).
 # Cells are laid side by side in rows at the given centre; the
 # legalization that follows finds their sites.
-proc add_spares {name composition x y rows domain {unit ""}} {
+proc add_spares {name composition x y rows domain {unit ""} {fence 0}} {
     global block db tie_padding_master scan_enable_net spare_insts report core_x0
     set tie [odb::dbInst_create $block [$db findMaster $tie_padding_master] ${name}_tie]
     set low  [odb::dbNet_create $block ${name}_low]
@@ -239,7 +239,7 @@ proc add_spares {name composition x y rows domain {unit ""}} {
     }
 
     # A bank inside a fence joins the fence's group
-    foreach region [$block getRegions] {
+    foreach region [expr {$fence ? [$block getRegions] : {}}] {
         foreach box [$region getBoundaries] {
             if {[dbu $x] >= [$box xMin] && [dbu $x] <= [$box xMax] && [dbu $y] >= [$box yMin] && [dbu $y] <= [$box yMax]} {
                 set group [lindex [$region getGroups] 0]
@@ -264,19 +264,50 @@ foreach island $islands {
 }
 
 # Banks beside the registers of each control unit, in the unit's domain
+set bank_places {}
+
+proc near_bank {x y} {
+    global bank_places spare_bank_spacing
+    foreach place $bank_places {
+        lassign $place bx by
+        if {abs($bx - $x) + abs($by - $y) < $spare_bank_spacing} { return 1 }
+    }
+    return 0
+}
+
+# A bank comes in two halves, at the centres of the unit's registers on
+# either side of their median along the longer side of their spread, so
+# that each register has half a bank near it
 foreach {unit domain} $spare_banks {
-    set xs {}
-    set ys {}
+    set places {}
     foreach inst [$block getInsts] {
         if {![regexp "^$unit\\W" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
         lassign [$inst getLocation] x y
-        lappend xs [um $x]
-        lappend ys [um $y]
+        lappend places [list [um $x] [um $y]]
     }
-    if {![llength $xs]} { error "spares: no registers of $unit" }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    add_spares spare_[regsub {^u_} $unit {}]_bank $spare_bank $x $y $spare_bank_rows $domain $unit
+    if {[llength $places] < 2} { error "spares: no registers of $unit" }
+    set xs [lmap place $places { lindex $place 0 }]
+    set ys [lmap place $places { lindex $place 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $places]
+    set middle [expr {[llength $sorted] / 2}]
+    set half 0
+    foreach part [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap place $part { lindex $place 0 }]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap place $part { lindex $place 1 }]] / [llength $part]}]
+
+        # Banks of units whose registers share a corner stand apart, so
+        # that no spot takes two: each moves towards the middle of the
+        # core by the spacing until no earlier bank lies that near
+        set step [expr {$y > ($core_y0 + $core_y1) / 2.0 ? -$spare_bank_spacing : $spare_bank_spacing}]
+        while {[near_bank $x $y]} {
+            set y [expr {$y + $step}]
+        }
+        lappend bank_places [list $x $y]
+        add_spares spare_[regsub {^u_} $unit {}]_bank$half $spare_bank $x $y $spare_bank_rows $domain $unit 1
+        incr half
+    }
 }
 close $report
 global_connect
