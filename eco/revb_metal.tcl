@@ -10,7 +10,8 @@
 set metal_signals {
     {below     D     u_addr.below_q}
     {above     D     u_addr.above_q}
-    {guard_hit input u_addr.guard_sticky B1_N}
+    {guard_hit input u_addr.guard_sticky B1_N sky130_fd_sc_hd__o21a_*
+        {A1 u_addr.above_q A2 u_addr.below_q B1 u_addr.valid_q}}
 }
 
 # ---------------------------------------------------------------------------
@@ -73,7 +74,8 @@ for {set bit 0} {$bit < 14} {incr bit} {
 
 # The registered guard flags join the window flag of the same slot.
 # Revision A's netlist already forms valid_q & (below_q | above_q) for
-# GUARD, as the net on pin B1_N of the gate in front of guard_sticky.
+# GUARD, as an o21a on the net at pin B1_N of the gate in front of
+# guard_sticky, and the stage checks that cell and its inputs.
 lappend metal_pins [list u_addr.a3_invalid D [dict create 0 {
     {{mux2 {A0 old A1 high S guard_hit0}}}
 }]]

@@ -65,7 +65,7 @@ proc loads {net} {
 
 # Free spares of each island by type (nand2_2, mux2_2 ...)
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_[a-z]+_(?:\d+|bank))_([a-z0-9]+_\d+)_\d+$} [$inst getName] -> island type]} continue
+    if {![regexp {^(spare_[a-z]+_(?:\d+|bank\d))_([a-z0-9]+_\d+)_\d+$} [$inst getName] -> island type]} continue
     set net [[output_iterm $inst] getNet]
     if {$net ne "NULL" && [loads $net]} continue
     lappend free($island,$type) $inst
@@ -136,7 +136,8 @@ proc box_distance {box x y} {
 
 # The nets that carry a register's D value back through its repeater
 # chain, or its Q value forward through repeaters, each with its
-# polarity: {net polarity sink} for D, {net polarity} for Q.
+# polarity: {net polarity sink repeaters} for D, with the count of
+# repeaters between the net and the register, and {net polarity} for Q.
 proc chain_nets {pin name} {
     set inst [register_inst $name]
     set iterm [$inst findITerm $pin]
@@ -148,7 +149,7 @@ proc chain_nets {pin name} {
             set net [$sink getNet]
             set driver [driver_of $net]
             if {$driver eq "" || [llength [$net getBTerms]]} break
-            lappend found [list $net $polarity $sink]
+            lappend found [list $net $polarity $sink [llength $found]]
             set inputs [inputs_of [$driver getInst]]
             if {![is_repeater [$driver getInst]] || [llength $inputs] != 1 || [loads $net] != 1} break
             if {[string match *inv* [[[$driver getInst] getMaster] getName]]} { set polarity [expr {1 - $polarity}] }
@@ -181,11 +182,26 @@ source $patch_file
 foreach spec $metal_signals {
     lassign $spec signal pin name input
     if {$pin eq "input"} {
-        # A pin of the cell that drives the register's D input
+        # A pin of the cell that drives the register's D input. The
+        # patch names the function that the net must carry, as the cell
+        # that drives it and the registers on its inputs, and the stage
+        # stops where revision A's netlist forms it otherwise.
+        lassign $spec signal pin name input master inputs
         set driver [driver_of [[[register_inst $name] findITerm D] getNet]]
         if {$driver eq ""} { error "eco_b: nothing drives $name/D" }
         set iterm [[$driver getInst] findITerm $input]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_b: [[$driver getInst] getName] has no net on $input" }
+        set source [driver_of [$iterm getNet]]
+        if {$source eq "" || ![string match $master [[[$source getInst] getMaster] getName]]} {
+            error "eco_b: $signal is not driven by $master"
+        }
+        foreach {source_pin input_register} $inputs {
+            set net [[[$source getInst] findITerm $source_pin] getNet]
+            set true_nets [lmap entry [chain_nets Q $input_register] { if {[lindex $entry 1] == 0} { lindex $entry 0 } else continue }]
+            if {$net ni $true_nets} {
+                error "eco_b: $signal does not take $input_register on $source_pin"
+            }
+        }
         lappend carriers(${signal}0) [$iterm getNet]
         continue
     }
@@ -199,7 +215,11 @@ foreach spec $metal_signals {
 
 # Wire that a new load adds to a net weighs four times behind a driver of
 # strength 2 or less, and every load that the patch already added to the
-# net counts as 40 um, so that taps spread over the strong repeaters
+# net counts as 40 um, so that taps spread over the strong repeaters. A
+# weak driver is tapped only within 80 um of an island's centre, beyond
+# which its slew passes the 0.5 ns limit (0.65 ns at 107 um behind an
+# o21a_1 with a buffer's input).
+set weak_tap_reach 80.0
 proc wire_weight {net} {
     set driver [driver_of $net]
     if {$driver eq "" || ![regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> drive]} { return 4.0 }
@@ -207,9 +227,11 @@ proc wire_weight {net} {
 }
 
 proc tap_cost {net x y} {
-    global added_loads
+    global added_loads weak_tap_reach
     set extra [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
-    return [expr {[wire_weight $net] * [box_distance [net_box $net] $x $y] + 40.0 * $extra}]
+    set distance [box_distance [net_box $net] $x $y]
+    if {[wire_weight $net] > 1 && $distance > $weak_tap_reach} { return 1e9 }
+    return [expr {[wire_weight $net] * $distance + 40.0 * $extra}]
 }
 
 # Cheapest net that carries a signal reference (such as below0) to a place
@@ -246,9 +268,12 @@ proc touch {net} {
 # net and from each signal as their taps cost, and each level of logic,
 # selects included while the island has not built them, as 20 um of wire,
 # or 150 um through a multiplexer's select pin, which takes 0.9 ns at the
-# slow corner against 0.3 to 0.4 ns for a NAND or NOR gate
-set gate_level 20.0
-set mux_level  150.0
+# slow corner against 0.3 to 0.4 ns for a NAND or NOR gate. Each repeater
+# between the cut and the register counts 100 um, since the flags then
+# pass it too.
+set gate_level     20.0
+set mux_level      150.0
+set repeater_level 100.0
 
 # Spares that a form and the selects it lacks take from an island, and
 # the cost of those selects
@@ -269,7 +294,7 @@ proc form_needs {form island} {
             if {$reference in $seen} continue
             lappend seen $reference
             set found [carrier $reference $x $y]
-            if {$found eq {}} { return {} }
+            if {$found eq {} || [lindex $found 1] >= 1e9} { return {} }
             set cost [expr {$cost + [lindex $found 1]}]
             if {[llength [free_buffers $island]] > [dict size [dict filter $need key buf_*]]} {
                 set cost [expr {$cost + $gate_level}]
@@ -287,7 +312,7 @@ proc form_needs {form island} {
 }
 
 proc form_cost {form island cut} {
-    global free island_centre gate_level mux_level
+    global free island_centre gate_level mux_level repeater_level
     lassign $cut net polarity sink
     lassign [island_centre_of $island] x y
     set needs [form_needs $form $island]
@@ -297,7 +322,7 @@ proc form_cost {form island cut} {
         if {[llength [free_list $island $type]] < $count} { return {} }
     }
     lassign [location [$sink getInst]] sx sy
-    set cost [expr {$cost + 3.0 * (abs($sx - $x) + abs($sy - $y)) + [tap_cost $net $x $y]}]
+    set cost [expr {$cost + 3.0 * (abs($sx - $x) + abs($sy - $y)) + [tap_cost $net $x $y] + $repeater_level * [lindex $cut 3]}]
     foreach gate $form {
         set cost [expr {$cost + ([string match mux2* [lindex $gate 0]] && [dict get [lindex $gate 1] S] ne "old" ? $mux_level : $gate_level)}]
     }
@@ -354,7 +379,9 @@ proc take_gate {island type connections label resolve} {
 
 # A signal reaches the gates of an island through one buffer of the
 # island, while one is free, so that each island adds a single load to
-# the nets that carry the signal. Selects are built once an island.
+# the nets that carry the signal. A weak driver's net is tapped directly,
+# since a buffer's input would only add load. Selects are built once an
+# island.
 proc island_net {island reference} {
     global select_net metal_selects added_loads block
     if {[info exists select_net($island,$reference)]} { return $select_net($island,$reference) }
@@ -366,7 +393,7 @@ proc island_net {island reference} {
             set net [lindex [carrier $reference $x $y] 0]
             dict incr added_loads [$net getName]
             set buffers [free_buffers $island]
-            if {[llength $buffers]} {
+            if {[llength $buffers] && [wire_weight $net] == 1} {
                 lassign [lindex $buffers 0] type inst
                 set net [take_gate $island $type [list A $reference] ${island}_$reference [list literal_net $net]]
             }
@@ -428,6 +455,15 @@ foreach change $metal_pins {
     lappend ordered [list [setup_slack [[register_inst $name] getName]/$pin] $change]
 }
 set ordered [lsort -real -index 0 $ordered]
+
+# The flags that feed the selects bind after the change, so their own
+# slack before it is reported too
+foreach spec $metal_signals {
+    lassign $spec signal pin name
+    if {$pin ne "D"} continue
+    set flag_pin [[register_inst $name] getName]/D
+    note [format "before     slow        select source %-6s setup %8.3f at %s" $signal [setup_slack $flag_pin] [plain $flag_pin]]
+}
 
 # Each changed pin can take its gates at the pin or at any net of the
 # repeater chain that feeds it alone, since each such net carries the old
@@ -531,7 +567,9 @@ note "patch      $orphans outputs of revision A left without loads"
 # route was free to run there. Signal nets with wire on li1 or met1 over
 # a used spare may give way; every other net, clock nets included, becomes
 # a special net whose shapes are its wires, so the router keeps them as
-# they are and routes only around them. Antennas may be cured by metal
+# they are and routes only around them. The wires of a net with a
+# non-default rule (the clock tree's) grow by the rule's extra spacing, so
+# that new wires keep the spacing that the tree was built with. Antennas may be cured by metal
 # bridges alone, which the tool settings ask for as DTU_BRIDGE_OPTIONS.
 set spare_boxes {}
 foreach entry $used {
@@ -591,14 +629,21 @@ foreach net [$block getNets] {
     set swire [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
+    set rule [$net getNonDefaultRule]
     while {[$shapes next $shape]} {
         if {[$shape isVia]} {
             set via [$shape getTechVia]
             set box [$via getBBox]
             odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            continue
         }
+        set layer [$shape getTechLayer]
+        set grow 0
+        if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+            set grow [expr {max(0, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
+        }
+        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+            [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
     }
     odb::dbWire_destroy $wire
     lappend held_nets $net
@@ -614,15 +659,32 @@ note "route      [llength $held_nets] nets held, [llength $released] over used s
 
 # The held wires fill whole gcells for the global router, which then
 # reports overflow where the detailed router still finds tracks
+set instance_count [llength [$block getInsts]]
 global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco_b.rpt
 set antenna_options [expr {[info exists ::env(DTU_BRIDGE_OPTIONS)] ? $::env(DTU_BRIDGE_OPTIONS) : ""}]
 detailed_route -output_drc $report_dir/eco_b_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
     -droute_end_iter 20 {*}$antenna_options -verbose 1
+# The grown shapes of clock wires meet pins and neighbours where revision A
+# kept less than the rule's spacing, which revision A's own check passed.
+# Only violations that touch a routed net count.
+set routed_names [dict keys $touched]
+foreach entry $released { lappend routed_names [[lindex $entry 0] getName] }
 set report [open $report_dir/eco_b_drc.rpt]
-set drc_count [regexp -all -line {^violation type} [read $report]]
+set drc_count 0
+set held_count 0
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set routed 0
+    foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.*)$} $source -> name] && $name in $routed_names} { set routed 1 }
+    }
+    if {$routed} { incr drc_count } else { incr held_count }
+}
 close $report
-set antenna_count [check_antennas -report_file $report_dir/antenna_eco_b.rpt]
-note [format "routed     all         drc %d  antenna %s  after %d s" $drc_count $antenna_count [expr {[clock seconds] - $start}]]
+note "routed     all         $held_count violations among held shapes alone, not counted"
+if {[llength [$block getInsts]] != $instance_count} {
+    error "eco_b: the route added [expr {[llength [$block getInsts]] - $instance_count}] cells"
+}
 
 # Nets that gave way leave with the changed ones
 set moved {}
@@ -640,6 +702,13 @@ note "route      [llength $moved] of [llength $released] nets over used spares m
 foreach net $held_nets {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     $net clearSpecial
+}
+# The antenna check reads the routed nets alone, without the held
+# shapes, which the grown clock wires would misstate
+set antenna_count [check_antennas -report_file $report_dir/antenna_eco_b.rpt]
+note [format "routed     all         drc %d  antenna %s  after %d s" $drc_count $antenna_count [expr {[clock seconds] - $start}]]
+if {$drc_count || $antenna_count} {
+    error "eco_b: the metal-only route left $drc_count violations and $antenna_count antenna violations"
 }
 write_def $flow_dir/eco_b_routed.def
 set out [open $flow_dir/eco_b_nets.txt w]

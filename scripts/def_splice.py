@@ -35,6 +35,19 @@ def net_entries(lines):
     return entries
 
 
+def section(lines, name):
+    """The lines of one DEF section, from its header to its END line."""
+    found = []
+    for line in lines:
+        if line.startswith(name + " ") or found:
+            found.append(line)
+        if found and line.startswith("END " + name):
+            break
+    if not found:
+        raise ValueError(f"no {name} section")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Replace the changed nets of a DEF with those of an ECO route")
     parser.add_argument("base", help="revision A's final DEF")
@@ -44,7 +57,8 @@ def main():
     args = parser.parse_args()
 
     changed = [line.strip() for line in open(args.nets) if line.strip()]
-    routed = net_entries(open(args.routed).readlines())
+    routed_lines = open(args.routed).readlines()
+    routed = net_entries(routed_lines)
     names = {name.replace("\\", ""): name for name in routed}
     missing = [name for name in changed if name.replace("\\", "") not in names]
     if missing:
@@ -52,6 +66,12 @@ def main():
     wanted = {name.replace("\\", ""): routed[names[name.replace("\\", "")]] for name in changed}
 
     base = open(args.base).readlines()
+
+    # The route may not add, move or change a cell or a pin
+    for name in ("COMPONENTS", "PINS"):
+        if section(base, name) != section(routed_lines, name):
+            sys.exit(f"def_splice: {name} of {args.routed} differs from {args.base}")
+
     result = []
     inside = False
     entry = []

@@ -42,7 +42,7 @@ def read_components(path):
 
 NET = re.compile(r"^\s*-\s+(\S+)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-SPARE = re.compile(r"^spare_([a-z]+)_(?:\d+|bank)_([a-z0-9]+_\d+)_\d+$")
+SPARE = re.compile(r"^spare_([a-z]+)_(?:\d+|bank\d)_([a-z0-9]+_\d+)_\d+$")
 
 
 def used_spares(path):
