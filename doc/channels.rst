@@ -85,22 +85,32 @@ because the core was sized from the measured cell area. The first global
 route found its met1 the most crowded layer (run 02); the clock-tree and
 routing runs record whether it routes clean.
 
-6 Revision B
+6 Spare cells
+=============
+
+Revision A's base holds 14 islands of 15 spare cells over the logic and
+a bank of two halves of 22 beside the registers of each control unit (DTU
+specification, section 15). Islands stand at the centres of the logic of
+150 um tiles, in the central channel near the middle of its height and in
+the east region near the middle of its width, never in the strips and
+column channels. The halves of the ``dtu_addr`` bank stand inside its
+fence, in two rows each, west and east of the middle of its registers,
+where placement density is held at or below 50% so that the bank and a
+change's wires find room.
+Spare cells have tied inputs and open outputs in the base, so the router
+was free to run met1 over their pins.
+
+7 Revision B
 ============
 
-Revision B is an ECO on revision A's routed block, with every cell of
-revision A locked in place. Its cells take free sites next to the
-registers that they drive: the ``Dw`` and invalid-flag logic beside
-``dtu_addr`` in the central channel between columns 1 and 2, where
-placement density was held at or below 50% for this purpose (50.6% of
-cells and 37.7% of decap, with 1,743 free sites, in run 15), and the ID
-constant's logic next to the AHB read path in the east region. The one
-strong gate of the patch, which selects the held ``Dw``, stands instead
-beside the model's gates that drive it and carries the select across the
-1 mm to ``dtu_addr`` itself. The buffers that the repair put on the new
-loads stand along those nets, and the registered guard flags of
-``dtu_addr`` (``below_q``, ``above_q``), whose nets gained loads of the
-patch, each drive one buffer beside them.
-Only the new and changed nets were rerouted, incrementally, on met1 to
-met4; the other wires, the clock tree and the supply grid are those of
-revision A. Counts and slacks are in the revision B run record.
+Revision B changes metal and via layers only. Its gates are spare cells
+of revision A: multiplexers and selects of the two halves of the
+``dtu_addr`` bank for most bits of ``Dw`` and the invalid flag, and a few
+cells of the nearest channel island for the rest, each on the net of the
+register's repeater chain that lies nearest to it. Only the changed nets
+were routed, on met1 to met4. Every other net was held as a special net
+with its wires, the clock tree's grown by its rule's extra spacing, so the
+router routed around it, except that signal nets with li1 or met1 over a
+used spare's pins could give way; the run record names those that moved.
+The clock tree, the supply grid, fill, taps and decap are those of
+revision A. Counts and slacks are in the run record of release 2.0.

@@ -467,3 +467,267 @@ that loads a new value while ``pipe_busy`` is low once a valid slot has
 passed, no stage gate whose enable ``pipe_busy`` leaves out, and no
 command or status read that needs ``pipe_clk``. The twelve runs pass on
 the changed RTL of both revisions.
+
+5 Review of the spare-cell plan
+===============================
+
+The first spare-cell rule (15-cell islands over the logic, 1.5% of the
+cells, 150 um tiles) and the revision-field ties were reviewed against
+the requirements and against revision B in metal only, before the base
+was built for sign-off. The review worked its cases through a trial
+placement, clock tree and route of that rule, a first metal-only trial
+of revision B on it and run 19. Table 4 lists its findings and what
+became of each in the rule of section 15 of the DTU specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The change needs a gate for each of the 14 ``Dw`` bits and its
+       selects. An island holds two multiplexers, and the three islands
+       within 200 um of ``Dw`` hold six. The trial took 26 spares from
+       six islands, nine bit gates 160 to 407 um from their registers.
+     - serious
+     - Each control unit gets a bank beside its registers, sized for a
+       new next value of a 16-bit field (16 multiplexers) and split in
+       two halves, and the islands drop to 1% of the logic.
+     - ``spares.rpt``; distances in ``eco_b.summary``
+   * - S2
+     - The base left 0.602 ns at ``a3_invalid`` and about 1.0 ns at
+       ``Dw``. After the trial the worst changed path was -2.084 ns
+       (select nor2 0.84 ns, its buf_8 with ten loads 0.86 ns, a mux2
+       318 um away 1.35 ns), with 53 slew misses.
+     - serious
+     - The base holds setup in reserve at ``Dw``, ``a3_invalid`` and
+       the guard flags (section 15.2, and R2). The old value drives the
+       select of each multiplexer, the flags its data inputs, and each
+       island builds its selects once and takes each flag through one
+       buffer.
+     - changed-path slack in ``eco_b.summary``; sign-off of
+       revision B
+   * - S3
+     - The model's compare sits at x = 1,550 um in the central channel,
+       445 um from the flag registers, and the ``model`` islands about
+       600 um east of it.
+     - minor
+     - The stage may cut any net of a register's repeater chain, so a
+       spare can serve either end. Island names keep their region.
+     - ``eco_b.summary`` (cut and island of each pin)
+   * - S4
+     - No island holds a diode, and the stage had no repair of its own.
+       A flop D pin carries at most 91 um of floating met1 or met2.
+     - minor
+     - The ECO route cures antennas with metal bridges alone, and the
+       stage reports the antenna check of the result.
+     - antenna check in ``eco_b.summary`` and in sign-off
+   * - S5
+     - Nets that pass over used spares were rerouted too (22 in the
+       trial).
+     - minor
+     - Every net but the changed ones is held as a special net. Signal
+       nets with li1 or met1 over a used spare may give way, the stage
+       lists those that moved, and clock nets never move.
+     - ``eco_b.summary``; ``nets_rerouted`` of ``frozen``
+   * - S6
+     - The trial placed at 51.8% against the total limit of 52%, and
+       the share was taken of cells that include the placer's buffers.
+     - minor
+     - The share counts synthesized cells only, and the total limit is
+       derived again with the spares (section 9.1, 53%).
+     - floorplan check in CI
+   * - S7
+     - The nearest gated flop gave the clock regardless of domain, so an
+       ``ahb`` island's flop sat on ``clk``.
+     - minor
+     - An island named ``ahb`` takes an ``hclk`` leaf and others a
+       ``clk`` leaf; a bank takes a leaf of its unit's registers.
+       ``spares.rpt`` lists each leaf.
+     - ``spares.rpt``; crossings check of a stepping
+   * - S8
+     - ``hclk`` had two spare flops and no control unit a minimum.
+     - minor
+     - The banks of ``dtu_ahb`` and ``dtu_cdc`` add four ``hclk`` flops,
+       and every control unit has its bank.
+     - ``spares.rpt``
+   * - S9
+     - Revision B would be taken on a base that is not signed off, and
+       section 14 gave no reason for the RTL change.
+     - minor
+     - The spare base is signed off as revision A of release 2.0 before
+       revision B is taken from it in the same ``make signoff``, and
+       section 14 records the change and its reason.
+     - run record of release 2.0
+   * - S10
+     - Sections 9.2, 13.2 and 15 and the settings disagreed, and the
+       column count was wrong.
+     - minor
+     - Rewritten for the metal-only change.
+     - this section
+   * - S11
+     - ``revb-count`` counted every spare flop as used, since its Q
+       drives the next scan input.
+     - minor
+     - An output counts as used only when it drives a pin other than a
+       scan input.
+     - ``revb-count``
+   * - S12
+     - Chains with spare flops, and whether one ends a chain.
+     - none
+     - Chains stay within two flops of each other, and none ends on a
+       spare.
+     - scan shift of both revisions; floorplan check
+   * - S13
+     - Spare flops and idle power.
+     - none
+     - Every spare flop sits on a gated leaf that is closed in idle.
+     - idle ratio of both revisions
+   * - S14
+     - Spare flops hold no reset and stay unknown behind closed gates.
+     - none
+     - Their Q reaches only scan inputs, which ``scan_en`` deselects, so
+       no control output is unknown.
+     - four-state reset check of both revisions
+   * - S15
+     - Spare flops and the tree builder.
+     - none
+     - They carry no do-not-touch mark and are ordinary sinks.
+     - clock summary of the base
+   * - S16
+     - The revision-field tie and ``hrdata[8]``.
+     - none
+     - The tie drives the read multiplexer from LO, and its HI net
+       exists.
+     - ``revb-equiv``; the ID read of the revision B bench
+   * - S17
+     - Spare cells are not in the RTL.
+     - none
+     - The placed netlist is proved equal to the RTL with ``scan_en``
+       low, since the spare flops cannot be observed then.
+     - ``equiv-place`` in CI
+
+The changed rule, the setup reserve and the metal-only ECO stage were
+then reviewed in the same way, on a trial of the base and of revision B
+taken from it, before the base was built for sign-off. Table 5 lists the
+findings of that review. Its rows on the first review's findings agree
+with Table 4 as it now stands and are not repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The reserve covers only the registers of the known late change.
+       79 of the 242 registers of ``dtu_timebase`` and 3 of
+       ``dtu_write`` have less slack than the 1.5 to 1.9 ns that the
+       ``Dw`` change costs, so a metal-only change there would miss.
+     - serious
+     - None in the rule: a reserve at every banked register would tie
+       up the model's and the time base's paths. Section 15.2 states
+       that the base is prepared for the known change alone, and that a
+       later change needs about 1.5 ns at its registers or all layers.
+     - section 15.2
+   * - R2
+     - After the change the worst path to every bit of ``Dw`` runs
+       through the guard flags, whose registers ``below_q`` and
+       ``above_q`` had no reserve and kept 1.75 and 1.85 ns by chance.
+       The flag to ``dw_q[3]`` took 1.68 ns.
+     - serious
+     - The flag registers get 1.5 ns of reserve, and the ECO stage
+       reports their slack before the change beside the changed pins.
+     - ``eco_b.summary`` (select sources); run 21
+   * - R3
+     - Held clock nets lost their non-default rule in the ECO session,
+       27 changed nets ran beside clock wires at minimum spacing, the
+       mean ``clk`` latency rose by 42 ps and untouched paths lost
+       18 ps of setup and hold.
+     - serious
+     - Held wires with a non-default rule grow by its extra spacing in
+       the ECO session. The latency now moves by 4 ps.
+     - clock summaries of both revisions
+   * - R4
+     - Wires of revision B against revision A.
+     - none
+     - Only the changed and the listed moved nets differ.
+     - ``eco_b.summary``; ``nets_rerouted``
+   * - R5
+     - The bank of ``dtu_addr`` took 13 of its 16 multiplexers and all
+       three buffers.
+     - none
+     - Holds; the bank now comes in two halves near the registers.
+     - ``spares.rpt``
+   * - R6
+     - An island joined a capture fence.
+     - minor
+     - Only banks join fences.
+     - GROUPS of the base DEF
+   * - R7
+     - The banks of ``dtu_timebase`` and ``dtu_cdc`` landed 3 um apart,
+       the densest 60 um window of the die at 85%.
+     - minor
+     - Banks stand at least 60 um apart. The local density was not
+       measured again.
+     - ``spares.rpt``; routing of the base
+   * - R8
+     - The net that the patch takes for GUARD could carry the complement
+       if synthesis mapped the gate otherwise, with no error.
+     - minor
+     - The stage checks that an o21a of ``below_q``, ``above_q`` and
+       ``valid_q`` drives it, and stops otherwise.
+     - ECO stage
+   * - R9
+     - Two bits took a far island ahead of a repeater while three bank
+       multiplexers stayed free.
+     - minor
+     - Each repeater between a cut and its register counts 100 um.
+     - ``eco_b.summary``
+   * - R10
+     - A route that added a cell would have been spliced without
+       complaint.
+     - minor
+     - The stage stops on an added cell, a router or antenna violation,
+       and the splice on any change to COMPONENTS or PINS. The islands
+       hold no diode, so an antenna that bridges cannot cure stops the
+       stage.
+     - ECO stage; ``def_splice.py``
+   * - R11
+     - The reserve's cost to revision A is not shown.
+     - minor
+     - Not measured: no base of the final rule was built without it.
+       Sign-off's figures of the base are in run 21.
+     - run 21
+   * - R12
+     - Utilization with spares.
+     - none
+     - Holds (total 52.1% against 53%).
+     - floorplan check in CI
+   * - R13
+     - Fill, taps and decap.
+     - none
+     - Holds: every section of the DEF but NETS is revision A's.
+     - ``revb-count``; ``frozen``
+   * - R14
+     - Scan chains.
+     - none
+     - Holds.
+     - scan shift of both revisions
+   * - R15
+     - Idle power.
+     - none
+     - Holds by reasoning, and is measured at sign-off.
+     - idle ratio of both revisions
+   * - R16
+     - Section 13.2 and parts of section 15 described an older state.
+     - minor
+     - Rewritten to the signed-off build.
+     - this section

@@ -78,7 +78,9 @@ chains 0 to 6 clocked by ``clk`` and chain 7 by ``hclk``. Shift runs at 25
 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses both
 reset synchronizers and keeps the SRAMs deselected, so their contents are
 not tested by scan. The first and last flop of every chain lie about
-0.5 mm from the scan pins.
+0.5 mm from the scan pins. The chains include the spare flip-flops of
+section 8, which shift like any other and hold 0 in functional mode;
+chains 0 to 6 hold 511 or 512 flops and chain 7 holds 636.
 
 6 Latency for station alignment
 ================================
@@ -105,9 +107,12 @@ met5 straps into account.
 ===========
 
 Two revisions are delivered, with the same outline, pins, macros, clock
-tree and power grid. Revision B is a functional ECO on revision A's routed
-layout (DTU block specification, section 13). Table 3 gives what differs
-at the ports and registers.
+tree, power grid and base layers. Revision B is a functional ECO on
+revision A's routed layout in metal and via layers alone (DTU block
+specification, sections 13 and 15): every cell, fill, taps and decap
+included, stands where revision A has it, and the change uses spare cells
+of revision A. A second stepping therefore needs new masks for metal and
+via layers only. Table 3 gives what differs at the ports and registers.
 
 =====================  ==============================  ==================================
 Item                   Revision A                      Revision B
@@ -119,6 +124,12 @@ guard event            sticky GUARD bit only; the      GUARD bit; the read is he
                        read goes on at the computed    violated bound and every word of
                        window                          the slot carries ``out_invalid``
 =====================  ==============================  ==================================
+
+Revision A holds about 400 spare cells for later steppings: islands over
+the logic and a bank beside each control unit, with tied inputs, open
+outputs and spare scan flip-flops on gated clock leaves. They draw
+leakage only, and the idle power figures include them. A stepping that
+uses them keeps the block's outline, pins, abstract and power grid.
 
 In revision A, ``out_invalid`` marks only words whose window touches an
 invalid input stretch, and a word read during a guard event may carry old

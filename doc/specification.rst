@@ -435,6 +435,12 @@ central channel                         157.1 um
 east region                             218.0 um
 ======================================  ====================================
 
+After placement the design may reach 53% in total: the start of 44%, up
+to eight points of slew and load repair at the slow corner and 0.7 points
+of spare cells (section 15). No region may pass 58%, so that the clock
+tree and hold repair end below the 68% that routes cleanly on met1 to
+met4.
+
 9.2 Macro placement
 -------------------
 
@@ -465,7 +471,8 @@ and the scan ports lie above the channel between columns 1 and 2, so the
 clock root sits at the centre of the array. Signals use met1 to met4; the
 macros block met1 to met4 over their bodies, so every connection between
 macros runs in the channels. Placement density around ``dtu_addr`` stays at
-or below 50%, so the cells of revision B find sites there.
+or below 50%, so that its bank of spare cells and the wires of a late
+change find room there.
 
 10 Power grid
 =============
@@ -585,27 +592,38 @@ change puts the held value into ``Dw`` before that register, selected by
 the two flags, and ORs the registered flags into the D input of the E3
 invalid-flag register, beside the window flag of the same slot. The
 one-cycle path from the ``Dw`` register to the SRAM address pins gains no
-gate. The path from the model into the ``Dw`` register (1.67 ns of slack
-at the slow corner in run 06) and the path from the ``Dw`` register
-through the stretch compare to the invalid flag (1.32 ns) each gain one
-level of logic, about 0.3 to 0.5 ns. On the gated layout of run 14 the
-worst changed path has 1.05 ns before the change (at the invalid flag),
-and 0.06 ns after the ECO of run 15 (at a bit of ``Dw``), both from the
-ECO stage's own extraction at the slow corner. The select of the held
-value comes from the model's compare, 1 mm from ``dtu_addr``, and takes
-most of the margin.
+gate. The path from the model into the ``Dw`` register and the path from
+the ``Dw`` register through the stretch compare to the invalid flag each
+gain logic, and the select of the held value comes from the model's
+compare, about 450 um from the ``Dw`` register, which arrives last.
 
-The change is taken as a functional ECO on revision A's signed-off routed
-database. About 25 cells are expected (14 bits of ``Dw``, the flag OR and
-the ID constant), against a limit of 150 added or moved cells. No flip-flop
-is added, so no clock leaf or scan chain changes. The cells of ``Dw`` and
-the flag are placed beside ``dtu_addr``, where placement density is held
-at or below 50%, and those of the ID constant beside the read multiplexer
-of ``dtu_ahb``.
+The change is taken in metal and via layers alone on revision A's
+signed-off routed database, with the spare cells, the setup reserve and
+the revision-field ties of section 15. Table 11 gives the gates for each
+bit of ``Dw``, as a multiplexer whose select is the old value, so that the
+flags pass only its data inputs. The selects are built once in the bank
+of ``dtu_addr``.
 
-Revision B adds no register, clock gate or clock buffer. In the layout of
-run 16 its idle standard-cell power is 13.5% of full load (4.854 of
-35.946 mW), as revision A's.
+=====  ============  =====================================================
+Held   Bits          Data inputs for old value 0 and 1
+=====  ============  =====================================================
+0, 0   0, 12, 13     0 and (not below and not above)
+1, 1   2             (below or above) and 1
+1, 0   3             below and (below or not above)
+0, 1   1, 4 to 11    (above and not below) and (not below)
+=====  ============  =====================================================
+
+The invalid flag at E3 takes a multiplexer whose select is the net that
+revision A already forms for GUARD, ``valid_q & (below_q | above_q)``,
+and whose data inputs are the old value and 1. The ID's revision bit
+moves from LO to HI of its tie cell. No cell is added, moved, resized or
+removed, so no clock leaf or scan chain changes, the path from the
+``Dw`` register to the SRAM address pins is unchanged, and ``[frozen]``
+keeps ``base_layers``. In run 21 the change took 34 spares, 29 of them
+from the ``dtu_addr`` bank, routed 59 changed nets and let 19 nets over
+used spares move. Before it the changed registers had 1.476 ns of setup
+at the slow corner and the guard flags 2.527 and 2.581 ns; after it the
+changed registers have 0.576 ns (the ECO stage's own extraction).
 
 14 RTL freeze
 =============
@@ -615,8 +633,8 @@ and the testbench's last finding (a command result cleared by a sample
 reset). From then on an RTL change needs a reason from a report, a review
 or a failing test, and coverage is part of every CI run.
 
-Two changes were made after freeze, each with an idle power table as its
-reason. The first, with the table of run 07, added the event-gated
+Two changes were made after freeze with an idle power table as their
+reason, and one for the spare-cell plan. The first, with the table of run 07, added the event-gated
 registers and the isolated lane arithmetic of section 8.1 (run 09). It
 raised the synthesized design from 20,667 to 20,942 logic cells. The
 second, with the table of run 11, added the pipeline clock gate of
@@ -624,7 +642,13 @@ section 8.2 (run 13), with 20,742 logic cells in the signed-off layout
 (run 14). The outline stayed as frozen, so the change moved
 only the utilization, which the floorplan stage reports after each build.
 
-Table 11 gives the figures that the outline and the limits take from the
+A third change, with the review of the spare-cell plan as its reason
+(DTU design review, section 5), put the revision field of the ID
+register on eight tie cells (section 15.3), so that a stepping can change
+it in metal. It changes no function and raised the synthesized design to
+20,791 cells, eight of them ties.
+
+Table 12 gives the figures that the outline and the limits take from the
 frozen design (runs 01, 02 and 04).
 
 ======================================  ===============================
@@ -638,3 +662,150 @@ core at 44% utilization                 2,257.7 x 1,131.5 um
 die                                     2,268.2 x 1,153.3 um
 die area                                2,615,824 um^2
 ======================================  ===============================
+
+15 Spare cells
+==============
+
+A second stepping of the block must be possible in metal and via layers
+alone. Revision A's base therefore holds spare cells, a setup reserve on
+the registers that the known late change alters, and a tie cell for each
+bit of the ID register's revision field. The spares are placed from the
+logic and the control units alone, without regard to any particular
+change.
+
+15.1 Islands and banks
+----------------------
+
+The placement stage inserts the spares after global placement, before
+scan stitching and timing repair, so that stitching, repair, the clock
+tree and routing treat them like the rest of the logic. Two kinds are
+placed.
+
+- Islands spread over the logic. The free regions are cut into tiles of
+  about 150 um: the central channel into 14 columns across its height,
+  the east region into 8 rows across its width. Each tile receives
+  islands in proportion to the synthesized logic cells placed in it
+  (repair buffers of the placer are not counted), with the remainder
+  carried from tile to tile, so that island cells make up 1% of the
+  synthesized logic cells. Within a tile the cells are sorted along its
+  long side and cut into equal slices, one for each island, and each
+  island is placed at the centre of its slice.
+- A bank beside the registers of each control unit: ``dtu_addr``,
+  ``dtu_write`` and ``dtu_timebase`` on ``clk``, ``dtu_cdc`` and
+  ``dtu_ahb`` on ``hclk``. A bank is sized for a new next value of a
+  16-bit register field: one multiplexer for each bit and strong NAND,
+  NOR and inverter gates to form its selects. It stands in two halves, at
+  the centres of the unit's registers on either side of their median
+  along the longer side of their spread, in two rows each, so that every
+  register of the unit has half a bank near it. A half inside a fence
+  joins the fence, and a half that would lie within 60 um of another
+  moves towards the middle of the core until it does not.
+
+Table 13 lists the cells of an island and of a bank half.
+
+==========================  ======  =========  ================================================
+Cell                        Island  Bank half  Connection in the base
+==========================  ======  =========  ================================================
+``nand2_2``, ``nand2_4``    2, 0    0, 2       inputs on the tie's LO, output open
+``nor2_2``, ``nor2_4``      2, 0    0, 2       inputs on LO, output open
+``inv_2``, ``inv_4``        2, 0    0, 2       input on LO, output open
+``a21oi_2``, ``o21ai_2``    1, 1    1, 1       inputs on LO, outputs open
+``mux2_2``                  2       8          inputs and select on LO, output open
+``xor2_2``                  1       1          inputs on LO, output open
+``buf_2``, ``buf_8``        1, 1    1, 2       input on LO, output open
+``sdfrtp_1``                1       1          D on LO, RESET_B on HI, clock and scan as below
+``conb_1``                  1       1          the tie of the island or half
+==========================  ======  =========  ================================================
+
+An island thus holds 15 cells and a bank half 22. The multiplexers take
+the usual form of a late change, a new next value of a register selected
+by a condition; NAND, NOR and inverters form the conditions and build
+any other function; the buffers drive a changed net over a longer
+distance or isolate a tapped one. The combinational spares and the two
+tie nets are marked do-not-touch, so that repair neither sizes, buffers
+nor removes them. In the signed-off build (run 21), 14 islands and 5
+banks hold 430 spare cells, 2.1% of the 20,648 synthesized logic cells.
+
+The spare flip-flops of an island take their clock from the gated leaf
+net of the nearest flip-flop behind a clock gate, on ``hclk`` in an
+island named ``ahb`` and on ``clk`` elsewhere; those of a bank take it
+from a gated leaf of the unit's own registers. They therefore stop with
+their neighbours in idle, and a change that uses one needs no new clock
+buffer. Their scan enable is ``scan_en``, and the scan stitching joins
+them to a chain by their place, as any other flip-flop. They are not
+marked do-not-touch, since the tree builder stops on such a sink. Each
+is an ordinary sink on an existing leaf net and is clustered with its
+neighbours, so the tree builder has no reason to treat it differently.
+The D input is tied, so a spare flip-flop shifts in ``shift`` and holds
+0 in ``func``.
+
+Islands are named ``spare_REGION_N``, with ``REGION`` one of ``channel``,
+``east``, ``model`` and ``ahb``, and bank halves ``spare_UNIT_bank0`` and
+``spare_UNIT_bank1``. An east tile takes the name ``model`` when the
+registers of ``dtu_model``, ``dtu_lanes`` and ``dtu_timebase`` outnumber
+the others in its slice, and ``ahb`` when those of ``dtu_ahb`` and
+``dtu_cdc`` do. The placement stage writes each island and half, its
+domain and its clock leaf to ``spares.rpt``.
+
+15.2 Setup reserve
+------------------
+
+A multiplexer in front of a register, with the old value on its select,
+costs 0.7 to 0.9 ns at the slow corner, and a flag that reaches it
+through a buffer and a select gate about 1.2 to 1.7 ns. Revision A's own
+layout had left 0.18 ns at ``a3_invalid`` and 0.66 to 1.0 ns at ``Dw``,
+which no spare can carry (run 20). The layout stages of revision A
+therefore read a constraint file of their own, ``dtu_eco_reserve.sdc``,
+which raises the setup uncertainty by 1.0 ns at the clock pins of ``Dw``
+and ``a3_invalid`` and by 1.5 ns at those of the guard flags
+``below_q`` and ``above_q``, whose nets feed the selects. Sign-off and
+revision B read the constraints without it, so the reserve appears as
+slack in revision A.
+
+The reserve serves the known late change alone. A register that a later
+change would alter in metal needs about 1.5 ns of setup of its own, and
+some registers of ``dtu_timebase`` and ``dtu_write`` have less, so such
+a change there would need a reserve of its own or all layers.
+
+15.3 Revision field
+-------------------
+
+The eight bits of the revision field (ID bits 15 to 8) come from eight
+``dtu_tie`` wrappers, each around one ``conb_1`` cell. Synthesis keeps the
+cells as written, so the read multiplexer keeps an input for each bit. A
+stepping changes a bit by moving its net from the LO pin to the HI pin of
+the same cell, which changes metal only.
+
+15.4 Use in a stepping
+----------------------
+
+A change is written as a patch in terms of revision A's nets
+(``eco/revb_metal.tcl``). For each changed register input it lists forms
+of spare gates that give the new value, in order of preference, for a
+cut on the register's own input net or on any net of the repeater chain
+that feeds it alone, with the constants inverted behind an odd number of
+inverters. The ECO stage takes the changed registers in the order of
+their setup slack, tightest first, and gives each the cut, island and
+form that add the least wire. The spare's output wire to its sink counts
+three times, each repeater between the cut and the register 100 um, and
+a form is taken only when no island can take one before it. Each island
+builds the selects that its forms name once, and takes each signal from
+a strong repeater through one spare buffer of its own, so that a signal
+net gains one load for each island. A weak driver's net is tapped
+directly and only within 80 um. A cell that the change leaves without
+loads stays in place, with its inputs on their nets, so that those nets
+keep their wiring.
+
+The stage routes only the changed nets. Every other net is made special,
+with its wires as special shapes, so that the router keeps it and routes
+around it. The wires of a net with a non-default rule, the clock tree's,
+grow by the rule's extra spacing, so that new wires keep the spacing that
+the tree was built with. A spare's unconnected pins lie under wires that
+revision A's router was free to run there, so signal nets with wire on
+li1 or met1 over a used spare may give way; the stage lists those it
+moved. Clock nets never move. Antennas are cured by metal bridges alone.
+The stage stops on any cell that the route adds, on a router or antenna
+violation of a routed net, and where a net that the patch names carries
+another function. The changed nets are then spliced into revision A's
+DEF, so no cell is added, moved, resized or removed, and fill, taps and
+decap stay as revision A has them.
