@@ -41,9 +41,12 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 18b  18_signoff_scan_en  sign-off        +0.111    0.000     +0.089     \-        0    300,378
 19a  19_signoff_gds      sign-off        +0.108    0.000     +0.089     \-        0    299,672
 19b  19_signoff_gds      sign-off        +0.111    0.000     +0.089     \-        0    300,378
+20   20_spare_trials     ECO trials      +0.174    0.000     +0.081     \-        0    \-
+21a  21_signoff_metal    sign-off        +0.204    0.000     +0.078     \-        0    300,807
+21b  21_signoff_metal    sign-off        +0.207    0.000     +0.076     \-        0    300,807
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
-Runs 08 to 10 and 13b give the flow's own figures after its ECO stage
-(slow corner for setup, fast for hold), not sign-off's, and were not
-signed off. Runs 13a and 13c give sign-off's timing and power checks
+Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
+stage (slow corner for setup, fast for hold), not sign-off's, and were
+not signed off; run 20 gives those of its last trial, on revision B. Runs 13a and 13c give sign-off's timing and power checks
 alone (``--only``).
