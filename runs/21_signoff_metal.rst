@@ -23,6 +23,13 @@ and exited with status 0:
    sign-off verdict dtu: PASS
    sign-off verdict dtu-b: PASS
 
+``signoff run --release`` on each level in the run's checkout then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dtu-b: 31 passed; not applicable: rebuilt, levels, faults
+
 Revision B's ``frozen`` check kept ``base_layers`` beside the placement,
 clock tree, pins, pin order, outline and ports, so the sign-off command
 itself found the two revisions equal below metal 1, fill included.
