@@ -11,6 +11,10 @@ SDC_FUNC     := constraints/dtu_func.sdc
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Sample clock period of the grade, read by the constraints
+CLK_PERIOD   ?= 12.5
+export DTU_CLK_PERIOD := $(CLK_PERIOD)
+
 SRAM         := sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
@@ -42,7 +46,7 @@ all: synth
 define stamp_rule
 $(STAMP_DIR)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2); echo '$(3) period $(CLK_PERIOD)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -246,6 +250,9 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 PATH_MODES      := func shift
 PATH_CORNERS    := slow fast
 PATH_REPORT_DIR ?= $(REPORT_DIR)
+# A trial stage before the tree (03_place) is read with placement
+# parasitics and ideal clocks
+PATH_STAGE      ?= 07_finish
 
 .PHONY: path-report
 
@@ -254,7 +261,7 @@ path-report:
 	@for mode in $(PATH_MODES); do for corner in $(PATH_CORNERS); do \
 	    name=paths_$${mode}_$$corner; \
 	    DTU_FLOW_DIR=$(FLOW_DIR) DTU_SIGNOFF_DIR=build/signoff/$(SIGNOFF_NAME) DTU_PATHS_DIR=$(PATH_REPORT_DIR) \
-	    DTU_MODE=$$mode DTU_CORNER=$$corner \
+	    DTU_MODE=$$mode DTU_CORNER=$$corner DTU_PATH_STAGE=$(PATH_STAGE) \
 	        $(LAYOUT) -log $(PATH_REPORT_DIR)/$$name.log flow/path_report.tcl > /dev/null \
 	        || { tail -20 $(PATH_REPORT_DIR)/$$name.log; exit 1; }; \
 	    cat $(PATH_REPORT_DIR)/$$name.txt; echo; \
@@ -356,7 +363,7 @@ ci: ci-function ci-layout ci-checks
 
 FINAL_NETLIST := $(FLOW_DIR)/dtu_final.v
 
-.PHONY: signoff signoff-run signoff-revb idle-ratio idle-ratio-revb idle-ratio-selftest scan-shift-final equiv-final scan-enable scan-enable-selftest own-checks own-checks-revb handoff-revb revb-scan-enable
+.PHONY: signoff signoff-run signoff-revb own-checks-grade idle-ratio idle-ratio-revb idle-ratio-selftest scan-shift-final equiv-final scan-enable scan-enable-selftest own-checks own-checks-revb handoff-revb revb-scan-enable
 
 $(FINAL_NETLIST): $(FLOW_DIR)/final.gds ;
 
@@ -396,8 +403,10 @@ equiv-final: $(FINAL_NETLIST)
 	    > $(EQUIV_DIR)/final.log 2>&1 || { tail -20 $(EQUIV_DIR)/final.log; exit 1; }
 	@$(PROVE_SUMMARY) $(EQUIV_DIR)/final.log
 
-own-checks: scan-shift-final xcheck check-floorplan model-check idle-ratio idle-ratio-selftest equiv-final \
-    scan-enable scan-enable-selftest
+# Checks of one layout, for either grade
+own-checks-grade: scan-shift-final xcheck check-floorplan equiv-final scan-enable
+
+own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest
 
 own-checks-revb: revb-count revb-count-selftest revb-equiv revb-equiv-reva revb-scan-shift revb-xcheck \
     idle-ratio-revb revb-scan-enable
@@ -691,3 +700,34 @@ revb-scan-shift: $(REVB_FINAL)
 
 revb-xcheck: $(REVB_FINAL)
 	@echo "Netlist $(REVB_FINAL)"; $(call reset_x,$(REVB_DIR)/xcheck,$(REVB_FINAL))
+
+# ---------------------------------------------------------------------------
+# Speed grade dtu-100
+# ---------------------------------------------------------------------------
+
+# The grade is its own layout of the same RTL at a 10 ns sample clock, in
+# folders of its own. g100-TARGET runs any target above for the grade, for
+# example g100-gds, g100-timing or g100-path-report.
+G100_DIR   := build/g100
+G100_VARS  := CLK_PERIOD=10.0 SIGNOFF_NAME=dtu-100 \
+              SYNTH_DIR=$(G100_DIR)/synth EQUIV_DIR=$(G100_DIR)/equiv FLOW_DIR=$(G100_DIR)/flow \
+              STAMP_DIR=$(G100_DIR)/stamps HANDOFF_DIR=$(G100_DIR)/views SCAN_DIR=$(G100_DIR)/scan \
+              XCHECK_DIR=$(G100_DIR)/xcheck
+
+.PHONY: signoff-g100 own-checks-g100 idle-ratio-g100
+
+g100-%:
+	$(MAKE) $* $(G100_VARS)
+
+# The sign-off command on the grade, then its power over the idle stretch
+signoff-g100:
+	$(MAKE) gds $(G100_VARS)
+	signoff run signoff/dtu_100.toml --record || true
+	signoff run signoff/dtu_100_idle.toml --only power --out build/signoff/dtu-100-idle || true
+
+idle-ratio-g100:
+	python3 scripts/idle_ratio.py --full build/signoff/dtu-100/report.json \
+	    --idle build/signoff/dtu-100-idle/report.json
+
+own-checks-g100: idle-ratio-g100
+	$(MAKE) -k own-checks-grade $(G100_VARS)

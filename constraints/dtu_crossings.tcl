@@ -2,7 +2,8 @@
 # dtu_crossings.tcl: reset input and clk/hclk crossings
 # ===========================================================================
 
-set crossing_bound 12.5
+# One sample period of the grade (dtu_grade.tcl), in both modes
+set crossing_bound $sample_period
 
 # ---------------------------------------------------------------------------
 # Sample-domain reset

@@ -8,7 +8,9 @@ set constraint_dir [file dirname [info script]]
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk  -period 12.5 [get_ports clk]
+source [file join $constraint_dir dtu_grade.tcl]
+
+create_clock -name clk  -period $sample_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 0.375 [get_clocks clk]

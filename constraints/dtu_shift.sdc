@@ -8,6 +8,8 @@ set constraint_dir [file dirname [info script]]
 # Clocks
 # ---------------------------------------------------------------------------
 
+source [file join $constraint_dir dtu_grade.tcl]
+
 create_clock -name clk  -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
 

@@ -24,41 +24,57 @@ set delay [expr {$corner eq "slow" ? "max" : "min"}]
 # Only this corner's views are loaded, since with both corners in one
 # session the fast corner takes slow delays.
 regexp {__(\w+)\.lib$} $cell_lib($corner) -> corner_name
-set layout $flow_dir/07_finish.odb
-set spef   $signoff_dir/parasitics/$corner_name.spef
-foreach file [list $layout $spef] {
-    if {![file exists $file]} {
-        error "path report: no $file"
+set stage [expr {[info exists ::env(DTU_PATH_STAGE)] ? $::env(DTU_PATH_STAGE) : "07_finish"}]
+set layout $flow_dir/$stage.odb
+
+if {$stage eq "07_finish"} {
+    set spef $signoff_dir/parasitics/$corner_name.spef
+    foreach file [list $layout $spef] {
+        if {![file exists $file]} {
+            error "path report: no $file"
+        }
     }
-}
 
-# The SRAM has a typical view only, which sign-off reads at every corner
-read_liberty $cell_lib($corner)
-read_liberty $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
-read_db $layout
+    # The SRAM has a typical view only, which sign-off reads at every corner
+    read_liberty $cell_lib($corner)
+    read_liberty $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
+    read_db $layout
 
-# Names in the SPEF are split at its own divider
-proc read_parasitics {file} {
-    set in [open $file]
-    set divider /
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-        if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} break
+    # Names in the SPEF are split at its own divider
+    proc read_parasitics {file} {
+        set in [open $file]
+        set divider /
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+            if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} break
+        }
+        close $in
+        set_hierarchy_separator $divider
+        read_spef $file
+        set_hierarchy_separator /
     }
-    close $in
-    set_hierarchy_separator $divider
-    read_spef $file
-    set_hierarchy_separator /
+
+    read_parasitics $spef
+    set ::clock_tree_built 1
+    read_sdc $sdc($mode)
+
+    # Read again after the constraints, as sign-off does. The port budgets ask
+    # for clock arrivals while the constraints are read, and a load set after
+    # that may not reach a net's reduced model.
+    read_parasitics $spef
+} else {
+    # A trial stage before the tree: the flow's views, placement
+    # parasitics and ideal clocks
+    if {![file exists $layout]} {
+        error "path report: no $layout"
+    }
+    set spef "placement parasitics"
+    source [file join [file dirname [info script]] common.tcl]
+    open_stage $stage $corner
+    read_sdc $sdc($mode)
+    set_wire_estimates
+    estimate_parasitics -placement
 }
-
-read_parasitics $spef
-set ::clock_tree_built 1
-read_sdc $sdc($mode)
-
-# Read again after the constraints, as sign-off does. The port budgets ask
-# for clock arrivals while the constraints are read, and a load set after
-# that may not reach a net's reduced model.
-read_parasitics $spef
 
 # ---------------------------------------------------------------------------
 # Paths

@@ -2,7 +2,7 @@
 # dtu_b.toml: sign-off configuration of the revision B layout
 # ===========================================================================
 
-include = ["signoff/dtu.limits.toml", "signoff/dtu_b_setup.toml"]
+include = ["signoff/dtu.limits.toml", "signoff/dtu_b_setup.toml", "signoff/dtu_block.toml"]
 name    = "dtu-b"
 
 # Full load: the steady part of the workload run

@@ -1,0 +1,42 @@
+# ===========================================================================
+# dtu_100_setup.toml: sign-off settings shared by the dtu-100 runs
+# ===========================================================================
+
+design  = "designs/dtu_100.json"
+patience = 3
+
+# The layout folders can be pointed elsewhere (-D flow=... -D synth=...)
+# to measure a trial layout with the same settings
+[vars]
+synth = "build/g100/synth"
+flow  = "build/g100/flow"
+
+[files]
+synth = "$synth/dtu.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dtu_func.sdc"]
+vars = { DTU_CLK_PERIOD = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dtu_shift.sdc"]
+vars = { DTU_CLK_PERIOD = "10.0" }
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# The layout's copy of the SRAM LEF adds the antenna gate area that the
+# kit's LEF leaves out, so the antenna check sees the macro inputs.
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
