@@ -167,8 +167,10 @@ while {[llength $pending]} {
         set master [[$inst getMaster] getName]
         set is_repeater [regexp {__(clk)?(buf|inv)_\d+$} $master -> clock kind]
         if {!$is_repeater} {
-            if {[[$iterm getMTerm] getName] ne "SCE"} {
-                error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName], not a scan enable"
+            set pin_name [[$iterm getMTerm] getName]
+            set is_enable [expr {$pin_name eq "SCE" || ($pin_name eq "B" && [regexp {^scan_(in|out)_gate_\d+$} [$inst getName]])}]
+            if {!$is_enable} {
+                error "scan_en reaches [$inst getName]/$pin_name, not a scan enable"
             }
             if {$inverted} {
                 error "scan_en reaches [$inst getName] inverted"

@@ -150,10 +150,16 @@ foreach domain {clk hclk} {
             lappend members $keep
         }
 
-        # Stitch Q to SCD
+        # Stitch Q to SCD, from the gated scan input on
         set scan_in  [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
-        set previous [$scan_in getNet]
+        set in_gate [odb::dbInst_create $block [$db findMaster $scan_port_gate] "scan_in_gate_$chain"]
+        [$in_gate findITerm A] connect [$scan_in getNet]
+        [$in_gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+        set previous [odb::dbNet_create $block "scan_in_gated_$chain"]
+        [$in_gate findITerm X] connect $previous
+        $in_gate setLocation {*}[[lindex $members 0] getLocation]
+        $in_gate setPlacementStatus PLACED
         foreach inst $members {
             [$inst findITerm SCD] connect $previous
             set q [$inst findITerm Q]
@@ -163,7 +169,7 @@ foreach domain {clk hclk} {
             set previous [$q getNet]
         }
 
-        # The scan output takes a buffer of its own in place of its tie
+        # The scan output takes a gate of its own in place of its tie
         set out_net [$scan_out getNet]
         foreach iterm [$out_net getITerms] {
             if {![$iterm isOutputSignal]} continue
@@ -175,11 +181,12 @@ foreach domain {clk hclk} {
             }
             if {$unused} { odb::dbInst_destroy $driver }
         }
-        set buffer [odb::dbInst_create $block [$db findMaster $repeater_cell] "scan_out_buffer_$chain"]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $out_net
-        $buffer setLocation {*}[[lindex $members end] getLocation]
-        $buffer setPlacementStatus PLACED
+        set gate [odb::dbInst_create $block [$db findMaster $scan_port_gate] "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+        [$gate findITerm X] connect $out_net
+        $gate setLocation {*}[[lindex $members end] getLocation]
+        $gate setPlacementStatus PLACED
 
         puts $chain_report [format "%-6d %-6s %8d  %s .. %s" $chain $domain [llength $members] \
             [[lindex $members 0] getName] [[lindex $members end] getName]]
@@ -209,7 +216,7 @@ set_placement_padding -masters $tie_padding_master -left 1 -right 1
 detailed_placement
 check_placement
 
-# Scan output buffers and repair buffers join the supplies
+# Scan port gates and repair buffers join the supplies
 global_connect
 
 estimate_parasitics -placement

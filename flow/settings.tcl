@@ -155,6 +155,13 @@ set chain_first(clk)       0
 set chain_first(hclk)      7
 set scan_band              40.0
 
+# Each scan input reaches its chain, and each chain its scan output,
+# through an AND with scan_en, so that in functional mode the chain's first
+# SCD sees a constant and the output holds the RTL's low value. The ports'
+# functional budget (10 ns from the sample clock) leaves no time at the
+# 10 ns grade, and a constant has no path to time.
+set scan_port_gate         sky130_fd_sc_hd__and2_4
+
 # First stages of dtu_sync and dtu_reset_sync, which may not end a chain
 set sync_first_regexp      {(sync|u_rst_\w+)\W+stage1_q\W}
 

@@ -259,12 +259,23 @@ class Tracer:
             self.clock_roots[net] = (pin, inverted)
         return self.clock_roots[net]
 
+    def through_port_gate(self, source, pin):
+        # A scan port gate passes the chain while scan_en is high
+        if source == "port" or source.base != "and2":
+            return (source, pin), False
+        (enable, enable_pin), enable_inverted = self.through_buffers(source.pins["B"])
+        if enable != "port" or enable_pin != "scan_en" or enable_inverted:
+            raise TraceError(f"gate {source.name} on a chain is not enabled by scan_en")
+        return self.through_buffers(source.pins["A"])
+
     def chain(self, number):
         # Walk back from scan_out[k] through each flop's SCD to scan_in[k]
         flops = []
         seen = set()
         inversions = 0
         (source, pin), inverted = self.through_buffers(f"scan_out[{number}]")
+        inversions += inverted
+        (source, pin), inverted = self.through_port_gate(source, pin)
         inversions += inverted
         while source != "port":
             if not is_scan_flop(source):
@@ -275,6 +286,8 @@ class Tracer:
             flops.append(source)
             inversions += pin == "Q_N"
             (source, pin), inverted = self.through_buffers(source.pins["SCD"])
+            inversions += inverted
+            (source, pin), inverted = self.through_port_gate(source, pin)
             inversions += inverted
         if pin != f"scan_in[{number}]":
             raise TraceError(f"chain starts at port {pin}")
