@@ -620,7 +620,8 @@ REVB_CELL_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_s
 $(eval $(call reva_stamp,reva-netlist,$(REVA_NETLIST) $(REVA_VIEWS),netlist))
 $(eval $(call reva_stamp,reva-layout,$(REVA_DIR)/final.def $(REVA_DIR)/06_eco_slow.spef $(REVA_DIR)/06_eco_fast.spef $(REVA_VIEWS),layout))
 
-# Functional patch: B's changed cones in A's terms
+# Points that revision B changes, from a comparison of the two netlists.
+# The ECO stage times these and must cover each of them.
 $(REVB_PATCH): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_NETLIST) scripts/eco_patch.py
 	@mkdir -p $(REVB_ECO_DIR)
 	python3 scripts/eco_patch.py $(REVA_NETLIST) $(REVB_NETLIST) \

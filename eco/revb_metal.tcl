@@ -4,9 +4,10 @@
 
 # Signals are taken from any net that carries them: a register's D value
 # back through its repeater chain, its Q value forward through repeaters,
-# or the net on an input pin of the cell that drives a register. A form names a signal with its polarity (below0 true, below1
-# inverted), a select of the island, "old" for the cut net, @N for gate N
-# of the same form, and low or high for the island's tie.
+# or the net on an input pin of the cell that drives a register. A form
+# names a signal with its polarity (below0 true, below1 inverted), a
+# select of the island, "old" for the cut net, @N for gate N of the same
+# form, and low or high for the island's tie.
 set metal_signals {
     {below     D     u_addr.below_q}
     {above     D     u_addr.above_q}
