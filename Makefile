@@ -630,16 +630,24 @@ $(REVB_PATCH): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_NETLIST) scripts/ec
 
 revb-patch: $(REVB_PATCH)
 
+# Nets of revision A that the metal patch names by their function
+REVB_METAL       ?= eco/revb_metal.tcl
+REVB_SIGNALS     := $(REVB_ECO_DIR)/signals.tcl
+SIGNAL_LIBERTY   := --liberty $(REVB_CELL_LIB) --liberty $(REVA_DIR)/views/$(SRAM)_slow.lib
+
+$(REVB_SIGNALS): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_METAL) scripts/eco_signals.py scripts/eco_patch.py
+	@mkdir -p $(REVB_ECO_DIR)
+	python3 scripts/eco_signals.py $(REVA_NETLIST) $(REVB_METAL) $(SIGNAL_LIBERTY) \
+	    --tcl $@ --report $(REVB_ECO_DIR)/signals.txt
+
 # ECO stage on A's routed block, into B's own flow folder: the patch on
 # A's spare cells and a route of the changed nets alone, then those nets
 # spliced into A's DEF, then timing and views of the result
-REVB_METAL       ?= eco/revb_metal.tcl
-
-$(REVB_FLOW)/eco_b_routed.def: $(REVB_DIR)/stamps/reva-layout.sha256 $(REVB_PATCH) $(REVB_METAL) \
+$(REVB_FLOW)/eco_b_routed.def: $(REVB_DIR)/stamps/reva-layout.sha256 $(REVB_PATCH) $(REVB_METAL) $(REVB_SIGNALS) \
         flow/eco_b.tcl flow/eco_b_report.tcl flow/settings.tcl flow/common.tcl flow/reports.tcl $(CONSTRAINTS)
 	@mkdir -p $(REVB_FLOW)
 	DTU_FLOW_DIR=$(REVB_FLOW) DTU_REVA_DIR=$(REVA_DIR) DTU_ECO_PATCH=$(REVB_METAL) \
-	    DTU_ECO_POINTS=$(REVB_ECO_DIR)/points.txt \
+	    DTU_ECO_POINTS=$(REVB_ECO_DIR)/points.txt DTU_ECO_SIGNALS=$(REVB_SIGNALS) \
 	    $(LAYOUT) -log $(REVB_FLOW)/eco_b.log flow/eco_b.tcl
 
 $(REVB_FLOW)/final.def: $(REVB_FLOW)/eco_b_routed.def scripts/def_splice.py

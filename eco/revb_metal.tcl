@@ -4,15 +4,16 @@
 
 # Signals are taken from any net that carries them: a register's D value
 # back through its repeater chain, its Q value forward through repeaters,
-# or the net on an input pin of the cell that drives a register. A form
-# names a signal with its polarity (below0 true, below1 inverted), a
+# or a net of revision A whose function of named registers is given,
+# preferably one before the data pin of the register named with it. A
+# form names a signal with its polarity (below0 true, below1 inverted), a
 # select of the island, "old" for the cut net, @N for gate N of the same
 # form, and low or high for the island's tie.
 set metal_signals {
-    {below     D     u_addr.below_q}
-    {above     D     u_addr.above_q}
-    {guard_hit input u_addr.guard_sticky B1_N sky130_fd_sc_hd__o21a_*
-        {A1 u_addr.above_q A2 u_addr.below_q B1 u_addr.valid_q}}
+    {below     D        u_addr.below_q}
+    {above     D        u_addr.above_q}
+    {guard_hit function u_addr.guard_sticky {valid & (below | above)}
+        {valid u_addr.valid_q below u_addr.below_q above u_addr.above_q}}
 }
 
 # ---------------------------------------------------------------------------
@@ -75,10 +76,11 @@ for {set bit 0} {$bit < 14} {incr bit} {
 
 # The registered guard flags join the window flag of the same slot.
 # Revision A's netlist already forms valid_q & (below_q | above_q) for
-# GUARD, as an o21a on the net at pin B1_N of the gate in front of
-# guard_sticky, and the stage checks that cell and its inputs.
+# GUARD. Where synthesis formed only its complement, the second form
+# takes that net with the data inputs swapped.
 lappend metal_pins [list u_addr.a3_invalid D [dict create 0 {
     {{mux2 {A0 old A1 high S guard_hit0}}}
+    {{mux2 {A0 high A1 old S guard_hit1}}}
 }]]
 
 # ---------------------------------------------------------------------------

@@ -9,6 +9,7 @@ set start      [clock seconds]
 set reva_dir   $::env(DTU_REVA_DIR)
 set patch_file $::env(DTU_ECO_PATCH)
 set patch_pins $::env(DTU_ECO_POINTS)
+set signal_file $::env(DTU_ECO_SIGNALS)
 
 set view_dir   $reva_dir/views
 set sram_lef   $view_dir/$sram_master.lef
@@ -174,6 +175,7 @@ proc chain_nets {pin name} {
 }
 
 source $patch_file
+source $signal_file
 
 # Every named signal in both polarities, as the nets that carry it. Only
 # a repeater, or the register itself, may drive a tapped net, since a tap
@@ -181,28 +183,30 @@ source $patch_file
 # through it.
 foreach spec $metal_signals {
     lassign $spec signal pin name input
-    if {$pin eq "input"} {
-        # A pin of the cell that drives the register's D input. The
-        # patch names the function that the net must carry, as the cell
-        # that drives it and the registers on its inputs, and the stage
-        # stops where revision A's netlist forms it otherwise.
-        lassign $spec signal pin name input master inputs
-        set driver [driver_of [[[register_inst $name] findITerm D] getNet]]
-        if {$driver eq ""} { error "eco_b: nothing drives $name/D" }
-        set iterm [[$driver getInst] findITerm $input]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_b: [[$driver getInst] getName] has no net on $input" }
-        set source [driver_of [$iterm getNet]]
-        if {$source eq "" || ![string match $master [[[$source getInst] getMaster] getName]]} {
-            error "eco_b: $signal is not driven by $master"
-        }
-        foreach {source_pin input_register} $inputs {
-            set net [[[$source getInst] findITerm $source_pin] getNet]
-            set true_nets [lmap entry [chain_nets Q $input_register] { if {[lindex $entry 1] == 0} { lindex $entry 0 } else continue }]
-            if {$net ni $true_nets} {
-                error "eco_b: $signal does not take $input_register on $source_pin"
+    if {$pin eq "function"} {
+        # The net that the signal finder evaluated in revision A's netlist,
+        # in the polarity it found. Every cell of the cone it evaluated,
+        # registers included, must sit in the DEF with the same master and
+        # nets, so that a finder's file of another build cannot pass.
+        if {![dict exists $found_signals $signal]} { error "eco_b: $signal_file gives no net for $signal" }
+        lassign [dict get $found_signals $signal] polarity driver_name driver_pin cone
+        foreach cell $cone {
+            lassign $cell cell_name master connections
+            set inst [$block findInst $cell_name]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+                error "eco_b: $signal: revision A's DEF has no $master [plain $cell_name], which its netlist has"
+            }
+            foreach {cell_pin net_name} $connections {
+                set iterm [$inst findITerm $cell_pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [plain [[$iterm getNet] getName]] ne $net_name} {
+                    error "eco_b: $signal: [plain $cell_name]/$cell_pin is not on $net_name in revision A's DEF"
+                }
             }
         }
-        lappend carriers(${signal}0) [$iterm getNet]
+        set net [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+        lappend carriers($signal$polarity) $net
+        note [format "signal     %-9s net %s (%s) of %s/%s, %d cells checked" $signal [plain [$net getName]] \
+            [expr {$polarity ? "inverted" : "true"}] [plain $driver_name] $driver_pin [llength $cone]]
         continue
     }
     foreach entry [chain_nets $pin $name] {
