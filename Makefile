@@ -408,8 +408,8 @@ own-checks-grade: scan-shift-final xcheck check-floorplan equiv-final scan-enabl
 
 own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest
 
-own-checks-revb: revb-count revb-count-selftest revb-equiv revb-equiv-reva revb-scan-shift revb-xcheck \
-    idle-ratio-revb revb-scan-enable
+own-checks-revb: revb-count revb-count-selftest revb-metal-selftest revb-equiv revb-equiv-reva revb-scan-shift \
+    revb-xcheck idle-ratio-revb revb-scan-enable
 
 revb-scan-enable: revb-eco
 	$(MAKE) scan-enable FLOW_DIR=$(REVB_FLOW) HANDOFF_DIR=$(REVB_HANDOFF_DIR) SIGNOFF_NAME=dtu-b \
@@ -639,6 +639,26 @@ $(REVB_SIGNALS): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_METAL) scripts/ec
 	@mkdir -p $(REVB_ECO_DIR)
 	python3 scripts/eco_signals.py $(REVA_NETLIST) $(REVB_METAL) $(SIGNAL_LIBERTY) \
 	    --tcl $@ --report $(REVB_ECO_DIR)/signals.txt
+
+# The case spoils a copy of A's netlist so that no net carries GUARD, and
+# the finder must stop with the lines that the case expects
+REVB_SIGNAL_CASE := tests/cases/eco_signal_swapped_flags.sed
+SIGNAL_SELFTEST  := $(REVB_DIR)/selftest/eco_signal_swapped_flags
+
+.PHONY: revb-metal-selftest
+
+revb-metal-selftest: $(REVB_DIR)/stamps/reva-netlist.sha256
+	@mkdir -p $(REVB_DIR)/selftest
+	sed -f $(REVB_SIGNAL_CASE) $(REVA_NETLIST) > $(SIGNAL_SELFTEST).v
+	@if cmp -s $(REVA_NETLIST) $(SIGNAL_SELFTEST).v; then echo "eco signals: the case changed nothing"; exit 1; fi
+	@if python3 scripts/eco_signals.py $(SIGNAL_SELFTEST).v $(REVB_METAL) $(SIGNAL_LIBERTY) \
+	        --tcl $(SIGNAL_SELFTEST).tcl --report $(SIGNAL_SELFTEST).txt > $(SIGNAL_SELFTEST).log 2>&1; then \
+	    echo "eco signals: swapped flag registers not detected"; exit 1; fi
+	@sed -n 's/^# expect: //p' $(REVB_SIGNAL_CASE) | while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(SIGNAL_SELFTEST).log || { echo "eco signals: no line '$$line'"; exit 1; }; \
+	done
+	@cat $(SIGNAL_SELFTEST).log
+	@echo "eco signals: swapped flag registers detected"
 
 # ECO stage on A's routed block, into B's own flow folder: the patch on
 # A's spare cells and a route of the changed nets alone, then those nets
