@@ -796,16 +796,34 @@ directly and only within 80 um. A cell that the change leaves without
 loads stays in place, with its inputs on their nets, so that those nets
 keep their wiring.
 
+The forms take the guard flags from the nets of their registers' D and Q
+values through repeaters, and GUARD, ``valid_q & (below_q | above_q)``,
+from the net that revision A's logic forms for ``guard_sticky``. The
+patch gives GUARD by its function of the three registers, not by a cell,
+since synthesis of a rebuilt base may form it from other gates. Before
+the stage, a signal finder evaluates with the cells' Liberty functions
+every net within 8 gates of the registers' outputs or before the data
+pin of ``guard_sticky`` whose cone holds at most 12 cells and no other
+register or port. Of the nets that carry the function or its complement
+it takes the one nearest that data pin, then the true polarity, the
+smaller cone and the name, and it lists the others. A complement is
+taken by a second form of ``a3_invalid`` with the multiplexer's data
+inputs swapped. Where no net fits, the finder stops and names the
+function and the nets it searched. The stage then checks every cell of
+the evaluated cone, registers included, against revision A's DEF. In the
+signed-off base (run 21) GUARD is the output of the o21a in front of
+``guard_sticky``.
+
 The stage routes only the changed nets. Every other net is made special,
 with its wires as special shapes, so that the router keeps it and routes
 around it. The wires of a net with a non-default rule, the clock tree's,
-grow by the rule's extra spacing, so that new wires keep the spacing that
-the tree was built with. A spare's unconnected pins lie under wires that
-revision A's router was free to run there, so signal nets with wire on
-li1 or met1 over a used spare may give way; the stage lists those it
+grow by the rule's extra spacing, so that new wires keep the spacing
+that the tree was built with. A spare's unconnected pins lie under wires
+that revision A's router was free to run there, so signal nets with wire
+on li1 or met1 over a used spare may give way; the stage lists those it
 moved. Clock nets never move. Antennas are cured by metal bridges alone.
 The stage stops on any cell that the route adds, on a router or antenna
-violation of a routed net, and where a net that the patch names carries
-another function. The changed nets are then spliced into revision A's
-DEF, so no cell is added, moved, resized or removed, and fill, taps and
-decap stay as revision A has them.
+violation of a routed net, and where a cell of GUARD's cone differs
+between revision A's netlist and DEF. The changed nets are then spliced
+into revision A's DEF, so no cell is added, moved, resized or removed,
+and fill, taps and decap stay as revision A has them.
