@@ -222,6 +222,18 @@ set util_limit(addr)       0.50
 set addr_regexp            {^u_addr\W}
 set addr_window_margin     20.0
 
+# Local density: logic cells over the free rows of each window.  No window
+# may pass 85%, the densest 60 um window seen on a base that routed clean
+# (the spare-cell trial, DTU design review, section 5).  Run 21's base
+# routed with 76.6% by this count.  Port and hold buffers at the AHB pins
+# add up to 19 points to a window after placement.  A window under half
+# free rows holds only a few rows along a macro edge and is not checked.
+set density_window         60.0
+set density_step           10.0
+set density_min_free       0.5
+set util_limit(window)     0.85
+set spare_name_regexp      {^(spare_[a-z]+_(bank)?\d+)_}
+
 set repeater_masters       {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__bufbuf_* sky130_fd_sc_hd__bufinv_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*}
 set clock_gate_masters     {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 set physical_masters       {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_ef_sc_hd__*}

@@ -111,13 +111,18 @@ class Design:
         self.net_of = {}
         self.blockages = []
         self.special_layers = collections.defaultdict(set)
+        self.declared = {}
+        self.row_statements = 0
+        self.unread_blockages = 0
 
 
 def sections(text):
     found = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+\d+\s*;(.*?)^END \1", text, re.S | re.M):
-        found[match.group(1)] = [statement.split() for statement in match.group(2).split(";") if statement.strip()]
-    return found
+    declared = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+(\d+)\s*;(.*?)^END \1", text, re.S | re.M):
+        found[match.group(1)] = [statement.split() for statement in match.group(3).split(";") if statement.strip()]
+        declared[match.group(1)] = int(match.group(2))
+    return found, declared
 
 
 def read_def(path):
@@ -130,8 +135,9 @@ def read_def(path):
     for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         x, y, count, step = (int(value) for value in row.groups())
         design.rows.append((x / design.units, y / design.units, (x + count * step) / design.units))
+    design.row_statements = len(re.findall(r"^ROW ", text, re.M))
 
-    parts = sections(text)
+    parts, design.declared = sections(text)
     for words in parts.get("COMPONENTS", []):
         if words[0] != "-":
             continue
@@ -193,9 +199,11 @@ def read_def(path):
 
     for words in parts.get("BLOCKAGES", []):
         if words[:2] == ["-", "PLACEMENT"] and "RECT" in words:
-            index = words.index("RECT")
-            box = [int(words[index + offset]) / design.units for offset in (2, 3, 6, 7)]
-            design.blockages.append({"box": box, "soft": "SOFT" in words})
+            boxes = [[int(words[index + offset]) / design.units for offset in (2, 3, 6, 7)]
+                     for index, word in enumerate(words) if word == "RECT"]
+            design.blockages.append({"box": boxes[0], "boxes": boxes, "soft": "SOFT" in words, "partial": "PARTIAL" in words})
+        elif words[:2] == ["-", "PLACEMENT"]:
+            design.unread_blockages += 1
     return design
 
 
@@ -379,22 +387,30 @@ def check_regions(design, masters, plan, settings, verdict, floorplan_def):
         used = sum(size for centre, size in cells if inside(centre, box))
         verdict.check(used / area(box) <= limit, f"{label} {100 * used / area(box):.1f}%, at most {100 * limit:.0f}%")
 
-    # Around dtu_addr: its cells' box, widened by the margin, within the channel
-    pattern = re.compile(settings["addr_regexp"])
-    points = [centre for name, _, centre, _ in standard_cells(design, masters, fill) if centre and pattern.search(plain(name))]
-    if not points:
+    # Around dtu_addr
+    window = addr_window(design, masters, plan, settings)
+    if window is None:
         verdict.check(False, "no dtu_addr cells found")
         return
-    margin = float(settings["addr_window_margin"])
-    window = (max(min(point[0] for point in points) - margin, core[0]),
-              max(min(point[1] for point in points) - margin, plan.south_top),
-              min(max(point[0] for point in points) + margin, plan.columns_end),
-              min(max(point[1] for point in points) + margin, plan.north_y))
     used = sum(size for centre, size in cells if inside(centre, window))
     limit = float(settings["util_limit(addr)"])
     verdict.check(used / area(window) <= limit,
                   f"around dtu_addr ({window[0]:.0f} {window[1]:.0f}) - ({window[2]:.0f} {window[3]:.0f}): "
                   f"{100 * used / area(window):.1f}%, at most {100 * limit:.0f}%")
+
+
+def addr_window(design, masters, plan, settings):
+    """Box of the dtu_addr cells, widened by the margin, within the channel."""
+    fill = tcl_list(settings["fill_masters"])
+    pattern = re.compile(settings["addr_regexp"])
+    points = [centre for name, _, centre, _ in standard_cells(design, masters, fill) if centre and pattern.search(plain(name))]
+    if not points:
+        return None
+    margin = float(settings["addr_window_margin"])
+    return (max(min(point[0] for point in points) - margin, plan.core[0]),
+            max(min(point[1] for point in points) - margin, plan.south_top),
+            min(max(point[0] for point in points) + margin, plan.columns_end),
+            min(max(point[1] for point in points) + margin, plan.north_y))
 
 
 def signal_layer_range(settings):
