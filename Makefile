@@ -292,6 +292,37 @@ check-floorplan-selftest: $(FLOW_DIR)/03_place.odb
 	done
 
 # ---------------------------------------------------------------------------
+# Local density
+# ---------------------------------------------------------------------------
+
+# A flow folder's own SRAM view is read where it has one
+DENSITY_SRAM_LEF = $(firstword $(wildcard $(FLOW_DIR)/views/$(SRAM).lef) $(SRAM_LEF))
+CHECK_DENSITY    = python3 scripts/check_density.py --settings flow/settings.tcl --sram-lef $(DENSITY_SRAM_LEF)
+DENSITY_CASE    := tests/cases/density_crowded_window.sed
+
+.PHONY: check-density check-density-selftest
+
+# Placement of the build's own flow folder is brought up to date first.
+# Any other FLOW_DIR, a release base among them, is only read, so that make
+# never rebuilds it from here, and a missing placed DEF fails the check.
+check-density: $(if $(filter build/flow,$(FLOW_DIR)),$(FLOW_DIR)/03_place.odb)
+	$(CHECK_DENSITY) $(PLACED_DEF) $$(test -f $(FLOW_DIR)/final.def && echo $(FLOW_DIR)/final.def)
+
+# The case piles 300 cells of the placed DEF into one window, and the
+# check must fail with the lines that the case expects
+check-density-selftest: $(FLOW_DIR)/03_place.odb
+	@mkdir -p $(SELFTEST_DIR)
+	@sed -f $(DENSITY_CASE) $(PLACED_DEF) > $(SELFTEST_DIR)/density_crowded_window.def
+	@moved=$$(diff $(PLACED_DEF) $(SELFTEST_DIR)/density_crowded_window.def | grep -c '^>'); \
+	if $(CHECK_DENSITY) $(SELFTEST_DIR)/density_crowded_window.def > $(SELFTEST_DIR)/density_crowded_window.log; then \
+	    echo "density: $$moved cells moved, not detected"; exit 1; fi; \
+	sed -n 's/^# expect: //p' $(DENSITY_CASE) | while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(SELFTEST_DIR)/density_crowded_window.log || { echo "density: no line '$$line'"; exit 1; }; \
+	done || exit 1; \
+	grep -h 'FAIL' $(SELFTEST_DIR)/density_crowded_window.log; \
+	echo "density: $$moved cells moved, detected"
+
+# ---------------------------------------------------------------------------
 # Placement gate
 # ---------------------------------------------------------------------------
 
@@ -349,10 +380,10 @@ SIGNOFF := signoff run signoff/dtu.toml
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-ci-layout: place place-gate check-floorplan equiv-synth equiv-place
+ci-layout: place place-gate check-floorplan check-density equiv-synth equiv-place
 	$(SIGNOFF) --early $(PLACED_DEF)
 
-ci-checks: place-gate-selftest check-floorplan-selftest scan-shift scan-shift-selftest \
+ci-checks: place-gate-selftest check-floorplan-selftest check-density-selftest scan-shift scan-shift-selftest \
            xcheck xcheck-selftest model-check model-check-selftest
 
 ci: ci-function ci-layout ci-checks
@@ -404,7 +435,7 @@ equiv-final: $(FINAL_NETLIST)
 	@$(PROVE_SUMMARY) $(EQUIV_DIR)/final.log
 
 # Checks of one layout, for either grade
-own-checks-grade: scan-shift-final xcheck check-floorplan equiv-final scan-enable
+own-checks-grade: scan-shift-final xcheck check-floorplan check-density equiv-final scan-enable
 
 own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest
 
