@@ -59,6 +59,9 @@ TOOL_VERSIONS   = gatesyn --version; laypnr --version; poppy --version; eqcheck 
 # that a free clock has already changed.
 SIM_CELLS       = $(SIMULATE) -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' --top $(1)
 
+# A macro definition on the command line, $(1): NAME=VALUE
+SIM_DEFINE      = -D$(1)
+
 # ---------------------------------------------------------------------------
 # Equivalence verdicts (eqcheck)
 # ---------------------------------------------------------------------------
