@@ -369,6 +369,37 @@ model-check-selftest:
 	else echo "model check: plain 48-bit generators detected"; fi
 
 # ---------------------------------------------------------------------------
+# Reference model branches
+# ---------------------------------------------------------------------------
+
+BENCH_DIR     := build/bench
+BENCH_SOURCES := $(SRAM_MODEL) $(RTL) $(CELL_MODELS) model/dtu_ref_pkg.sv tb/dtu_tb.sv
+BRANCH_PERIOD := 10
+
+.PHONY: bench-branches bench-branch-selftest
+
+# The ahb run, the widest in branches, at the clk period of the 100 MHz
+# grade. It passes on a clean exit whose last bench line is BENCH PASS.
+# $(1): folder for the log, $(2): macro definitions
+bench_ahb = mkdir -p $(1) && \
+    ( $(call SIM_CELLS,dtu_tb) $(foreach define,$(2),$(call SIM_DEFINE,$(define))) $(BENCH_SOURCES) \
+        +test=ahb +period_ns=$(BRANCH_PERIOD) > $(1)/sim.log 2>&1; \
+      status=$$?; grep -h -e 'branches' -e '^BENCH' $(1)/sim.log; \
+      [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(1)/sim.log && \
+      [ "$$(grep '^BENCH' $(1)/sim.log | tail -1)" = "BENCH PASS" ] )
+
+bench-branches:
+	@$(call bench_ahb,$(BENCH_DIR)/branches)
+
+# With the old limit of 64 branches the same run must stop on the overflow
+bench-branch-selftest:
+	@if $(call bench_ahb,$(BENCH_DIR)/branch_selftest,DTU_REF_MAX_BRANCH=64); then \
+	    echo "model branches: limit of 64 not detected"; exit 1; fi; \
+	if grep -q 'over the limit of 64 ' $(BENCH_DIR)/branch_selftest/sim.log; \
+	then echo "model branches: limit of 64 detected"; \
+	else echo "model branches: limit of 64 failed without the overflow message"; exit 1; fi
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -384,7 +415,7 @@ ci-layout: place place-gate check-floorplan check-density equiv-synth equiv-plac
 	$(SIGNOFF) --early $(PLACED_DEF)
 
 ci-checks: place-gate-selftest check-floorplan-selftest check-density-selftest scan-shift scan-shift-selftest \
-           xcheck xcheck-selftest model-check model-check-selftest
+           xcheck xcheck-selftest model-check model-check-selftest bench-branches bench-branch-selftest
 
 ci: ci-function ci-layout ci-checks
 

@@ -20,7 +20,17 @@ package dtu_ref_pkg;
   localparam longint STRETCH_AGE = 16384;
   localparam int     RING        = 64;
   localparam int     HISTORY     = 65536;
-  localparam int     MAX_BRANCH  = 64;
+
+  // Branches of command landings. The ahb run is the widest, with 182, 272
+  // and 420 at a clk period of 12.5, 10 and 8 ns (DTU testbench, section
+  // 3.1), so 1024 leaves more than twice the widest at 8 ns. Beyond the
+  // limit merge() stops the run, since a cut set can fail a correct design.
+`ifdef DTU_REF_MAX_BRANCH
+  localparam int     MAX_BRANCH  = `DTU_REF_MAX_BRANCH;
+`else
+  localparam int     MAX_BRANCH  = 1024;
+`endif
+
   localparam longint FAR_PAST    = -(64'sd1 <<< 40);
 
   localparam int CMD_SEGMENT  = 0;
@@ -678,7 +688,9 @@ package dtu_ref_pkg;
         end
       end
       if (branches.size() > widest) widest = branches.size();
-      if (branches.size() > MAX_BRANCH) branches = branches[0:MAX_BRANCH-1];
+      if (branches.size() > MAX_BRANCH)
+        $fatal(1, "%0d branches of command landings, over the limit of %0d (DTU_REF_MAX_BRANCH)",
+               branches.size(), MAX_BRANCH);
     endfunction
 
     // Commands
