@@ -731,3 +731,38 @@ with Table 4 as it now stands and are not repeated.
      - minor
      - Rewritten to the signed-off build.
      - this section
+
+6 Review of the 100 MHz grade
+=============================
+
+The testbench was run at the ``clk`` period of the 100 MHz grade (10 ns,
+with ``hclk`` at 20 ns) beside the release period of 12.5 ns, and Table 6
+lists what that showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The reference model kept the first 64 branches of command landings
+       and dropped the rest without a message, and the widest count that
+       the bench prints was taken before the cut. The ahb run passed at
+       12.5 ns and failed at 8, 9.9, 10, 10.1 and 12 ns, at 10 ns with
+       ``COUNT_LO reads 5678a204, which no SNAPSHOT landing gives`` (79
+       branches before the cut). A cut set hides no fault, but the
+       released ahb run was judged on one, and its verdict depended on
+       the period.
+     - serious
+     - The run stops with ``$fatal``, naming the count and the limit,
+       when more branches remain than the limit. The limit is 1,024,
+       against at most 182, 272 and 420 branches at 12.5, 10 and 8 ns
+       (DTU testbench, section 3.1), and ``DTU_REF_MAX_BRANCH`` can set
+       another.
+     - ``bench-branches`` (ahb at 10 ns passes with 272 branches) and
+       ``bench-branch-selftest`` (a limit of 64 stops at 70) in CI; the
+       sign-off bench check of both grades

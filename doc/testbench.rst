@@ -20,7 +20,7 @@ A command acts in the sample domain at a slot that the bench cannot know in
 advance, so the model keeps one branch for every slot at which it may have
 landed. Each output word, STATUS read, command response and snapshot read
 drops the branches that disagree with it, and a check fails only when no
-branch is left. Output words are compared on every clock (``out_valid``,
+branch is left. The number of branches is limited (section 3.1). Output words are compared on every clock (``out_valid``,
 ``out_epoch``, ``out_invalid``, and ``out_data`` where it is specified), and
 the outputs must be 0 during and just after a sample-domain reset.
 
@@ -233,6 +233,69 @@ guard events on each side, and the entries and exits seen. ``+sram_check``
 makes a build without the probe fail instead of printing that the ports were
 not checked.
 
+3.1 Branch limit of the model
+-----------------------------
+
+The model holds at most 1,024 branches (``MAX_BRANCH`` in the reference
+package). When more remain after equal branches are merged, the run stops
+with ``$fatal`` and a message that gives the count and the limit. Branches
+are never dropped to stay under the limit. A cut set accepts less than the
+design may do, so it can fail a correct design, although it hides no
+fault. Release 2.0 kept 64 branches and dropped the rest without a message,
+and its ahb run passed at 12.5 ns but failed at 10 ns (``COUNT_LO reads
+5678a204, which no SNAPSHOT landing gives``, 79 branches before the cut).
+The macro ``DTU_REF_MAX_BRANCH`` sets another limit at build time.
+
+Table 3 gives the widest count of each run of design.json, as the run
+prints it (``branches at most``), at three ``clk`` periods with ``hclk`` at
+20 ns. The bench was built as the sign-off bench check builds it, in
+Verilator, with the limit of 1,024.
+
+============  =======  =====  =====  ========================
+Run           12.5 ns  10 ns  8 ns   Result
+============  =======  =====  =====  ========================
+workload      12       15     18     passes at all three
+idle          12       14     16     passes at all three
+guard         11       11     101    passes at all three
+wrap          11       11     11     passes at all three
+model         11       11     11     passes at all three
+reset_sample  16       15     16     fails at 8 ns
+reset_fabric  16       15     18     fails at 8 ns
+delay_steps   11       11     16     passes at all three
+segment       16       15     16     passes at all three
+ahb           182      272    420    passes at all three
+epoch         12       15     18     fails at 8 ns
+mixed         16       15     16     passes at all three
+============  =======  =====  =====  ========================
+
+The ahb run is the widest at every period, and its count grows about as
+the square of the ``clk`` rate. The limit leaves 3.8 times the widest
+count at 10 ns and 2.4 times at 8 ns. The twelve runs take about 9 s
+together at 12.5 ns and at 10 ns, of which the ahb run takes 0.5 s and
+1.2 s. The bench of revision B gives the same counts at 12.5 and 10 ns,
+and at most 420 at 8 ns.
+
+Three runs fail at 8 ns with at most 18 branches, and they fail in the
+same way with the old limit of 64, so the limit plays no part there. The
+epoch run finds STATUS bit 0 clear before a load, the reset_fabric run
+sees no cut command leave LOST set, and the reset_sample run does not
+compare slot 66. A period of 8 ns is faster than either speed grade
+(12.5 and 10 ns), and these failures were not examined further.
+
+The sign-off bench check of the 100 MHz grade runs all twelve at 10 ns
+and passes, and it failed at the ahb run with the old model.
+``make bench-branches`` runs the ahb run in the simulator at 10 ns, and it
+must pass. ``make bench-branch-selftest`` runs it with a limit of 64, and
+it must stop on the overflow (70 branches). Both are part of ``make ci``.
+
+The mutation check still catches 27 of the 30 mutants of its default draw
+and all 20 of the control draw. Mutant 101 of the control draw inverts a
+bit of ``HS_QUEUED`` in ``dtu_cdc``, so a command is never answered and
+the model keeps adding landing slots. The ahb run passes the limit at
+19.4 us (1,034 branches) after 27 s of CPU time, so the check counts the
+mutant as hung, which is caught. With the cut at 64 the same run failed
+after 5 s on an access without response.
+
 4 Guard bounds and revision B
 =============================
 
@@ -274,7 +337,7 @@ event.
 
 The sign-off mutation check caught 27 of the 30 mutants of its default draw
 over all modules, and all 20 of the control draw besides 3 that it proved
-equivalent. The three survivors in table 3 stay, because no input makes an
+equivalent. The three survivors in table 4 stay, because no input makes an
 output differ from the specification.
 
 Two mutants of the stretch drop are caught only by the burst at the end of
@@ -314,7 +377,7 @@ Three mutants of the pipeline clock gate were made by hand, each leaving
 one term out of ``pipe_busy``. Without slot 901 all twelve runs pass on
 each of them, because in a burst the word one stage ahead keeps the gate
 open. With it, the idle run fails on each of them at slot 901 and every
-other run passes. Table 4 gives the first failure of the idle run, without
+other run passes. Table 5 gives the first failure of the idle run, without
 and with the SRAM port probe.
 
 =======================  ================================  ==========================================
@@ -341,7 +404,7 @@ pass.
 Seven more mutants of the stretch list in ``dtu_write`` were made by hand
 in a copy of the RTL for the wrap of the slot index. W1 to W4 each replace
 a 16-bit modular step with a plain one. W5 to W7 are each wrong at one of
-the edge values in the last three rows of table 2. Table 5 gives the
+the edge values in the last three rows of table 2. Table 6 gives the
 change, the runs that fail on it and the first failure, which is the same
 with and without the SRAM port probe. Every run not named passes.
 
