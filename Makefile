@@ -800,7 +800,9 @@ revb-xcheck: $(REVB_FINAL)
 # folders of its own. g100-TARGET runs any target above for the grade, for
 # example g100-gds, g100-timing or g100-path-report.
 G100_DIR   := build/g100
-G100_VARS  := CLK_PERIOD=10.0 SIGNOFF_NAME=dtu-100 \
+# Synthesis at high effort, which run 23 found to close the 10 ns paths
+# between registers that medium effort left 0.2 ns short
+G100_VARS  := CLK_PERIOD=10.0 SIGNOFF_NAME=dtu-100 SYNTH_EFFORT=high \
               SYNTH_DIR=$(G100_DIR)/synth EQUIV_DIR=$(G100_DIR)/equiv FLOW_DIR=$(G100_DIR)/flow \
               STAMP_DIR=$(G100_DIR)/stamps HANDOFF_DIR=$(G100_DIR)/views SCAN_DIR=$(G100_DIR)/scan \
               XCHECK_DIR=$(G100_DIR)/xcheck

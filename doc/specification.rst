@@ -648,6 +648,13 @@ register on eight tie cells (section 15.3), so that a stepping can change
 it in metal. It changes no function and raised the synthesized design to
 20,791 cells, eight of them ties.
 
+A fourth change, with the routed trials of the 10 ns grade as its reason
+(run 23, section 16.2), moved the input stage to a clock gate of its own
+on ``clk`` and took ``smp_valid`` out of the pipeline gate's enable
+(section 16.3). ``smp_valid`` had reached the gate at the root of the
+tree, 0.71 ns too late at 10 ns. No register changes its cycle, and both
+grades take the change.
+
 Table 12 gives the figures that the outline and the limits take from the
 frozen design (runs 01, 02 and 04).
 
@@ -827,3 +834,124 @@ violation of a routed net, and where a cell of GUARD's cone differs
 between revision A's netlist and DEF. The changed nets are then spliced
 into revision A's DEF, so no cell is added, moved, resized or removed,
 and fill, taps and decap stay as revision A has them.
+
+16 Speed grade dtu-100
+======================
+
+16.1 Requirements
+-----------------
+
+``dtu-100`` is the same block closed at a 100 MHz sample clock (800 MS/s),
+as a third level beside revisions A and B. Its function is revision A's,
+from the same RTL, cycle for cycle: latency 11 clocks beyond the
+programmed delay, eight samples per clock in and out. The testbench is
+the released one, unchanged, run at a 10 ns period. Table 13 gives the
+grade's requirements where they differ from or add to the released
+grade's. Everything not listed is as in sections 2, 9, 10 and 11.
+
+=====================================  ================================================
+Item                                   ``dtu-100``
+=====================================  ================================================
+sample clock ``clk``, ``func``         10 ns at ss, 1.60 V, 100 C, 5% OCV (10% on the
+                                       SRAMs); hold at every corner, ff included
+uncertainty                            0.375 ns setup on ``clk``, 0.6 ns on ``hclk``,
+                                       0.05 ns hold
+fabric clock, ``shift``                50 MHz asynchronous; shift at 25 MHz, full scan,
+                                       clock gating
+port budgets                           5.0 ns on ``smp_*``, 5.6 ns on ``out_*``, 10 ns
+                                       each way on AHB-Lite and on the scan ports
+outline                                revision A's: die area at most 2,616,000 um^2,
+                                       pins and routing layers as section 9
+static IR drop                         3% per rail, each SRAM at 7.5 mW
+idle standard-cell power               at most 15% of full load, at 100 MHz
+cells                                  at most 42,000
+spare cells                            by the rule of section 15, so that a later
+                                       stepping can take revision B's change in metal
+=====================================  ================================================
+
+The constraints take the sample period from one variable
+(``constraints/dtu_grade.tcl``), which the Makefile and the sign-off
+configuration set to 10 ns for the grade. ``make g100-TARGET`` runs any
+target of the flow for the grade in its own folders.
+
+16.2 Trial
+----------
+
+Release 2.0's RTL and flow were synthesized and placed at 10 ns (run 22)
+and then routed twice (run 23). Table 14 gives the worst path of each
+group that failed, with its cause.
+
+=========================  ===========  =========================================
+Group                      Slack        Cause
+=========================  ===========  =========================================
+scan ports                 -1.95 placed The functional budget of 10 ns from the
+                           -2.09 routed sample clock leaves no time at a 10 ns
+                                        period while a flop drives ``scan_out``
+                                        or ``scan_in`` reaches a flop's ``SCD``.
+``u_pipe_gate`` enable     -0.71 routed ``smp_valid`` reaches the gate at the
+                                        root of the tree. Its clock leads the
+                                        registers' mean arrival, from which the
+                                        5.0 ns input budget counts, by 3.6 ns,
+                                        so 0.4 ns remain for the path from the
+                                        west pins to the central channel.
+``clk`` register to        -0.20 placed A chain of full adders in the rotator's
+register                                sine path; medium-effort synthesis left
+                                        0.2 ns routed on ``dtu_timebase``.
+sample inputs              -0.08 placed ``smp_valid`` to the epoch counter, the
+                                        same shortfall as above.
+=========================  ===========  =========================================
+
+16.3 Plan
+---------
+
+Each failing group is fixed at its cause.
+
+- **Scan ports.** Each chain starts behind an AND of ``scan_in`` and
+  ``scan_en`` and ends in an AND of its last flop and ``scan_en``. In
+  ``func`` both are constant, so ``scan_out`` holds the RTL's low value
+  and no functional path reaches a scan port. Both grades take the same
+  structure.
+- **Pipeline gate.** The input stage (``wr_data``, ``in_valid``,
+  ``in_epoch``) moves from ``pipe_clk`` to a gate of its own on ``clk``,
+  ``u_in_gate``, whose enable ``smp_valid | in_valid`` it already had, and
+  ``pipe_busy`` drops ``smp_valid``. The gate at the root then samples
+  registered flags only, with nearly the whole cycle. ``u_in_gate`` sits a
+  level or two above its 18 registers, so ``smp_valid`` keeps most of its
+  budget. No register changes its cycle: with ``in_valid``, ``rd_valid``
+  and every pipeline flag low, each register behind ``u_pipe_gate`` loads
+  the value that it holds (section 8.2), and the input stage loads exactly
+  when it did. The RTL change is both grades' (section 14).
+- **Paths between registers and from the sample inputs.** Synthesis runs
+  at high effort for the grade, which its own estimate asks for when the
+  clock is missed by under 3%. The adders stay as synthesis builds them
+  for the 10 ns constraint, and the flow's repair after the tree takes the
+  rest.
+- **Unchanged.** The bank address (+0.56 ns placed, with the setup
+  reserve of section 15.2 read by the layout), the SRAM read capture, the
+  sample outputs, the AHB side and the crossings keep their structure. The
+  SRAMs' clock arrival, the bank address buffering across the channels and
+  the placement of ``dtu_addr`` and the model stay as in revision A.
+- **Utilization.** The outline stays frozen, so the grade's start follows
+  from its own scan netlist and is not a sizing target. The grade keeps
+  the region limit of 58% and the local density limit, and its own start
+  and total limits (section 16.4).
+
+Table 15 gives the budget of each stage at 10 ns and the slow corner.
+
+================================================  ====================================
+Path                                              Budget
+================================================  ====================================
+``smp_*`` to input register                       10 - 5.0 - 0.375 = 4.6 ns
+``smp_valid`` to ``GATE`` of ``u_in_gate``        4.6 ns less the gate's lead on the
+                                                  mean register clock and the latch
+                                                  setup
+registers to ``GATE`` of ``u_pipe_gate``          10 ns less the gate's lead (about
+                                                  3.6 ns), setup and uncertainty
+register to register                              10 - 0.375 = 9.6 ns less setup
+``Dw`` register to ``addr1`` of all eight SRAMs   one cycle, less the layout's 1.0 ns
+                                                  reserve
+``dout1`` to capture register                     half a cycle less 0.56 ns, 4.4 ns
+output register to ``out_*``                      10 - 5.6 - 0.375 = 4.0 ns
+``h*`` to register, register to ``h*``            20 - 10 - 0.6 = 9.4 ns
+scan ports in ``func``                            no path (gated)
+================================================  ====================================

@@ -61,17 +61,18 @@ module dtu
   // Pipeline clock
   // ------------------------------------------------------------------------
 
-  // The pipeline registers and the gates of its stages run on a clock that
-  // stops while no valid word is at the input or in flight. In idle only
-  // the model, the time base, the write pointer and the stretch list are
-  // clocked, so the tree behind this gate stops at the root.
+  // The pipeline registers after the input stage and the gates of their
+  // stages run on a clock that stops while no valid word is in flight. In
+  // idle only the model, the time base, the write pointer, the stretch list
+  // and the input stage's gate are clocked, so the tree behind this gate
+  // stops at the root. Its enable holds registered flags only.
   logic        rd_valid;
   logic        in_valid;
   logic [11:3] pipe_valid;
   logic        pipe_busy;
   logic        pipe_clk;
 
-  assign pipe_busy = smp_valid | in_valid | rd_valid | (|pipe_valid);
+  assign pipe_busy = in_valid | rd_valid | (|pipe_valid);
 
   dtu_clock_gate u_pipe_gate (
     .clk     (clk),
@@ -248,7 +249,6 @@ module dtu
 
   dtu_write u_write (
     .clk         (clk),
-    .pipe_clk    (pipe_clk),
     .rst_n       (rst_clk_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),

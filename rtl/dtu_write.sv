@@ -6,7 +6,6 @@ module dtu_write
   import dtu_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 pipe_clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
@@ -29,10 +28,13 @@ module dtu_write
   // Input register (E1)
   // ------------------------------------------------------------------------
 
+  // The input stage takes the sample clock through a gate of its own, so
+  // that smp_valid, which arrives late in the cycle, reaches no gate at the
+  // root of the tree (DTU specification, section 16).
   logic in_clk;
 
   dtu_clock_gate u_in_gate (
-    .clk     (pipe_clk),
+    .clk     (clk),
     .enable  (smp_valid | in_valid),
     .scan_en (scan_en),
     .gclk    (in_clk)
@@ -59,7 +61,7 @@ module dtu_write
     .gclk    (ptr_clk)
   );
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  always_ff @(posedge in_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_epoch <= 1'b0;
