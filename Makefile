@@ -405,7 +405,7 @@ bench-branch-selftest:
 
 SIGNOFF := signoff run signoff/dtu.toml
 
-.PHONY: ci ci-function ci-layout ci-checks
+.PHONY: ci ci-function ci-layout ci-checks ci-g100
 
 # Coverage joins the function checks from RTL freeze on
 ci-function:
@@ -417,7 +417,13 @@ ci-layout: place place-gate check-floorplan check-density equiv-synth equiv-plac
 ci-checks: place-gate-selftest check-floorplan-selftest check-density-selftest scan-shift scan-shift-selftest \
            xcheck xcheck-selftest model-check model-check-selftest bench-branches bench-branch-selftest
 
-ci: ci-function ci-layout ci-checks
+# The grade's bench at 10 ns, and its placed block
+ci-g100:
+	signoff run signoff/dtu_100.toml --only lock,design,bench --out build/signoff/dtu-100-function
+	$(MAKE) g100-place g100-place-gate g100-check-floorplan
+	signoff run signoff/dtu_100.toml --early $(G100_DIR)/flow/03_place.def
+
+ci: ci-function ci-layout ci-checks ci-g100
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
@@ -488,16 +494,21 @@ handoff-revb: revb-eco
 # Both revisions from a clean checkout. Every step runs, and the verdicts
 # are read at the end from the reports: the sign-off command's last line
 # for each revision, and each own check's exit status.
-signoff: signoff-run signoff-revb
+signoff: signoff-run signoff-revb signoff-g100
 	@status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-revb || status=1; \
+	$(MAKE) g100-handoff || status=1; \
 	$(MAKE) views-corners-selftest || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-revb || status=1; \
+	$(MAKE) own-checks-g100 || status=1; \
 	$(MAKE) path-report || status=1; \
 	$(MAKE) path-report FLOW_DIR=$(REVB_FLOW) SIGNOFF_NAME=dtu-b || status=1; \
-	for name in dtu dtu-b; do \
+	$(MAKE) g100-path-report || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) g100-clock-report || status=1; \
+	for name in dtu dtu-b dtu-100; do \
 	    python3 -c "import json,sys; v=json.load(open('build/signoff/$$name/report.json'))['verdict']; print('sign-off verdict $$name:', v); sys.exit(v != 'PASS')" || status=1; \
 	done; \
 	exit $$status

@@ -219,6 +219,15 @@ set util_limit(start)      0.445
 set util_limit(total)      0.53
 set util_limit(region)     0.58
 set util_limit(addr)       0.50
+
+# The 10 ns grade keeps the frozen outline, so its scan netlist no longer
+# sizes the core. Synthesis for the shorter clock starts it at 44.7%
+# (run 24), and the same eight points of repair and 0.7 of spares give
+# its own limits. Regions and windows keep the limits above.
+if {[info exists ::env(DTU_CLK_PERIOD)] && $::env(DTU_CLK_PERIOD) < 12.5} {
+    set util_limit(start)  0.45
+    set util_limit(total)  0.54
+}
 set addr_regexp            {^u_addr\W}
 set addr_window_margin     20.0
 
