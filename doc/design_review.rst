@@ -737,7 +737,10 @@ with Table 4 as it now stands and are not repeated.
 
 The testbench was run at the ``clk`` period of the 100 MHz grade (10 ns,
 with ``hclk`` at 20 ns) beside the release period of 12.5 ns, and Table 6
-lists what that showed.
+lists what that showed. The plan for the grade (DTU specification,
+section 16) was then reviewed against the rest of that specification, the
+constraints, the flow and the placed database of run 22, and rows G1 to
+G10 of the same table give its findings.
 
 .. list-table::
    :header-rows: 1
@@ -766,3 +769,168 @@ lists what that showed.
      - ``bench-branches`` (ahb at 10 ns passes with 272 branches) and
        ``bench-branch-selftest`` (a limit of 64 stops at 70) in CI; the
        sign-off bench check of both grades
+   * - G1
+     - With the change ``u_in_gate`` hangs from ``clk``, so the clock
+       stage moves it into the gate cluster under the ``clk`` pin
+       (``clock_gate_cluster`` = 2), where it gets about the lead of
+       ``u_pipe_gate`` instead of sitting a level or two above its
+       registers. ``smp_valid`` also reaches two more gates of that
+       cluster through the epoch load, ``u_timebase.u_epoch_gate`` and
+       ``u_timebase.u_upper_gate``. A timing report of run 22's placed
+       database at 10 ns, with ideal clocks, gives ``smp_valid`` to
+       ``GATE`` +2.61 ns at ``u_pipe_gate``, +1.79 ns at the epoch gate
+       and +1.09 ns at the upper gate, and -0.08 ns to the time base's
+       D pins. A lead of about 3.6 ns makes every one of these gate paths
+       fail, as it did for ``u_pipe_gate`` (-0.71 ns routed), so the
+       change moves the failing check instead of removing it.
+     - serious
+     - Gates whose enable depends on a sample input (``u_in_gate``,
+       ``u_epoch_gate``, ``u_upper_gate``) are kept out of the cluster and
+       placed beside their registers, on the branches to the write side
+       and to the time base that already run in idle. Should the time
+       base still miss, it takes its epoch load from ``in_epoch`` with the
+       count forwarded, which needs an equivalence argument of its own.
+       The budget table of section 16.3 gets a row for each of these
+       paths.
+     - A routed trial of the grade with every path from ``smp_valid`` met
+       at ``D`` and ``GATE`` pins at the slow corner, hold and port skew
+       of the input stage met at every corner, and ``idle-ratio-g100`` at
+       most 15%. Open.
+   * - G2
+     - The budget table of section 16.3 takes the 1.0 ns reserve off the
+       path from ``Dw`` to ``addr1``, but ``dtu_eco_reserve.sdc`` raises
+       the uncertainty at the clock pins of ``dw_q`` and ``a3_invalid``
+       (1.5 ns at ``below_q`` and ``above_q``), so it binds the paths that
+       these registers capture, which the table leaves at 9.6 ns. Synthesis
+       and the path report of run 22 read no reserve. On run 22's placed
+       database at 10 ns, ``a3_invalid`` (from ``dw_q[1]`` through the
+       stretch compare) has +0.419 ns without the reserve and -0.581 ns
+       with it, ``above_q`` -0.308 ns, ``below_q`` -0.274 ns and ``dw_q``
+       -0.074 ns, while ``Dw`` to ``addr1`` keeps +0.563 ns either way.
+       These are the grade's worst register paths, not the rotator's
+       -0.195 ns, and without them revision B's change cannot be taken in
+       metal at 10 ns.
+     - serious
+     - The budget table gives the model to ``Dw`` and to the E3 invalid
+       flag 10 - 1.375 = 8.6 ns, the model to the guard flags
+       10 - 1.875 = 8.1 ns and ``Dw`` to ``addr1`` 9.6 ns, each less
+       setup. The
+       grade's synthesis reads the reserve on these registers, and the
+       timing reports of the layout stages show these endpoints with it.
+     - A path report of the grade's placement and routed trial with the
+       reserve read and all four endpoints met, then revision B's
+       metal-only change on the grade's routed base with its changed
+       registers met at 10 ns. Open.
+   * - G3
+     - The floorplan check follows each chain from ``scan_in`` through
+       repeaters to ``SCD``, and from ``Q`` on to ``scan_out``. The and2
+       gates that the placement stage now puts at both ends are not
+       repeaters. Run 22's placed DEF, with chain 0 given its two gates as
+       the placement stage builds them, fails with ``chain 0 (clk): 0
+       flops, ends at no scan output`` and 511 flops left out, where the
+       unchanged DEF passes. Every layout built since the scan ports were
+       gated, revisions A and B included, fails ``check-floorplan``,
+       which CI and the own checks of both grades run.
+     - serious
+     - The walk passes an and2 at a chain end only where its other input
+       is ``scan_en`` through buffers, as the scan shift tracer does. A
+       new selftest case with that input on another net must fail.
+     - ``check-floorplan`` on a placement with gated ports, and
+       ``check-floorplan-selftest`` with the new case. Open.
+   * - G4
+     - Section 16.3 gives the grade its own start and total utilization
+       limits in a section 16.4 that does not exist, and the settings
+       hold one set for both grades (44.5% and 53%). Run 22 reached 45.2%
+       and 53.1% with medium-effort synthesis, so ``g100-check-floorplan``
+       fails as in run 22 unless high effort happens to take back 0.7
+       points of start. The 53% total was derived at 12.5 ns from the
+       start, eight points of repair and 0.7 points of spares, and the
+       repair at 10 ns has not been measured.
+     - serious
+     - Section 16 derives the grade's start and total limits from its
+       own scan netlist and the repair seen in the routed trials, and
+       keeps 58% per region and 50% around ``dtu_addr``. The settings
+       take them by the grade's period and leave revision A's as they
+       are.
+     - ``g100-check-floorplan`` with the grade's limits, ``check-floorplan``
+       of revision A at 44.5% and 53%, and the floorplan selftest. Open.
+   * - G5
+     - The scan port gates are already in the flow that both grades
+       share, and section 16.3 makes the RTL change both grades'. From the
+       new head ``make signoff`` builds a revision A that run 21 never saw
+       (and2 gates in place of the port buffers, ``u_in_gate`` at the
+       root, a new netlist), and revision B's patch lands on that new
+       base. No sign-off of A or B is planned, the README status and
+       run 21 then hold for commit 4229a9b alone, and sections 8.2
+       (``pipe_busy``, table 6), 11 (the scan port and ``smp_valid``
+       rows of table 9) and 12 (chain ends near the pins for timing in
+       ``func``) describe the old design.
+     - serious
+     - Either revisions A and B keep release 2.0's RTL and flow, with the
+       change and the gates behind the grade's variables, or the plan
+       puts a whole ``make signoff`` of both revisions at 12.5 ns on the
+       new head, with a run record, before the grade's sign-off run. The
+       sections named are rewritten in either case.
+     - ``make signoff`` on a clean checkout of the new head, with
+       ``SIGNOFF PASS`` for ``dtu`` and ``dtu-b``, ``revb-count`` with no
+       cell added or moved, and both idle ratios at most 15%. Open.
+   * - G6
+     - Not every register keeps its cycle. ``dw_q`` has no reset, so after
+       a sample-domain reset, or a stretch with ``scan_en`` high, the
+       held ``a3_rot`` differs from ``(slot_q - Dw) mod 4``. The old
+       ``pipe_busy`` reloaded it on the edge that takes the first valid
+       sample, the new one only on the edge after. Both RTLs were
+       simulated side by side on one random stimulus at 10 ns (81,626
+       clocks, 52 resets, ``scan_en`` and ``test_mode`` stretches, AHB
+       traffic). ``a3_rot`` differed on 55 clocks, each after a reset or
+       ``scan_en`` and with ``a3_valid`` low.
+     - minor
+     - Section 16.3 claims equal outputs, and equal registers while they
+       carry a valid word. Section 8.2's argument for the bank rotation
+       holds from the first valid slot after reset.
+     - The side-by-side simulation, or a bounded proof of the outputs of
+       both RTLs, kept as a check with a selftest (for example a
+       ``pipe_busy`` without ``rd_valid`` must fail). Open.
+   * - G7
+     - With the gates ``scan_out`` is 0 whenever ``scan_en`` is low, so a
+       tester sees the first bit of an unload only after it has raised
+       ``scan_en``, and ``scan_en`` to ``scan_out`` becomes a path between
+       ports. The ``B`` input of each of the 16 gates stuck at 1 cannot
+       be observed in shift or capture. The interface reference says
+       nothing of either.
+     - minor
+     - Interface, section 1 states that ``scan_out`` is valid only while
+       ``scan_en`` is high, and the test coverage lists the 16 faults as
+       untestable.
+     - ``scan-enable``, whose report then holds the path from ``scan_en``
+       to ``scan_out``, and the interface text. Open.
+   * - G8
+     - Section 16 numbers its tables from 13, which section 15 already
+       uses. The plan, its trial table and the Makefile rest on run 23
+       (-2.09 and -0.71 ns routed, high effort closing the paths between
+       registers), which has no record, and the run index lists neither
+       run 22 nor run 23. The trial table names the rotator's path for
+       ``clk`` register to register but gives its routed shortfall on
+       ``dtu_timebase``.
+     - minor
+     - Tables numbered 14 to 16, a record of run 23 with its path
+       reports, both runs in the index, and that row of the trial table
+       split by path.
+     - The run index and section 16. Open.
+   * - G9
+     - Input stage and SRAM write port. In the simulation of G6,
+       ``in_valid``, ``in_epoch``, ``wr_data``, ``wr_csb`` and every
+       output agreed on every clock, resets, ``scan_en`` and ``test_mode``
+       included. The testbench passes on the changed RTL at 10 ns (idle,
+       workload, epoch, reset_sample, mixed, wrap, ahb) and at 12.5 ns
+       (idle, workload, guard, segment), and so does the four-state reset
+       check of the RTL.
+     - none
+     - Holds.
+     - The sign-off bench check of both grades. Open.
+   * - G10
+     - Static IR drop with each SRAM at 7.5 mW.
+     - none
+     - Holds by reasoning: run 21 gave 0.35% (6.4 mV) at 6 mW per SRAM
+       and 80 MHz, and 1.25 times that stays far below 3%.
+     - The grade's sign-off run. Open.
