@@ -504,8 +504,33 @@ def check_chains(design, masters, settings, verdict):
                     return component, pin
         return None
 
+    port_gate = re.compile(r"^scan_(in|out)_gate_\d+$")
+
+    def from_scan_enable(net, depth=0):
+        # The net carries scan_en through buffers, never inverted
+        source = driver(net)
+        if source and source[0] == "PIN":
+            return source[1] == "scan_en"
+        if not source or depth >= 64:
+            return False
+        master_name = design.components[source[0]]["master"]
+        if not matches(master_name, repeaters) or re.search(r"inv", master_name):
+            return False
+        upstream = design.net_of.get((source[0], "A"))
+        return bool(upstream) and from_scan_enable(upstream, depth + 1)
+
+    def enabled_port_gate(component, pin):
+        # A scan port gate passes its A input while scan_en is high
+        if pin != "A" or not port_gate.match(plain(component)):
+            return False
+        if not re.search(r"__and2_\d+$", design.components[component]["master"]):
+            return False
+        enable = design.net_of.get((component, "B"))
+        return bool(enable) and from_scan_enable(enable)
+
     def reach(net, seen=None):
-        # Scan inputs and ports that a net reaches through repeaters
+        # Scan inputs and ports that a net reaches through repeaters and
+        # the scan port gates
         seen = seen if seen is not None else set()
         found = []
         if net in seen:
@@ -518,7 +543,8 @@ def check_chains(design, masters, settings, verdict):
             master_name = design.components[component]["master"]
             if pin == "SCD":
                 found.append((component, pin))
-            elif matches(master_name, repeaters) and pin in masters[master_name].inputs:
+            elif enabled_port_gate(component, pin) or \
+                    (matches(master_name, repeaters) and pin in masters[master_name].inputs):
                 for output in masters[master_name].outputs:
                     target = design.net_of.get((component, output))
                     if target:
