@@ -55,7 +55,10 @@ Port                   Dir   Width  Clock  Function
 
 In functional operation ``scan_en`` and ``test_mode`` are 0. The scan ports
 are wired to the chains after placement; in the RTL, ``scan_out`` is tied
-low.
+low. In the layout each ``scan_in`` reaches its chain, and each chain its
+``scan_out``, through an AND with ``scan_en``. ``scan_out`` is therefore 0
+while ``scan_en`` is low, as in the RTL, and a tester reads the first bit
+of an unload only after raising ``scan_en``.
 
 2 Sample formats
 ================

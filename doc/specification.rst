@@ -354,15 +354,18 @@ A fourth change gates that trunk at the root. One clock gate,
 ``u_pipe_gate`` in the top level, derives ``pipe_clk`` from ``clk`` with the
 enable
 
-    ``pipe_busy = smp_valid | in_valid | rd_valid | (|pipe_valid)``
+    ``pipe_busy = in_valid | rd_valid | (|pipe_valid)``
 
-which is high while a valid sample is at the input or any valid flag is set
-from E1 to E11. ``pipe_clk`` clocks every stage gate of the pipeline (input
-register, SRAM clocks, window registers, capture registers, lane, align,
-FIR, sine, rotator and output stages) and the flags that run beside the
-words: the input valid and epoch flags, the E2 and E3 flags and bank
-rotation of ``dtu_addr``, the lanes' active flag and the E4 to E11 flags
-of ``dtu_out``. Table 6 lists what stays on ``clk``.
+which is high while any valid flag is set from E1 to E11. ``pipe_clk``
+clocks every stage gate of the pipeline after the input register (SRAM
+clocks, window registers, capture registers, lane, align, FIR, sine,
+rotator and output stages) and the flags that run beside the words: the
+E2 and E3 flags and bank rotation of ``dtu_addr``, the lanes' active flag
+and the E4 to E11 flags of ``dtu_out``. The input register and the input
+valid and epoch flags run on a gate of their own, ``u_in_gate`` on
+``clk``, with the enable ``smp_valid | in_valid`` (section 16.3). Until
+the 10 ns grade, ``pipe_busy`` also held ``smp_valid`` and the input
+stage ran on ``pipe_clk``. Table 6 lists what stays on ``clk``.
 
 =========================  ================================================
 Unit                       Registers and gates on ``clk``
@@ -498,11 +501,11 @@ Table 9 gives the budgets.
 Path                                              Budget
 ================================================  ====================================
 ``smp_*`` to input register                       12.5 - 5.0 - 0.375 = 7.1 ns
-``smp_valid`` to ``GATE`` of ``u_pipe_gate``      7.1 ns less the gate's lead on the mean
-                                                  register clock (about 3.5 ns) and the
+``smp_valid`` to ``GATE`` of ``u_in_gate``        7.1 ns less the gate's lead on the mean
+                                                  register clock (about 1.9 ns) and the
                                                   latch setup
-``scan_in`` to and from the chain ends            12.5 - 10 - 0.375 = 2.1 ns in ``func``,
-                                                  over about 0.5 mm to the nearest flops
+scan ports in ``func``                            no path, since ``scan_en`` gates both
+                                                  ends of each chain (section 12)
 input register to ``din0``/``addr0`` of column 3  one cycle (about 2 mm)
 ``Dw`` register to ``addr1`` of all eight SRAMs   one cycle, fixed by the architecture
 ``dout1`` to capture register                     half a cycle less 0.56 ns
@@ -525,9 +528,15 @@ Every flip-flop is a scan flip-flop, in eight chains stitched by location
 after global placement. Chains 0 to 6 hold the ``clk`` domain, balanced, and
 chain 7 the ``hclk`` domain, so no chain changes clock. Each chain covers
 a wedge of the die seen from the scan pins, and starts and ends at flops
-taken from those nearest the pins, because the scan ports are timed in
-``func`` too (table 9). No chain ends on a synchronizer's first stage.
-Clock gates pass the clock while ``scan_en`` is high.
+taken from those nearest the pins. Each chain starts behind an AND of its
+``scan_in`` and ``scan_en`` and ends in an AND of its last flop and
+``scan_en``, so in ``func`` both ends are constant: ``scan_out`` holds the
+RTL's low value and no functional path reaches a scan port. The ports'
+functional budget of 10 ns from the sample clock leaves no time at the
+10 ns grade (run 23). ``scan_out`` is therefore valid only while
+``scan_en`` is high, and a stuck-at-1 fault on the enable pin of any of
+the 16 gates cannot be observed. No chain ends on a synchronizer's first
+stage. Clock gates pass the clock while ``scan_en`` is high.
 
 13 Revision B
 =============
@@ -845,7 +854,7 @@ and fill, taps and decap stay as revision A has them.
 as a third level beside revisions A and B. Its function is revision A's,
 from the same RTL, cycle for cycle: latency 11 clocks beyond the
 programmed delay, eight samples per clock in and out. The testbench is
-the released one, unchanged, run at a 10 ns period. Table 13 gives the
+the released one, unchanged, run at a 10 ns period. Table 14 gives the
 grade's requirements where they differ from or add to the released
 grade's. Everything not listed is as in sections 2, 9, 10 and 11.
 
@@ -878,8 +887,8 @@ target of the flow for the grade in its own folders.
 ----------
 
 Release 2.0's RTL and flow were synthesized and placed at 10 ns (run 22)
-and then routed twice (run 23). Table 14 gives the worst path of each
-group that failed, with its cause.
+and then routed (run 23). Table 15 gives the worst path of each group that
+failed, with its cause.
 
 =========================  ===========  =========================================
 Group                      Slack        Cause
@@ -891,14 +900,15 @@ scan ports                 -1.95 placed The functional budget of 10 ns from the
 ``u_pipe_gate`` enable     -0.71 routed ``smp_valid`` reaches the gate at the
                                         root of the tree. Its clock leads the
                                         registers' mean arrival, from which the
-                                        5.0 ns input budget counts, by 3.6 ns,
+                                        5.0 ns input budget counts, by 3.8 ns,
                                         so 0.4 ns remain for the path from the
                                         west pins to the central channel.
-``clk`` register to        -0.20 placed A chain of full adders in the rotator's
-register                                sine path; medium-effort synthesis left
-                                        0.2 ns routed on ``dtu_timebase``.
-sample inputs              -0.08 placed ``smp_valid`` to the epoch counter, the
-                                        same shortfall as above.
+``clk`` register to        -0.20 placed A chain of full adders from the FIR to
+register                                the rotator's sine register.
+time base                  -0.20 routed ``smp_valid`` and the lower count into
+                                        the upper count and its gate, at medium
+                                        synthesis effort.
+sample inputs              -0.08 placed ``smp_valid`` to the epoch counter.
 =========================  ===========  =========================================
 
 16.3 Plan
@@ -907,51 +917,73 @@ sample inputs              -0.08 placed ``smp_valid`` to the epoch counter, the
 Each failing group is fixed at its cause.
 
 - **Scan ports.** Each chain starts behind an AND of ``scan_in`` and
-  ``scan_en`` and ends in an AND of its last flop and ``scan_en``. In
-  ``func`` both are constant, so ``scan_out`` holds the RTL's low value
-  and no functional path reaches a scan port. Both grades take the same
-  structure.
+  ``scan_en`` and ends in an AND of its last flop and ``scan_en``
+  (section 12). Both grades take the same structure.
 - **Pipeline gate.** The input stage (``wr_data``, ``in_valid``,
   ``in_epoch``) moves from ``pipe_clk`` to a gate of its own on ``clk``,
-  ``u_in_gate``, whose enable ``smp_valid | in_valid`` it already had, and
-  ``pipe_busy`` drops ``smp_valid``. The gate at the root then samples
-  registered flags only, with nearly the whole cycle. ``u_in_gate`` sits a
-  level or two above its 18 registers, so ``smp_valid`` keeps most of its
-  budget. No register changes its cycle: with ``in_valid``, ``rd_valid``
-  and every pipeline flag low, each register behind ``u_pipe_gate`` loads
-  the value that it holds (section 8.2), and the input stage loads exactly
-  when it did. The RTL change is both grades' (section 14).
+  ``u_in_gate``, with the enable ``smp_valid | in_valid`` that it already
+  had, and ``pipe_busy`` drops ``smp_valid``. The gate at the root then
+  samples registered flags only, with nearly the whole cycle. The tree
+  builder places ``u_in_gate`` beside the input registers in the west,
+  and its clock leads their mean arrival by 1.9 ns (run 24). Every output
+  keeps its cycle: the input stage loads on the same edges as before, and
+  with ``in_valid``, ``rd_valid`` and every pipeline flag low each
+  register behind ``u_pipe_gate`` that holds a valid word loads the
+  value that it holds (section 8.2). Registers without a valid word may
+  take a value one edge later than before. The bank rotation
+  ``a3_rot`` does so after a reset or with ``scan_en`` high, while
+  ``a3_valid`` is low, and no output reads it then. The RTL change is
+  both grades' (section 14), so revisions A and B are built and signed off
+  again from it.
 - **Paths between registers and from the sample inputs.** Synthesis runs
   at high effort for the grade, which its own estimate asks for when the
   clock is missed by under 3%. The adders stay as synthesis builds them
   for the 10 ns constraint, and the flow's repair after the tree takes the
-  rest.
-- **Unchanged.** The bank address (+0.56 ns placed, with the setup
-  reserve of section 15.2 read by the layout), the SRAM read capture, the
-  sample outputs, the AHB side and the crossings keep their structure. The
-  SRAMs' clock arrival, the bank address buffering across the channels and
-  the placement of ``dtu_addr`` and the model stay as in revision A.
+  rest. The time base's gates ``u_epoch_gate`` and ``u_upper_gate`` take
+  ``smp_valid`` too. They sit beside the time base in the north-east and
+  are timed like ``u_in_gate``.
+- **Setup reserve.** The layout reads the reserve of section 15.2 at the
+  grade too, so that a later stepping of the grade can take revision B's
+  change in metal. It binds the paths captured by ``Dw``, ``a3_invalid``
+  and the guard flags, not the bank address path.
+- **Unchanged.** The bank address, the SRAM read capture, the sample
+  outputs, the AHB side and the crossings keep their structure. The SRAMs'
+  clock arrival, the bank address buffering across the channels and the
+  placement of ``dtu_addr`` and the model stay as in revision A.
 - **Utilization.** The outline stays frozen, so the grade's start follows
-  from its own scan netlist and is not a sizing target. The grade keeps
-  the region limit of 58% and the local density limit, and its own start
-  and total limits (section 16.4).
+  from its own scan netlist and is not a sizing target (section 16.4).
 
-Table 15 gives the budget of each stage at 10 ns and the slow corner.
+Table 16 gives the budget of each stage at 10 ns and the slow corner.
 
 ================================================  ====================================
 Path                                              Budget
 ================================================  ====================================
 ``smp_*`` to input register                       10 - 5.0 - 0.375 = 4.6 ns
-``smp_valid`` to ``GATE`` of ``u_in_gate``        4.6 ns less the gate's lead on the
-                                                  mean register clock and the latch
+``smp_valid`` to ``GATE`` of ``u_in_gate``,       4.6 ns less the gate's lead on the
+``u_epoch_gate`` and ``u_upper_gate``             mean register clock and the latch
                                                   setup
 registers to ``GATE`` of ``u_pipe_gate``          10 ns less the gate's lead (about
-                                                  3.6 ns), setup and uncertainty
+                                                  3.8 ns), setup and uncertainty
 register to register                              10 - 0.375 = 9.6 ns less setup
-``Dw`` register to ``addr1`` of all eight SRAMs   one cycle, less the layout's 1.0 ns
-                                                  reserve
+into ``Dw`` and ``a3_invalid``                    10 - 1.375 = 8.6 ns less setup, with
+                                                  the layout's reserve
+into ``below_q`` and ``above_q``                  10 - 1.875 = 8.1 ns less setup, with
+                                                  the layout's reserve
+``Dw`` register to ``addr1`` of all eight SRAMs   10 - 0.375 = 9.6 ns less the SRAM's
+                                                  setup
 ``dout1`` to capture register                     half a cycle less 0.56 ns, 4.4 ns
 output register to ``out_*``                      10 - 5.6 - 0.375 = 4.0 ns
 ``h*`` to register, register to ``h*``            20 - 10 - 0.6 = 9.4 ns
 scan ports in ``func``                            no path (gated)
 ================================================  ====================================
+
+16.4 Utilization
+----------------
+
+The grade keeps revision A's outline, so its scan netlist no longer sizes
+the core. Synthesis for the shorter clock gives a scan netlist of
+252,446 um^2 with taps, 44.7% of the area that takes cells (run 24),
+against 44.1% for revision A. With the same eight points of repair and
+0.7 points of spares the grade's limits are 45% at the start and 54% in
+total. Every region keeps the limit of 58%, the area around ``dtu_addr``
+50%, and every 60 um window 85%.
