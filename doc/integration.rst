@@ -77,8 +77,11 @@ Every flip-flop is on one of eight chains: ``scan_in[k]`` to ``scan_out[k]``,
 chains 0 to 6 clocked by ``clk`` and chain 7 by ``hclk``. Shift runs at 25
 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses both
 reset synchronizers and keeps the SRAMs deselected, so their contents are
-not tested by scan. The first and last flop of every chain lie about
-0.5 mm from the scan pins. The chains include the spare flip-flops of
+not tested by scan. Each chain starts behind an AND of ``scan_in[k]`` and
+``scan_en`` and ends in an AND of its last flop and ``scan_en``, so
+``scan_out`` is 0 while ``scan_en`` is low and the first bit of an unload
+appears once ``scan_en`` is high. The first and last flop of every chain
+lie about 0.5 mm from the scan pins. The chains include the spare flip-flops of
 section 8, which shift like any other and hold 0 in functional mode;
 chains 0 to 6 hold 511 or 512 flops and chain 7 holds 636.
 
@@ -155,10 +158,11 @@ typical (tt, 25 C, 1.80 V)  ``dtu_typical.lib``       ``dtu_shift_typical.lib``
 fast (ff, -40 C, 1.95 V)    ``dtu_fast.lib``          ``dtu_shift_fast.lib``
 ==========================  ========================  ==========================
 
-Both models of a corner hold arcs from ``scan_in`` and to ``scan_out``,
-because the model writer keeps the arcs through a scan multiplexer whose
-select is held by case analysis. They differ only at ``rst_n``, apart from
-rounding in the last digit. In shift mode ``test_mode`` bypasses the reset
+The scan port gates hold ``scan_in`` away from the chains and
+``scan_out`` low while ``scan_en`` is 0, which both modes' constraints hold
+by case analysis, so the models' arcs on the scan ports are those that
+the model writer keeps through the gates' held inputs. The two models of
+a corner differ at ``rst_n``, apart from rounding in the last digit. In shift mode ``test_mode`` bypasses the reset
 synchronizer, so ``rst_n`` reaches the register clears directly and its
 recovery arc to ``clk`` is that of a plain register. In shift mode the
 scan ports are timed against 10 ns of the 40 ns period outside the block
@@ -184,3 +188,15 @@ slow corner. With the edges of both clocks aligned at the ports in shift,
 one ``scan_en`` edge meets the budgets of both domains when it falls
 between the mean ``clk`` arrival and 10 ns after the mean ``hclk``
 arrival, a window of about 7.3 ns that the slacks of table 5 widen.
+
+10 Speed grade dtu-100
+======================
+
+``dtu-100`` is the same block, revision A's RTL, closed at a 100 MHz sample
+clock (DTU block specification, section 16). It has revision A's outline,
+pins, macros, power grid structure and spare-cell rule, its own placement,
+clock tree and routing, and its own hand-off views in ``build/g100/views``
+(``make g100-handoff``), with the same file names as revision A's. Its
+timing models are written at a 10 ns ``clk`` and the same port budgets in
+nanoseconds, so a chip that runs ``dtu-100`` must read these views, not
+revision A's. Each SRAM is taken at 7.5 mW for the grid and power figures.
