@@ -675,9 +675,14 @@ with Table 4 as it now stands and are not repeated.
      - The banks of ``dtu_timebase`` and ``dtu_cdc`` landed 3 um apart,
        the densest 60 um window of the die at 85%.
      - minor
-     - Banks stand at least 60 um apart. The local density was not
-       measured again.
-     - ``spares.rpt``; routing of the base
+     - Banks stand at least 60 um apart. The local density is measured
+       by ``check-density`` (logic cells over free rows, 60 um windows in
+       10 um steps, at most 85%). On release 2.0's base the densest window
+       read 64.6% placed and 76.6% routed, both in the north-east corner,
+       and the ``dtu_cdc`` and ``dtu_timebase`` bank halves stand 65 um
+       apart.
+     - ``spares.rpt``; routing of the base; ``check-density`` in CI and
+       the own checks
    * - R8
      - The net that the patch takes for GUARD could carry the complement
        if synthesis mapped the gate otherwise, with no error.
@@ -737,10 +742,13 @@ with Table 4 as it now stands and are not repeated.
 
 The testbench was run at the ``clk`` period of the 100 MHz grade (10 ns,
 with ``hclk`` at 20 ns) beside the release period of 12.5 ns, and Table 6
-lists what that showed. The plan for the grade (DTU specification,
-section 16) was then reviewed against the rest of that specification, the
-constraints, the flow and the placed database of run 22, and rows G1 to
-G10 of the same table give its findings.
+lists what that showed (T1). Row T2 is the ECO stage's dependence on one
+gate of revision A, an open item of release 2.0. The plan for the grade
+(DTU specification, section 16) was then reviewed against the rest of
+that specification, the constraints, the flow and the placed database of
+run 22, and rows G1 to G10 give its findings. The review came after the
+first routed trials of run 23, which served to find causes, and before
+the grade's signed-off build.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +777,26 @@ G10 of the same table give its findings.
      - ``bench-branches`` (ahb at 10 ns passes with 272 branches) and
        ``bench-branch-selftest`` (a limit of 64 stops at 70) in CI; the
        sign-off bench check of both grades
+   * - T2
+     - The patch took GUARD as the net on pin B1_N of the gate in front
+       of ``guard_sticky`` and required an o21a of the three flag
+       registers there. A base rebuilt from changed RTL or constraints,
+       which synthesis may map otherwise, would stop the stage although
+       it still forms the function.
+     - minor
+     - The patch gives GUARD by its function, ``valid & (below | above)``
+       of ``valid_q``, ``below_q`` and ``above_q``. A signal finder
+       evaluates the nets near those registers with the cells' Liberty
+       functions, takes the one nearest the data pin of ``guard_sticky``
+       in either polarity, with a second form of ``a3_invalid`` for the
+       complement, and stops, naming the function and the nets searched,
+       where none fits. The stage checks the evaluated cone against
+       revision A's DEF (DTU specification, section 15.4).
+     - ``revb-metal-selftest`` (flag registers swapped): detected.
+       Revision B from a copy of run 21's revision A: routed DEF, netlist
+       and GDS identical to run 21's, ``revb-count`` 0. On the rebuilt
+       base of run 24 the finder took the complement, an o21ai output,
+       and the stage used the second form.
    * - G1
      - With the change ``u_in_gate`` hangs from ``clk``, so the clock
        stage moves it into the gate cluster under the ``clk`` pin
@@ -795,7 +823,14 @@ G10 of the same table give its findings.
      - A routed trial of the grade with every path from ``smp_valid`` met
        at ``D`` and ``GATE`` pins at the slow corner, hold and port skew
        of the input stage met at every corner, and ``idle-ratio-g100`` at
-       most 15%. Open.
+       most 15%. Holds without the proposed fix: the tree builder placed
+       ``u_in_gate`` beside the input registers in the west, its clock
+       1.9 ns ahead of their mean, and the time base's gates beside the
+       time base (run 24). At the slow corner ``smp_valid`` to ``GATE``
+       met by +0.76 ns at ``u_in_gate``, +0.67 ns at ``u_epoch_gate`` and
+       +0.40 ns at ``u_upper_gate``, and the worst sample input path by
+       +0.22 ns. Sign-off's clocks check (port skew) and hold passed at
+       every corner, and the idle ratio is 14.4%.
    * - G2
      - The budget table of section 16.3 takes the 1.0 ns reserve off the
        path from ``Dw`` to ``addr1``, but ``dtu_eco_reserve.sdc`` raises
@@ -820,7 +855,13 @@ G10 of the same table give its findings.
      - A path report of the grade's placement and routed trial with the
        reserve read and all four endpoints met, then revision B's
        metal-only change on the grade's routed base with its changed
-       registers met at 10 ns. Open.
+       registers met at 10 ns. Budgets corrected in section 16.3. The
+       layout stages read the reserve, and on the grade's routed trial
+       (run 24) the endpoints met with it: ``a3_invalid`` +0.44 ns,
+       ``above_q`` +0.36 ns, ``below_q`` +0.53 ns, and the block by
+       +0.17 ns in the flow's own timing. Synthesis still reads no
+       reserve. A metal-only stepping of the grade is not built here, so
+       its changed paths were not measured.
    * - G3
      - The floorplan check follows each chain from ``scan_in`` through
        repeaters to ``SCD``, and from ``Q`` on to ``scan_out``. The and2
@@ -836,7 +877,10 @@ G10 of the same table give its findings.
        is ``scan_en`` through buffers, as the scan shift tracer does. A
        new selftest case with that input on another net must fail.
      - ``check-floorplan`` on a placement with gated ports, and
-       ``check-floorplan-selftest`` with the new case. Open.
+       ``check-floorplan-selftest`` with the new case. Fixed: both
+       grades' placements pass, and the case
+       ``floorplan_ungated_scan_out`` (enable of chain 0's output gate
+       taken off its net) fails with ``ends at no scan output``.
    * - G4
      - Section 16.3 gives the grade its own start and total utilization
        limits in a section 16.4 that does not exist, and the settings
@@ -853,7 +897,10 @@ G10 of the same table give its findings.
        take them by the grade's period and leave revision A's as they
        are.
      - ``g100-check-floorplan`` with the grade's limits, ``check-floorplan``
-       of revision A at 44.5% and 53%, and the floorplan selftest. Open.
+       of revision A at 44.5% and 53%, and the floorplan selftest. Fixed:
+       section 16.4 gives 45% and 54% from the grade's 44.7% start (run
+       24). The settings select them by the period, and revision A keeps
+       44.5% and 53%.
    * - G5
      - The scan port gates are already in the flow that both grades
        share, and section 16.3 makes the RTL change both grades'. From the
@@ -873,7 +920,9 @@ G10 of the same table give its findings.
        sections named are rewritten in either case.
      - ``make signoff`` on a clean checkout of the new head, with
        ``SIGNOFF PASS`` for ``dtu`` and ``dtu-b``, ``revb-count`` with no
-       cell added or moved, and both idle ratios at most 15%. Open.
+       cell added or moved, and both idle ratios at most 15%. Taken: both
+       revisions are built and signed off again from the changed RTL and
+       flow (runs 24 and 25), and sections 8.2, 11 and 12 are rewritten.
    * - G6
      - Not every register keeps its cycle. ``dw_q`` has no reset, so after
        a sample-domain reset, or a stretch with ``scan_en`` high, the
@@ -890,7 +939,13 @@ G10 of the same table give its findings.
        holds from the first valid slot after reset.
      - The side-by-side simulation, or a bounded proof of the outputs of
        both RTLs, kept as a check with a selftest (for example a
-       ``pipe_busy`` without ``rd_valid`` must fail). Open.
+       ``pipe_busy`` without ``rd_valid`` must fail). The claim is
+       restated in section 16.3. The side-by-side simulation was run once,
+       for this review, and is not kept as a check; the released bench
+       passes on the changed RTL at both periods. An attempt to prove the
+       changed netlist against the old RTL by equivalence ended without
+       an answer (no relation between the registers found), so no proof
+       of the old and new RTL stands. Open as a weakness.
    * - G7
      - With the gates ``scan_out`` is 0 whenever ``scan_en`` is low, so a
        tester sees the first bit of an unload only after it has raised
@@ -903,7 +958,10 @@ G10 of the same table give its findings.
        ``scan_en`` is high, and the test coverage lists the 16 faults as
        untestable.
      - ``scan-enable``, whose report then holds the path from ``scan_en``
-       to ``scan_out``, and the interface text. Open.
+       to ``scan_out``, and the interface text. Interface section 1, the
+       specification's section 12 and the integration notes say so. The
+       16 faults are listed in section 12, and no coverage figure is kept
+       for them.
    * - G8
      - Section 16 numbers its tables from 13, which section 15 already
        uses. The plan, its trial table and the Makefile rest on run 23
@@ -916,7 +974,8 @@ G10 of the same table give its findings.
      - Tables numbered 14 to 16, a record of run 23 with its path
        reports, both runs in the index, and that row of the trial table
        split by path.
-     - The run index and section 16. Open.
+     - The run index and section 16. Fixed: tables 14 to 16, runs 22
+       and 23 recorded and indexed, the trial row split.
    * - G9
      - Input stage and SRAM write port. In the simulation of G6,
        ``in_valid``, ``in_epoch``, ``wr_data``, ``wr_csb`` and every
@@ -927,10 +986,12 @@ G10 of the same table give its findings.
        check of the RTL.
      - none
      - Holds.
-     - The sign-off bench check of both grades. Open.
+     - The sign-off bench check of both grades. Holds: the bench check
+       passed for ``dtu`` and ``dtu-100`` (run 24).
    * - G10
      - Static IR drop with each SRAM at 7.5 mW.
      - none
      - Holds by reasoning: run 21 gave 0.35% (6.4 mV) at 6 mW per SRAM
        and 80 MHz, and 1.25 times that stays far below 3%.
-     - The grade's sign-off run. Open.
+     - The grade's sign-off run. Holds: 0.44% (7.95 mV) at 7.5 mW per
+       SRAM (run 24).
