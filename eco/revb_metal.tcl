@@ -14,6 +14,9 @@ set metal_signals {
     {above     D        u_addr.above_q}
     {guard_hit function u_addr.guard_sticky {valid & (below | above)}
         {valid u_addr.valid_q below u_addr.below_q above u_addr.above_q}}
+    {held_below Q       u_addr.below_q}
+    {held_above Q       u_addr.above_q}
+    {held_valid Q       u_addr.valid_q}
 }
 
 # ---------------------------------------------------------------------------
@@ -77,10 +80,13 @@ for {set bit 0} {$bit < 14} {incr bit} {
 # The registered guard flags join the window flag of the same slot.
 # Revision A's netlist already forms valid_q & (below_q | above_q) for
 # GUARD. Where synthesis formed only its complement, the second form
-# takes that net with the data inputs swapped.
+# takes that net with the data inputs swapped. Where no island may tap
+# that net, the third form builds GUARD from the three registers' outputs.
 lappend metal_pins [list u_addr.a3_invalid D [dict create 0 {
     {{mux2 {A0 old A1 high S guard_hit0}}}
     {{mux2 {A0 high A1 old S guard_hit1}}}
+    {{nor2 {A held_below0 B held_above0}} {inv {A held_valid0}} {nor2 {A @0 B @1}}
+        {mux2 {A0 old A1 high S @2}}}
 }]]
 
 # ---------------------------------------------------------------------------
