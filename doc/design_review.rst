@@ -795,8 +795,12 @@ the grade's signed-off build.
      - ``revb-metal-selftest`` (flag registers swapped): detected.
        Revision B from a copy of run 21's revision A: routed DEF, netlist
        and GDS identical to run 21's, ``revb-count`` 0. On the rebuilt
-       base of run 24 the finder took the complement, an o21ai output,
-       and the stage used the second form.
+       base of run 24 the finder took the complement, the output of an
+       o21ai_0. Tapped by a spare multiplexer 146 um away it gave 1.31 ns
+       of slew, which sign-off's electrical check failed. The stage now
+       taps no cell of the least drive, and ``a3_invalid`` takes a third
+       form that builds GUARD from the three registers' outputs
+       (section 15.4).
    * - G1
      - With the change ``u_in_gate`` hangs from ``clk``, so the clock
        stage moves it into the gate cluster under the ``clk`` pin

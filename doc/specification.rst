@@ -808,8 +808,10 @@ a form is taken only when no island can take one before it. Each island
 builds the selects that its forms name once, and takes each signal from
 a strong repeater through one spare buffer of its own, so that a signal
 net gains one load for each island. A weak driver's net is tapped
-directly and only within 80 um. A cell that the change leaves without
-loads stays in place, with its inputs on their nets, so that those nets
+directly and only within 80 um, and a cell of the least drive (``_0``)
+is never tapped. A spare drives its sink from at most 160 um, since a
+``mux2_2`` at 185 um passed the slew limit (run 24). A cell that the
+change leaves without loads stays in place, with its inputs on their nets, so that those nets
 keep their wiring.
 
 The forms take the guard flags from the nets of their registers' D and Q
@@ -824,7 +826,9 @@ register or port. Of the nets that carry the function or its complement
 it takes the one nearest that data pin, then the true polarity, the
 smaller cone and the name, and it lists the others. A complement is
 taken by a second form of ``a3_invalid`` with the multiplexer's data
-inputs swapped. Where no net fits, the finder stops and names the
+inputs swapped. Where no island may tap the net, a third form builds
+GUARD from the outputs of the three registers with two NOR gates and an
+inverter. Where no net fits, the finder stops and names the
 function and the nets it searched. The stage then checks every cell of
 the evaluated cone, registers included, against revision A's DEF. In the
 signed-off base (run 21) GUARD is the output of the o21a in front of
