@@ -44,9 +44,18 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 20   20_spare_trials     ECO trials      +0.174    0.000     +0.081     \-        0    \-
 21a  21_signoff_metal    sign-off        +0.204    0.000     +0.078     \-        0    300,807
 21b  21_signoff_metal    sign-off        +0.207    0.000     +0.076     \-        0    300,807
+22   22_trial_100        placement       -1.953    -24.699   -0.529     \-        \-   \-
+23   23_routed_trials    route           -2.094    -20.805   +0.022     \-        0    \-
+23a  23_routed_trials    route           -0.662    -1.256    +0.093     \-        0    \-
+23b  23_routed_trials    route           -0.952    -0.952    +0.082     \-        0    \-
+24a  24_signoff_trials   sign-off        +1.244    0.000     +0.087     \-        0    304,367
+24c  24_signoff_trials   sign-off        +0.223    0.000     +0.097     \-        0    306,142
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
 stage (slow corner for setup, fast for hold), not sign-off's, and were
 not signed off; run 20 gives those of its last trial, on revision B. Runs 13a and 13c give sign-off's timing and power checks
-alone (``--only``).
+alone (``--only``). Runs 22 to 23b and 24c are the 10 ns grade
+``dtu-100``, whose slacks are at 10 ns; runs 22 to 23b give the flow's
+own figures. Runs 24a and 24c are trial sign-offs of revision A and the
+grade that passed every check but ``record``.
