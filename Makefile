@@ -158,7 +158,7 @@ SCAN_DIR      := build/scan
 XCHECK_DIR    := build/xcheck
 CELL_MODELS   := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 SRAM_MODEL    := tb/models/$(SRAM).v
-SCAN_FAULTS   := scan_swapped_scd scan_gate_enable_low
+SCAN_FAULTS   := scan_swapped_scd scan_gate_enable_low scan_port_gate_tied
 XCHECK_FAULTS := xcheck_state_reset
 
 .PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest

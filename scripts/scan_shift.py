@@ -260,13 +260,21 @@ class Tracer:
         return self.clock_roots[net]
 
     def through_port_gate(self, source, pin):
-        # A scan port gate passes the chain while scan_en is high
-        if source == "port" or source.base != "and2":
+        # A scan port gate passes the chain while scan_en is high. Timing
+        # repair may remap its AND into a NAND and an inverter.
+        if source == "port" or source.base not in ("and2", "nand2"):
             return (source, pin), False
-        (enable, enable_pin), enable_inverted = self.through_buffers(source.pins["B"])
-        if enable != "port" or enable_pin != "scan_en" or enable_inverted:
+        enables = []
+        for gate_pin in ("A", "B"):
+            (enable, enable_pin), enable_inverted = self.through_buffers(source.pins[gate_pin])
+            if enable == "port" and enable_pin == "scan_en" and not enable_inverted:
+                enables.append(gate_pin)
+        if len(enables) != 1:
             raise TraceError(f"gate {source.name} on a chain is not enabled by scan_en")
-        return self.through_buffers(source.pins["A"])
+        gate_inverts = source.base == "nand2"
+        data_pin = "B" if enables[0] == "A" else "A"
+        (source, pin), inverted = self.through_buffers(source.pins[data_pin])
+        return (source, pin), inverted != gate_inverts
 
     def chain(self, number):
         # Walk back from scan_out[k] through each flop's SCD to scan_in[k]
