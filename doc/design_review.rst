@@ -926,7 +926,9 @@ the grade's signed-off build.
        ``SIGNOFF PASS`` for ``dtu`` and ``dtu-b``, ``revb-count`` with no
        cell added or moved, and both idle ratios at most 15%. Taken: both
        revisions are built and signed off again from the changed RTL and
-       flow (runs 24 and 25), and sections 8.2, 11 and 12 are rewritten.
+       flow (runs 24 and 25, ``SIGNOFF PASS`` for ``dtu`` and ``dtu-b``,
+       ``revb-count`` 0, idle ratios 14.1% and 14.0%), and sections 8.2,
+       11 and 12 are rewritten.
    * - G6
      - Not every register keeps its cycle. ``dw_q`` has no reset, so after
        a sample-domain reset, or a stretch with ``scan_en`` high, the

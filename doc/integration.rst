@@ -158,11 +158,11 @@ typical (tt, 25 C, 1.80 V)  ``dtu_typical.lib``       ``dtu_shift_typical.lib``
 fast (ff, -40 C, 1.95 V)    ``dtu_fast.lib``          ``dtu_shift_fast.lib``
 ==========================  ========================  ==========================
 
-The scan port gates hold ``scan_in`` away from the chains and
-``scan_out`` low while ``scan_en`` is 0, which both modes' constraints hold
-by case analysis, so the models' arcs on the scan ports are those that
-the model writer keeps through the gates' held inputs. The two models of
-a corner differ at ``rst_n``, apart from rounding in the last digit. In shift mode ``test_mode`` bypasses the reset
+The functional models have no arcs on the scan ports, since the scan
+port gates hold them constant while ``scan_en`` is 0. The shift models
+have setup and hold arcs on ``scan_in`` and clock-to-output arcs on
+``scan_out`` for each chain's clock (run 25). The two models of a corner
+also differ at ``rst_n``. In shift mode ``test_mode`` bypasses the reset
 synchronizer, so ``rst_n`` reaches the register clears directly and its
 recovery arc to ``clk`` is that of a plain register. In shift mode the
 scan ports are timed against 10 ns of the 40 ns period outside the block

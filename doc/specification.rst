@@ -991,3 +991,16 @@ against 44.1% for revision A. With the same eight points of repair and
 0.7 points of spares the grade's limits are 45% at the start and 54% in
 total. Every region keeps the limit of 58%, the area around ``dtu_addr``
 50%, and every 60 um window 85%.
+
+16.5 Result
+-----------
+
+The grade passes the whole sign-off command on the build of run 25, with
+setup +0.223 ns and hold +0.097 ns at 10 ns, shift +2.092 ns, static IR
+drop 0.44% with each SRAM at 7.5 mW, an idle ratio of 14.4% and 21,721
+synthesized cells with 430 spares. Its worst setup path runs from
+``smp_valid`` to the time base's epoch counter and its worst path between
+registers from the FIR to the rotator's sine register (+0.373 ns). Revisions
+A and B, rebuilt from the changed RTL, pass at 12.5 ns with setup
++1.244 ns and +1.247 ns. The run record gives each group's worst path, the
+clock tree and the utilization by region.

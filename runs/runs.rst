@@ -50,6 +50,9 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 23b  23_routed_trials    route           -0.952    -0.952    +0.082     \-        0    \-
 24a  24_signoff_trials   sign-off        +1.244    0.000     +0.087     \-        0    304,367
 24c  24_signoff_trials   sign-off        +0.223    0.000     +0.097     \-        0    306,142
+25a  25_signoff_three    sign-off        +1.244    0.000     +0.087     \-        0    304,367
+25b  25_signoff_three    sign-off        +1.247    0.000     +0.085     \-        0    304,367
+25c  25_signoff_three    sign-off        +0.223    0.000     +0.097     \-        0    306,142
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
@@ -58,4 +61,5 @@ not signed off; run 20 gives those of its last trial, on revision B. Runs 13a an
 alone (``--only``). Runs 22 to 23b and 24c are the 10 ns grade
 ``dtu-100``, whose slacks are at 10 ns; runs 22 to 23b give the flow's
 own figures. Runs 24a and 24c are trial sign-offs of revision A and the
-grade that passed every check but ``record``.
+grade that passed every check but ``record``. Run 25 is the release
+build of the three levels, 25c the grade.
