@@ -9,7 +9,8 @@ set sources   [lrange $argv 2 end]
 set pdk_root  [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set hd_dir    $pdk_root/sky130A/libs.ref/sky130_fd_sc_hd
 set sram_dir  $pdk_root/sky130A/libs.ref/sky130_sram_macros
-set sram      sky130_sram_1kbyte_1rw1r_8x1024_8
+set sram      [expr {[info exists ::env(SYNTH_SRAM)] ? $::env(SYNTH_SRAM) : "sky130_sram_1kbyte_1rw1r_8x1024_8"}]
+set defines   [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 set threads   [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 set effort    [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
 
@@ -60,7 +61,11 @@ set_design_rules -same_polarity
 # Design
 # ---------------------------------------------------------------------------
 
-read_rtl -top dtu -ignore_assertions {*}$sources
+set define_options {}
+foreach name $defines {
+    lappend define_options -define $name
+}
+read_rtl -top dtu -ignore_assertions {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # The SDC's derates reach the reports but not the build, so paths between

@@ -8,7 +8,11 @@
 
 SYNTH_THREADS  ?= 8
 SYNTH_EFFORT   ?= medium
-SYNTHESIZE      = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
+# SRAM macro of the delay buffer, and macro definitions of the RTL
+SYNTH_SRAM     ?= sky130_sram_1kbyte_1rw1r_8x1024_8
+SYNTH_DEFINES  ?=
+SYNTHESIZE      = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAM=$(SYNTH_SRAM) \
+                  SYNTH_DEFINES="$(SYNTH_DEFINES)" gatesyn tools/synth.tcl
 SYNTH_SUMMARY   = grep -h 'FLOW-04[0-2]'
 SYNTH_INPUTS    = tools/synth.tcl tools/tools.mk
 
@@ -17,7 +21,8 @@ SYNTH_INPUTS    = tools/synth.tcl tools/tools.mk
 # ---------------------------------------------------------------------------
 
 EQUIV_THREADS  ?= 4
-PROVE           = EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck/prove.sh
+PROVE           = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_SRAM=$(SYNTH_SRAM) EQUIV_DEFINES="$(SYNTH_DEFINES)" \
+                  tools/eqcheck/prove.sh
 PROVE_SUMMARY   = grep -h 'Verdict'
 PROVE_INPUTS    = tools/eqcheck/job.yaml tools/eqcheck/prove.sh
 
