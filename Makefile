@@ -16,6 +16,11 @@ CLK_PERIOD   ?= 12.5
 export DTU_CLK_PERIOD := $(CLK_PERIOD)
 
 SRAM         := sky130_sram_1kbyte_1rw1r_8x1024_8
+# Delay buffer of the level, read by the layout settings, and the settings
+# file that it adds (dtu-2k)
+BUFFER       ?= 1k
+export DTU_BUFFER := $(BUFFER)
+LEVEL_SETTINGS ?=
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 SYNTH_DIR    := build/synth
@@ -91,7 +96,7 @@ equiv: equiv-synth $(if $(wildcard $(PLACED_NETLIST)),equiv-place)
 # ---------------------------------------------------------------------------
 
 $(eval $(call stamp_rule,sram-lib,$(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib scripts/relax_lib.py,relax_lib))
-$(eval $(call stamp_rule,sram-lef,$(SRAM_DIR)/lef/$(SRAM).lef flow/macro_views.tcl flow/settings.tcl,macro_views))
+$(eval $(call stamp_rule,sram-lef,$(SRAM_DIR)/lef/$(SRAM).lef flow/macro_views.tcl flow/settings.tcl $(LEVEL_SETTINGS),macro_views))
 
 # The kit has a typical view only, which each corner reads as a copy of
 # its own. The LEF step writes these copies as well, so they come last.
@@ -109,7 +114,7 @@ views: $(SRAM_LIBS) $(SRAM_LEF)
 
 # Each stage runs flow/NAME.tcl, which reads the database of the stage
 # before it and writes $(FLOW_DIR)/NN_NAME.odb.
-FLOW_SHARED  := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) $(SRAM_LIBS) $(SRAM_LEF)
+FLOW_SHARED  := flow/settings.tcl $(LEVEL_SETTINGS) flow/common.tcl $(CONSTRAINTS) $(SRAM_LIBS) $(SRAM_LEF)
 
 stage_name    = $(word 2,$(subst _, ,$(1)))
 
@@ -209,7 +214,7 @@ SELFTEST_DIR   := $(FLOW_DIR)/selftest
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.sed)
 
-.PHONY: timing picture check-floorplan check-floorplan-selftest
+.PHONY: timing picture check-floorplan check-floorplan-selftest check-floorplan-routed check-floorplan-routed-selftest
 
 # Each stage writes its DEF beside its database
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
@@ -290,6 +295,29 @@ check-floorplan-selftest: $(FLOW_DIR)/03_place.odb
 	    done || exit 1; \
 	    echo "$$name: detected"; \
 	done
+
+# The routed DEF is read as it stands and never rebuilt from here. Beyond
+# placement's checks, the routed block's wires and vias must keep to the
+# signal layers, antenna diodes may stand in strips and channels, scan
+# chains may pass port gates that timing repair remapped into a NAND and an
+# inverter, and utilization is reported against the placement limits
+# without being held to them.
+ROUTED_DEF := $(FLOW_DIR)/final.def
+
+check-floorplan-routed:
+	@test -f $(ROUTED_DEF) || { echo "$(ROUTED_DEF): no routed DEF"; exit 1; }
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) $(ROUTED_DEF)
+
+# The case moves the first met4 wire of the signal nets onto met5
+check-floorplan-routed-selftest:
+	@test -f $(ROUTED_DEF) || { echo "$(ROUTED_DEF): no routed DEF"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)
+	@sed '0,/^ *NEW met4 (/s//      NEW met5 (/' $(ROUTED_DEF) > $(SELFTEST_DIR)/routed_wire_on_met5.def
+	@if $(CHECK_FLOORPLAN) $(SELFTEST_DIR)/routed_wire_on_met5.def > $(SELFTEST_DIR)/routed_wire_on_met5.log; then \
+	    echo "routed_wire_on_met5: not detected"; exit 1; fi
+	@grep -qF -- "FAIL  1 signal nets outside met1-met4" $(SELFTEST_DIR)/routed_wire_on_met5.log || \
+	    { echo "routed_wire_on_met5: no line 'FAIL  1 signal nets outside met1-met4'"; exit 1; }
+	@echo "routed_wire_on_met5: detected"
 
 # ---------------------------------------------------------------------------
 # Local density
@@ -835,3 +863,58 @@ idle-ratio-g100:
 
 own-checks-g100: idle-ratio-g100
 	$(MAKE) -k own-checks-grade $(G100_VARS)
+
+# ---------------------------------------------------------------------------
+# Released netlists
+# ---------------------------------------------------------------------------
+
+# The released levels' synthesized netlists must stay equal, byte for byte,
+# to those of release 3.0, whose hashes signoff/release_3.0.sha256 holds.
+# The file was written by release-netlists-record from the release build.
+RELEASE_HASHES   := signoff/release_3.0.sha256
+RELEASE_NETLISTS ?= $(NETLIST) $(REVB_NETLIST) $(G100_DIR)/synth/$(TOP).v
+
+.PHONY: release-netlists release-netlists-record release-netlists-selftest
+
+release-netlists: $(filter-out $(G100_DIR)/%,$(RELEASE_NETLISTS))
+	$(if $(filter $(G100_DIR)/%,$(RELEASE_NETLISTS)),$(MAKE) g100-synth)
+	@for netlist in $(RELEASE_NETLISTS); do \
+	    grep -q " $$netlist\$$" $(RELEASE_HASHES) || { echo "release netlists: no hash for $$netlist"; exit 1; }; \
+	    grep " $$netlist\$$" $(RELEASE_HASHES) | sha256sum -c --strict || exit 1; done
+
+release-netlists-record:
+	@{ echo "# Synthesized netlists of release 3.0, written by make release-netlists-record"; \
+	   sha256sum $(RELEASE_NETLISTS); } > $(RELEASE_HASHES)
+
+# A netlist with one cell changed must fail the comparison
+release-netlists-selftest: $(NETLIST)
+	@mkdir -p $(SELFTEST_DIR)
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nand2_2 /' $(NETLIST) > $(SELFTEST_DIR)/netlist_changed.v
+	@if grep " $(NETLIST)\$$" $(RELEASE_HASHES) | sed 's| $(NETLIST)$$| $(SELFTEST_DIR)/netlist_changed.v|' \
+	        | sha256sum -c --strict > /dev/null 2>&1; then \
+	    echo "release netlists: changed netlist not detected"; exit 1; \
+	else echo "release netlists: changed netlist detected"; fi
+
+# ---------------------------------------------------------------------------
+# Derivative dtu-2k
+# ---------------------------------------------------------------------------
+
+# Revision B's function with the delay buffer on four 2 KB SRAMs: revision
+# B's patched sources, the two bank files and the DTU_SRAM_2K definition
+# that designs/dtu_2k.json lists, in folders of their own. d2k-TARGET runs
+# any target above for the derivative, for example d2k-place.
+D2K_DIR     := build/d2k
+D2K_DESIGN  := designs/dtu_2k.json
+SRAM_2K     := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_2K_MODEL := tb/models/$(SRAM_2K).v
+D2K_RTL     := $(shell python3 -c 'import json; print(*json.load(open("$(D2K_DESIGN)"))["files"])')
+D2K_DEFINES := $(shell python3 -c 'import json; print(*json.load(open("$(D2K_DESIGN)"))["defines"])')
+D2K_VARS    := RTL="$(D2K_RTL)" SRAM=$(SRAM_2K) SYNTH_SRAM=$(SRAM_2K) SYNTH_DEFINES="$(D2K_DEFINES)" \
+               BUFFER=2k LEVEL_SETTINGS=flow/settings_2k.tcl SIGNOFF_NAME=dtu-2k \
+               SYNTH_DIR=$(D2K_DIR)/synth EQUIV_DIR=$(D2K_DIR)/equiv FLOW_DIR=$(D2K_DIR)/flow \
+               STAMP_DIR=$(D2K_DIR)/stamps HANDOFF_DIR=$(D2K_DIR)/views SCAN_DIR=$(D2K_DIR)/scan \
+               XCHECK_DIR=$(D2K_DIR)/xcheck
+
+d2k-%: revb-src
+	$(MAKE) $* $(D2K_VARS)
+

@@ -28,7 +28,7 @@ set_timing_derate -late  -net_delay  $cell_late
 
 # The SRAM comes with a typical view only, so its own delays get twice the
 # cells' margin at every corner.
-set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early -cell_delay $sram_early $sram_cells
 set_timing_derate -late  -cell_delay $sram_late  $sram_cells
 

@@ -1004,3 +1004,118 @@ registers from the FIR to the rotator's sine register (+0.373 ns). Revisions
 A and B, rebuilt from the changed RTL, pass at 12.5 ns with setup
 +1.244 ns and +1.247 ns. The run record gives each group's worst path, the
 clock tree and the utilization by region.
+
+17 Derivative dtu-2k
+====================
+
+17.1 Requirements
+-----------------
+
+``dtu-2k`` is revision B's function with the delay buffer on four
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x 416.54 um, 32-bit
+words with four byte write masks, one read-write and one read port,
+typical Liberty view only) in place of the eight 1 KB macros. Four of them
+hold the same 32,768 samples (51.2 us) in 1.138 mm^2 of macro area against
+1.626 mm^2, and each clock reads two macro words in place of six. Its
+ports, register map and behaviour are revision B's, cycle for cycle at
+every port, and its ID register reads as revision B's. Latency stays 11
+clocks beyond the programmed delay, with eight samples per clock in and
+out. Table 17 gives the requirements that differ from or add to revision
+A's. Everything not listed is as in sections 2, 9, 10 and 11.
+
+=====================================  ================================================
+Item                                   ``dtu-2k``
+=====================================  ================================================
+function                               revision B's (section 13), from revision B's
+                                       sources with ``DTU_SRAM_2K`` defined
+delay buffer                           four 2 KB SRAMs at full size, 16 samples a word
+clocks, modes, corners, OCV,           revision A's: ``clk`` 12.5 ns, ``hclk`` 20 ns
+uncertainty, port budgets              asynchronous, ``func`` and ``shift`` (25 MHz),
+                                       10% OCV on the SRAMs, 5.0 ns on ``smp_*``, 5.6 ns
+                                       on ``out_*``, 10 ns each way on AHB-Lite
+die                                    at most 2,000,000 um^2, a rectangle between
+                                       1.5:1 and 2:1
+pins                                   samples on the west edge, output on the east,
+                                       AHB-Lite, clocks, reset and scan on the north;
+                                       signals on met1 to met4, met5 for the chip's
+                                       straps
+static IR drop                         3% per rail, each 2 KB SRAM at 9 mW
+idle standard-cell power               at most 15% of full load
+cells                                  at most 42,000
+spare cells                            by the rule of section 15, with the ID revision
+                                       field on tie cells; no setup reserve
+=====================================  ================================================
+
+The SRAM power of 9 mW is the 1 KB macro's 6 mW scaled by the views' read
+energy, 13.8 against 9.4 pJ.
+
+17.2 Organization of the delay buffer
+-------------------------------------
+
+Slot ``m`` (one clock's 16-bit input word) is stored in half ``m[0]`` of
+macro word ``q = (m >> 1) mod 2048``. Word ``q`` lies in bank ``q mod 4 =
+m[2:1]`` at row ``q >> 2 = m[11:3]``. The even slot of a word takes bytes 0
+and 1 (``din0[15:0]``), the odd slot bytes 2 and 3. Table 18 gives the
+port 0 access of each slot. Only slots with ``smp_valid`` high are
+written, one bank per slot, and the other three banks keep ``csb0`` high.
+
+=================  ==================================================
+Port 0 pin         Value at E2 of slot ``m``
+=================  ==================================================
+``csb0``           low in bank ``m[2:1]`` only
+``web0``           0
+``addr0``          ``m[11:3]``
+``wmask0``         ``0011`` for an even ``m``, ``1100`` for an odd one
+``din0``           the slot's word in both halves
+=================  ==================================================
+
+The window of slot ``m`` is the three slots ``W``, ``W+1`` and ``W+2`` with
+``W = m - Dw`` (section 6.2). They lie in the two words ``q0 = W >> 1`` and
+``q0 + 1``, which stand in adjacent banks, so each clock reads exactly two
+macro words. With ``o = W[2:1]`` bank ``b`` reads row
+
+    ``((W >> 1) + 3 - b) >> 2 = (W + 6 - 2b) >> 3``
+
+when ``b = o`` or ``b = (o + 1) mod 4``, and the other two banks keep
+``csb1`` high. As in section 6.2 the slot index is registered at E2 with
+``6 - 2b`` already added, so each row costs one subtraction of ``Dw``.
+Only the two banks that were read load their capture register at E4. The
+align unit forms the 64 bits of words ``q0`` and ``q0 + 1`` and takes the
+48-bit window from their first slot when ``W[0]`` is 0 and from their
+second when it is 1. Rows, banks and rotation take ``W[2:0]`` in place of
+``W[1:0]``.
+
+No read meets a row in its write. At E3 of slot ``m`` the word being
+written holds slot ``m + 1``. The newest word read holds slot ``W + 2 =
+m - Dw + 2``, at most ``m - 10`` since revision B holds ``Dw`` at 12 or
+more, so it lies at least four words below word ``(m + 1) >> 1``. The
+oldest word read holds slot ``W``, at least ``m - 4,086``, while the word
+being written last held slot ``m + 1 - 4,096 = m - 4,095``, which lies at
+least four words further back. The write and the two reads therefore
+never address the same word of a bank in one clock. A word's other half is
+written one clock before or after its first half, and is never read
+within that span either.
+
+Integer delay to bank address stays one cycle, from the ``Dw`` register
+through the subtraction and the row select to ``addr1`` of all four
+SRAMs, and one-sample steps stay sample exact, since the window and the
+lane offsets are those of section 6.2.
+
+17.3 Implementation
+-------------------
+
+The derivative is built from revision B's sources (``eco/rtl.patch`` on
+the released RTL) with ``DTU_SRAM_2K`` defined and two more files,
+``dtu_sram_2k`` (the macro wrapper) and ``dtu_bank_2k`` (one macro and its
+32-bit capture register). The definition changes the write select and
+byte masks of ``dtu_write``, the rows, selects and rotation width of
+``dtu_addr``, the window select of ``dtu_align`` and the bank array of the
+top level. Without it the preprocessed sources of the released levels are
+unchanged, and their synthesized netlists equal those of release 3.0 byte
+for byte (``make release-netlists``, against the hashes in
+``signoff/release_3.0.sha256``). ``make d2k-TARGET`` runs any target of
+the flow for the derivative in its own folders.
+
+Synthesis gives 20,873 cells with 4,259 registers (run 26), 66 registers
+more than revision B: 64 capture flops and a third rotation bit at E3 and
+E4.

@@ -152,7 +152,8 @@ lappend derivation \
     [format "%-30s %10.2f um" "central channel, snapped" $channel_final] \
     [format "%-30s %10.2f um   = (free - columns x channel) / height" "east region, snapped" [expr {$core_x1 - $columns_end}]] \
     [format "%-30s %10.0f um2" "area that takes cells" $free_final] \
-    [format "%-30s %10.1f %%" "expected utilization" [expr {100.0 * ($cell_area + $row_end_total) / $free_final + 100.0 * $tap_share}]]
+    [format "%-30s %10.1f %%" "expected utilization" [expr {100.0 * ($cell_area + $row_end_total) / $free_final + 100.0 * $tap_share}]] \
+    [format "%-30s %10.0f um2, %.2f x %.2f um, aspect %.2f" "die" [expr {$die_x1 * $die_y1}] $die_x1 $die_y1 [expr {$die_x1 / $die_y1}]]
 
 set report [open $report_dir/floorplan.rpt w]
 puts $report "Outline of $design"
@@ -171,16 +172,30 @@ make_tracks
 # Macros
 # ---------------------------------------------------------------------------
 
+# A bank pair fills a column, and a bank of one macro takes the column and
+# row that macro_slot gives it
+proc macro_place {name} {
+    global macro_bank_regexp macro_row_regexp macro_slot
+    if {![regexp $macro_bank_regexp $name -> bank]} {
+        error "cannot tell the bank of $name"
+    }
+    if {$macro_row_regexp ne {} && [regexp $macro_row_regexp $name -> row]} {
+        return [list $bank $row $bank]
+    }
+    if {[info exists macro_slot($bank)]} {
+        return [list $bank {*}$macro_slot($bank)]
+    }
+    error "cannot tell the row of $name"
+}
+
 foreach inst $macros {
     set name [$inst getName]
-    if {![regexp $macro_bank_regexp $name -> bank] || ![regexp $macro_row_regexp $name -> row]} {
-        error "cannot tell bank and row of $name"
-    }
-    set x [lindex $column_x $bank]
+    lassign [macro_place $name] bank row column
+    set x [lindex $column_x $column]
     set y [expr {$row eq "south" ? $south_y : $north_y}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $macro_orient($row,$bank) -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $macro_orient($row,$column) -exact
     $inst setPlacementStatus FIRM
-    puts [format "macro %-45s %-5s column %d  (%.3f, %.3f) %s" $name $row $bank $x $y $macro_orient($row,$bank)]
+    puts [format "macro %-45s %-5s column %d  (%.3f, %.3f) %s" $name $row $column $x $y $macro_orient($row,$column)]
 }
 
 # ---------------------------------------------------------------------------
@@ -216,7 +231,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $endc
 set pin_range(sample) [format "%.2f-%.2f" $south_top $north_y]
 set pin_range(output) *
 set pin_range(ahb)    [format "%.2f-%.2f" $columns_end $core_x1]
-set pin_range(centre) [format "%.2f-%.2f" [expr {[lindex $column_x 1] + $macro_width}] [lindex $column_x 2]]
+set pin_range(centre) [format "%.2f-%.2f" [expr {[lindex $column_x $centre_column] + $macro_width}] \
+    [lindex $column_x [expr {$centre_column + 1}]]]
 
 foreach group {sample output ahb centre} {
     set names {}
@@ -252,15 +268,23 @@ proc add_region {name members x0 x1 y_middle} {
 
 set channel_middle [expr {($south_top + $north_y) / 2.0}]
 
-# Capture registers under the dout1 pins of their column
-for {set bank 0} {$bank < $column_count} {incr bank} {
+# Capture registers under the dout1 pins of their bank. A bank of one
+# macro keeps to its row's half of the channel.
+set banks {}
+foreach inst $macros {
+    lappend banks [lindex [macro_place [$inst getName]] 0]
+}
+foreach bank [lsort -integer -unique $banks] {
     set members {}
     foreach inst [insts_matching [format $capture_regexp $bank]] {
         if {![[$inst getMaster] isBlock]} { lappend members $inst }
     }
     set pin_x {}
+    set rows {}
     foreach inst $macros {
-        if {![regexp $macro_bank_regexp [$inst getName] -> macro_bank] || $macro_bank != $bank} continue
+        lassign [macro_place [$inst getName]] macro_bank row
+        if {$macro_bank != $bank} continue
+        lappend rows $row
         foreach iterm [$inst getITerms] {
             if {[string match dout1* [[$iterm getMTerm] getName]]} {
                 set box [$iterm getBBox]
@@ -269,14 +293,18 @@ for {set bank 0} {$bank < $column_count} {incr bank} {
         }
     }
     set pin_x [lsort -real $pin_x]
-    add_region capture_$bank $members [lindex $pin_x 0] [lindex $pin_x end] $channel_middle
+    set y_middle $channel_middle
+    if {[llength $rows] == 1} {
+        set y_middle [expr {$channel_middle + ($rows eq "south" ? -1 : 1) * $channel_final / 4.0}]
+    }
+    add_region capture_$bank $members [lindex $pin_x 0] [lindex $pin_x end] $y_middle
 }
 
-# Read addressing and the SRAM clock gate over the channel between columns
-# 1 and 2, so that Dw reaches all eight addr1 ports alike
+# Read addressing and the SRAM clock gate over the channel between the
+# centre columns, so that Dw reaches every addr1 port alike
 set members {}
 foreach pattern $centre_regexps { lappend members {*}[insts_matching $pattern] }
-set centre_x [expr {([lindex $column_x 1] + $macro_width + [lindex $column_x 2]) / 2.0}]
+set centre_x [expr {([lindex $column_x $centre_column] + $macro_width + [lindex $column_x [expr {$centre_column + 1}]]) / 2.0}]
 add_region centre [lsort -unique $members] \
     [expr {$centre_x - $centre_region_width / 2.0}] [expr {$centre_x + $centre_region_width / 2.0}] $channel_middle
 

@@ -12,6 +12,9 @@
 # stages only: the sign-off constraints stay as they are
 proc read_reserve {{mode ""}} {
     global sdc
+    if {$sdc(reserve) eq ""} {
+        return
+    }
     if {$mode eq ""} {
         read_sdc $sdc(reserve)
     } else {

@@ -100,6 +100,7 @@ set pin_edge(sample)       left
 set pin_edge(output)       right
 set pin_edge(ahb)          top
 set pin_edge(centre)       top
+set centre_column          1
 
 # Fences: capture registers of each bank pair under its dout1 pins, read
 # addressing and the SRAM clock gate in the middle of the array
@@ -262,3 +263,14 @@ set chain_balance          2
 # a tree for each gate and delay cells to balance them (runs 08 and 10,
 # not kept); 0: one tree a clock around the gates where placement left them
 set clock_gate_cluster     2
+
+# ---------------------------------------------------------------------------
+# Derivative on four 2 KB SRAMs
+# ---------------------------------------------------------------------------
+
+# DTU_BUFFER = 2k selects the settings of dtu-2k, which differ from the
+# ones above by stage (DTU specification, section 17)
+if {[info exists ::env(DTU_BUFFER)] && $::env(DTU_BUFFER) eq "2k"} {
+    source [file join [file dirname [info script]] settings_2k.tcl]
+}
+

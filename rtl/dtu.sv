@@ -243,6 +243,9 @@ module dtu
   logic [SLOT_BITS-1:0] wr_ptr;
   logic [BANKS-1:0]     wr_csb;
   logic [ROW_BITS-1:0]  wr_row;
+`ifdef DTU_SRAM_2K
+  logic [3:0]           wr_mask;
+`endif
   logic [WORD_BITS-1:0] wr_data;
   logic [SLOT_BITS-1:0] win_base;
   logic                 win_invalid;
@@ -260,6 +263,9 @@ module dtu
     .wr_ptr      (wr_ptr),
     .wr_csb      (wr_csb),
     .wr_row      (wr_row),
+`ifdef DTU_SRAM_2K
+    .wr_mask     (wr_mask),
+`endif
     .wr_data     (wr_data),
     .win_base    (win_base),
     .win_invalid (win_invalid)
@@ -270,7 +276,7 @@ module dtu
   logic                      a3_valid;
   logic                      a3_epoch;
   logic                      a3_invalid;
-  logic [1:0]                a3_rot;
+  logic [ROT_BITS-1:0]       a3_rot;
 
   dtu_addr u_addr (
     .clk          (clk),
@@ -311,8 +317,30 @@ module dtu
     .gclk    (sram_clk)
   );
 
-  logic [BANKS*WORD_BITS-1:0] cap_data;
+  logic [BANKS*BANK_BITS-1:0] cap_data;
 
+`ifdef DTU_SRAM_2K
+  // Only the two banks that were read capture their data
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic cap_en;
+
+    assign cap_en = a3_valid & ((a3_rot[2:1] == 2'(b)) | (a3_rot[2:1] + 2'd1 == 2'(b)));
+
+    dtu_bank_2k u_bank (
+      .clk      (pipe_clk),
+      .sram_clk (sram_clk),
+      .scan_en  (scan_en),
+      .wr_csb   (wr_csb[b]),
+      .wr_mask  (wr_mask),
+      .wr_row   (wr_row),
+      .wr_data  (wr_data),
+      .rd_csb   (rd_csb[b]),
+      .rd_row   (rd_row[b*ROW_BITS +: ROW_BITS]),
+      .cap_en   (cap_en),
+      .cap_data (cap_data[b*BANK_BITS +: BANK_BITS])
+    );
+  end
+`else
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     dtu_bank u_bank (
       .clk      (pipe_clk),
@@ -327,6 +355,7 @@ module dtu
       .cap_data (cap_data[b*WORD_BITS +: WORD_BITS])
     );
   end
+`endif
 
   // ------------------------------------------------------------------------
   // Align, interpolate, rotate, output

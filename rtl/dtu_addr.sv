@@ -26,11 +26,16 @@ module dtu_addr
   output logic                      a3_valid,
   output logic                      a3_epoch,
   output logic                      a3_invalid,
-  output logic [1:0]                a3_rot
+  output logic [ROT_BITS-1:0]       a3_rot
 );
 
+`ifdef DTU_SRAM_2K
+  // Row arithmetic keeps the row bits, the two bank bits and the half bit
+  localparam int ROW_SPAN = ROW_BITS + 3;
+`else
   // Row arithmetic keeps the row bits and the two bank bits below them
   localparam int ROW_SPAN = ROW_BITS + 2;
+`endif
 
   // -------------------------------------------------------------------------
   // Stage 2 registers (E2)
@@ -84,12 +89,18 @@ module dtu_addr
     end
   end
 
+  // With 2 KB SRAMs bank b reads row ((W >> 1) + 3 - b) >> 2, which is
+  // (W + 6 - 2b) >> 3, so the base is registered with 6 - 2b added
   for (genvar b = 0; b < BANKS; b++) begin : g_row_base
     always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         row_base_q[b] <= '0;
       end else begin
+`ifdef DTU_SRAM_2K
+        row_base_q[b] <= wr_ptr[ROW_SPAN-1:0] + ROW_SPAN'(2 * (BANKS - 1 - b));
+`else
         row_base_q[b] <= wr_ptr[ROW_SPAN-1:0] + ROW_SPAN'(BANKS - 1 - b);
+`endif
       end
     end
   end
@@ -98,15 +109,26 @@ module dtu_addr
   // Window base and bank rows (E2 to E3)
   // -------------------------------------------------------------------------
 
-  logic [1:0] rotation;
+  logic [ROT_BITS-1:0] rotation;
 
   assign win_base = slot_q - SLOT_BITS'(dw_q);
-  assign rotation = win_base[1:0];
+  assign rotation = win_base[ROT_BITS-1:0];
 
+`ifdef DTU_SRAM_2K
+  // Words W >> 1 and (W >> 1) + 1 hold the window, in banks o and o + 1
+  // with o = W[2:1]; the other two banks are not read
+  for (genvar b = 0; b < BANKS; b++) begin : g_row
+    assign rd_row[b*ROW_BITS +: ROW_BITS] = ROW_BITS'((row_base_q[b] - dw_q[ROW_SPAN-1:0]) >> 3);
+    assign rd_csb[b]                      = test_mode | ~valid_q
+                                            | (rotation[2:1] + 2'd2 == 2'(b))
+                                            | (rotation[2:1] + 2'd3 == 2'(b));
+  end
+`else
   for (genvar b = 0; b < BANKS; b++) begin : g_row
     assign rd_row[b*ROW_BITS +: ROW_BITS] = ROW_BITS'((row_base_q[b] - dw_q[ROW_SPAN-1:0]) >> 2);
     assign rd_csb[b]                      = test_mode | ~valid_q | (rotation + 2'd3 == 2'(b));
   end
+`endif
 
   assign rd_valid = valid_q;
 

@@ -9,8 +9,8 @@ module dtu_align
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic [11:3]                pipe_valid,
-  input  logic [BANKS*WORD_BITS-1:0] cap_data,
-  input  logic [1:0]                 rot,
+  input  logic [BANKS*BANK_BITS-1:0] cap_data,
+  input  logic [ROT_BITS-1:0]        rot,
   input  logic [LANES*OFF_BITS-1:0]  lane_off,
   input  logic [LANES*FRAC_BITS-1:0] lane_frac,
   output logic [LANES*WORD_BITS-1:0] lane_win,
@@ -25,7 +25,7 @@ module dtu_align
   // -------------------------------------------------------------------------
 
   logic                       stage4_clk;
-  logic [1:0]                 rot_q;
+  logic [ROT_BITS-1:0]        rot_q;
   logic [LANES*OFF_BITS-1:0]  off_q;
   logic [LANES*FRAC_BITS-1:0] frac_q;
 
@@ -46,16 +46,31 @@ module dtu_align
   // Window and lane select
   // -------------------------------------------------------------------------
 
-  // Window word k comes from bank pair (rot + k) mod 4
   logic [WINDOW_BITS-1:0]     window;
   logic [LANES*WORD_BITS-1:0] lane_next;
 
+`ifdef DTU_SRAM_2K
+  // Words k = 0, 1 come from banks (rot[2:1] + k) mod 4, and the window
+  // starts at their odd slot when rot[0] is set
+  logic [2*BANK_BITS-1:0] pair;
+
+  for (genvar k = 0; k < 2; k++) begin : g_word
+    logic [1:0] bank;
+
+    assign bank                             = rot_q[2:1] + 2'(k);
+    assign pair[k*BANK_BITS +: BANK_BITS]   = cap_data[bank*BANK_BITS +: BANK_BITS];
+  end
+
+  assign window = rot_q[0] ? pair[WORD_BITS +: WINDOW_BITS] : pair[WINDOW_BITS-1:0];
+`else
+  // Window word k comes from bank pair (rot + k) mod 4
   for (genvar k = 0; k < 3; k++) begin : g_window
     logic [1:0] bank;
 
     assign bank                             = rot_q + 2'(k);
     assign window[k*WORD_BITS +: WORD_BITS] = cap_data[bank*WORD_BITS +: WORD_BITS];
   end
+`endif
 
   // Lane l takes window samples off to off + 7
   for (genvar l = 0; l < LANES; l++) begin : g_lane

@@ -12,8 +12,19 @@ package dtu_pkg;
   localparam int WORD_BITS  = 16;
   localparam int OUT_BITS   = 64;
   localparam int SLOT_BITS  = 16;
-  localparam int ROW_BITS   = 10;
   localparam int BANKS      = 4;
+
+  // Delay buffer: eight 1 KB SRAMs as four bank pairs of 16-bit words, or
+  // four 2 KB SRAMs of 32-bit words (DTU specification, section 17)
+`ifdef DTU_SRAM_2K
+  localparam int ROW_BITS   = 9;
+  localparam int BANK_BITS  = 32;
+  localparam int ROT_BITS   = 3;
+`else
+  localparam int ROW_BITS   = 10;
+  localparam int BANK_BITS  = 16;
+  localparam int ROT_BITS   = 2;
+`endif
 
   // Model term widths: visible and kept
   localparam int TERM_BITS  = 48;

@@ -17,6 +17,9 @@ module dtu_write
   output logic [SLOT_BITS-1:0] wr_ptr,
   output logic [BANKS-1:0]     wr_csb,
   output logic [ROW_BITS-1:0]  wr_row,
+`ifdef DTU_SRAM_2K
+  output logic [3:0]           wr_mask,
+`endif
   output logic [WORD_BITS-1:0] wr_data,
   input  logic [SLOT_BITS-1:0] win_base,
   output logic                 win_invalid
@@ -91,11 +94,21 @@ module dtu_write
   // SRAM port 0
   // ------------------------------------------------------------------------
 
+`ifdef DTU_SRAM_2K
+  // Slot m fills half m[0] of word m >> 1, which lies in bank m[2:1]
+  for (genvar b = 0; b < BANKS; b++) begin : g_select
+    assign wr_csb[b] = test_mode | ~(in_valid & (wr_ptr[2:1] == 2'(b)));
+  end
+
+  assign wr_row  = wr_ptr[ROW_BITS+2:3];
+  assign wr_mask = wr_ptr[0] ? 4'b1100 : 4'b0011;
+`else
   for (genvar b = 0; b < BANKS; b++) begin : g_select
     assign wr_csb[b] = test_mode | ~(in_valid & (wr_ptr[1:0] == 2'(b)));
   end
 
   assign wr_row = wr_ptr[ROW_BITS+1:2];
+`endif
 
   // ------------------------------------------------------------------------
   // Invalid stretch list (E2)

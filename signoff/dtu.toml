@@ -2,7 +2,7 @@
 # dtu.toml: sign-off configuration of the revision A layout
 # ===========================================================================
 
-include = ["signoff/dtu.limits.toml", "signoff/dtu_setup.toml", "signoff/dtu_block.toml"]
+include = ["signoff/dtu.limits.toml", "signoff/dtu_setup.toml", "signoff/dtu_block.toml", "signoff/dtu_base_power.toml"]
 
 # Full load: the steady part of the workload run
 [power]

@@ -5,7 +5,7 @@
 # The same layout and settings, with the power taken over the idle stretch
 # of the idle run (input invalid, model running). Only its power check is
 # meant to be run; scripts/idle_ratio.py compares it with full load.
-include = ["signoff/dtu_100.limits.toml", "signoff/dtu_100_setup.toml", "signoff/dtu_block.toml"]
+include = ["signoff/dtu_100.limits.toml", "signoff/dtu_100_setup.toml", "signoff/dtu_block.toml", "signoff/dtu_base_power.toml"]
 name    = "dtu-100-idle"
 
 [power]

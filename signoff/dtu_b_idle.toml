@@ -6,7 +6,7 @@
 # stretch of the idle run (input invalid, model running). Only its power
 # check is meant to be run; scripts/idle_ratio.py compares it with B's
 # full load.
-include = ["signoff/dtu.limits.toml", "signoff/dtu_b_setup.toml", "signoff/dtu_block.toml"]
+include = ["signoff/dtu.limits.toml", "signoff/dtu_b_setup.toml", "signoff/dtu_block.toml", "signoff/dtu_base_power.toml"]
 name    = "dtu-b-idle"
 
 [power]
