@@ -1119,3 +1119,127 @@ the flow for the derivative in its own folders.
 Synthesis gives 20,873 cells with 4,259 registers (run 26), 66 registers
 more than revision B: 64 capture flops and a third rotation bit at E3 and
 E4.
+
+17.4 Trial
+----------
+
+The derivative was synthesized and placed in a first outline (run 26,
+``make d2k-place d2k-timing``, then ``make d2k-path-report
+PATH_STAGE=03_place``), with scan flops, clock gates, spares, OCV and
+uncertainty in, ideal clocks and placement parasitics. The outline was
+sized from the scan netlist's area by the rule of section 9.1, with the
+columns and rows of section 17.5. Table 19 gives the worst path of each
+group at the slow corner.
+
+================================  ========  =================================================
+Group                             Slack     Worst path
+================================  ========  =================================================
+``clk`` register to register      +0.857    FIR to the rotator's sine register, full adders
+SRAM read data to capture         +4.657    ``dout1[1]`` of bank 0 to its capture register
+bank address                      +1.454    ``u_addr.dw_q[0]`` to ``addr1[8]`` of bank 1
+sample inputs                     +2.292    ``smp_valid`` to the time base
+sample outputs                    +5.141    output register to ``out_data``
+``hclk`` registers and AHB        +3.979    AHB read word to ``hrdata``
+crossings                         +5.720    staging register to the model's next set
+``shift``                         +5.720
+================================  ========  =================================================
+
+The bank address path is the subtraction ``row base - Dw`` as a ripple of
+nine full adders (8.5 ns at the slow corner) and 0.5 ns of wire and
+buffers to the far ``addr1`` pins, 10.57 ns of the 12.02 ns that the cycle
+leaves. Global routing of the placed trial overflowed 65 gcells on met2,
+all in the gcell row along the south macros' top edge, where each macro's
+32 ``dout1`` pins leave it. The base's rule puts that edge 0.8 um into its
+gcell, which leaves the macro's met1 and met2 obstruction 0.18 um inside
+it, so the gcell keeps no vertical capacity. With the edge 0.4 um into the
+gcell the obstruction ends below the gcell line, and global routing
+finished with no overflow (33% of the tracks used, met2 the fullest at
+43%). Hold (-0.517 ns with ideal clocks) is left to the stages after the
+tree.
+
+17.5 Plan
+---------
+
+The outline, macros and regions follow from the trial. Table 20 gives the
+outline's derivation, which the floorplan stage prints.
+
+======================================  ====================================
+Quantity                                Value
+======================================  ====================================
+standard cells, scan netlist            239,017 um^2 (run 26)
+row ends, endcaps and taps              4,023 um^2
+area that takes cells at 44%            573,765 um^2
+blocked columns (macros and channels)   1,466.2 x 913.1 um
+core height at 1.6:1                    1,093.3 um
+core, snapped to rows and sites         1,740.6 x 1,101.6 um
+central channel                         185.5 um
+east region                             274.2 um
+die                                     1,750.8 x 1,112.5 um, 1,947,685 um^2,
+                                        aspect 1.57
+======================================  ====================================
+
+- **Macros.** The four macros stand in two columns and two rows, bank
+  ``b`` in column ``b >> 1``, the even banks in the south row. The south
+  row is placed ``N`` and the north row ``FS``, so both turn their
+  ``dout1`` pins, ``csb1``, ``clk1`` and two ``addr1`` pins to the central
+  channel. Column 1 is mirrored (``FN`` and ``S``), so both columns turn
+  the east-edge ``addr1`` pins to the channel between them, and the
+  write ports' west-edge pins face the west channel (column 0) and the
+  east region (column 1). ``din0``, ``wmask0`` and ``dout0`` lie on the
+  outer edges, over the write strips.
+- **Channels.** A 40 um west channel, one 60 um column channel and 40 um
+  write strips on the north and south edges carry the write path and the
+  ``addr1`` wires, under soft blockages that admit only repeaters. The
+  south macros' top edge lies 0.4 um into its gcell (section 17.4), the
+  north macros' bottom edge 0.4 um below a gcell line.
+- **Pins.** Samples enter on the west edge beside the central channel,
+  and outputs leave anywhere on the east edge. On the north edge the AHB
+  group lies over the east region, and ``clk``, ``rst_n`` and the scan
+  ports over the column channel, so the clock root sits at the centre of
+  the array.
+- **Read side.** ``dtu_addr`` and the SRAM clock gate are fenced in a
+  160 um region centred on the column channel's mouth in the central
+  channel, 30 to 340 um from every ``addr1`` pin group. Each bank's capture
+  register is fenced under that bank's ``dout1`` pins, in the quarter of
+  the central channel next to its row. The align unit and the FIR lanes
+  follow in the central channel, the sine, rotator and output stages in
+  the south of the east region, and the model, lanes, time base, crossings
+  and AHB slave in its north.
+- **Write side.** The input register and the write pointer stand at the
+  west end of the central channel. The write data reach the far column's
+  ``din0`` pins about 1.4 mm away, within the cycle.
+- **Clock.** The clock gates stay in the cluster under the ``clk`` pin
+  (section 8.1). The SRAM clock gate sits in the centre region, so the
+  eight SRAM clock pins lie within 700 um of it.
+- **Spares and reserve.** Spare islands and banks follow section 15. No
+  setup reserve is read, since no late change is known.
+
+Table 21 gives the budgets of the read side at the slow corner.
+
+================================================  ====================================
+Path                                              Budget
+================================================  ====================================
+``Dw`` register to ``addr1`` of all four SRAMs    12.5 - 0.375 - 0.10 = 12.0 ns less the
+                                                  SRAM clock's lead on the ``Dw``
+                                                  register's clock; the subtraction
+                                                  takes about 8.5 ns, the wires about
+                                                  0.5 ns
+``dout1`` to capture register                     half a cycle less 0.375 ns, the
+                                                  access (0.50 ns with derate) and
+                                                  the capture flop's setup (0.51 ns),
+                                                  4.9 ns for wire and buffers
+SRAM clock at ``clk1`` against the capture        within 0.5 ns of the capture
+registers' clock                                  registers' arrival, which both
+                                                  paths above take from their slack
+================================================  ====================================
+
+17.6 Utilization
+----------------
+
+Utilization is measured as in section 9.1. The start target of 44% sizes
+the core, and the same eight points of repair and 0.7 points of spares
+give the derivative the base's limits: 44.5% at the start and 53% in
+total, 58% in each region, 50% around ``dtu_addr`` and 85% in every 60 um
+window. Run 26 placed the derivative at 43.8% at the start and 51.2% in
+total, 48.6% in the central channel, 53.6% in the east region, 45.6%
+around ``dtu_addr`` and 59.9% in the densest window.

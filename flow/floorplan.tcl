@@ -111,6 +111,11 @@ set derivation [list \
 # The die margin is picked so that the south strip stays near its width,
 # and the east region then takes up what snapping added elsewhere.
 set track_step [um [[[$db getTech] findLayer met1] getPitch]]
+# The rows start on a multiple of their height from the die's origin, so
+# a core edge between two such lines loses part of the south strip
+if {[info exists core_on_rows] && $core_on_rows} {
+    set track_step $row_height
+}
 set core_x0 [snap_up $die_margin $site_width]
 set core_y0 [snap_up $die_margin $track_step]
 set best_strip {}

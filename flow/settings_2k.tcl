@@ -22,6 +22,14 @@ set target_util            0.44
 # Scan netlist area of the trial (run 26), which fixes the outline
 set frozen_cell_area       239017.0
 set aspect                 1.6
+set core_on_rows           1
+
+# With the south macros' top edge 0.8 um into its gcell, as for the 1 KB
+# macros, 65 gcells along it overflowed on met2 in the trial's global
+# route (run 26), where 32 dout1 pins a macro leave it. At 0.4 um the
+# macro's met1 and met2 obstruction ends below the gcell line, and none
+# overflowed.
+set gcell_overlap          0.4
 
 # Two columns of one bank per macro row
 set column_count           2

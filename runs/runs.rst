@@ -53,6 +53,7 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 25a  25_signoff_three    sign-off        +1.244    0.000     +0.087     \-        0    304,367
 25b  25_signoff_three    sign-off        +1.247    0.000     +0.085     \-        0    304,367
 25c  25_signoff_three    sign-off        +0.223    0.000     +0.097     \-        0    306,142
+26   26_trial_2k         placement       +0.857    0.000     -0.517     0         \-   294,002
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
@@ -62,4 +63,5 @@ alone (``--only``). Runs 22 to 23b and 24c are the 10 ns grade
 ``dtu-100``, whose slacks are at 10 ns; runs 22 to 23b give the flow's
 own figures. Runs 24a and 24c are trial sign-offs of revision A and the
 grade that passed every check but ``record``. Run 25 is the release
-build of the three levels, 25c the grade.
+build of the three levels, 25c the grade. Run 26 is the placed trial of
+the derivative ``dtu-2k``, with the flow's own figures and ideal clocks.
