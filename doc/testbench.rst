@@ -280,7 +280,8 @@ same way with the old limit of 64, so the limit plays no part there. The
 epoch run finds STATUS bit 0 clear before a load, the reset_fabric run
 sees no cut command leave LOST set, and the reset_sample run does not
 compare slot 66. A period of 8 ns is faster than either speed grade
-(12.5 and 10 ns), and these failures were not examined further.
+(12.5 and 10 ns). Section 6.1 gives the cause of these failures, which
+lies in the bench.
 
 The sign-off bench check of the 100 MHz grade runs all twelve at 10 ns
 and passes, and it failed at the ahb run with the old model.
@@ -451,8 +452,8 @@ that reads every end index 0 as open fails every run but workload at
 slot 1, whose window starts at word 0. W7 leaves held stretches alone for
 that reason, and only the gap from slot 262,140 catches it.
 
-6 Known gaps
-============
+6 Known gaps and limits
+=======================
 
 The wrap run takes the stretch list across slot 65,536, where its 16-bit
 slot indices wrap, and across the next three wraps. It covers a stretch
@@ -461,3 +462,63 @@ after it while the windows still lie before it, a drop after the wrap of
 a stretch that ended before it, stretches that start at index 0 and at
 index 1, and one that ends at index 0. The idle run holds a start across
 the wrap. No gap is known.
+
+6.1 Clock period
+----------------
+
+The runs are planned for ``clk`` periods of 10 ns and longer with ``hclk``
+at 20 ns. Some steps allow their bus traffic a number of slots or of
+nanoseconds, while the traffic itself takes a fixed number of ``hclk``
+cycles, so at a shorter ``clk`` period such a step runs out of time and
+fails a correct design. Table 7 gives the three runs that fail at 8 ns,
+their first message and the periods at which they fail, from runs at 12.5,
+10, 9.5, 9, 8.5, 8, 7.5, 7 and 6.5 ns. They fail in the same way with the
+model from before its branch limit was raised to 1,024.
+
+============  ==============================================  ======================
+Run           First failure at 8 ns                           Fails at
+============  ==============================================  ======================
+epoch         ``before the load: STATUS 00000000, bit 0       9.5 ns and shorter
+              should be 1``
+reset_sample  ``slot 66, which reads words 0 to 2, was not    8.5 ns and shorter
+              compared``
+reset_fabric  ``no cut command left LOST set, so its clear    8.5, 8, 7 and 6.5 ns
+              by hresetn goes unchecked``
+============  ==============================================  ======================
+
+The epoch run plans a load and a switch at slot 1,507 once slot 1,410 has
+passed. The 97 slots must hold two TLOAD writes, TIMELOAD, 18 staging
+writes, SEGMENT and a STATUS read that expects PENDING, about 990 ns of
+bus traffic. At 8 ns they last 776 ns. SEGMENT acts at 12,164 ns, the
+switch follows at 12,212 ns, PENDING falls on the ``hclk`` side at
+12,253 ns, and the STATUS read ends at 12,426 ns.
+
+After a sample-domain reset the reset_sample run stages a segment 56 slots
+ahead of its switch, and the bench itself asks for at least 48. The 18
+staging writes and SEGMENT take about 470 ns from the choice of the slot.
+At 8 ns SEGMENT acts at 4,812 ns, when the switch count has already
+passed, so the switch is late (LATE set at 4,828 ns) and slot 66 does not
+read words 0 to 2.
+
+The reset_fabric run needs a CLEAR that a sample-domain reset cuts with
+ERROR, so that ``hresetn`` has a LOST to clear. It lowers ``rst_n`` 67, 57
+and 47 ns after the COMMAND address phase, and it takes LOST as known only
+when ``rst_n`` falls more than two ``hclk`` cycles after that phase. The
+request rises one ``hclk`` cycle after the address phase and the
+acknowledge 2 to 3 ``clk`` cycles after the request. At 8 ns this takes
+19.3 ns for every phase of the two clocks, so the acknowledge is always
+caught at the second ``hclk`` edge after the address phase, and all three
+cuts end with OKAY. The later failure ``before hresetn: STATUS 00000003,
+bit 3 should be 1`` follows from it. From 10 ns the acknowledge needs at
+least 20 ns, and at 7.5 ns the phase of the clocks leaves a window.
+
+The crossings behave as the DTU block specification, section 7, describes
+at every period tried. At 8 ns a command acts at the second ``clk`` edge
+after its request rises (11.3 ns) and ends at the third ``hclk`` edge after
+the acknowledge rises (40.7 ns), as at 12.5 ns. The ahb run passes down to
+7 ns and the mixed run down to 6.5 ns. Shorter periods meet further limits
+of the bench. From 7.5 ns the segment run's future switch lands before its
+second SEGMENT, and at 7 ns the reset_sample run and at 6.5 ns the ahb run
+overrun their watchdogs, which count ``clk`` cycles. At 6 ns the runs also
+fail on output data, because the SRAM model returns read data 3 ns after
+the falling edge of its clock, on the next rising edge.

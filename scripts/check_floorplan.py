@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# check_floorplan.py: placed dtu against its floorplan and scan targets
+# check_floorplan.py: placed or routed dtu against its floorplan and scan
 # ===========================================================================
 
 import argparse
@@ -114,18 +114,75 @@ class Design:
         self.declared = {}
         self.row_statements = 0
         self.unread_blockages = 0
+        self.undefined_vias = set()
+        self.routed = False
 
 
 def sections(text):
     found = {}
     declared = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+(\d+)\s*;(.*?)^END \1", text, re.S | re.M):
+    for match in re.finditer(r"^(VIAS|COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+(\d+)\s*;(.*?)^END \1", text, re.S | re.M):
         found[match.group(1)] = [statement.split() for statement in match.group(3).split(";") if statement.strip()]
         declared[match.group(1)] = int(match.group(2))
     return found, declared
 
 
-def read_def(path):
+class Technology:
+    def __init__(self, path):
+        with open(path) as lef:
+            text = lef.read()
+        self.routing = re.findall(r"^LAYER (\S+)\s*\n\s*TYPE ROUTING\b", text, re.M)
+        self.vias = {}
+        for match in re.finditer(r"^VIA (\S+)[^\n]*\n(.*?)^END \1\b", text, re.M | re.S):
+            layers = re.findall(r"^\s*LAYER (\S+)\s*;", match.group(2), re.M)
+            self.vias[match.group(1)] = [layer for layer in dict.fromkeys(layers) if layer in self.routing]
+
+
+ROUTE_STARTS = ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD")
+
+
+def read_wiring(words, via_layers):
+    """Layers of the wires and of the vias in the routing of one net."""
+    wires, vias, undefined = set(), set(), set()
+    layer = None
+    points = 0
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in ROUTE_STARTS and index + 1 < len(words):
+            layer, points = words[index + 1], 0
+            index += 2
+        elif word == "+" or layer is None:
+            layer = None
+            index += 1
+        elif word == "(":
+            points += 1
+            if points > 1:
+                wires.add(layer)
+            index = words.index(")", index) + 1
+        elif word == "RECT":
+            wires.add(layer)
+            index = words.index(")", index) + 1
+        elif word == "VIRTUAL":
+            points = 0
+            index += 1
+        elif word in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif word == "TAPER":
+            index += 1
+        else:
+            # A via moves the path on to its other layer
+            layers = via_layers.get(word, [])
+            if len(layers) != 2 or layer not in layers:
+                undefined.add(word)
+            else:
+                vias.update(layers)
+                layer = layers[1] if layer == layers[0] else layers[0]
+            index += 1
+    return wires, vias, undefined
+
+
+def read_def(path, technology=None):
     design = Design()
     with open(path) as handle:
         text = handle.read()
@@ -171,24 +228,33 @@ def read_def(path):
                 pin["at"] = (int(words[index + 2]) / design.units, int(words[index + 3]) / design.units)
         design.pins[pin["name"]] = pin
 
+    via_layers = dict(technology.vias) if technology else {}
+    for words in parts.get("VIAS", []):
+        if words[0] == "-":
+            named = [words[index + 1] for index, word in enumerate(words[:-1]) if word in ("LAYERS", "RECT", "POLYGON")]
+            named += [words[index + 3] for index, word in enumerate(words[:-3]) if word == "LAYERS"]
+            routing = technology.routing if technology else named
+            via_layers[words[1]] = [layer for layer in dict.fromkeys(named) if layer in routing]
+
+    # Connections come before the first option, wiring after it
     for words in parts.get("NETS", []):
         if words[0] != "-":
             continue
         name = words[1]
         connections = []
-        layers = set()
         index = 2
-        while index < len(words):
+        while index < len(words) and words[index] != "+":
             if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
                 connections.append((words[index + 1], words[index + 2]))
                 index += 4
                 continue
-            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
-                layers.add(words[index + 1])
             index += 1
-        design.nets[name] = {"connections": connections, "layers": layers}
+        wires, vias, undefined = read_wiring(words[index:], via_layers)
+        design.nets[name] = {"connections": connections, "layers": wires, "vias": vias}
+        design.undefined_vias.update(undefined)
         for connection in connections:
             design.net_of[connection] = name
+    design.routed = any(net["layers"] or net["vias"] for net in design.nets.values())
 
     for words in parts.get("SPECIALNETS", []):
         if words[0] != "-":
@@ -247,6 +313,26 @@ class Verdict:
         if not ok:
             self.failures.append(message)
 
+    def note(self, message):
+        print("  info  " + message)
+
+
+def macro_key(name, settings):
+    """Row and column of a macro: a bank pair fills the column of its bank,
+    and a bank of one macro stands where macro_slot puts it."""
+    bank = re.search(settings["macro_bank_regexp"], plain(name))
+    if not bank:
+        return (None, plain(name))
+    row_pattern = settings["macro_row_regexp"]
+    row = re.search(row_pattern, plain(name)) if row_pattern else None
+    if row:
+        return (row.group(1), int(bank.group(1)))
+    slot = settings.get(f"macro_slot({bank.group(1)})")
+    if slot:
+        row_name, column = slot.split()
+        return (row_name, int(column))
+    return (None, plain(name))
+
 
 class Floorplan:
     """Core, macro rows and the boxes that the settings describe."""
@@ -262,10 +348,7 @@ class Floorplan:
         for name, component in design.components.items():
             if component["master"] != sram:
                 continue
-            bank = re.search(settings["macro_bank_regexp"], plain(name))
-            row = re.search(settings["macro_row_regexp"], plain(name))
-            key = (row.group(1), int(bank.group(1))) if bank and row else (None, plain(name))
-            self.macros[key] = (plain(name), component, outline(component, masters[sram]))
+            self.macros[macro_key(name, settings)] = (plain(name), component, outline(component, masters[sram]))
         self.complete = all(("south", bank) in self.macros and ("north", bank) in self.macros
                             for bank in range(self.columns))
         if not self.complete:
@@ -292,10 +375,11 @@ class Floorplan:
         self.free_area = sum(area(box) for _, box in self.free)
 
         # Where each pin group may lie along its edge
+        centre = int(settings["centre_column"])
         self.pin_span = {"sample": (None, (self.south_top, self.north_y)),
                          "output": (None, None),
                          "ahb": ((self.columns_end, design.die[2]), None),
-                         "centre": ((south[1][2], south[2][0]), None)}
+                         "centre": ((south[centre][2], south[centre + 1][0]), None)}
 
     def in_free(self, point):
         return any(inside(point, box) for _, box in self.free)
@@ -361,6 +445,10 @@ def check_regions(design, masters, plan, settings, verdict, floorplan_def):
     # Strips and channels hold only repeaters, ties of macro pins and physical cells
     allowed = tcl_list(settings["repeater_masters"]) + tcl_list(settings["keepout_masters"]) + tcl_list(settings["physical_masters"])
     fill = tcl_list(settings["fill_masters"])
+    if design.routed:
+        # Antenna repair puts diodes beside the pins they protect, the SRAM
+        # pins along the strips and channels among them
+        allowed += [master.name for master in masters.values() if master.kind == "CORE ANTENNACELL"]
     intruders = [plain(name) for name, component, centre, _ in standard_cells(design, masters, [])
                  if centre and any(inside(centre, box, -1e-6) for box in plan.keepouts)
                  and not matches(component["master"], allowed)]
@@ -377,15 +465,27 @@ def check_regions(design, masters, plan, settings, verdict, floorplan_def):
                       f"start {100 * start_area / plan.free_area:.1f}% (scan netlist and taps, {start_area:.0f} um2), "
                       f"at most {100 * limit:.1f}%")
 
+    # The limits budget placement. The clock tree, hold and timing repair
+    # spend the margin on purpose, so a routed block's figures are only
+    # reported, counted as on the placed block without decaps and diodes.
+    def judge(fraction, limit, message):
+        if design.routed:
+            verdict.note(f"{message}, placement limit {100 * limit:.0f}%")
+        else:
+            verdict.check(fraction <= limit, f"{message}, at most {100 * limit:.0f}%")
+
+    if design.routed:
+        kept = (settings["tap_master"], settings["endcap_master"])
+        fill = [name for name, master in masters.items() if master.kind == "CORE ANTENNACELL"
+                or (matches(name, tcl_list(settings["physical_masters"])) and name not in kept)]
+
     cells = [(centre, size) for _, _, centre, size in standard_cells(design, masters, fill) if centre]
     used = sum(size for centre, size in cells if plan.in_free(centre))
-    limit = float(settings["util_limit(total)"])
-    verdict.check(used / plan.free_area <= limit,
-                  f"total {100 * used / plan.free_area:.1f}% ({used:.0f} of {plan.free_area:.0f} um2), at most {100 * limit:.0f}%")
-    limit = float(settings["util_limit(region)"])
+    judge(used / plan.free_area, float(settings["util_limit(total)"]),
+          f"total {100 * used / plan.free_area:.1f}% ({used:.0f} of {plan.free_area:.0f} um2)")
     for label, box in plan.free:
         used = sum(size for centre, size in cells if inside(centre, box))
-        verdict.check(used / area(box) <= limit, f"{label} {100 * used / area(box):.1f}%, at most {100 * limit:.0f}%")
+        judge(used / area(box), float(settings["util_limit(region)"]), f"{label} {100 * used / area(box):.1f}%")
 
     # Around dtu_addr
     window = addr_window(design, masters, plan, settings)
@@ -393,10 +493,8 @@ def check_regions(design, masters, plan, settings, verdict, floorplan_def):
         verdict.check(False, "no dtu_addr cells found")
         return
     used = sum(size for centre, size in cells if inside(centre, window))
-    limit = float(settings["util_limit(addr)"])
-    verdict.check(used / area(window) <= limit,
-                  f"around dtu_addr ({window[0]:.0f} {window[1]:.0f}) - ({window[2]:.0f} {window[3]:.0f}): "
-                  f"{100 * used / area(window):.1f}%, at most {100 * limit:.0f}%")
+    judge(used / area(window), float(settings["util_limit(addr)"]),
+          f"around dtu_addr ({window[0]:.0f} {window[1]:.0f}) - ({window[2]:.0f} {window[3]:.0f}): {100 * used / area(window):.1f}%")
 
 
 def addr_window(design, masters, plan, settings):
@@ -453,14 +551,21 @@ def check_layers(design, settings, verdict):
     print("Routing layers")
     layers = signal_layer_range(settings)
     verdict.check(layers[-1] == "met4", f"signal layers {settings['signal_layers']}, met1-met4 wanted")
-    high = [plain(name) for name, net in design.nets.items() if net["layers"] - set(layers)]
+    # Cell pins lie on li1, which the router may reach only through vias
+    reached = set(layers) | {"li1"}
+    high = [plain(name) for name, net in design.nets.items()
+            if net["layers"] - set(layers) or net["vias"] - reached]
     verdict.check(not high, f"{len(high)} signal nets outside {settings['signal_layers']}" + (f", such as {high[0]}" if high else ""))
     others = [net for net, used in design.special_layers.items() if "met5" in used and net not in ("VDD", "VSS")]
     verdict.check(not others, "met5 carries only VDD and VSS")
+    if design.routed:
+        unknown = sorted(design.undefined_vias)
+        verdict.check(not unknown, f"{len(unknown)} vias in signal routes without a definition" +
+                      (f", such as {unknown[0]}" if unknown else ""))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed dtu DEF against the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Check a placed or routed dtu DEF against the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", help="floorplan DEF, for the start utilization of the scan netlist")
@@ -468,10 +573,11 @@ def main():
 
     settings = load_settings(args.settings)
     masters = read_lef([settings["cell_lef"], settings["sram_lef"]])
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, Technology(settings["tech_lef"]))
     plan = Floorplan(design, masters, settings)
     verdict = Verdict()
-    print(f"{args.def_file}: core {plan.core[2] - plan.core[0]:.2f} x {plan.core[3] - plan.core[1]:.2f} um")
+    print(f"{args.def_file}: core {plan.core[2] - plan.core[0]:.2f} x {plan.core[3] - plan.core[1]:.2f} um" +
+          (", routed" if design.routed else ""))
 
     check_macros(plan, settings, verdict)
     if plan.complete:
@@ -521,11 +627,23 @@ def check_chains(design, masters, settings, verdict):
 
     def enabled_port_gate(component, pin):
         # A scan port gate passes its A input while scan_en is high
+        master_name = design.components[component]["master"]
+        if design.routed:
+            return remapped_port_gate(component, pin, master_name)
         if pin != "A" or not port_gate.match(plain(component)):
             return False
-        if not re.search(r"__and2_\d+$", design.components[component]["master"]):
+        if not re.search(r"__and2_\d+$", master_name):
             return False
         enable = design.net_of.get((component, "B"))
+        return bool(enable) and from_scan_enable(enable)
+
+    def remapped_port_gate(component, pin, master_name):
+        # Timing repair after placement may remap a port gate into a NAND
+        # and an inverter under new names, with scan_en on either input
+        other = {"A": "B", "B": "A"}.get(pin)
+        if other is None or not re.search(r"__n?and2_\d+$", master_name):
+            return False
+        enable = design.net_of.get((component, other))
         return bool(enable) and from_scan_enable(enable)
 
     def reach(net, seen=None):
