@@ -168,16 +168,19 @@ XCHECK_FAULTS := xcheck_state_reset
 
 .PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest
 
+# The RTL's macro definitions, for simulations that read the RTL
+RTL_SIM_DEFINES = $(foreach define,$(SYNTH_DEFINES),$(call SIM_DEFINE,$(define)))
+
 # $(1): netlist, $(2): folder for the chain report and the log
 scan_shift = mkdir -p $(2) && \
     python3 scripts/scan_shift.py $(1) --plusargs $(2)/chains.args --report $(2)/chains.tsv && \
-    ( $(call SIM_CELLS,scan_shift_tb) tests/scan/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODEL) \
+    ( $(call SIM_CELLS,scan_shift_tb) $(RTL_SIM_DEFINES) tests/scan/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODEL) \
         $$(cat $(2)/chains.args) > $(2)/sim.log 2>&1; \
       status=$$?; grep -h '^chain' $(2)/sim.log; exit $$status )
 
 # $(1): folder for the log, $(2): design sources
 reset_x = mkdir -p $(1) && \
-    ( $(call SIM_CELLS,reset_x_tb) tests/xcheck/reset_x_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODEL) > $(1)/sim.log 2>&1; \
+    ( $(call SIM_CELLS,reset_x_tb) $(RTL_SIM_DEFINES) tests/xcheck/reset_x_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODEL) > $(1)/sim.log 2>&1; \
       status=$$?; grep -h -e ' ns  ' -e 'cycles checked' -e 'reset X check' $(1)/sim.log; exit $$status )
 
 scan-shift: $(PLACED_NETLIST)
@@ -433,7 +436,7 @@ bench-branch-selftest:
 
 SIGNOFF := signoff run signoff/dtu.toml
 
-.PHONY: ci ci-function ci-layout ci-checks ci-g100
+.PHONY: ci ci-function ci-layout ci-checks ci-g100 ci-d2k
 
 # Coverage joins the function checks from RTL freeze on
 ci-function:
@@ -451,7 +454,17 @@ ci-g100:
 	$(MAKE) g100-place g100-place-gate g100-check-floorplan
 	signoff run signoff/dtu_100.toml --early $(G100_DIR)/flow/03_place.def
 
-ci: ci-function ci-layout ci-checks ci-g100
+# The derivative's bench with its organization check, the side-by-side
+# check against revision B, and its placed block. The released levels'
+# netlists must equal release 3.0's.
+ci-d2k: revb-src
+	signoff run signoff/dtu_2k.toml --only lock,design,bench --out build/signoff/dtu-2k-function
+	$(MAKE) bench-2k-organization bench-2k-organization-selftest bench-2k-side bench-2k-side-selftest
+	$(MAKE) d2k-place d2k-place-gate d2k-check-floorplan d2k-check-density d2k-equiv-synth
+	signoff run signoff/dtu_2k.toml --early $(D2K_DIR)/flow/03_place.def --out build/signoff/dtu-2k-early
+	$(MAKE) release-netlists release-netlists-selftest
+
+ci: ci-function ci-layout ci-checks ci-g100 ci-d2k
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
@@ -918,3 +931,22 @@ D2K_VARS    := RTL="$(D2K_RTL)" SRAM=$(SRAM_2K) SYNTH_SRAM=$(SRAM_2K) SYNTH_DEFI
 d2k-%: revb-src
 	$(MAKE) $* $(D2K_VARS)
 
+.PHONY: signoff-d2k own-checks-d2k idle-ratio-d2k
+
+# The sign-off command on the derivative, then its power over the idle
+# stretch
+signoff-d2k:
+	$(MAKE) d2k-gds
+	signoff run signoff/dtu_2k.toml --record || true
+	signoff run signoff/dtu_2k_idle.toml --only power --out build/signoff/dtu-2k-idle || true
+
+idle-ratio-d2k:
+	python3 scripts/idle_ratio.py --full build/signoff/dtu-2k/report.json \
+	    --idle build/signoff/dtu-2k-idle/report.json
+
+own-checks-d2k: idle-ratio-d2k
+	$(MAKE) -k d2k-own-checks-grade
+
+
+# Testbench checks of the derivative dtu-2k
+include tests/derivative.mk

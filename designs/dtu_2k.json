@@ -54,8 +54,7 @@
     "top": "dtu_tb",
     "files": [
       "build/revb/src/model/dtu_ref_pkg.sv",
-      "build/revb/src/tb/dtu_tb.sv",
-      "tb/dtu_tb_sram_2k.sv"
+      "build/revb/src/tb/dtu_tb.sv"
     ],
     "inc": [],
     "data": [],

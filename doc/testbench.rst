@@ -522,3 +522,211 @@ second SEGMENT, and at 7 ns the reset_sample run and at 6.5 ns the ahb run
 overrun their watchdogs, which count ``clk`` cycles. At 6 ns the runs also
 fail on output data, because the SRAM model returns read data 3 ns after
 the falling edge of its clock, on the next rising edge.
+
+7 Derivative dtu-2k
+===================
+
+``dtu-2k`` is revision B's function with the delay buffer on four 2 KB
+SRAMs (DTU block specification, section 17). Its bench is revision B's,
+built from the derivative's sources with ``DTU_SRAM_2K`` defined and with
+the project's own model of the 2 KB macro,
+``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``. The model follows the
+macro's Liberty view in the way the 1 KB model does. It takes its inputs at
+the rising edge of its clock, writes the bytes whose ``wmask0`` bit is set
+and drives read data 3 ns after the falling edge. It starts from zero, and
+a row written at an edge reads its old data on port 1 at that edge.
+
+Two checks are added to those of the bench. The organization check holds
+every SRAM access to the organization of the buffer, and the side-by-side
+check holds the derivative's ports to revision B's on every clock.
+
+7.1 Organization check
+----------------------
+
+The probe of ``tb/dtu_tb_sram_2k.sv`` is bound to each 2 KB macro and
+takes its bank from the generate block ``g_bank[b]`` that holds it. A
+checker bound to ``dtu`` sees only the ports of the top. It numbers the
+slots as the write pointer does, through a copy of the two-stage reset
+synchronizer with its ``test_mode`` bypass, so slot 0 is taken at the third
+edge after ``rst_n`` rises. At each falling edge of ``clk`` it sorts the
+accesses of the last rising edge into the write of slot ``m - 1`` (E2) and
+the reads for slot ``m - 2`` (E3). Table 8 lists what each access is held
+to (DTU block specification, section 17.2).
+
+==========================  ==================================================================
+Access                      Check
+==========================  ==================================================================
+every access                made at a rising edge of ``clk`` with ``csb`` known, and never
+                            while ``test_mode`` is high
+port 0 at E2 of slot ``m``  exactly one write when slot ``m`` is valid, in bank ``m[2:1]`` at
+                            row ``m[11:3]``, with ``web0`` 0, ``wmask0`` 0011 for an even slot
+                            and 1100 for an odd one, and the slot's word in both halves of
+                            ``din0``. No write for an invalid slot.
+port 1 at E3 of slot ``m``  exactly two banks for a valid slot, adjacent and at the rows of
+                            consecutive words ``q0`` and ``q0 + 1``, whose first slot lies 12
+                            to 4,087 slots before ``m``. No read for an invalid slot.
+read against write          no bank reads the row that it writes at the same edge
+words read                  every slot of the two words that was written since the last reset
+                            is still there, by a copy of the rows that the writes seen have
+                            filled
+window                      with the reference model, ``q0`` equals ``W >> 1`` of a model
+                            branch that holds a result for slot ``m``
+==========================  ==================================================================
+
+The window check needs the bench's reference model.
+``tb/dtu_tb_sram_2k_window.sv``, bound to ``dtu_tb``, reads the window of
+the slot to be read at the rising edge before the read, because a
+sample-domain reset after that edge clears the model. The macro pins show
+``W`` only to the word, so ``W[0]``, which selects the half in the align
+unit, is checked through the bench's comparison of ``out_data``.
+Sign-off does not allow a ``bind`` among the bench's files, so
+``designs/dtu_2k.json`` lists revision B's bench alone, and the sign-off
+configuration lists the probe and the window module with the 2 KB macro's
+model (``[[macro]] model``). The sign-off bench check, and its gate-level
+runs, therefore compile both with the macro and check every row of table
+8 on every run.
+
+``scan_en`` opens every clock gate, after which the write pointer no
+longer follows the count of edges. After an edge with ``scan_en`` high the
+checker therefore numbers the slots again only from the next sample-domain
+reset, and in between it checks the first row of table 8 alone. The
+locked bench never raises ``scan_en``.
+
+Each violation is reported with ``$error`` and a message that starts with
+``dtu-2k SRAM:`` and names the slot, bank and row. The first 40 are
+printed and the rest are counted. At the end the checker prints a summary
+such as the one below, from the guard run. It fails the run when it found
+other than four macros or checked no write or no read.
+
+::
+
+    dtu-2k SRAM organization: 4 macros, 8137 writes, 8135 slots of reads (12 to 4087 slots back),
+    8135 windows against the model, 0 test-mode edges, 0 scan edges, 0 edges unnumbered after
+    scan_en, 0 off the edge, 0 errors
+
+7.2 Side-by-side check
+----------------------
+
+Revision B's RTL with the 1 KB model and the derivative's with the 2 KB
+model run the same stimulus with the same seed in two simulations.
+``tests/side/dtu_trace.sv`` is bound to ``dtu`` in both and writes every
+port at each rising edge of ``clk`` and of ``hclk``, with the values at the
+end of the edge's time step. ``tests/side/compare_traces.py`` compares the
+two traces line by line, with revision B's as the reference. A trace
+without its header or end line, or with fewer edges than its end line
+counts, fails the comparison.
+
+The stimulus is each of the twelve runs of the derivative's design file on
+the locked bench, and the driver ``tests/side/dtu_side_tb.sv`` with each
+seed of ``SIDE_SEEDS`` (1, 2 and 3, with 60,000 ``clk`` cycles each). The
+driver adds what the locked bench does not drive, as table 9 lists.
+``rst_n``, ``test_mode`` and ``scan_en`` change at least 1 ns away from
+every edge of both clocks, and the AHB-Lite inputs and the release of
+``hresetn`` 1 ns after an ``hclk`` edge, so that the order of events within
+a time step cannot differ between the two simulations.
+
+=======================  ==============================================================
+Ports                    Driver stimulus
+=======================  ==============================================================
+``smp_*``                valid bursts of 100 to 3,000 slots between gaps of 1 to 8
+                         slots, with runs of 1 to 40 and 200 to 600 slots of either
+                         kind, random data, and an epoch in one valid slot of 64 on
+                         average
+AHB-Lite                 SEGMENT on a set staged 40 to 600 slots after a SNAPSHOT
+                         count or at a random count, with delays from below 88 to above
+                         32,680 samples, CANCEL, CLEAR, TIMELOAD, random command words,
+                         and back-to-back accesses of any address, size and alignment
+``rst_n``, ``hresetn``   asserted alone or together, for 1 to 30 ``clk`` or 1 to 6
+                         ``hclk`` cycles
+``test_mode``,           shift mode (both high, random ``scan_in``), ``test_mode`` alone,
+``scan_en``              ``scan_en`` alone, and shift mode across a sample-domain reset.
+                         Three scan stretches in four end in a sample-domain reset.
+=======================  ==============================================================
+
+Every port is compared at every edge, with one exception. ``test_mode``
+holds every chip select high, so a word whose read edge falls in test mode
+carries whatever the SRAM outputs last held, and that differs between the
+two organizations. The specification defines the outputs only in ``func``
+mode, where ``test_mode`` is 0. ``out_data`` is therefore not compared at
+``clk`` edge ``k`` when ``test_mode`` was high at edge ``k - 8``, the edge
+that read the word, nor at the ``hclk`` edges up to the next ``clk`` edge.
+The option ``--strict`` of the comparison compares these too.
+
+Table 10 gives the result of each run that leaves some ``out_data`` out.
+The other eleven runs of the bench leave none out, and every run is
+equal at every other port and edge. With ``--strict`` the three driver runs
+fail on ``out_data`` alone, at exactly the edges counted in the last
+column. Both revisions set ``out_valid`` on every one of these words and
+``out_invalid`` on 1,728 of the 2,695.
+
+=============  ========  ===================  ================
+Run            Edges     ``out_data`` left    Of those, differ
+                         out
+=============  ========  ===================  ================
+reset_sample   10,978    43                   0
+driver seed 1  98,319    1,834                914
+driver seed 2  97,525    2,345                1,161
+driver seed 3  97,651    1,523                620
+=============  ========  ===================  ================
+
+7.3 Targets and selftests
+-------------------------
+
+``tests/derivative.mk`` holds the targets of table 11. They take
+``D2K_RTL``, ``D2K_DEFINES`` and ``SRAM_2K_MODEL`` from the root Makefile,
+read revision B's sources and bench from ``build/revb/src`` (``make
+revb-src``), and write under ``build/bench2k``. The times are those of
+this machine.
+
+==================================  ===================================================  ======
+Target                              Runs                                                 Time
+==================================  ===================================================  ======
+``bench-2k-organization``           the twelve runs with the probe and the window        33 s
+                                    module, and the driver with seed 1 and the probe
+``bench-2k-organization-selftest``  the ahb run on a copy of the derivative's RTL with   4 s
+                                    one file spoiled by each ``tests/cases/d2k_org_*``
+                                    case, which must fail with the lines that the case
+                                    expects
+``bench-2k-side``                   the twelve runs and three driver seeds on both       80 s
+                                    revisions, and each comparison
+``bench-2k-side-selftest``          the workload run, with the derivative's trace        3 s
+                                    showing ``out_*`` one ``clk`` late
+                                    (``DTU_TRACE_LATE``), which must fail the
+                                    comparison on ``out_valid``
+==================================  ===================================================  ======
+
+Table 12 gives the cases of the organization selftest and the first
+violation that each reports.
+
+=============================  ====================================  ==========================================
+Case                           Change                                First violation
+=============================  ====================================  ==========================================
+``d2k_org_swapped_masks``      ``wmask0`` of even and odd slots      ``slot 0 written with wmask0 1100,
+                               swapped (``dtu_write.sv``)            expected 0011 for an even slot``
+``d2k_org_swapped_bank_bits``  write bank from ``{m[1], m[2]}``      ``slot 2 written to bank 2, expected
+                               (``dtu_write.sv``)                    bank 1``
+``d2k_org_read_row_old``       row base 8 slots lower, so both       ``slot 0 read words 2038 and 2039, the
+                               words lie four words too old          model's window W = -12 lies in words
+                               (``dtu_addr.sv``)                     2042 and 2043``
+=============================  ====================================  ==========================================
+
+The bench itself also fails on each case, on the output words.
+
+7.4 Limits
+----------
+
+The checks leave the following open.
+
+- Timing within the cycle, such as setup and hold at the macro pins and
+  the read data after the falling edge, is left to the layout's timing.
+- ``W[0]`` is seen only through the output words.
+- Between an edge with ``scan_en`` high and the next sample-domain reset
+  only the timing, chip selects and test mode of the accesses are
+  checked.
+- Port 0 must not read (``web0`` is held to 0), and ``dout0`` is not
+  looked at.
+- The capture registers and the align unit are checked through the
+  output words and the side-by-side comparison only.
+- The side-by-side check runs on the RTL. Netlists and scan chains
+  (``scan_out`` is 0 in the RTL) are not compared, nor ``out_data`` of
+  words read in test mode.

@@ -39,4 +39,4 @@ vars = { DTU_CLK_PERIOD = "12.5" }
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/dtu_tb_sram_2k.sv", "tb/dtu_tb_sram_2k_window.sv"]
