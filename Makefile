@@ -281,6 +281,51 @@ $(PLACED_PICTURE): $(STAMP_DIR)/picture.sha256
 
 picture: $(PLACED_PICTURE)
 
+# The router's global route of the placed block, before the tree, and a
+# picture of the congestion from the picture tool's own global route
+.PHONY: congestion congestion-picture
+
+congestion: $(FLOW_DIR)/03_place.odb
+	DTU_FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -log $(FLOW_DIR)/congestion.log flow/congestion.tcl > /dev/null
+	@grep -A10 'GRT-0096' $(FLOW_DIR)/congestion.log; grep -h -e 'GRT-9011' -e '^congestion:' $(FLOW_DIR)/congestion.log || true
+
+congestion-picture: $(FLOW_DIR)/03_place.odb
+	DTU_PICTURE_DEF=$(PLACED_DEF) DTU_PICTURE_PNG=$(FLOW_DIR)/congestion.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/congestion_picture.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/congestion_picture.log; exit 1; }
+
+# The supply points of the level's sign-off configuration must be those
+# that scripts/power_sources.tcl finds on the level's routed grid
+POWER_TOML       ?= signoff/dtu_base_power.toml
+POWER_SOURCES_CASE := tests/cases/power_sources_moved.sed
+
+.PHONY: power-sources power-sources-selftest
+
+# $(1): configuration with the points
+power_sources_compare = python3 -c 'import re, sys; \
+    points = lambda text: re.findall(r"\[\"met5\", [0-9.]+, [0-9.]+\]", text); \
+    grid, listed = points(open(sys.argv[1]).read()), points(open(sys.argv[2]).read()); \
+    print("power sources: %d points on the grid, %d listed in %s" % (len(grid), len(listed), sys.argv[2])); \
+    sys.exit(not grid or grid != listed)' $(REPORT_DIR)/power_sources.txt $(1)
+
+$(REPORT_DIR)/power_sources.txt: $(FLOW_DIR)/final.def scripts/power_sources.tcl
+	@mkdir -p $(REPORT_DIR)
+	DTU_FLOW_DIR=$(FLOW_DIR) DTU_POWER_DEF=$(FLOW_DIR)/final.def openroad -no_init -exit scripts/power_sources.tcl \
+	    > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep -e '^sources' -e '^    \[' -e '^\]' $@.log > $@
+
+power-sources: $(REPORT_DIR)/power_sources.txt
+	@$(call power_sources_compare,$(POWER_TOML))
+
+# One point moved by a strap pitch must fail the comparison
+power-sources-selftest: $(REPORT_DIR)/power_sources.txt
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f $(POWER_SOURCES_CASE) $(POWER_TOML) > $(SELFTEST_DIR)/power_sources_moved.toml
+	@if cmp -s $(POWER_TOML) $(SELFTEST_DIR)/power_sources_moved.toml; then echo "power sources: the case changed nothing"; exit 1; fi
+	@if $(call power_sources_compare,$(SELFTEST_DIR)/power_sources_moved.toml); then \
+	    echo "power sources: moved point not detected"; exit 1; \
+	else echo "power sources: moved point detected"; fi
+
 check-floorplan: $(FLOW_DIR)/03_place.odb
 	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) $(PLACED_DEF)
 
@@ -513,7 +558,7 @@ equiv-final: $(FINAL_NETLIST)
 	@$(PROVE_SUMMARY) $(EQUIV_DIR)/final.log
 
 # Checks of one layout, for either grade
-own-checks-grade: scan-shift-final xcheck check-floorplan check-density equiv-final scan-enable
+own-checks-grade: scan-shift-final xcheck check-floorplan check-density equiv-final scan-enable power-sources
 
 own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest
 
@@ -535,21 +580,26 @@ handoff-revb: revb-eco
 # Both revisions from a clean checkout. Every step runs, and the verdicts
 # are read at the end from the reports: the sign-off command's last line
 # for each revision, and each own check's exit status.
-signoff: signoff-run signoff-revb signoff-g100
+signoff: signoff-run signoff-revb signoff-g100 signoff-d2k
 	@status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-revb || status=1; \
 	$(MAKE) g100-handoff || status=1; \
+	$(MAKE) d2k-handoff || status=1; \
 	$(MAKE) views-corners-selftest || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-revb || status=1; \
 	$(MAKE) own-checks-g100 || status=1; \
+	$(MAKE) own-checks-d2k || status=1; \
+	$(MAKE) release-netlists || status=1; \
 	$(MAKE) path-report || status=1; \
 	$(MAKE) path-report FLOW_DIR=$(REVB_FLOW) SIGNOFF_NAME=dtu-b || status=1; \
 	$(MAKE) g100-path-report || status=1; \
+	$(MAKE) d2k-path-report || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) g100-clock-report || status=1; \
-	for name in dtu dtu-b dtu-100; do \
+	$(MAKE) d2k-clock-report || status=1; \
+	for name in dtu dtu-b dtu-100 dtu-2k; do \
 	    python3 -c "import json,sys; v=json.load(open('build/signoff/$$name/report.json'))['verdict']; print('sign-off verdict $$name:', v); sys.exit(v != 'PASS')" || status=1; \
 	done; \
 	exit $$status
@@ -926,7 +976,7 @@ D2K_VARS    := RTL="$(D2K_RTL)" SRAM=$(SRAM_2K) SYNTH_SRAM=$(SRAM_2K) SYNTH_DEFI
                BUFFER=2k LEVEL_SETTINGS=flow/settings_2k.tcl SIGNOFF_NAME=dtu-2k \
                SYNTH_DIR=$(D2K_DIR)/synth EQUIV_DIR=$(D2K_DIR)/equiv FLOW_DIR=$(D2K_DIR)/flow \
                STAMP_DIR=$(D2K_DIR)/stamps HANDOFF_DIR=$(D2K_DIR)/views SCAN_DIR=$(D2K_DIR)/scan \
-               XCHECK_DIR=$(D2K_DIR)/xcheck
+               XCHECK_DIR=$(D2K_DIR)/xcheck POWER_TOML=signoff/dtu_2k_power.toml
 
 d2k-%: revb-src
 	$(MAKE) $* $(D2K_VARS)
@@ -944,8 +994,10 @@ idle-ratio-d2k:
 	python3 scripts/idle_ratio.py --full build/signoff/dtu-2k/report.json \
 	    --idle build/signoff/dtu-2k-idle/report.json
 
+# The routed floorplan check too, which release 3.0's revision A fails on
+# one flop that the tree stage legalized into the west channel
 own-checks-d2k: idle-ratio-d2k
-	$(MAKE) -k d2k-own-checks-grade
+	$(MAKE) -k d2k-own-checks-grade d2k-check-floorplan-routed
 
 
 # Testbench checks of the derivative dtu-2k

@@ -1001,3 +1001,107 @@ the grade's signed-off build.
        and 80 MHz, and 1.25 times that stays far below 3%.
      - The grade's sign-off run. Holds: 0.44% (7.95 mV) at 7.5 mW per
        SRAM (run 24).
+
+7 Review of the dtu-2k plan
+===========================
+
+The plan of the derivative (DTU specification, section 17) was reviewed
+against the rest of that specification, the integration notes, the RTL
+under ``DTU_SRAM_2K``, the flow settings, the sign-off configuration, the
+kit's views of the 2 KB macro and the placed database of run 26, before
+the derivative's first routed run. The review ran its own simulation of
+the address and align units against a tagged buffer (40,000 slots, the
+pointer wrap, ``Dw`` from 12 to 4,086 and both held bounds: 480,000
+checks, no error, and 45,346 errors with a row base mutated by one) and an
+exhaustive check that no read meets its write for every ``m`` mod 4,096
+and every ``Dw`` in range. Rows K1 to K7 give its findings, commonest
+cases first. The outcomes come from the first routed build, with the
+flow's figures and the sign-off command's on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - All 162 supply points of ``signoff/dtu_2k_power.toml`` missed the
+       met5 straps by 1.9 um: they were printed from the first outline's
+       grid, before the core moved onto a row line, so the sign-off IR
+       check would stop on the first point.
+     - serious
+     - The points were printed again from the derivative's grid. The
+       new ``power-sources`` check prints them from each level's routed
+       DEF and compares them with the configuration's list, and its
+       selftest moves one point. Releasing it showed that the released
+       outline's east points, at 2,265.04 um, came from an older core
+       edge; they lay on the straps, and are now the script's 2,262.74.
+     - ``d2k-power-sources`` (162 of 162 equal) and its selftest; the
+       sign-off IR check: 0.23% on VDD and 0.25% on VSS (4.6 mV) with
+       each SRAM at 9 mW.
+   * - K2
+     - The 2 KB macro puts ``addr1[8:7]`` on the write-port edge and
+       ``addr1[6:2]`` at the far end of its side edge, 380 to 500 um from
+       the ``dtu_addr`` region, where the plan said 30 to 340 um for
+       every group. They take the last bits of the subtraction and end
+       the bank address group's worst paths (+1.45 to +1.96 ns placed).
+     - minor
+     - Section 17.5 gives the pin groups, their distances and the strip
+       wiring, and table 21 requires +1.0 ns after routing.
+     - Path report of the routed build: bank address +1.494 ns, to
+       ``addr1[8]`` of bank 2.
+   * - K3
+     - The four ``clk0`` pins stand at the array's outer corners,
+       1,100 to 1,250 um from the SRAM clock gate, where the plan said
+       all eight clock pins lay within 700 um.
+     - minor
+     - Section 17.5 gives their places and makes the 0.5 ns window around
+       the registers' mean arrival a requirement of the tree.
+     - Route stage summary: SRAM pins at 4.109 to 4.176 ns against the
+       registers' mean of 3.930 ns at the slow corner, and 1.467 to
+       1.479 against 1.424 ns at the fast one.
+   * - K4
+     - The congestion figures of run 26 came from the picture tool's
+       own global route. The router's, on the same placed block, finds
+       eight gcells one track over their adjusted capacity (the
+       tightest at 109%, north of bank 3's capture register). A stale
+       report of the first outline lay beside the new one.
+     - minor
+     - ``flow/congestion.tcl`` (``make congestion``) runs the router's
+       global route and deletes the old report first; the picture comes
+       from ``flow/congestion_picture.tcl``. Section 17.4 and run 26 give
+       the router's figures.
+     - Run 26's record. The route stage routed with no violation after
+       its first detailed route pass.
+   * - K5
+     - Table 19 named the FIR to the rotator (from section 16) as the
+       worst path between registers, where the report gives
+       ``u_lanes.active_q`` to ``u_lanes.lane_nco[46]``, and named
+       ``out_data`` where the worst output path ends at ``out_epoch``.
+       The write path is 1.6 to 1.9 mm, not 1.4 mm. Sections 2 and 10
+       gave 16 SRAM clock pins and 6 mW without a word on the derivative.
+     - minor
+     - Corrected from the path report, and sections 2 and 10 name the
+       derivative's eight clock pins and 9 mW.
+     - Section 17 read again against ``reports/trial/paths_func_slow.txt``.
+   * - K6
+     - The integration notes had no section on the derivative, whose
+       outline, pins, supply points, SRAM power and scan chains differ,
+       and whose ID register reads as revision B's. Section 17.1 claimed
+       equal ports cycle for cycle, which scan shift data do not give.
+     - minor
+     - Integration notes, section 11, with the channel and pin-access
+       decisions. Section 17.1 restricts the claim to ``test_mode`` low.
+     - The hand-off views of the derivative and its routed scan report
+       (521 and 522 flops on the ``clk`` chains, 635 on ``hclk``).
+   * - K7
+     - The grid leaves out four met4-to-met5 vias at the top ends of the
+       south macros' VSS rings (PDN-0110), where a strap crosses only
+       1.1 um of the ring's end. The released grid has no such warning.
+     - minor
+     - Accepted: each ring side keeps about 14 other VSS vias, and
+       moving the straps would move every supply point.
+     - The sign-off IR check: 0.25% on VSS.

@@ -200,3 +200,45 @@ clock tree and routing, and its own hand-off views in ``build/g100/views``
 timing models are written at a 10 ns ``clk`` and the same port budgets in
 nanoseconds, so a chip that runs ``dtu-100`` must read these views, not
 revision A's. Each SRAM is taken at 7.5 mW for the grid and power figures.
+
+11 Derivative dtu-2k
+====================
+
+``dtu-2k`` is revision B's function with the delay buffer on four 2 KB
+SRAMs (DTU block specification, section 17), a block of its own with its
+hand-off views in ``build/d2k/views`` (``make d2k-handoff``), under the
+same file names as revision A's. Its ports, register map and ID register
+(``0x4454_0108``) are revision B's, so software cannot tell the two apart.
+Table 6 gives what differs from revision B at the chip.
+
+==========================  ==================================  ==================================
+Item                        Revision B                          ``dtu-2k``
+==========================  ==================================  ==================================
+die                         2,268.16 x 1,153.28 um              1,750.76 x 1,112.48 um
+core                        2,257.7 x 1,131.5 um                1,740.64 x 1,101.60 um
+SRAMs                       eight 1 KB, 6 mW each               four 2 KB, 9 mW each
+``clk``, ``rst_n``, scan    above the channel between           above the channel between
+pins                        columns 1 and 2                     columns 0 and 1
+supply points               ``dtu_base_power.toml``             ``dtu_2k_power.toml``
+scan chains                 seven ``clk`` chains and one        seven ``clk`` chains of 521 and
+                            ``hclk`` chain                      522 flops, one ``hclk`` chain of
+                                                                635
+==========================  ==================================  ==================================
+
+Samples still enter on the west edge beside the central channel, outputs
+leave on the east edge, and the AHB-Lite group and ``hclk`` lie on the
+north edge above the east region. Signals use met1 to met4, and met5
+carries the block's supply straps.
+
+The macros stand in two columns and two rows with their read data pins
+facing the central channel. The 2 KB macro's read address pins lie on
+three edges: ``addr1[1:0]`` beside the read data, ``addr1[6:2]`` at the far
+end of the side edge and ``addr1[8:7]`` on the write-port edge. Both
+columns therefore turn their read-port side edges to the one column
+channel between them, 60 um wide, and the wires to ``addr1[8:7]`` share
+the 40 um write strips with the write data. The south macros' top edge
+lies 0.4 um into its global-route cell, not 0.8 um as for the 1 KB
+macros, because the 2 KB macro's obstruction would otherwise close that
+cell's vertical tracks under its 32 read data pins. These channels and
+strips take only repeaters, and nothing of the chip may be routed over
+the block below met5.

@@ -36,6 +36,9 @@ Clock      ``func``     ``shift``   Setup / hold unc.  Sinks
 ``hclk``   20 ns        40 ns       0.6 / 0.05 ns      AHB slave, staging registers
 =========  ===========  ==========  =================  ==================================
 
+In the derivative ``dtu-2k`` (section 17) ``clk`` reaches eight SRAM clock
+pins, those of four 2 KB macros.
+
 ``rst_n`` enters the ``clk`` domain through a two-stage reset synchronizer
 (asynchronous assertion, synchronous release). A second reset synchronizer
 clocked by ``hclk`` produces the sample-domain reset status; because its
@@ -487,6 +490,8 @@ macros' met4 rings, and are placed so that each write strip lies under one.
 Supply enters at both ends of every met5 strap on the west and east core
 edges. The static IR-drop limit is 3% per rail (54 mV at 1.8 V) with each
 SRAM taken at 6 mW. The block is one level, so the whole 3% is its own.
+The derivative ``dtu-2k`` takes each of its four 2 KB SRAMs at 9 mW, with
+the same grid on its own outline (section 17).
 
 11 Timing budgets
 =================
@@ -1018,7 +1023,10 @@ typical Liberty view only) in place of the eight 1 KB macros. Four of them
 hold the same 32,768 samples (51.2 us) in 1.138 mm^2 of macro area against
 1.626 mm^2, and each clock reads two macro words in place of six. Its
 ports, register map and behaviour are revision B's, cycle for cycle at
-every port, and its ID register reads as revision B's. Latency stays 11
+every port while ``test_mode`` is low, ``scan_en`` stretches included, and
+its ID register reads as revision B's. In test modes the scan chains
+differ in length and content, and the words read while ``test_mode``
+holds the chip selects high carry what the SRAM outputs last held. Latency stays 11
 clocks beyond the programmed delay, with eight samples per clock in and
 out. Table 17 gives the requirements that differ from or add to revision
 A's. Everything not listed is as in sections 2, 9, 10 and 11.
@@ -1134,28 +1142,32 @@ group at the slow corner.
 ================================  ========  =================================================
 Group                             Slack     Worst path
 ================================  ========  =================================================
-``clk`` register to register      +0.857    FIR to the rotator's sine register, full adders
+``clk`` register to register      +0.857    ``u_lanes.active_q`` to ``u_lanes.lane_nco[46]``
 SRAM read data to capture         +4.657    ``dout1[1]`` of bank 0 to its capture register
 bank address                      +1.454    ``u_addr.dw_q[0]`` to ``addr1[8]`` of bank 1
 sample inputs                     +2.292    ``smp_valid`` to the time base
-sample outputs                    +5.141    output register to ``out_data``
+sample outputs                    +5.141    output register to ``out_epoch``
 ``hclk`` registers and AHB        +3.979    AHB read word to ``hrdata``
 crossings                         +5.720    staging register to the model's next set
 ``shift``                         +5.720
 ================================  ========  =================================================
 
 The bank address path is the subtraction ``row base - Dw`` as a ripple of
-nine full adders (8.5 ns at the slow corner) and 0.5 ns of wire and
-buffers to the far ``addr1`` pins, 10.57 ns of the 12.02 ns that the cycle
-leaves. Global routing of the placed trial overflowed 65 gcells on met2,
+full adders (8.5 ns at the slow corner) and 0.5 ns of wire and buffers to
+the far ``addr1`` pins, 10.57 ns of the 12.02 ns that the cycle leaves.
+The picture tool's global routing of the placed trial overflowed 65
+gcells on met2,
 all in the gcell row along the south macros' top edge, where each macro's
 32 ``dout1`` pins leave it. The base's rule puts that edge 0.8 um into its
 gcell, which leaves the macro's met1 and met2 obstruction 0.18 um inside
 it, so the gcell keeps no vertical capacity. With the edge 0.4 um into the
-gcell the obstruction ends below the gcell line, and global routing
-finished with no overflow (33% of the tracks used, met2 the fullest at
-43%). Hold (-0.517 ns with ideal clocks) is left to the stages after the
-tree.
+gcell the obstruction ends below the gcell line, and neither the picture
+tool's global routing nor the router's (``flow/congestion.tcl``) overflows
+there. The router uses 33% of the tracks (met2 the fullest at 40%) and
+finds eight gcells one track over their adjusted capacity, with real
+tracks still free, the tightest at 109% just north of bank 3's capture
+register. Hold (-0.517 ns with ideal clocks) is left to the stages after
+the tree.
 
 17.5 Plan
 ---------
@@ -1181,15 +1193,18 @@ die                                     1,750.8 x 1,112.5 um, 1,947,685 um^2,
 - **Macros.** The four macros stand in two columns and two rows, bank
   ``b`` in column ``b >> 1``, the even banks in the south row. The south
   row is placed ``N`` and the north row ``FS``, so both turn their
-  ``dout1`` pins, ``csb1``, ``clk1`` and two ``addr1`` pins to the central
+  ``dout1`` pins, ``csb1``, ``clk1`` and ``addr1[1:0]`` to the central
   channel. Column 1 is mirrored (``FN`` and ``S``), so both columns turn
-  the east-edge ``addr1`` pins to the channel between them, and the
-  write ports' west-edge pins face the west channel (column 0) and the
-  east region (column 1). ``din0``, ``wmask0`` and ``dout0`` lie on the
-  outer edges, over the write strips.
+  the side-edge ``addr1[6:2]`` to the channel between them, at the end
+  away from the central channel, and the write ports' side-edge pins
+  (``addr0[8:2]``, ``clk0``, ``csb0``, ``web0``) face the west channel
+  (column 0) and the east region (column 1). ``din0``, ``wmask0``,
+  ``dout0``, ``addr0[1:0]`` and ``addr1[8:7]`` lie on the outer edges,
+  over the write strips.
 - **Channels.** A 40 um west channel, one 60 um column channel and 40 um
   write strips on the north and south edges carry the write path and the
-  ``addr1`` wires, under soft blockages that admit only repeaters. The
+  wires to ``addr1[8:2]``, under soft blockages that admit only
+  repeaters. The
   south macros' top edge lies 0.4 um into its gcell (section 17.4), the
   north macros' bottom edge 0.4 um below a gcell line.
 - **Pins.** Samples enter on the west edge beside the central channel,
@@ -1199,7 +1214,11 @@ die                                     1,750.8 x 1,112.5 um, 1,947,685 um^2,
   the array.
 - **Read side.** ``dtu_addr`` and the SRAM clock gate are fenced in a
   160 um region centred on the column channel's mouth in the central
-  channel, 30 to 340 um from every ``addr1`` pin group. Each bank's capture
+  channel. From that region ``addr1[1:0]`` and ``csb1`` lie 35 to 100 um
+  away, ``addr1[6:2]`` 380 to 410 um down or up the column channel, and
+  ``addr1[8:7]`` about 500 um away in the write strips. The last two
+  groups take the last bits of the subtraction and end the group's worst
+  paths (+1.45 to +1.96 ns at placement). Each bank's capture
   register is fenced under that bank's ``dout1`` pins, in the quarter of
   the central channel next to its row. The align unit and the FIR lanes
   follow in the central channel, the sine, rotator and output stages in
@@ -1207,10 +1226,13 @@ die                                     1,750.8 x 1,112.5 um, 1,947,685 um^2,
   and AHB slave in its north.
 - **Write side.** The input register and the write pointer stand at the
   west end of the central channel. The write data reach the far column's
-  ``din0`` pins about 1.4 mm away, within the cycle.
+  ``din0`` pins 1.6 to 1.9 mm away, within the cycle.
 - **Clock.** The clock gates stay in the cluster under the ``clk`` pin
-  (section 8.1). The SRAM clock gate sits in the centre region, so the
-  eight SRAM clock pins lie within 700 um of it.
+  (section 8.1). The SRAM clock gate sits in the centre region. The four
+  ``clk1`` pins lie beside the central channel, and the four ``clk0``
+  pins at the array's outer corners, 1,100 to 1,250 um from the gate.
+  The tree must bring all eight within 0.5 ns of the registers' mean
+  arrival, which the tree and route stages print (``sram pins``).
 - **Spares and reserve.** Spare islands and banks follow section 15. No
   setup reserve is read, since no late change is known.
 
@@ -1222,8 +1244,10 @@ Path                                              Budget
 ``Dw`` register to ``addr1`` of all four SRAMs    12.5 - 0.375 - 0.10 = 12.0 ns less the
                                                   SRAM clock's lead on the ``Dw``
                                                   register's clock; the subtraction
-                                                  takes about 8.5 ns, the wires about
-                                                  0.5 ns
+                                                  takes about 8.5 ns, and the wire of
+                                                  up to 0.5 mm to ``addr1[8:7]`` with
+                                                  its buffers about 0.5 ns; at least
+                                                  +1.0 ns must remain after routing
 ``dout1`` to capture register                     half a cycle less 0.375 ns, the
                                                   access (0.50 ns with derate) and
                                                   the capture flop's setup (0.51 ns),

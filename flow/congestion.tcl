@@ -1,34 +1,19 @@
 # ===========================================================================
-# congestion.tcl: global-route congestion map of a placed trial
+# congestion.tcl: global route of a placed trial, before the tree
 # ===========================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
-set def   $::env(DTU_PICTURE_DEF)
-set image [file normalize $::env(DTU_PICTURE_PNG)]
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_def $def
-
-# The route stage's layers and adjustments, without the tree
+open_stage 03_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The route stage's adjustments
 foreach {layer adjustment} {met1 0.30 met2 0.20 met3 0.05 met4 0.05} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -verbose -congestion_report_file [file rootname $image].rpt
-
-set drawing {
-    foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock" "Instances/Std cells"} {
-        catch {gui::set_display_controls $control visible false}
-    }
-    gui::set_heatmap Routing rebuild
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    save_image -resolution 1.0 IMAGE
+set report $report_dir/congestion_trial.rpt
+file delete $report
+global_route -allow_congestion -verbose -congestion_report_file $report
+if {![file exists $report]} {
+    puts "congestion: no gcell over its capacity"
 }
-gui::show [string map [list IMAGE $image] $drawing] false
-if {![file exists $image]} {
-    error "congestion: no image written to $image"
-}
-puts "congestion: $image"

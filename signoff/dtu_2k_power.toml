@@ -7,87 +7,87 @@
 # derivative's DEF (DTU_BUFFER=2k) and pasted here.
 [power]
 sources.VDD = [
-    ["met5", 5.06, 14.96], ["met5", 1747.54, 14.96],
-    ["met5", 5.06, 42.16], ["met5", 1747.54, 42.16],
-    ["met5", 5.06, 69.36], ["met5", 1747.54, 69.36],
-    ["met5", 5.06, 96.56], ["met5", 1747.54, 96.56],
-    ["met5", 5.06, 123.76], ["met5", 1747.54, 123.76],
-    ["met5", 5.06, 150.96], ["met5", 1747.54, 150.96],
-    ["met5", 5.06, 178.16], ["met5", 1747.54, 178.16],
-    ["met5", 5.06, 205.36], ["met5", 1747.54, 205.36],
-    ["met5", 5.06, 232.56], ["met5", 1747.54, 232.56],
-    ["met5", 5.06, 259.76], ["met5", 1747.54, 259.76],
-    ["met5", 5.06, 286.96], ["met5", 1747.54, 286.96],
-    ["met5", 5.06, 314.16], ["met5", 1747.54, 314.16],
-    ["met5", 5.06, 341.36], ["met5", 1747.54, 341.36],
-    ["met5", 5.06, 368.56], ["met5", 1747.54, 368.56],
-    ["met5", 5.06, 395.76], ["met5", 1747.54, 395.76],
-    ["met5", 5.06, 422.96], ["met5", 1747.54, 422.96],
-    ["met5", 5.06, 450.16], ["met5", 1747.54, 450.16],
-    ["met5", 5.06, 477.36], ["met5", 1747.54, 477.36],
-    ["met5", 5.06, 504.56], ["met5", 1747.54, 504.56],
-    ["met5", 5.06, 531.76], ["met5", 1747.54, 531.76],
-    ["met5", 5.06, 558.96], ["met5", 1747.54, 558.96],
-    ["met5", 5.06, 586.16], ["met5", 1747.54, 586.16],
-    ["met5", 5.06, 613.36], ["met5", 1747.54, 613.36],
-    ["met5", 5.06, 640.56], ["met5", 1747.54, 640.56],
-    ["met5", 5.06, 667.76], ["met5", 1747.54, 667.76],
-    ["met5", 5.06, 694.96], ["met5", 1747.54, 694.96],
-    ["met5", 5.06, 722.16], ["met5", 1747.54, 722.16],
-    ["met5", 5.06, 749.36], ["met5", 1747.54, 749.36],
-    ["met5", 5.06, 776.56], ["met5", 1747.54, 776.56],
-    ["met5", 5.06, 803.76], ["met5", 1747.54, 803.76],
-    ["met5", 5.06, 830.96], ["met5", 1747.54, 830.96],
-    ["met5", 5.06, 858.16], ["met5", 1747.54, 858.16],
-    ["met5", 5.06, 885.36], ["met5", 1747.54, 885.36],
-    ["met5", 5.06, 912.56], ["met5", 1747.54, 912.56],
-    ["met5", 5.06, 939.76], ["met5", 1747.54, 939.76],
-    ["met5", 5.06, 966.96], ["met5", 1747.54, 966.96],
-    ["met5", 5.06, 994.16], ["met5", 1747.54, 994.16],
-    ["met5", 5.06, 1021.36], ["met5", 1747.54, 1021.36],
-    ["met5", 5.06, 1048.56], ["met5", 1747.54, 1048.56],
-    ["met5", 5.06, 1075.76], ["met5", 1747.54, 1075.76],
-    ["met5", 5.06, 1102.96], ["met5", 1747.54, 1102.96],
+    ["met5", 5.06, 12.24], ["met5", 1745.70, 12.24],
+    ["met5", 5.06, 39.44], ["met5", 1745.70, 39.44],
+    ["met5", 5.06, 66.64], ["met5", 1745.70, 66.64],
+    ["met5", 5.06, 93.84], ["met5", 1745.70, 93.84],
+    ["met5", 5.06, 121.04], ["met5", 1745.70, 121.04],
+    ["met5", 5.06, 148.24], ["met5", 1745.70, 148.24],
+    ["met5", 5.06, 175.44], ["met5", 1745.70, 175.44],
+    ["met5", 5.06, 202.64], ["met5", 1745.70, 202.64],
+    ["met5", 5.06, 229.84], ["met5", 1745.70, 229.84],
+    ["met5", 5.06, 257.04], ["met5", 1745.70, 257.04],
+    ["met5", 5.06, 284.24], ["met5", 1745.70, 284.24],
+    ["met5", 5.06, 311.44], ["met5", 1745.70, 311.44],
+    ["met5", 5.06, 338.64], ["met5", 1745.70, 338.64],
+    ["met5", 5.06, 365.84], ["met5", 1745.70, 365.84],
+    ["met5", 5.06, 393.04], ["met5", 1745.70, 393.04],
+    ["met5", 5.06, 420.24], ["met5", 1745.70, 420.24],
+    ["met5", 5.06, 447.44], ["met5", 1745.70, 447.44],
+    ["met5", 5.06, 474.64], ["met5", 1745.70, 474.64],
+    ["met5", 5.06, 501.84], ["met5", 1745.70, 501.84],
+    ["met5", 5.06, 529.04], ["met5", 1745.70, 529.04],
+    ["met5", 5.06, 556.24], ["met5", 1745.70, 556.24],
+    ["met5", 5.06, 583.44], ["met5", 1745.70, 583.44],
+    ["met5", 5.06, 610.64], ["met5", 1745.70, 610.64],
+    ["met5", 5.06, 637.84], ["met5", 1745.70, 637.84],
+    ["met5", 5.06, 665.04], ["met5", 1745.70, 665.04],
+    ["met5", 5.06, 692.24], ["met5", 1745.70, 692.24],
+    ["met5", 5.06, 719.44], ["met5", 1745.70, 719.44],
+    ["met5", 5.06, 746.64], ["met5", 1745.70, 746.64],
+    ["met5", 5.06, 773.84], ["met5", 1745.70, 773.84],
+    ["met5", 5.06, 801.04], ["met5", 1745.70, 801.04],
+    ["met5", 5.06, 828.24], ["met5", 1745.70, 828.24],
+    ["met5", 5.06, 855.44], ["met5", 1745.70, 855.44],
+    ["met5", 5.06, 882.64], ["met5", 1745.70, 882.64],
+    ["met5", 5.06, 909.84], ["met5", 1745.70, 909.84],
+    ["met5", 5.06, 937.04], ["met5", 1745.70, 937.04],
+    ["met5", 5.06, 964.24], ["met5", 1745.70, 964.24],
+    ["met5", 5.06, 991.44], ["met5", 1745.70, 991.44],
+    ["met5", 5.06, 1018.64], ["met5", 1745.70, 1018.64],
+    ["met5", 5.06, 1045.84], ["met5", 1745.70, 1045.84],
+    ["met5", 5.06, 1073.04], ["met5", 1745.70, 1073.04],
+    ["met5", 5.06, 1100.24], ["met5", 1745.70, 1100.24],
 ]
 sources.VSS = [
-    ["met5", 5.06, 28.56], ["met5", 1747.54, 28.56],
-    ["met5", 5.06, 55.76], ["met5", 1747.54, 55.76],
-    ["met5", 5.06, 82.96], ["met5", 1747.54, 82.96],
-    ["met5", 5.06, 110.16], ["met5", 1747.54, 110.16],
-    ["met5", 5.06, 137.36], ["met5", 1747.54, 137.36],
-    ["met5", 5.06, 164.56], ["met5", 1747.54, 164.56],
-    ["met5", 5.06, 191.76], ["met5", 1747.54, 191.76],
-    ["met5", 5.06, 218.96], ["met5", 1747.54, 218.96],
-    ["met5", 5.06, 246.16], ["met5", 1747.54, 246.16],
-    ["met5", 5.06, 273.36], ["met5", 1747.54, 273.36],
-    ["met5", 5.06, 300.56], ["met5", 1747.54, 300.56],
-    ["met5", 5.06, 327.76], ["met5", 1747.54, 327.76],
-    ["met5", 5.06, 354.96], ["met5", 1747.54, 354.96],
-    ["met5", 5.06, 382.16], ["met5", 1747.54, 382.16],
-    ["met5", 5.06, 409.36], ["met5", 1747.54, 409.36],
-    ["met5", 5.06, 436.56], ["met5", 1747.54, 436.56],
-    ["met5", 5.06, 463.76], ["met5", 1747.54, 463.76],
-    ["met5", 5.06, 490.96], ["met5", 1747.54, 490.96],
-    ["met5", 5.06, 518.16], ["met5", 1747.54, 518.16],
-    ["met5", 5.06, 545.36], ["met5", 1747.54, 545.36],
-    ["met5", 5.06, 572.56], ["met5", 1747.54, 572.56],
-    ["met5", 5.06, 599.76], ["met5", 1747.54, 599.76],
-    ["met5", 5.06, 626.96], ["met5", 1747.54, 626.96],
-    ["met5", 5.06, 654.16], ["met5", 1747.54, 654.16],
-    ["met5", 5.06, 681.36], ["met5", 1747.54, 681.36],
-    ["met5", 5.06, 708.56], ["met5", 1747.54, 708.56],
-    ["met5", 5.06, 735.76], ["met5", 1747.54, 735.76],
-    ["met5", 5.06, 762.96], ["met5", 1747.54, 762.96],
-    ["met5", 5.06, 790.16], ["met5", 1747.54, 790.16],
-    ["met5", 5.06, 817.36], ["met5", 1747.54, 817.36],
-    ["met5", 5.06, 844.56], ["met5", 1747.54, 844.56],
-    ["met5", 5.06, 871.76], ["met5", 1747.54, 871.76],
-    ["met5", 5.06, 898.96], ["met5", 1747.54, 898.96],
-    ["met5", 5.06, 926.16], ["met5", 1747.54, 926.16],
-    ["met5", 5.06, 953.36], ["met5", 1747.54, 953.36],
-    ["met5", 5.06, 980.56], ["met5", 1747.54, 980.56],
-    ["met5", 5.06, 1007.76], ["met5", 1747.54, 1007.76],
-    ["met5", 5.06, 1034.96], ["met5", 1747.54, 1034.96],
-    ["met5", 5.06, 1062.16], ["met5", 1747.54, 1062.16],
-    ["met5", 5.06, 1089.36], ["met5", 1747.54, 1089.36],
+    ["met5", 5.06, 25.84], ["met5", 1745.70, 25.84],
+    ["met5", 5.06, 53.04], ["met5", 1745.70, 53.04],
+    ["met5", 5.06, 80.24], ["met5", 1745.70, 80.24],
+    ["met5", 5.06, 107.44], ["met5", 1745.70, 107.44],
+    ["met5", 5.06, 134.64], ["met5", 1745.70, 134.64],
+    ["met5", 5.06, 161.84], ["met5", 1745.70, 161.84],
+    ["met5", 5.06, 189.04], ["met5", 1745.70, 189.04],
+    ["met5", 5.06, 216.24], ["met5", 1745.70, 216.24],
+    ["met5", 5.06, 243.44], ["met5", 1745.70, 243.44],
+    ["met5", 5.06, 270.64], ["met5", 1745.70, 270.64],
+    ["met5", 5.06, 297.84], ["met5", 1745.70, 297.84],
+    ["met5", 5.06, 325.04], ["met5", 1745.70, 325.04],
+    ["met5", 5.06, 352.24], ["met5", 1745.70, 352.24],
+    ["met5", 5.06, 379.44], ["met5", 1745.70, 379.44],
+    ["met5", 5.06, 406.64], ["met5", 1745.70, 406.64],
+    ["met5", 5.06, 433.84], ["met5", 1745.70, 433.84],
+    ["met5", 5.06, 461.04], ["met5", 1745.70, 461.04],
+    ["met5", 5.06, 488.24], ["met5", 1745.70, 488.24],
+    ["met5", 5.06, 515.44], ["met5", 1745.70, 515.44],
+    ["met5", 5.06, 542.64], ["met5", 1745.70, 542.64],
+    ["met5", 5.06, 569.84], ["met5", 1745.70, 569.84],
+    ["met5", 5.06, 597.04], ["met5", 1745.70, 597.04],
+    ["met5", 5.06, 624.24], ["met5", 1745.70, 624.24],
+    ["met5", 5.06, 651.44], ["met5", 1745.70, 651.44],
+    ["met5", 5.06, 678.64], ["met5", 1745.70, 678.64],
+    ["met5", 5.06, 705.84], ["met5", 1745.70, 705.84],
+    ["met5", 5.06, 733.04], ["met5", 1745.70, 733.04],
+    ["met5", 5.06, 760.24], ["met5", 1745.70, 760.24],
+    ["met5", 5.06, 787.44], ["met5", 1745.70, 787.44],
+    ["met5", 5.06, 814.64], ["met5", 1745.70, 814.64],
+    ["met5", 5.06, 841.84], ["met5", 1745.70, 841.84],
+    ["met5", 5.06, 869.04], ["met5", 1745.70, 869.04],
+    ["met5", 5.06, 896.24], ["met5", 1745.70, 896.24],
+    ["met5", 5.06, 923.44], ["met5", 1745.70, 923.44],
+    ["met5", 5.06, 950.64], ["met5", 1745.70, 950.64],
+    ["met5", 5.06, 977.84], ["met5", 1745.70, 977.84],
+    ["met5", 5.06, 1005.04], ["met5", 1745.70, 1005.04],
+    ["met5", 5.06, 1032.24], ["met5", 1745.70, 1032.24],
+    ["met5", 5.06, 1059.44], ["met5", 1745.70, 1059.44],
+    ["met5", 5.06, 1086.64], ["met5", 1745.70, 1086.64],
 ]
