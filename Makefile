@@ -16,6 +16,7 @@ CLK_PERIOD   ?= 12.5
 export DTU_CLK_PERIOD := $(CLK_PERIOD)
 
 SRAM         := sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_COUNT   := 8
 # Delay buffer of the level, read by the layout settings, and the settings
 # file that it adds (dtu-2k)
 BUFFER       ?= 1k
@@ -414,7 +415,7 @@ $(REPORT_DIR)/place_gate.pass: $(STAMP_DIR)/place-gate.sha256
 	@mkdir -p $(REPORT_DIR)
 	DTU_FLOW_DIR=$(FLOW_DIR) DTU_MODE=func $(LAYOUT) -log $(REPORT_DIR)/place_gate_func.log flow/place_checks.tcl > /dev/null
 	DTU_FLOW_DIR=$(FLOW_DIR) DTU_MODE=shift $(LAYOUT) -log $(REPORT_DIR)/place_gate_shift.log flow/place_checks.tcl > /dev/null
-	python3 scripts/place_gate.py $(REPORT_DIR)/place_gate_func.log $(REPORT_DIR)/place_gate_shift.log
+	python3 scripts/place_gate.py --macros $(SRAM_COUNT) $(REPORT_DIR)/place_gate_func.log $(REPORT_DIR)/place_gate_shift.log
 	@touch $@
 
 place-gate: $(REPORT_DIR)/place_gate.pass
@@ -424,7 +425,7 @@ place-gate-selftest: $(FLOW_DIR)/03_place.odb
 	sed -f $(PLACE_GATE_CASE) $(SDC_FUNC) > $(SELFTEST_DIR)/misspelt_func.sdc
 	DTU_FLOW_DIR=$(FLOW_DIR) DTU_MODE=func DTU_SDC_FUNC=$(SELFTEST_DIR)/misspelt_func.sdc \
 	    $(LAYOUT) -log $(SELFTEST_DIR)/place_gate_func.log flow/place_checks.tcl > /dev/null
-	@if python3 scripts/place_gate.py $(SELFTEST_DIR)/place_gate_func.log; then \
+	@if python3 scripts/place_gate.py --macros $(SRAM_COUNT) $(SELFTEST_DIR)/place_gate_func.log; then \
 	    echo "place gate: misspelt port not detected"; exit 1; \
 	else echo "place gate: misspelt port detected"; fi
 
@@ -976,7 +977,7 @@ D2K_VARS    := RTL="$(D2K_RTL)" SRAM=$(SRAM_2K) SYNTH_SRAM=$(SRAM_2K) SYNTH_DEFI
                BUFFER=2k LEVEL_SETTINGS=flow/settings_2k.tcl SIGNOFF_NAME=dtu-2k \
                SYNTH_DIR=$(D2K_DIR)/synth EQUIV_DIR=$(D2K_DIR)/equiv FLOW_DIR=$(D2K_DIR)/flow \
                STAMP_DIR=$(D2K_DIR)/stamps HANDOFF_DIR=$(D2K_DIR)/views SCAN_DIR=$(D2K_DIR)/scan \
-               XCHECK_DIR=$(D2K_DIR)/xcheck POWER_TOML=signoff/dtu_2k_power.toml
+               XCHECK_DIR=$(D2K_DIR)/xcheck POWER_TOML=signoff/dtu_2k_power.toml SRAM_COUNT=4
 
 d2k-%: revb-src
 	$(MAKE) $* $(D2K_VARS)

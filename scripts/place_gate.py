@@ -6,13 +6,14 @@
 other check_setup finding, an illegal macro or an unconnected supply pin.
 A section missing from the log fails too, since the check did not run."""
 
+import argparse
 import re
 import sys
 
 SECTIONS = ("constraints", "setup", "macros", "supplies")
 
 
-def judge(path):
+def judge(path, macro_count):
     text = open(path, encoding="utf-8", errors="replace").read().splitlines()
     problems = []
     seen = {}
@@ -46,15 +47,19 @@ def judge(path):
         if seen.get(section) != "closed":
             problems.append(f"section {section} did not run to its end")
     macros = [l for l in text if re.match(r"checks: \d+ macros seen", l)]
-    if not macros or int(macros[0].split()[1]) != 8:
-        problems.append("the eight SRAM macros were not all seen")
+    if not macros or int(macros[0].split()[1]) != macro_count:
+        problems.append(f"the {macro_count} SRAM macros were not all seen")
     return problems
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--macros", type=int, default=8, help="SRAM macros of the level")
+    parser.add_argument("logs", nargs="+")
+    args = parser.parse_args()
     failed = False
-    for path in sys.argv[1:]:
-        problems = judge(path)
+    for path in args.logs:
+        problems = judge(path, args.macros)
         for problem in problems:
             print(f"{path}: {problem}")
         print(f"{path}: {'FAIL' if problems else 'pass'} ({len(problems)} problems)")
