@@ -54,6 +54,10 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 25b  25_signoff_three    sign-off        +1.247    0.000     +0.085     \-        0    304,367
 25c  25_signoff_three    sign-off        +0.223    0.000     +0.097     \-        0    306,142
 26   26_trial_2k         placement       +0.857    0.000     -0.517     0         \-   294,002
+27a  27_signoff_four     sign-off        +1.244    0.000     +0.087     \-        0    304,367
+27b  27_signoff_four     sign-off        +1.247    0.000     +0.085     \-        0    304,367
+27c  27_signoff_four     sign-off        +0.223    0.000     +0.097     \-        0    306,142
+27d  27_signoff_four     sign-off        +1.038    0.000     +0.088     \-        0    294,764
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
@@ -64,4 +68,5 @@ alone (``--only``). Runs 22 to 23b and 24c are the 10 ns grade
 own figures. Runs 24a and 24c are trial sign-offs of revision A and the
 grade that passed every check but ``record``. Run 25 is the release
 build of the three levels, 25c the grade. Run 26 is the placed trial of
-the derivative ``dtu-2k``, with the flow's own figures and ideal clocks.
+the derivative ``dtu-2k``, with the flow's own figures and ideal clocks. Run 27 is the release
+build of the four levels, 27c the grade and 27d the derivative.

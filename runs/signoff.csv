@@ -39,6 +39,26 @@ dtu-100,setup_slack_ns,0.22281
 dtu-100,synth_cells,21721
 dtu-100,timed_endpoints,20761
 dtu-100,wire_length_um,1.45869e+06
+dtu-2k,bench_cycles,1526
+dtu-2k,bench_idle_from_ns,30200
+dtu-2k,bench_idle_to_ns,55200
+dtu-2k,bench_latency_clocks,11
+dtu-2k,bench_samples_per_clock,8
+dtu-2k,bench_steady_from_ns,3950
+dtu-2k,bench_steady_to_ns,17700
+dtu-2k,cell_area_um2,294764
+dtu-2k,core_area_um2,1.91749e+06
+dtu-2k,die_area_um2,1.94769e+06
+dtu-2k,excepted_endpoints,5652
+dtu-2k,exceptions,10
+dtu-2k,hold_slack_ns,0.087882
+dtu-2k,max_delays_ns,12.5
+dtu-2k,period_ns,12.5
+dtu-2k,power_mw,87.4826
+dtu-2k,setup_slack_ns,1.03804
+dtu-2k,synth_cells,20869
+dtu-2k,timed_endpoints,21002
+dtu-2k,wire_length_um,1.27077e+06
 dtu-b,bench_cycles,1526
 dtu-b,bench_idle_from_ns,30200
 dtu-b,bench_idle_to_ns,55200
