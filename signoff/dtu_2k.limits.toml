@@ -4,6 +4,9 @@
 # as they are. Each 2 KB SRAM is taken at 9 mW (6 mW for a 1 KB macro, scaled
 # by the Liberty view's read energy, 13.8 against 9.4). The die goal is the
 # area of the base less what the smaller macros and the fewer channels free.
+# Power at full load (the workload run, typical corner) is bounded twice: the
+# whole block, SRAMs with their 9 mW each included, and the standard cells
+# alone: 14% and 8% below release 4.0's layout, at 87.5 and 33.7 mW.
 kind = "block"
 kit  = "sky130hd"
 cells = 42000
@@ -86,3 +89,12 @@ max    = 14
 [[goal]]
 figure = "die_area_um2"
 max    = 2000000
+
+[[goal]]
+figure = "power_mw"
+max    = 75.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 31.0
