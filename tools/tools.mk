@@ -39,7 +39,9 @@ LAYOUT_HOLD     = -hold_missed_only
 # The metal-only ECO route cures antennas with metal bridges alone, so that
 # it adds no diode or repeater.
 LAYOUT_BRIDGE   = -bridge_antennas
-LAYOUT          = DTU_HOLD_OPTIONS=$(LAYOUT_HOLD) DTU_BRIDGE_OPTIONS=$(LAYOUT_BRIDGE) \
+# Steps that need the router's own commands, as procs for the flow
+LAYOUT_HOOKS    = tools/layout_hooks.tcl
+LAYOUT          = DTU_HOLD_OPTIONS=$(LAYOUT_HOLD) DTU_BRIDGE_OPTIONS=$(LAYOUT_BRIDGE) DTU_LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
                   laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
 # ---------------------------------------------------------------------------
