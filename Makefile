@@ -52,8 +52,8 @@ all: synth
 define stamp_rule
 $(STAMP_DIR)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3) period $(CLK_PERIOD)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2); echo '$(3) period $(CLK_PERIOD)'; } > $$$$new && \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 FORCE:
@@ -1003,3 +1003,4 @@ own-checks-d2k: idle-ratio-d2k
 
 # Testbench checks of the derivative dtu-2k
 include tests/derivative.mk
+include tests/power.mk

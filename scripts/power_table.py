@@ -62,6 +62,8 @@ def read_power(path):
 
 def unit_of(instance):
     first = instance.split(".")[0]
+    if first.startswith("spare_"):
+        return "spares"
     if first.startswith("g_lane"):
         return "lanes: " + instance.split(".")[1]
     if first.startswith("g_bank"):
