@@ -1267,3 +1267,133 @@ total, 58% in each region, 50% around ``dtu_addr`` and 85% in every 60 um
 window. Run 26 placed the derivative at 43.8% at the start and 51.2% in
 total, 48.6% in the central channel, 53.6% in the east region, 45.6%
 around ``dtu_addr`` and 59.9% in the densest window.
+
+17.7 Power at full load
+-----------------------
+
+Full-load power is bounded twice on the workload run at the typical
+corner: the whole block at most 75.0 mW, each SRAM's 9 mW included, and
+the standard cells alone (``power_mw - macro_power_mw``) at most 31.0 mW.
+Idle standard-cell power stays at most 15% of full load (section 8), with
+idle as defined there, so idle power must fall with full load. The idle
+total with the SRAMs is reported beside it. Function, register map, ID,
+latency, organization, outline, clocks, modes, corners, budgets, die, IR
+drop, cells, spares, hold and scan are those of sections 17.1 to 17.6, and
+the released levels are not changed.
+
+Release 4.0 takes 87.48 mW at full load (run 27): 53.76 mW in the SRAMs,
+of which 36.0 mW are the 9 mW per macro and 17.76 mW the kit's Liberty
+view, and 33.73 mW in the standard cells. Table 22 splits that layout's
+power by class (run 28). The clock trees are cut at their gates. The
+register clock pins are the registers' power with every pin but the clock
+held still, and register data the rest of their power. The SRAM clock
+class is the gate and buffers of the SRAM clock with the wires they
+drive.
+
+======================================  ============  ============
+Class                                   Full (mW)     Idle (mW)
+======================================  ============  ============
+clock tree above the gates                     2.131         2.131
+clock gates                                    0.647         0.051
+clock tree below the gates                     5.356         0.011
+SRAM clock gate, buffers and wires             0.494         0.000
+register clock pins                            9.017         1.705
+register data                                  3.189         0.203
+logic                                         12.893         0.849
+standard cells                                33.727         4.951
+SRAMs, Liberty view                           17.755         0.071
+======================================  ============  ============
+
+The largest single items are the clock tree below the gates (5.36 mW),
+the rotator logic (3.06 mW), the FIR registers' clock pins (2.54 mW), and
+in idle the tree above the gates (1.75 mW on ``clk``, 0.38 mW on
+``hclk``) and the model's register clock pins (1.47 mW). The view charges
+each SRAM for every edge at ``clk0`` and ``clk1`` whatever ``csb`` holds,
+and one gate clocks all eight pins on every clock that writes or reads
+any word, while each clock writes one bank and reads two.
+
+Table 23 gives the changes, each with its estimate from table 22 and its
+effect in the trials of run 29 (sign-off power check on routed trial
+layouts, standard cells at full load and in idle).
+
+======  ===========================================  ==================  ====================
+Change  What                                         Estimate (mW)       Trial (run 29)
+======  ===========================================  ==================  ====================
+C1      each macro port on a clock gate of its own,  SRAMs -11.1,        SRAMs -11.05,
+        enabled by that port's ``csb``               cells -0.35         cells -0.36
+C2      clock leaves: 0.25 ns slew aim at the slow   cells -0.8,         with C3: cells -1.31,
+        corner, sink clusters up to 150 um across    idle -0.1           idle -1.07
+C3      second-order model terms ``d2`` and ``g2``   cells and idle
+        clocked only for a load or a nonzero         -0.23 each
+        third-order term
+C4      upper bits of ``p``, ``d1`` and ``g1``       cells and idle      cells -0.28,
+        clocked only for a load or a carry           -0.12 each          idle -0.41
+C5      one write data register a bank, with the     cells -0.6          its wires -0.82,
+        write unit's registers fenced beside the                         cells -0.29
+        sample pins
+======  ===========================================  ==================  ====================
+
+- **C1.** In ``dtu_bank_2k`` the write port's clock ``clk0`` runs through
+  ``u_clk0_gate``, enabled by ``~csb0``, and the read port's ``clk1``
+  through ``u_clk1_gate``, enabled by ``~csb1``, both on ``pipe_clk``.
+  ``u_sram_gate`` is left out of the derivative. Each gate latches the
+  same chip select that the macro samples at that edge, so every access
+  keeps its edge and no other edge reaches a port. ``scan_en`` opens both
+  gates, as every gate. Three of eight pins switch on a full-load clock,
+  so the view's part falls from 17.76 to about 6.7 mW. The gates stand in
+  the bank's capture region beside ``clk1``. The wires to the ``clk0``
+  pins at the array's outer corners then switch only on that bank's
+  writes, where a gate at the corner would keep them on every clock.
+  Where a macro clock pin lies more than 300 um from its driver, the tree
+  stage puts a clock buffer of its own just outside the pin's edge, so
+  that the pin's edge stays under sign-off's 150 ps at the typical
+  corner (design review, P3). The pins must stay within 0.5 ns of the
+  registers' mean arrival (section 17.5).
+- **C2.** The tree's leaves drive more pins at a slower edge, where the
+  base aims at 0.22 ns. The register clock pins must stay under the
+  sign-off limit of 150 ps at the typical corner.
+- **C3.** ``d2`` advances by ``d3`` and ``g2`` by ``g3`` on every clock.
+  Where the third-order term is zero the step adds nothing, so each of
+  the two registers (76 and 72 bits) is clocked through a gate enabled by
+  ``switch_now`` or a nonzero third-order term. Both terms are zero in the
+  workload and idle runs, where table 22 shows these registers still.
+- **C4.** The step added to ``p``, ``d1`` and ``g1`` is narrower than the
+  register (35 of 55, 48 of 64 and 44 of 72 bits), so the bits above it
+  take only the sign of the step and the carry out of the bits below. They
+  change by -1, 0 or +1 as a whole, and any change flips their lowest bit.
+  Each upper part is clocked through a gate enabled by ``switch_now`` or a
+  change of that bit in the full-width sum, and the lower bits stay on the
+  free clock.
+- **C5.** The write data reached all four macros' ``din0`` pins, 1.6 to
+  1.9 mm away, through 235 buffers that switched on every full-load clock
+  (0.995 mW in run 29). Each bank now has a 16-bit data register of its
+  own in ``dtu_write``, clocked from the input stage's gated clock through
+  a gate that opens only for a slot that goes to that bank at the next
+  edge (``smp_valid`` and ``(wr_ptr + 1)[2:1] = b``), so each bank's
+  wires switch on two clocks of eight. The write unit's registers are
+  fenced at the west end of the central channel. Otherwise placement
+  pulls the four registers toward their macros and leaves the shared input
+  wires switching on every clock. ``din0`` of a bank holds that bank's
+  last word between writes, where it held the newest slot of any bank,
+  and the macro ignores it while ``csb0`` is high.
+
+C3 and C4 change no output on any clock, since a gated part loads exactly
+the value it holds. Their five gates sit on ``clk`` and join the cluster
+under the pin (section 8.1), and their enables, carries of 35 to 48-bit
+sums, are timed like any other endpoint (design review, P2). For test,
+the eight port gates' enables are held at 0 in a test mode by the chip
+selects, so a stuck-at-0 fault on them cannot be observed, and a
+stuck-at-1 fault on a model gate's enable is redundant, since the gated
+part then loads the value it holds.
+
+Six further changes were tried and not kept (run 29): clock trees
+without ``clkbuf_16`` below the root (818 buffers in place of 437, 0.35 mW
+more at the tree stage), power recovery by downsizing on global routes and
+slack spent on area (no cell resized, area 0.1% less, no power change), a
+placement density of 0.70 in place of 0.50 (0.15 mW less at full load but
+0.16 mW more in idle at sign-off), the ``hclk`` gates in a cluster under
+their pin (0.05 mW more above the gates), a setup margin of 0 or 0.1 ns at
+the tree stage in place of 0.3 (no change), and C5 with its gates on
+``clk`` and only the data registers fenced (0.29 mW more at full load,
+0.47 mW more in idle, because the fence pushed the free-running write
+pointer out and the gates joined the root cluster).

@@ -246,7 +246,11 @@ module dtu
 `ifdef DTU_SRAM_2K
   logic [3:0]           wr_mask;
 `endif
+`ifdef DTU_SRAM_2K
+  logic [BANKS*WORD_BITS-1:0] wr_data;
+`else
   logic [WORD_BITS-1:0] wr_data;
+`endif
   logic [SLOT_BITS-1:0] win_base;
   logic                 win_invalid;
 
@@ -307,6 +311,7 @@ module dtu
   // Delay buffer
   // ------------------------------------------------------------------------
 
+`ifndef DTU_SRAM_2K
   // SRAM clocks run while a word is written (E2) or read (E3)
   logic sram_clk;
 
@@ -316,6 +321,7 @@ module dtu
     .scan_en (scan_en),
     .gclk    (sram_clk)
   );
+`endif
 
   logic [BANKS*BANK_BITS-1:0] cap_data;
 
@@ -328,12 +334,11 @@ module dtu
 
     dtu_bank_2k u_bank (
       .clk      (pipe_clk),
-      .sram_clk (sram_clk),
       .scan_en  (scan_en),
       .wr_csb   (wr_csb[b]),
       .wr_mask  (wr_mask),
       .wr_row   (wr_row),
-      .wr_data  (wr_data),
+      .wr_data  (wr_data[b*WORD_BITS +: WORD_BITS]),
       .rd_csb   (rd_csb[b]),
       .rd_row   (rd_row[b*ROW_BITS +: ROW_BITS]),
       .cap_en   (cap_en),

@@ -6,7 +6,6 @@ module dtu_bank_2k
   import dtu_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 sram_clk,
   input  logic                 scan_en,
   input  logic                 wr_csb,
   input  logic [3:0]           wr_mask,
@@ -22,10 +21,30 @@ module dtu_bank_2k
   // SRAM: the even slot of a word in bytes 0-1, the odd one in bytes 2-3
   // ------------------------------------------------------------------------
 
+  // Each port is clocked only at the edges where its chip select is low,
+  // since the macro's view charges every clock edge at either port
+  logic wr_clk;
+  logic rd_clk;
+
+  dtu_clock_gate u_clk0_gate (
+    .clk     (clk),
+    .enable  (~wr_csb),
+    .scan_en (scan_en),
+    .gclk    (wr_clk)
+  );
+
+  dtu_clock_gate u_clk1_gate (
+    .clk     (clk),
+    .enable  (~rd_csb),
+    .scan_en (scan_en),
+    .gclk    (rd_clk)
+  );
+
   logic [BANK_BITS-1:0] rd_data;
 
   dtu_sram_2k u_sram (
-    .clk     (sram_clk),
+    .wr_clk  (wr_clk),
+    .rd_clk  (rd_clk),
     .wr_csb  (wr_csb),
     .wr_mask (wr_mask),
     .wr_row  (wr_row),

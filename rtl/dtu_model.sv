@@ -151,6 +151,7 @@ module dtu_model
   assign g1_step = g1 + {{(G1_KEEP - G2_KEEP + G1_SHIFT){g2[G2_KEEP-1]}}, g2[G2_KEEP-1:G1_SHIFT]};
   assign g2_step = g2 + {{(G2_KEEP - TERM_BITS){g3[TERM_BITS-1]}}, g3};
 
+`ifndef DTU_SRAM_2K
   // Running terms, always clocked
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,6 +177,129 @@ module dtu_model
       g2 <= g2_step;
     end
   end
+`else
+  // Running terms. The bits of p, d1 and g1 above the width of their step
+  // change only by a carry or borrow, which always flips the lowest of
+  // them, and d2 and g2 stand still while their third-order term is zero.
+  // Those parts are clocked only for a load or such a change.
+  localparam int P_LOW  = D1_KEEP - P_SHIFT;
+  localparam int D1_LOW = D2_KEEP - D1_SHIFT;
+  localparam int G1_LOW = G2_KEEP - G1_SHIFT;
+
+  logic [P_KEEP-1:0]  p_load;
+  logic [D1_KEEP-1:0] d1_load;
+  logic [D2_KEEP-1:0] d2_load;
+  logic [G1_KEEP-1:0] g1_load;
+  logic [G2_KEEP-1:0] g2_load;
+
+  logic [P_LOW-1:0]           p_lo;
+  logic [P_KEEP-P_LOW-1:0]    p_hi;
+  logic [D1_LOW-1:0]          d1_lo;
+  logic [D1_KEEP-D1_LOW-1:0]  d1_hi;
+  logic [G1_LOW-1:0]          g1_lo;
+  logic [G1_KEEP-G1_LOW-1:0]  g1_hi;
+
+  assign p  = {p_hi, p_lo};
+  assign d1 = {d1_hi, d1_lo};
+  assign g1 = {g1_hi, g1_lo};
+
+  assign p_load  = {next_set[TERM_P*TERM_BITS +: TERM_BITS], P_RES'(0)};
+  assign d1_load = {next_set[TERM_D1*TERM_BITS +: TERM_BITS], D1_RES'(0)};
+  assign d2_load = {next_set[TERM_D2*TERM_BITS +: TERM_BITS], D2_RES'(0)};
+  assign g1_load = {next_set[TERM_G1*TERM_BITS +: TERM_BITS], G1_RES'(0)};
+  assign g2_load = {next_set[TERM_G2*TERM_BITS +: TERM_BITS], G2_RES'(0)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_lo <= '0;
+      d1_lo <= '0;
+      f              <= '0;
+      g1_lo <= '0;
+    end else if (switch_now) begin
+      p_lo <= p_load[P_LOW-1:0];
+      d1_lo <= d1_load[D1_LOW-1:0];
+      f              <= next_set[TERM_F*TERM_BITS +: TERM_BITS];
+      g1_lo <= g1_load[G1_LOW-1:0];
+    end else begin
+      p_lo <= p_step[P_LOW-1:0];
+      d1_lo <= d1_step[D1_LOW-1:0];
+      f              <= f_step;
+      g1_lo <= g1_step[G1_LOW-1:0];
+    end
+  end
+
+  // Upper parts
+  logic p_high_clk;
+  logic d1_high_clk;
+  logic d2_clk;
+  logic g1_high_clk;
+  logic g2_clk;
+
+  dtu_clock_gate u_p_high_gate (
+    .clk     (clk),
+    .enable  (switch_now | (p_step[P_LOW] ^ p_hi[0])),
+    .scan_en (scan_en),
+    .gclk    (p_high_clk)
+  );
+
+  dtu_clock_gate u_d1_high_gate (
+    .clk     (clk),
+    .enable  (switch_now | (d1_step[D1_LOW] ^ d1_hi[0])),
+    .scan_en (scan_en),
+    .gclk    (d1_high_clk)
+  );
+
+  dtu_clock_gate u_d2_gate (
+    .clk     (clk),
+    .enable  (switch_now | (|d3)),
+    .scan_en (scan_en),
+    .gclk    (d2_clk)
+  );
+
+  dtu_clock_gate u_g1_high_gate (
+    .clk     (clk),
+    .enable  (switch_now | (g1_step[G1_LOW] ^ g1_hi[0])),
+    .scan_en (scan_en),
+    .gclk    (g1_high_clk)
+  );
+
+  dtu_clock_gate u_g2_gate (
+    .clk     (clk),
+    .enable  (switch_now | (|g3)),
+    .scan_en (scan_en),
+    .gclk    (g2_clk)
+  );
+
+  always_ff @(posedge p_high_clk or negedge rst_n) begin
+    if (!rst_n)          p_hi <= '0;
+    else if (switch_now) p_hi <= p_load[P_KEEP-1:P_LOW];
+    else                 p_hi <= p_step[P_KEEP-1:P_LOW];
+  end
+
+  always_ff @(posedge d1_high_clk or negedge rst_n) begin
+    if (!rst_n)          d1_hi <= '0;
+    else if (switch_now) d1_hi <= d1_load[D1_KEEP-1:D1_LOW];
+    else                 d1_hi <= d1_step[D1_KEEP-1:D1_LOW];
+  end
+
+  always_ff @(posedge d2_clk or negedge rst_n) begin
+    if (!rst_n)          d2 <= '0;
+    else if (switch_now) d2 <= d2_load;
+    else                 d2 <= d2_step;
+  end
+
+  always_ff @(posedge g1_high_clk or negedge rst_n) begin
+    if (!rst_n)          g1_hi <= '0;
+    else if (switch_now) g1_hi <= g1_load[G1_KEEP-1:G1_LOW];
+    else                 g1_hi <= g1_step[G1_KEEP-1:G1_LOW];
+  end
+
+  always_ff @(posedge g2_clk or negedge rst_n) begin
+    if (!rst_n)          g2 <= '0;
+    else if (switch_now) g2 <= g2_load;
+    else                 g2 <= g2_step;
+  end
+`endif
 
   // Third-order terms change only at a switch
   logic const_clk;

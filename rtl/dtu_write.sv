@@ -20,7 +20,11 @@ module dtu_write
 `ifdef DTU_SRAM_2K
   output logic [3:0]           wr_mask,
 `endif
+`ifdef DTU_SRAM_2K
+  output logic [BANKS*WORD_BITS-1:0] wr_data,
+`else
   output logic [WORD_BITS-1:0] wr_data,
+`endif
   input  logic [SLOT_BITS-1:0] win_base,
   output logic                 win_invalid
 );
@@ -43,9 +47,33 @@ module dtu_write
     .gclk    (in_clk)
   );
 
+`ifndef DTU_SRAM_2K
   always_ff @(posedge in_clk) begin
     wr_data <= smp_data;
   end
+`else
+  // One data register a bank. A slot goes to bank wr_ptr[2:1] of the edge
+  // after it is taken in, so each bank's register loads only that bank's
+  // slots, and the long wires to its din0 pins switch only for its writes.
+  logic [2:0] next_low;
+
+  assign next_low = wr_ptr[2:0] + 3'd1;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_data
+    logic data_clk;
+
+    dtu_clock_gate u_data_gate (
+      .clk     (in_clk),
+      .enable  (smp_valid & (next_low[2:1] == 2'(b))),
+      .scan_en (scan_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      wr_data[b*WORD_BITS +: WORD_BITS] <= smp_data;
+    end
+  end
+`endif
 
   // The pointer resets to all ones, so the first slot after reset is 0.
   // Its upper part takes the clock only on the carry of the lower part.
