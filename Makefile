@@ -506,6 +506,7 @@ ci-g100:
 ci-d2k: revb-src
 	signoff run signoff/dtu_2k.toml --only lock,design,bench --out build/signoff/dtu-2k-function
 	$(MAKE) bench-2k-organization bench-2k-organization-selftest bench-2k-side bench-2k-side-selftest
+	$(MAKE) bench-2k-gating bench-2k-gating-selftest bench-history-side bench-history-side-selftest
 	$(MAKE) d2k-place d2k-place-gate d2k-check-floorplan d2k-check-density d2k-equiv-synth
 	signoff run signoff/dtu_2k.toml --early $(D2K_DIR)/flow/03_place.def --out build/signoff/dtu-2k-early
 	$(MAKE) release-netlists release-netlists-selftest
@@ -1003,4 +1004,6 @@ own-checks-d2k: idle-ratio-d2k
 
 # Testbench checks of the derivative dtu-2k
 include tests/derivative.mk
+include tests/history.mk
+include tests/gating.mk
 include tests/power.mk

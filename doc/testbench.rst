@@ -672,7 +672,8 @@ driver seed 3  97,651    1,523                620
 7.3 Targets and selftests
 -------------------------
 
-``tests/derivative.mk`` holds the targets of table 11. They take
+``tests/derivative.mk`` and ``tests/gating.mk`` hold the targets of table
+11. They take
 ``D2K_RTL``, ``D2K_DEFINES`` and ``SRAM_2K_MODEL`` from the root Makefile,
 read revision B's sources and bench from ``build/revb/src`` (``make
 revb-src``), and write under ``build/bench2k``. The times are those of
@@ -693,6 +694,11 @@ Target                              Runs                                        
                                     showing ``out_*`` one ``clk`` late
                                     (``DTU_TRACE_LATE``), which must fail the
                                     comparison on ``out_valid``
+``bench-2k-gating``                 the twelve runs with both probes and the window      14 s
+                                    module, and the driver with seed 1, four at a time
+``bench-2k-gating-selftest``        the workload run on a copy of ``dtu_bank_2k.sv``     2 s
+                                    with one gate held open by each
+                                    ``tests/cases/d2k_gate_*`` case
 ==================================  ===================================================  ======
 
 Table 12 gives the cases of the organization selftest and the first
@@ -712,7 +718,109 @@ Case                           Change                                First viola
 
 The bench itself also fails on each case, on the output words.
 
-7.4 Limits
+7.4 Gating check
+----------------
+
+In ``dtu-2k`` each macro port has its own integrated clock gate, which
+passes a ``clk`` edge to ``clk0`` only when ``csb0`` of that bank is low
+and to ``clk1`` only when ``csb1`` is low. ``scan_en`` opens every gate.
+The gating check counts the rising edges that reach each of the eight
+ports and holds each edge to the chip select of its port.
+
+The probe of ``tests/gating/dtu_sram_2k_gating.sv`` is bound to each 2 KB
+macro and takes its bank from the generate block ``g_bank[b]``, as the
+organization probe does. At each rising edge of ``clk0`` or ``clk1`` it
+samples ``csb0`` or ``csb1`` as the macro registers it. A checker bound to
+``dtu`` supplies ``rst_n``, ``scan_en`` and ``test_mode``. Table 13 lists
+how an edge is counted.
+
+===============================  ====================================  ===========
+Edge at a port                   Counted as                            Judged
+===============================  ====================================  ===========
+before the first ``rst_n`` low   edge before reset                     no
+``scan_en`` or ``test_mode``     scan or test-mode edge                no
+high
+clock to x, or ``csb`` unknown   unknown                               error
+``csb`` low                      edge of the port                      pass
+``csb`` high                     edge and idle edge of the port        error
+===============================  ====================================  ===========
+
+The gates and chip selects start from x, so edges before the first reset
+are left out, as in the organization check. A run fails on any idle or
+unknown edge, on a port that sees no judged edge, and on other than four
+macros. Every run of the set writes and reads more than a thousand slots,
+which step through all four banks, so every port must see edges in every
+run. The first 40 errors are printed with ``$error`` and a message that
+starts with ``dtu-2k SRAM gating:`` and names the bank, port and time. At
+the end the checker prints one line with the edges and idle edges of each
+port, as below for the workload run.
+
+::
+
+    dtu-2k SRAM gating: bank 0 port 0 374 edges, 0 idle; bank 0 port 1 747 edges, 0 idle;
+    ... bank 3 port 1 748 edges, 0 idle; 0 edges before reset, 0 scan or test-mode edges,
+    0 unknown, 0 idle edges in all, 0 errors
+
+The runs are those of the organization check, compiled with both probes.
+A run passes when both summaries end in ``0 errors`` and, where the bench
+runs, the last bench line is ``BENCH PASS``. Table 14 gives the edges of
+each port, bank ``b`` port ``p`` as ``BbPp``. No run has an idle or
+unknown edge.
+
+=============  ======  =======  ======  =======  ======  =======  ======  =======  ============  ============
+Run            B0P0    B0P1     B1P0    B1P1     B2P0    B2P1     B3P0    B3P1     Before reset  Scan or test
+=============  ======  =======  ======  =======  ======  =======  ======  =======  ============  ============
+workload       374     747      374     747      374     748      374     748      0             0
+idle           3,817   7,630    3,816   7,634    3,818   7,639    3,819   7,635    0             0
+guard          2,036   4,063    2,034   4,062    2,033   4,073    2,035   4,074    0             0
+wrap           65,381  130,771  65,384  130,766  65,381  130,766  65,392  130,771  0             0
+model          1,054   2,109    1,054   2,109    1,054   2,106    1,054   2,106    0             0
+reset_sample   1,236   2,304    1,155   2,304    1,178   2,365    1,154   2,365    0             0
+reset_fabric   757     1,505    755     1,507    754     1,512    754     1,510    0             0
+delay_steps    596     1,190    596     1,190    595     1,190    594     1,190    0             0
+segment        328     655      328     652      327     653      326     656      0             0
+ahb            440     878      440     876      439     878      438     880      0             0
+epoch          593     1,187    595     1,182    593     1,184    591     1,189    0             0
+mixed          1,054   2,108    1,059   2,099    1,052   2,102    1,046   2,111    0             0
+driver seed 1  14,328  28,614   14,324  28,600   14,302  28,625   14,301  28,639   8             8,920
+=============  ======  =======  ======  =======  ======  =======  ======  =======  ============  ============
+
+In reset_sample ``test_mode`` is high at 27 ``clk`` edges, and no port
+sees an edge there, because ``test_mode`` holds every chip select high.
+The eight edges before reset of the driver run take every port clock from
+0 to x at the first ``clk`` edge.
+
+The selftest holds one gate open in a copy of ``dtu_bank_2k.sv`` and runs
+the workload run, which must fail with the lines that the case expects.
+Table 15 gives the cases. The organization check and the bench pass on
+the two cases that hold a gate open, since that changes no data. A gate
+that drops accesses is caught by the organization check of the same run,
+which the third case shows.
+
+============================  ==================================  ===========  ================================
+Case                          Change                              Idle edges   First violation
+============================  ==================================  ===========  ================================
+``d2k_gate_read_held_open``   enable of ``u_clk1_gate`` tied to   2,994        ``bank 0 port 1 clocked with
+                              ``1'b1``                                         csb1 high at 443.750 ns``
+``d2k_gate_write_held_open``  enable of ``u_clk0_gate`` tied to   4,488        ``bank 0 port 0 clocked with
+                              ``1'b1``                                         csb0 high at 443.750 ns``
+``d2k_gate_write_dropped``    enable of ``u_clk0_gate`` also      \-           ``slot 20 written 0 times,
+                              needs ``wmask0[3]``, so every                    expected once in bank 2``
+                              even-slot write is dropped                       (organization check)
+============================  ==================================  ===========  ================================
+
+Release 2.0's revision A is compared with the present revision A in the
+same way (``tests/history.mk``, design review, G6). ``make
+bench-history-side`` reads release 2.0's ``rtl/`` from commit 7c0faed of
+the repository's history, runs both RTLs with the present model and bench
+on the twelve runs and on the driver with seeds 1 to 3, and compares every
+port on every edge, ``out_data`` included. It stops with a message where
+the history is absent. ``make bench-history-side-selftest`` shows it
+failing on an unknown commit, a missing repository, a shallow clone, a
+trace one clock late and a ``pipe_busy`` without ``rd_valid``. On the
+present sources every port is equal on every edge of all 15 runs.
+
+7.5 Limits
 ----------
 
 The checks leave the following open.
@@ -727,6 +835,9 @@ The checks leave the following open.
   looked at.
 - The capture registers and the align unit are checked through the
   output words and the side-by-side comparison only.
+- The gating check sees the port clocks of the RTL with the kit's
+  functional cell models. The gated clocks of the netlist, their skew and
+  glitches are left to the layout's timing.
 - The side-by-side check runs on the RTL. Netlists and scan chains
   (``scan_out`` is 0 in the RTL) are not compared, nor ``out_data`` of
   words read in test mode.
