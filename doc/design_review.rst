@@ -951,7 +951,23 @@ the grade's signed-off build.
        passes on the changed RTL at both periods. An attempt to prove the
        changed netlist against the old RTL by equivalence ended without
        an answer (no relation between the registers found), so no proof
-       of the old and new RTL stands. Open as a weakness.
+       of the old and new RTL stands. Narrowed in release 5.0 (run 29):
+       ``make bench-history-side`` runs revision A's RTL of release 2.0,
+       read from commit 7c0faed of the repository's history, against the
+       present RTL on the twelve bench runs and on the driver with seeds 1
+       to 3 (60,000 clocks each, with resets, ``scan_en`` and
+       ``test_mode`` stretches and AHB traffic) at 12.5 ns. Both RTLs pass
+       every bench run, and every port is equal on every ``clk`` and
+       ``hclk`` edge of all 15 runs. The target stops with a message where
+       the history is absent, and its selftest shows it failing on an
+       unknown commit, a missing repository, a shallow clone, a trace one
+       clock late and a ``pipe_busy`` without ``rd_valid``. A one-off trace
+       of internal registers on the three driver runs found ``a3_rot``
+       different on 44 edges, each the first edge with a valid sample
+       after a sample-domain reset, with ``a3_valid`` low, and every
+       register of the valid path equal. Equal registers rest on that
+       one-off trace, and the kept check runs at 12.5 ns only (a one-off
+       run of the bench at 10 ns was equal too).
    * - G7
      - With the gates ``scan_out`` is 0 whenever ``scan_en`` is low, so a
        tester sees the first bit of an unload only after it has raised
@@ -1105,3 +1121,91 @@ flow's figures and the sign-off command's on the same layout.
      - Accepted: each ring side keeps about 14 other VSS vias, and
        moving the straps would move every supply point.
      - The sign-off IR check: 0.25% on VSS.
+
+8 Review of the dtu-2k power plan
+=================================
+
+The power plan of the derivative (DTU specification, section 17.7, changes
+C1 to C4) was reviewed against sections 8, 12 and 17.1 to 17.6 of that
+specification, the breakdown of run 28, the RTL and flow changes, the
+gating, organization and side-by-side checks and the trial layouts of run
+29, before the first routed build of the plan. The review ran the
+side-by-side, gating and gating selftest targets (all passed), timed the
+model's step sums on release 4.0's routed layout at the slow corner, and
+measured clock pin slews and SRAM clock arrivals on the trial layouts at
+the typical corner. It found no fault in the arithmetic of C4 (the upper
+bits take the sign of the step and the carry, so they change by -1, 0 or
++1 and any change flips their lowest bit, from any state), in C3, in the
+port edges of C1 (a subset of revision B's, none in a test mode) or in the
+register clock pins of C2 (132 ps at the typical corner). Rows P1 to P5
+give its findings, commonest cases first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The plan cannot meet the standard-cell goal of 31.0 mW. Its
+       estimates add up to 32.18 mW and its best trial (C1 to C4) gave
+       31.64 mW, while the whole block met 75.0 mW by 0.65 mW. The C2
+       estimate came from tree trials that no run record held.
+     - serious
+     - Run 29 records every trial with its figures. A fifth change, one
+       write data register a bank fenced beside the sample pins (C5),
+       takes the write data wires, 0.995 mW in the trial, to the writes
+       of their own bank. The best trial still missed the goal by
+       0.59 mW, and the goal stays open in ``signoff/pending`` with the
+       release build's figure.
+     - Run 29 (t10: 74.30 mW, 31.59 mW of standard cells, 11.6% in
+       idle) and the sign-off power check of the release build (run 30).
+   * - P2
+     - The enables of the C3 and C4 gates are carries of 35 to 48-bit
+       sums, which arrive at 12.26 to 12.76 ns in release 4.0's layout,
+       while a gate clocked in the root cluster must have its enable by
+       12.55 ns. No trial reported the timing at these gates.
+     - serious
+     - The five gates do sit in the root cluster. Their enables are
+       timed by the flow and by sign-off like any other endpoint, and the
+       repairs meet them.
+     - The sign-off slack check of the trials, every endpoint with the
+       gates' enables included: setup +1.205 ns (t6) and +1.279 ns
+       (t10, run 29), and that of the release build (run 30).
+   * - P3
+     - Each gated ``clk0`` net has one buffer beside its gate and about
+       450 um of wire round the macro to the pin, which reaches 164 ps
+       at the typical corner in the trial (bank 2), where the register
+       clock pins stay under 132 ps and sign-off allows 150 ps.
+     - serious
+     - The tree stage puts a buffer of its own just outside the pin's
+       edge for every macro clock pin farther than 300 um from its
+       driver (``macro_clock_reach``), so the long wire drives one input.
+     - The sign-off clocks and electrical checks of the release build,
+       and the pin slews of run 30.
+   * - P4
+     - Section 12 speaks of the 16 scan port gates only. The derivative
+       adds eight port clock gates whose enable (``~csb``) is held at 0 in
+       a test mode, so a stuck-at-0 fault on it cannot be seen, and five
+       model gates whose enable stuck at 1 is redundant by construction.
+     - minor
+     - Section 17.7 states the faults that the new gates leave
+       unobservable.
+     - Section 17.7 read against the RTL.
+   * - P5
+     - The gating selftest only holds gates open. An access that a gate
+       drops is caught by the organization check alone, which stops
+       numbering slots after a ``scan_en`` edge until the next reset, and
+       no bench run has a nonzero third-order term, so only the driver
+       runs open ``u_d2_gate`` and ``u_g2_gate``.
+     - minor
+     - A selftest case drops every even-slot write at the ``clk0`` gates
+       and must fail the organization part of the gating run. The
+       driver runs of the side-by-side check, which compare every port
+       with revision B, stand for the opening of the C3 gates; no count
+       of their openings is kept.
+     - ``bench-2k-gating-selftest``: ``d2k_gate_write_dropped`` detected
+       (``slot 20 written 0 times, expected once in bank 2``).

@@ -83,13 +83,8 @@ detailed_placement
 # ---------------------------------------------------------------------------
 
 set clock_root_cell   sky130_fd_sc_hd__clkbuf_16
-set clock_cells       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_pin_slew    0.22
+set clock_cells       $clock_tree_cells
 
-# Sign-off allows 150 ps at the clock pins at the typical corner. Without
-# a limit the tree reached 142 ps there. This one gave 126 ps, where 0.18
-# gave 94 ps for 0.5 ns more latency, which the port paths pay for in
-# derate. It holds for the tree alone: the mode constraints replace it.
 set_max_transition -clock_path $clock_pin_slew [all_clocks]
 
 # The clock gates of clk sit in a cluster under the pin, so that the part
@@ -108,31 +103,77 @@ proc is_clock_gate {master} {
 }
 
 if {$clock_gate_cluster == 2} {
-    set bterm [$block findBTerm clk]
-    set box   [$bterm getBBox]
-    set core  [$block getCoreArea]
-    set cluster_x [expr {([$box xMin] + [$box xMax]) / 2 - [dbu [expr {$cluster_columns * $cluster_pitch_x / 2}]]}]
-    set cluster_y [expr {[$core yMax] - [dbu $cluster_pitch_y]}]
-    set moved 0
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![is_clock_gate [$inst getMaster]]} continue
-        if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
-        $inst setLocation [expr {$cluster_x + ($moved % $cluster_columns) * [dbu $cluster_pitch_x]}] \
-                          [expr {$cluster_y - ($moved / $cluster_columns) * [dbu $cluster_pitch_y]}]
-        $inst setPlacementStatus PLACED
-        incr moved
+    foreach port $cluster_clock_ports {
+        set bterm [$block findBTerm $port]
+        set box   [$bterm getBBox]
+        set core  [$block getCoreArea]
+        set cluster_x [expr {([$box xMin] + [$box xMax]) / 2 - [dbu [expr {$cluster_columns * $cluster_pitch_x / 2}]]}]
+        set cluster_y [expr {[$core yMax] - [dbu $cluster_pitch_y]}]
+        set moved 0
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_clock_gate [$inst getMaster]]} continue
+            if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+            $inst setLocation [expr {$cluster_x + ($moved % $cluster_columns) * [dbu $cluster_pitch_x]}] \
+                              [expr {$cluster_y - ($moved / $cluster_columns) * [dbu $cluster_pitch_y]}]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+        detailed_placement
+        puts "cts: $moved $port gates in the cluster under the pin"
     }
-    detailed_placement
-    puts "cts: $moved clk gates in the cluster under the pin"
 }
 
 if {$clock_gate_cluster == 1} {
     source [file join [file dirname [info script]] clock_cluster.tcl]
 } else {
     estimate_parasitics -placement
-    clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells
+    clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells {*}$clock_tree_options
     puts "cts: trees built after [expr {[clock seconds] - $start}] s"
+}
+
+# ---------------------------------------------------------------------------
+# Macro clock pins
+# ---------------------------------------------------------------------------
+
+# A gate that clocks one macro pin gets a tree of one buffer beside the
+# gate, which leaves the whole wire round the macro to the pin on that
+# buffer. Where the driver is farther than the reach, a buffer just outside
+# the pin's edge drives the pin, so the long wire sees one input alone.
+if {$macro_clock_reach > 0} {
+    set added 0
+    set outside [dbu 5.0]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getBBox]
+        foreach pin $macro_clock_pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver $candidate }
+            }
+            if {$driver eq ""} continue
+            lassign [[$driver getInst] getLocation] x0 y0
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[um [expr {abs($x - $x0) + abs($y - $y0)}]] <= $macro_clock_reach} continue
+            set edges [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] \
+                            [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+            switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+                0 { set x [expr {[$macro xMin] - $outside}] }
+                1 { set x [expr {[$macro xMax] + $outside}] }
+                2 { set y [expr {[$macro yMin] - $outside}] }
+                3 { set y [expr {[$macro yMax] + $outside}] }
+            }
+            insert_buffer -net [$net getName] -buffer_cell $macro_clock_cell \
+                -location [list [um $x] [um $y]] -buffer_name macro_clock_buffer -net_name macro_clock_net
+            incr added
+        }
+    }
+    detailed_placement
+    puts "cts: $added macro clock pins with a buffer at the pin"
 }
 
 # ---------------------------------------------------------------------------

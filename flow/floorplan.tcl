@@ -313,4 +313,12 @@ set centre_x [expr {([lindex $column_x $centre_column] + $macro_width + [lindex 
 add_region centre [lsort -unique $members] \
     [expr {$centre_x - $centre_region_width / 2.0}] [expr {$centre_x + $centre_region_width / 2.0}] $channel_middle
 
+# Registers that must stay at the west end of the central channel, beside
+# the sample pins, where placement would pull them toward their far loads
+if {[llength $write_region_regexps]} {
+    set members {}
+    foreach pattern $write_region_regexps { lappend members {*}[insts_matching $pattern] }
+    add_region write [lsort -unique $members] $core_x0 [expr {$core_x0 + $write_region_width}] $channel_middle
+}
+
 save_stage 01_floorplan

@@ -107,6 +107,9 @@ set centre_column          1
 set capture_regexp         {^g_bank\W*%d\W+u_bank\W}
 set centre_regexps         {{^u_addr\W} {^u_sram_gate\W}}
 set centre_region_width    160.0
+# Registers fenced at the west end of the central channel, none here
+set write_region_regexps   {}
+set write_region_width     60.0
 set region_density         0.30
 
 # Scan flip-flops: functional masters, the prefix of their scan twins and
@@ -263,6 +266,24 @@ set chain_balance          2
 # a tree for each gate and delay cells to balance them (runs 08 and 10,
 # not kept); 0: one tree a clock around the gates where placement left them
 set clock_gate_cluster     2
+set cluster_clock_ports    {clk}
+
+# Cells of the trees below the root buffer, and further options of the
+# tree builder
+set clock_tree_cells       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_tree_options     {}
+
+# Sign-off allows 150 ps at the clock pins at the typical corner. Without
+# a limit the tree reached 142 ps there. This one gave 126 ps, where 0.18
+# gave 94 ps for 0.5 ns more latency, which the port paths pay for in
+# derate. It holds for the tree alone: the mode constraints replace it.
+set clock_pin_slew         0.22
+
+# Macro clock pins farther than the reach from their driver get a buffer
+# of their own at the pin; 0 is off
+set macro_clock_pins       {clk0 clk1}
+set macro_clock_reach      0
+set macro_clock_cell       sky130_fd_sc_hd__clkbuf_8
 
 # ---------------------------------------------------------------------------
 # Derivative on four 2 KB SRAMs

@@ -44,3 +44,28 @@ set macro_slot(3)          {north 1}
 # Clock, reset and scan pins and the read addressing over the channel
 # between columns 0 and 1
 set centre_column          0
+
+# The SRAM port clock gates stand in their banks' capture regions, so the
+# centre region holds the read addressing alone
+set centre_regexps         {{^u_addr\W}}
+
+# The write data registers of the four banks stay beside the sample pins,
+# so that each bank's long wires switch only for its own writes. A fence
+# round all of the write unit's registers cost 0.27 mW more (run 29).
+set write_region_regexps   {{^u_write\W+g_data\W} {^u_write\W+wr_data\W}}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Leaves may drive more pins at a slower edge, 0.25 ns at the slow corner
+# against the base's 0.22, which keeps the register clock pins under
+# sign-off's 150 ps at the typical corner. With sink clusters up to 150 um
+# across this took 0.8 mW off the tree at full load in the trial (run 29).
+set clock_pin_slew         0.25
+set clock_tree_options     {-sink_clustering_max_diameter 150}
+
+# Each gated clk0 net runs from the bank's capture region round the macro
+# to its pin, where one buffer left 164 ps at the typical corner against
+# sign-off's 150 ps (design review, P3)
+set macro_clock_reach      300.0
