@@ -242,3 +242,32 @@ macros, because the 2 KB macro's obstruction would otherwise close that
 cell's vertical tracks under its 32 read data pins. These channels and
 strips take only repeaters, and nothing of the chip may be routed over
 the block below met5.
+
+11.1 Power of dtu-2k
+--------------------
+
+From release 5.0 each of the eight SRAM ports of ``dtu-2k`` has a clock
+gate of its own, so a macro's ``clk0`` pulses only on the clocks that write
+it and its ``clk1`` only on those that read it: one bank is written and
+two are read on a full-load clock, and none while the input is invalid.
+The model's second-order terms and the upper bits of ``p``, ``d1`` and
+``g1`` are clocked only when they change, and each bank has a write data
+register of its own. None of this is visible at the ports, in the
+register map or in the timing views, and ``scan_en`` opens every gate as
+before. In a test mode the chip selects hold every port gate closed, so
+the SRAMs take no clock edge in capture. Table 7 gives the power that the
+chip sees on the workload run at the typical corner, from the release
+build (run 30), with each SRAM taken at 9 mW as the limits do.
+
+==========================  =================  =================
+Power (mW)                  Release 4.0        Release 5.0
+==========================  =================  =================
+full load, whole block      87.48              see run 30
+full load, SRAMs            53.76              see run 30
+full load, standard cells   33.73              see run 30
+idle, standard cells        4.95               see run 30
+==========================  =================  =================
+
+The static IR drop check still takes each SRAM at 9 mW on every clock, so
+it does not follow the lower SRAM power. The supply points and grid are
+those of release 4.0.
