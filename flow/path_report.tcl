@@ -56,17 +56,7 @@ if {$stage eq "07_finish"} {
 
     read_parasitics $spef
     set ::clock_tree_built 1
-
-    # The constraints as sign-off read them. The port budgets count from
-    # the register nearest the mean clock arrival, which the SDC's helper
-    # picks with other commands in this tool than in sign-off's timer, and
-    # another register moved output hold by up to 0.11 ns (release 4.0's
-    # dtu-2k at out_data[28]). Sign-off's effective SDC names its pick.
-    set effective $signoff_dir/timing/$mode/$corner_name/effective.sdc
-    if {![file exists $effective]} {
-        error "path report: no $effective"
-    }
-    read_sdc $effective
+    read_sdc $sdc($mode)
 
     # Read again after the constraints, as sign-off does. The port budgets ask
     # for clock arrivals while the constraints are read, and a load set after
