@@ -2,9 +2,9 @@
 .. 29_power_trials.rst: power trials of the dtu-2k derivative
 .. ===========================================================================
 
-==========================================
+=============================================
 Run 29: power trials of the dtu-2k derivative
-==========================================
+=============================================
 
 1 Method
 ========

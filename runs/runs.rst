@@ -58,6 +58,13 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 27b  27_signoff_four     sign-off        +1.247    0.000     +0.085     \-        0    304,367
 27c  27_signoff_four     sign-off        +0.223    0.000     +0.097     \-        0    306,142
 27d  27_signoff_four     sign-off        +1.038    0.000     +0.088     \-        0    294,764
+28   28_power_breakdown  power table     \-        \-        \-         \-        \-   \-
+29a  29_power_trials     slack, power    +1.205    0.000     +0.088     \-        \-   \-
+29b  29_power_trials     slack, power    +1.279    0.000     +0.084     \-        \-   \-
+30a  30_signoff_four     sign-off        +1.244    0.000     +0.087     \-        0    304,367
+30b  30_signoff_four     sign-off        +1.247    0.000     +0.085     \-        0    304,367
+30c  30_signoff_four     sign-off        +0.223    0.000     +0.097     \-        0    306,142
+30d  30_signoff_four     sign-off        +1.279    0.000     +0.084     \-        0    300,861
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
@@ -69,4 +76,9 @@ own figures. Runs 24a and 24c are trial sign-offs of revision A and the
 grade that passed every check but ``record``. Run 25 is the release
 build of the three levels, 25c the grade. Run 26 is the placed trial of
 the derivative ``dtu-2k``, with the flow's own figures and ideal clocks. Run 27 is the release
-build of the four levels, 27c the grade and 27d the derivative.
+build of the four levels, 27c the grade and 27d the derivative. Run 28
+splits the derivative's power by class, and run 29 gives its power
+trials with sign-off's slack and power checks alone (``--only``), 29a
+for trial t6 and 29b for t10. Run 30 is the release build of release
+5.0, 30c the grade and 30d the derivative, which ended open on its
+standard-cell power.

@@ -46,19 +46,20 @@ dtu-2k,bench_latency_clocks,11
 dtu-2k,bench_samples_per_clock,8
 dtu-2k,bench_steady_from_ns,3950
 dtu-2k,bench_steady_to_ns,17700
-dtu-2k,cell_area_um2,294764
+dtu-2k,cell_area_um2,300861
 dtu-2k,core_area_um2,1.91749e+06
 dtu-2k,die_area_um2,1.94769e+06
 dtu-2k,excepted_endpoints,5652
 dtu-2k,exceptions,10
-dtu-2k,hold_slack_ns,0.087882
+dtu-2k,hold_slack_ns,0.083507
 dtu-2k,max_delays_ns,12.5
 dtu-2k,period_ns,12.5
-dtu-2k,power_mw,87.4826
-dtu-2k,setup_slack_ns,1.03804
-dtu-2k,synth_cells,20869
-dtu-2k,timed_endpoints,21002
-dtu-2k,wire_length_um,1.27077e+06
+dtu-2k,power_mw,74.3006
+dtu-2k,setup_slack_ns,1.27869
+dtu-2k,standard_cell_power_mw,31.591
+dtu-2k,synth_cells,21115
+dtu-2k,timed_endpoints,20874
+dtu-2k,wire_length_um,1.29164e+06
 dtu-b,bench_cycles,1526
 dtu-b,bench_idle_from_ns,30200
 dtu-b,bench_idle_to_ns,55200
