@@ -262,10 +262,11 @@ build (run 30), with each SRAM taken at 9 mW as the limits do.
 ==========================  =================  =================
 Power (mW)                  Release 4.0        Release 5.0
 ==========================  =================  =================
-full load, whole block      87.48              see run 30
-full load, SRAMs            53.76              see run 30
-full load, standard cells   33.73              see run 30
-idle, standard cells        4.95               see run 30
+full load, whole block      87.48              74.30
+full load, SRAMs            53.76              42.71
+full load, standard cells   33.73              31.59
+idle, standard cells        4.95               3.66
+idle, whole block           41.02              39.73
 ==========================  =================  =================
 
 The static IR drop check still takes each SRAM at 9 mW on every clock, so

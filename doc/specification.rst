@@ -1114,8 +1114,8 @@ lane offsets are those of section 6.2.
 
 The derivative is built from revision B's sources (``eco/rtl.patch`` on
 the released RTL) with ``DTU_SRAM_2K`` defined and two more files,
-``dtu_sram_2k`` (the macro wrapper) and ``dtu_bank_2k`` (one macro and its
-32-bit capture register). The definition changes the write select and
+``dtu_sram_2k`` (the macro wrapper) and ``dtu_bank_2k`` (one macro, the
+clock gates of its two ports and its 32-bit capture register). The definition changes the write select and
 byte masks of ``dtu_write``, the rows, selects and rotation width of
 ``dtu_addr``, the window select of ``dtu_align`` and the bank array of the
 top level. Without it the preprocessed sources of the released levels are
@@ -1228,7 +1228,9 @@ die                                     1,750.8 x 1,112.5 um, 1,947,685 um^2,
   west end of the central channel. The write data reach the far column's
   ``din0`` pins 1.6 to 1.9 mm away, within the cycle.
 - **Clock.** The clock gates stay in the cluster under the ``clk`` pin
-  (section 8.1). The SRAM clock gate sits in the centre region. The four
+  (section 8.1). The SRAM clock gate sits in the centre region (release
+  4.0; from release 5.0 each port has a gate of its own in the bank's
+  capture region, section 17.7). The four
   ``clk1`` pins lie beside the central channel, and the four ``clk0``
   pins at the array's outer corners, 1,100 to 1,250 um from the gate.
   The tree must bring all eight within 0.5 ns of the registers' mean
@@ -1397,3 +1399,11 @@ the tree stage in place of 0.3 (no change), and C5 with its gates on
 ``clk`` and only the data registers fenced (0.29 mW more at full load,
 0.47 mW more in idle, because the fence pushed the free-running write
 pointer out and the gates joined the root cluster).
+
+The release build of C1 to C5 (run 30) takes 74.30 mW at full load, 42.71
+mW in the SRAMs and 31.59 mW in the standard cells, and 3.66 mW of
+standard cells in idle (11.6%). It meets the whole-block limit and the
+idle ratio, and misses the standard-cell limit of 31.0 mW by 0.59 mW,
+which stays open. What is left switches on every full-load clock by
+function: the clock tree below the gates (5.1 mW), the rotator logic
+(3.1 mW) and the FIR registers' clock pins (2.5 mW).
