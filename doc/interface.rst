@@ -282,11 +282,13 @@ loaded count when both fall on one slot.
 The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are high
 in the address phase. Only 32-bit accesses to word-aligned addresses are
 supported. Every access completes with no wait state, except a COMMAND
-write. An access gets the two-cycle ERROR response (``hresp`` high with
-``hreadyout`` low, then both high) when its size is not 32 bits, its address
-is not aligned or not in table 5, it writes a read-only register, or section
-6.3 says so. An access with ERROR changes nothing. ``hreadyout`` is 1 and
-``hresp`` 0 when no transfer is in its data phase, and during ``hresetn``.
+write (section 6.3) and a staging write while a request that ``hresetn``
+cut is still high (section 7). An access gets the two-cycle ERROR response
+(``hresp`` high with ``hreadyout`` low, then both high) when its size is not
+32 bits, its address is not aligned or not in table 5, it writes a read-only
+register, or section 6.3 says so. An access with ERROR changes nothing.
+``hreadyout`` is 1 and ``hresp`` 0 when no transfer is in its data phase,
+and during ``hresetn``.
 
 6.2 Registers
 -------------
@@ -320,28 +322,38 @@ STATUS bits PENDING, GUARD and LATE live in the sample domain and are read
 through two-stage synchronizers, so a change shows in STATUS within 4
 ``hclk`` cycles. SRST is 1 while the sample domain is in reset, as seen
 through its reset synchronizer and a two-stage synchronizer (asserted within
-4 ``hclk`` cycles of ``rst_n`` falling). LOST is set when a command is
-aborted by a sample-domain reset. COUNT and EPOCH are 0 after ``hresetn``.
+4 ``hclk`` cycles of ``rst_n`` falling). LOST is set when SRST ends a
+command after its request has been raised (table 6). COUNT and EPOCH are 0
+after ``hresetn``.
 
 6.3 Commands
 ------------
 
 A write to COMMAND carries a command word. Table 6 gives the outcome. A
 command that reaches the sample domain does so through a four-phase
-request and acknowledge; ``hreadyout`` stays low until the acknowledge
-returns, so OKAY means the command has taken effect there.
+request and acknowledge. The request is raised at the ``hclk`` edge that
+ends the write's second data-phase cycle, and ``hreadyout`` stays low until
+the outcome is known, so OKAY means that the command has taken effect and
+ERROR that it has none.
 
 ==================================================  ========  =============================
 Condition (checked in this order)                   Response  Effect
 ==================================================  ========  =============================
 bits 31:5 not 0, or SEGMENT and CANCEL both set     ERROR     none
 no command bit set                                  OKAY      none
-SRST = 1 at the write, or reached before the        ERROR     none; LOST set if the
-acknowledge                                                   request had been raised
+SRST = 1 in the write's first data-phase cycle      ERROR     none; no request, LOST
+                                                              unchanged
+SRST seen before the request is raised, also        ERROR     none; LOST unchanged
+while the write waits for a returning handshake
+SRST seen after the request is raised and before    ERROR     none; LOST set
+the acknowledge
 SEGMENT while PENDING                               ERROR     none
 CANCEL while not PENDING                            ERROR     none
 otherwise                                           OKAY      every bit set takes effect
 ==================================================  ========  =============================
+
+A request that the sample-domain reset holds low at the edge where it
+would rise counts as raised (section 7).
 
 PENDING in the last two rows is the value in the sample domain at the slot
 where the command acts, after that slot's switch decision. The effects, all
@@ -357,11 +369,24 @@ at that one slot ``m``:
   same slot sets its bit again.
 
 A switch that falls on slot ``m`` wins over a CANCEL at ``m`` (the CANCEL gets
-ERROR), and lets a SEGMENT at ``m`` land (OKAY). The command acts between 2
-and 5 ``clk`` cycles after the request leaves the ``hclk`` domain. A COMMAND
-write that starts while the previous handshake still returns to zero waits
-for it, then proceeds. Writes to staging registers during a command cannot
-occur, because the bus is held until it ends.
+ERROR), and lets a SEGMENT at ``m`` land (OKAY).
+
+The command acts at the third rising edge of ``clk`` after the request
+rises, or at the fourth when the request reaches its synchronizer late. A
+COMMAND written while the previous handshake still returns to zero waits
+for it and then raises its request. The bus is held until the outcome of a
+COMMAND is known, so a staging write cannot occur during a command.
+
+A COMMAND answered from the first three rows of table 6 has one wait state.
+At the rated clocks (``clk`` 12.5 ns, ``hclk`` 20 ns) one that reaches the
+sample domain and gets OKAY has 7 to 9 wait states, and one that waits for
+a returning handshake 8 to 12. In simulation without crossing delays the
+figures are 7 at every phase of the two clocks, and 8 or 9 for a waiting
+write (9 when its address phase is the last cycle of the previous
+COMMAND); a request and an acknowledge that each reach their synchronizer
+up to one ``clk`` period late add the rest. An ERROR from the sample domain
+(SEGMENT while PENDING, CANCEL while not PENDING) ends one cycle later than
+OKAY would.
 
 6.4 Contention and ordering
 ---------------------------
@@ -371,9 +396,12 @@ Table 7 gives the outcome where two requests meet on one resource.
 =================================================  ==========================================
 Case                                               Outcome
 =================================================  ==========================================
-staging write during a command                     cannot occur: the bus is held
+staging write during a command                     cannot occur: the bus is held; after
+                                                   ``hresetn`` the write waits while the cut
+                                                   request is high (section 7)
 COMMAND SEGMENT while PENDING                      ERROR, nothing changes
-COMMAND during a sample-domain reset               ERROR; LOST if the request was raised
+COMMAND during a sample-domain reset               ERROR, no effect; LOST set if the request
+                                                   was raised before SRST was seen (table 6)
 switch and command landing on one slot             switch first, then the command (6.3)
 epoch load and switch on one slot                  the switch compares the loaded count
 SRAM row written and read in one clock             cannot occur outside a guard event; in a
@@ -382,7 +410,9 @@ SRAM row written and read in one clock             cannot occur outside a guard 
 delay step inside a word                           each lane takes its own ``c[l]``; two
                                                    lanes may take the same input sample
 first slot after ``rst_n`` rises                   the third edge (section 3)
-first access after ``hresetn`` rises               taken as usual in its first cycle
+first access after ``hresetn`` rises               taken as usual in its first cycle; a
+                                                   COMMAND then waits for a handshake that
+                                                   the reset cut (section 7)
 =================================================  ==========================================
 
 7 Resets
@@ -390,17 +420,27 @@ first access after ``hresetn`` rises               taken as usual in its first c
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. It clears the time base, the model, the next-segment set,
-PENDING, GUARD, LATE, the stretch list, the pointers and the pipeline.
-During it the AHB slave keeps running; SRST reads 1 and every command that
-needs the sample domain gets ERROR. Output words in flight are lost and the
-output is 0.
+PENDING, GUARD, LATE, the stretch list, the pointers and the pipeline. It
+also clears the command request at once, and the request cannot rise again
+before SRST has been seen (table 6). During it the AHB slave keeps running;
+SRST reads 1 and every command that needs the sample domain gets ERROR.
+Output words in flight are lost and the output is 0. The request has no
+other reset, so ``rst_n`` must be asserted once after power-up before the
+first COMMAND or staging write.
 
-``hresetn`` resets the AHB slave and the ``hclk`` side of the handshake
+``hresetn`` resets the AHB slave and the sequencer of the command handshake
 directly; the first transfer after its release is taken. LOST, COUNT and
 EPOCH clear. The sample domain keeps running, with its model, next-segment
-set and PENDING. A command whose handshake was interrupted may or may not
-have taken effect; STATUS shows which. Staging registers keep their
-content.
+set and PENDING. ``hresetn`` leaves the request and the command word alone,
+so a handshake that it cuts runs to its end. The cut command acts if its
+request had been raised before ``hresetn`` fell, and gets no response either
+way. A cut SNAPSHOT does not load COUNT and EPOCH. Until the cut request has
+fallen, a staging write waits, and a COMMAND waits after its first
+data-phase cycle for the handshake to return to zero before it raises its
+own request. At the rated clocks, for the first access after a one-cycle
+``hresetn``, this makes at most 5 wait states for a staging write and 17 for
+a COMMAND (3 and 13 in simulation without crossing delays, section 6.3).
+Staging registers keep their content.
 
 ``test_mode`` bypasses both reset synchronizers and holds every SRAM chip
 select inactive.

@@ -269,22 +269,135 @@ and an open stretch's start is held at that age.
 7 Control crossings
 ===================
 
-Software writes the staging registers (``hclk``), then COMMAND. The ``hclk``
-side raises a request, held until the acknowledge returns; the request and
-acknowledge each pass a two-stage ``dtu_sync``. While the request is high the
-staging registers and the command word do not change, so the ``clk`` side
-copies them when it sees the request (a qualified crossing). The ``clk`` side
-answers with the acknowledge and a result bit, which is stable while the
-acknowledge is high. The ``hclk`` side copies the snapshot counts when it sees
-the acknowledge, drops the request, and ends the transfer. The next command
-waits until the acknowledge has fallen again.
+Software writes the staging registers (``hclk``), then COMMAND. A sequencer
+on the ``hclk`` side takes the command word into ``cmd_q`` and, one edge
+later, raises a request, which it holds until the acknowledge returns. The
+request and the acknowledge each pass a two-stage ``dtu_sync``. In the first
+``clk`` cycle in which its synchronizer shows the request high, the ``clk``
+side decodes ``cmd_q`` and the staging registers (a qualified crossing). At
+the end of that cycle it acts, raises the acknowledge and loads the result
+bit and, for SNAPSHOT, the held counts. On the acknowledge the sequencer
+copies the result and the counts, drops the request and ends the transfer.
+The ``clk`` side drops the acknowledge when it has seen the request low, and
+the handshake is free again (``hs_free``) once the ``hclk`` side has seen
+both low.
 
-The ``clk``-side request synchronizer has no reset, and the detector arms
-only after it has seen the request low since its own reset ends, so a
-request that was high across a sample-domain reset never acts. A
-sample-domain reset seen on the ``hclk`` side (SRST) aborts a waiting command
-with ERROR, drops the request and sets LOST. Status bits reach ``hclk``
-through ``dtu_sync``.
+The sequencer (``hs_state``) waits in ``HS_IDLE``. The edge that ends the
+first data-phase cycle of a COMMAND write, unless the AHB slave answers the
+write itself (Interface, table 6, first three rows), takes the word from the
+bus into ``cmd_q`` and moves to ``HS_RAISE`` if the handshake is free.
+Otherwise the word waits in ``cmd_word`` in ``HS_QUEUED`` and is copied into
+``cmd_q`` once the handshake is free. ``HS_RAISE`` raises the request at the
+next edge and moves to ``HS_WAIT``, which ends on the acknowledge. Because
+``cmd_q`` is loaded only while the handshake is free, the word is stable
+from one ``hclk`` edge before the request rises until the handshake has
+returned to zero. The staging registers do not change while the request is
+high either, because the COMMAND holds the bus until its outcome is known,
+and after ``hresetn`` because a staging write waits (below).
+
+The registers of the handshake are listed below with their clock and reset.
+
+===========================  =====  =============  ==========================================
+Register                     Clock  Reset          Role
+===========================  =====  =============  ==========================================
+``hs_state``                 hclk   ``hresetn``    sequencer
+``cmd_done``, ``cmd_ok``,    hclk   ``hresetn``    answer to the AHB slave
+``cmd_aborted``
+``cmd_word``                 hclk   none           word of a COMMAND in ``HS_QUEUED``
+``cmd_q``                    hclk   none           command word decoded by the ``clk`` side
+staging registers            hclk   none           set, switch count and load value
+``req``                      hclk   ``req_rst_n``  request
+``hs_free``                  hclk   ``req_rst_n``  handshake returned to zero
+``hs_busy``                  hclk   none           copy of ``req`` that holds staging writes
+``snap_count``,              hclk   ``hresetn``    COUNT and EPOCH
+``snap_epoch``
+``u_ack_sync``,              hclk   none           acknowledge and SRST synchronizers
+``u_srst_sync``
+``u_req_sync``               clk    none           request synchronizer
+``req_last``, ``awake``      clk    ``rst_clk_n``  edge detector of the request
+``ack``                      clk    none           acknowledge
+``result_q``                 clk    none           result of the command
+``hold_count``,              clk    none           counts taken by SNAPSHOT
+``hold_epoch``
+===========================  =====  =============  ==========================================
+
+No register that the other clock domain reads without a synchronizer has an
+asynchronous reset. The ``clk`` side decodes no register that ``hresetn``
+clears: ``cmd_q``, the staging registers and ``req`` have no ``hresetn``
+reset, and ``req`` reaches the ``clk`` side only through its synchronizer.
+``rst_n`` clears nothing in the ``clk`` domain that the ``hclk`` side reads
+without a synchronizer: ``result_q``, the held counts and ``ack`` have no
+reset, so an acknowledge that the ``hclk`` side has caught when ``rst_n``
+falls still comes with the result and counts of the command that acted.
+``make reset-crossings`` checks this rule on the elaborated RTL.
+
+``hresetn`` resets the sequencer, its answer, and COUNT and EPOCH, but not
+the request, so a handshake that it cuts runs to its end. The request stays
+high until the acknowledge and then falls, and the command acts if its
+request had been raised. The sequencer, back in ``HS_IDLE``, gives no
+response, and a cut SNAPSHOT leaves COUNT and EPOCH at 0, because the counts
+are copied only in ``HS_WAIT``. A COMMAND taken after the reset waits in
+``HS_QUEUED`` until the cut handshake is free. A staging write has to wait
+as well, because the ``clk`` side may read the staging registers until it
+acknowledges. While ``hs_busy`` is high the AHB slave therefore holds a
+staging write with wait states and keeps the clock gates of the staging
+registers closed. In normal operation ``hs_busy`` is high only while a
+COMMAND holds the bus, and a staging write has no wait state.
+
+``req`` and ``hs_free`` are reset by ``req_rst_n`` from a reset synchronizer
+of their own (``u_cdc.u_rst_req``, on ``hclk``), which is fed by
+``srst_hclk_n``, the sample-domain reset as seen on the ``hclk`` side
+(``u_rst_srst``). ``rst_n`` thus clears the request at once, as it clears
+the ``clk`` side. ``req_rst_n`` is released two ``hclk`` edges after
+``srst_hclk_n``, at the edge where SRST (``srst_seen``, through
+``u_srst_sync``) clears, so the sequencer has seen SRST for at least two
+edges before a request can rise again. ``HS_QUEUED`` and ``HS_RAISE`` refuse
+a command when they see SRST, before its request is raised, and leave LOST
+alone. ``HS_WAIT`` refuses it and sets LOST (``cmd_aborted``) when SRST
+comes before the acknowledge. The acknowledge wins when both arrive at one
+edge. The request has no other reset, so ``rst_n`` must be asserted after
+power-up (Interface, section 7).
+
+``req_rst_n`` clears ``hs_free`` out of step with ``hclk``, and three
+registers of the ``hresetn`` domain read it: ``hs_state``, ``cmd_q`` and,
+through ``req``, ``hs_busy``. The codes of ``hs_state`` (``HS_IDLE`` 00,
+``HS_QUEUED`` 01, ``HS_RAISE`` 11, ``HS_WAIT`` 10) are chosen so that each
+step that ``hs_free`` decides changes one bit, and a bit that settles late
+leaves the sequencer in one of the two states between which it was
+choosing. A ``cmd_q`` loaded in part at that edge never goes out, because
+the request is held low by the same reset and the command is refused.
+``hs_busy`` only delays or advances a staging write by a cycle. These paths
+lie inside one clock, so the sign-off command's crossing check does not
+see them. An ``hresetn`` that falls at the edge where the word is taken
+can likewise leave ``cmd_q`` loaded in part, but the sequencer is then reset
+and the request does not rise. One that falls at the edge where the
+request rises leaves ``req`` high or low as a whole, with ``cmd_q`` taken
+cleanly one edge before.
+
+An answer ERROR means that the command has had no effect, at any ratio of
+the clocks. A command refused before its request is raised never reaches the
+``clk`` side. A request that the reset has cleared cannot act later, because
+the ``clk`` side is reset at the same moment and skips its first edge after
+the reset (below), and the request cannot rise again before the sequencer
+has refused its command. A command that acted in the last ``clk`` cycles
+before the reset gets OKAY if its acknowledge is seen no later than SRST.
+Otherwise it gets ERROR, and the same reset has cleared everything that it
+set in the sample domain (PENDING, the next-segment set, the armed load,
+GUARD and LATE), while COUNT and EPOCH are not loaded. The second case needs
+an acknowledge pulse shorter than an ``hclk`` period, which the rated clocks
+do not give, or an acknowledge that reaches the ``hclk`` side after the
+reset does, through crossing delay or a synchronizer that resolves late.
+
+The request synchronizer has no reset. The edge detector (``req_last``,
+``awake``) is reset by ``rst_clk_n``, which is ``rst_n`` through its reset
+synchronizer. It skips the first ``clk`` edge after the reset, where the
+synchronizer may still hold the request that the reset cleared, and from the
+next edge every rising request acts, also one that rose while the ``clk``
+side was still in reset, as it can when ``clk`` is much slower than
+``hclk``. The acknowledge has no reset and falls only when the ``clk`` side
+has seen the request low. No state of the handshake waits for an event that
+a reset can suppress, so it cannot hang at any ratio of the clocks. Status
+bits reach ``hclk`` through ``dtu_sync``.
 
 Crossings are constrained with ``set_max_delay -ignore_clock_latency`` of one
 sample period (12.5 ns) and ``set_false_path -hold``; the raw resets reach

@@ -93,6 +93,7 @@ module dtu
   logic                   cmd_done;
   logic                   cmd_ok;
   logic                   cmd_aborted;
+  logic                   hs_busy;
   logic                   st_pending;
   logic                   st_guard;
   logic                   st_late;
@@ -125,6 +126,7 @@ module dtu
     .cmd_done     (cmd_done),
     .cmd_ok       (cmd_ok),
     .cmd_aborted  (cmd_aborted),
+    .hs_busy      (hs_busy),
     .st_pending   (st_pending),
     .st_guard     (st_guard),
     .st_late      (st_late),
@@ -150,12 +152,14 @@ module dtu
     .hclk         (hclk),
     .hresetn      (hresetn),
     .srst_hclk_n  (srst_hclk_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .cmd_start    (cmd_start),
     .cmd_bits     (cmd_bits),
     .cmd_done     (cmd_done),
     .cmd_ok       (cmd_ok),
     .cmd_aborted  (cmd_aborted),
+    .hs_busy      (hs_busy),
     .st_pending   (st_pending),
     .st_guard     (st_guard),
     .st_late      (st_late),

@@ -29,6 +29,7 @@ module dtu_ahb
   input  logic                   cmd_done,
   input  logic                   cmd_ok,
   input  logic                   cmd_aborted,
+  input  logic                   hs_busy,
   input  logic                   st_pending,
   input  logic                   st_guard,
   input  logic                   st_late,
@@ -114,9 +115,15 @@ module dtu_ahb
   logic                       lost;
   logic                       command_bad;
   logic                       command_empty;
+  logic                       stall;
+
+  // A staging write waits while a request that hresetn cut is still high,
+  // because the sample domain may copy the staging registers until it
+  // acknowledges. Otherwise the bus is held for the whole command.
+  assign stall = (|write_select_q) && hs_busy;
 
   // Cycles that end a data phase, or have none, take a new address phase
-  assign ready = state == AS_READY || state == AS_ERROR_END;
+  assign ready = (state == AS_READY || state == AS_ERROR_END) && !stall;
 
   // Command word checks
   assign command_bad   = (|hwdata[31:CMD_BITS]) | (hwdata[CMD_SEGMENT] & hwdata[CMD_CANCEL]);
@@ -212,14 +219,14 @@ module dtu_ahb
 
     dtu_clock_gate u_lo_gate (
       .clk     (hclk),
-      .enable  (write_select_q[2*r]),
+      .enable  (write_select_q[2*r] & ~hs_busy),
       .scan_en (scan_en),
       .gclk    (lo_clk)
     );
 
     dtu_clock_gate u_hi_gate (
       .clk     (hclk),
-      .enable  (write_select_q[2*r+1]),
+      .enable  (write_select_q[2*r+1] & ~hs_busy),
       .scan_en (scan_en),
       .gclk    (hi_clk)
     );

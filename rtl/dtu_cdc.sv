@@ -10,12 +10,14 @@ module dtu_cdc
   input  logic                 hclk,
   input  logic                 hresetn,
   input  logic                 srst_hclk_n,
+  input  logic                 test_mode,
   input  logic                 scan_en,
   input  logic                 cmd_start,
   input  logic [CMD_BITS-1:0]  cmd_bits,
   output logic                 cmd_done,
   output logic                 cmd_ok,
   output logic                 cmd_aborted,
+  output logic                 hs_busy,
   output logic                 st_pending,
   output logic                 st_guard,
   output logic                 st_late,
@@ -38,21 +40,29 @@ module dtu_cdc
   // hclk side
   // ==========================================================================
 
+  // Every step that hs_free decides changes one bit of the code. A
+  // sample-domain reset clears hs_free out of step with hclk, and a bit
+  // that settles late then leaves the sequencer in one of the two states.
   typedef enum logic [1:0] {
-    HS_IDLE,
-    HS_REQUEST,
-    HS_RETURN,
-    HS_QUEUED
+    HS_IDLE   = 2'b00,
+    HS_QUEUED = 2'b01,
+    HS_RAISE  = 2'b11,
+    HS_WAIT   = 2'b10
   } hs_state_t;
 
   hs_state_t           hs_state;
   logic                req;
+  logic                req_rst_n;
+  logic                hs_free;
   logic [CMD_BITS-1:0] cmd_q;
+  logic [CMD_BITS-1:0] cmd_word;
   logic                ack_seen;
   logic                srst_seen_n;
   logic                srst_seen;
   logic                ack;
   logic                result_q;
+  logic                capture;
+  logic                raise;
 
   // --------------------------------------------------------------------------
   // Synchronizers into hclk
@@ -99,16 +109,69 @@ module dtu_cdc
   assign st_srst   = srst_seen;
 
   // --------------------------------------------------------------------------
-  // Request, acknowledge and abort
+  // Request
   // --------------------------------------------------------------------------
 
-  // Out of reset the acknowledge may still be high from an interrupted
-  // command, so the sequencer starts by waiting for it to fall.
+  // The request belongs to the handshake, not to the bus, so hresetn leaves
+  // it alone and a cut handshake still returns to zero. A sample-domain
+  // reset clears it at once, as it clears the clk side. Its release comes
+  // two hclk edges after SRST's release into the sequencer has begun, so
+  // the sequencer has seen SRST before a request can rise again, and never
+  // aborts a request that the clk side can still take.
+  dtu_reset_sync u_rst_req (
+    .clk       (hclk),
+    .rst_in_n  (srst_hclk_n),
+    .test_mode (test_mode),
+    .rst_out_n (req_rst_n)
+  );
+
+  assign raise = hs_state == HS_RAISE && !srst_seen;
+
+  always_ff @(posedge hclk or negedge req_rst_n) begin
+    if (!req_rst_n) begin
+      req     <= 1'b0;
+      hs_free <= 1'b0;
+    end else begin
+      if (ack_seen) begin
+        req <= 1'b0;
+      end else if (raise) begin
+        req <= 1'b1;
+      end
+      hs_free <= !req && !ack_seen;
+    end
+  end
+
+  // Staging writes wait while a request that hresetn cut is still high
+  always_ff @(posedge hclk) begin
+    hs_busy <= req;
+  end
+
+  // --------------------------------------------------------------------------
+  // Command word
+  // --------------------------------------------------------------------------
+
+  // The word is taken one edge before the request rises and has no reset,
+  // so the clk side never decodes a word that a reset is clearing. The bus
+  // copy holds a command that waits for the previous handshake.
+  assign capture = (hs_state == HS_IDLE && cmd_start && hs_free) ||
+                   (hs_state == HS_QUEUED && !srst_seen && hs_free);
+
+  always_ff @(posedge hclk) begin
+    if (cmd_start) begin
+      cmd_word <= cmd_bits;
+    end
+    if (capture) begin
+      cmd_q <= hs_state == HS_IDLE ? cmd_bits : cmd_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      hs_state    <= HS_RETURN;
-      req         <= 1'b0;
-      cmd_q       <= '0;
+      hs_state    <= HS_IDLE;
       cmd_done    <= 1'b0;
       cmd_ok      <= 1'b0;
       cmd_aborted <= 1'b0;
@@ -116,36 +179,11 @@ module dtu_cdc
       cmd_done    <= 1'b0;
       cmd_ok      <= 1'b0;
       cmd_aborted <= 1'b0;
-      if (cmd_start && hs_state != HS_REQUEST) begin
-        cmd_q <= cmd_bits;
-      end
 
       case (hs_state)
         HS_IDLE: begin
-          if (cmd_start) begin
-            req      <= 1'b1;
-            hs_state <= HS_REQUEST;
-          end
-        end
-        HS_REQUEST: begin
-          if (ack_seen) begin
-            req      <= 1'b0;
-            cmd_done <= 1'b1;
-            cmd_ok   <= result_q;
-            hs_state <= HS_RETURN;
-          end else if (srst_seen) begin
-            req         <= 1'b0;
-            cmd_done    <= 1'b1;
-            cmd_aborted <= 1'b1;
-            hs_state    <= HS_RETURN;
-          end
-        end
-        HS_RETURN: begin
-          if (!ack_seen && cmd_start) begin
-            req      <= 1'b1;
-            hs_state <= HS_REQUEST;
-          end else if (!ack_seen) begin
-            hs_state <= HS_IDLE;
+          if (capture) begin
+            hs_state <= HS_RAISE;
           end else if (cmd_start) begin
             hs_state <= HS_QUEUED;
           end
@@ -154,10 +192,28 @@ module dtu_cdc
           // Refused before the request is raised, so LOST stays clear
           if (srst_seen) begin
             cmd_done <= 1'b1;
-            hs_state <= HS_RETURN;
-          end else if (!ack_seen) begin
-            req      <= 1'b1;
-            hs_state <= HS_REQUEST;
+            hs_state <= HS_IDLE;
+          end else if (capture) begin
+            hs_state <= HS_RAISE;
+          end
+        end
+        HS_RAISE: begin
+          if (srst_seen) begin
+            cmd_done <= 1'b1;
+            hs_state <= HS_IDLE;
+          end else begin
+            hs_state <= HS_WAIT;
+          end
+        end
+        HS_WAIT: begin
+          if (ack_seen) begin
+            cmd_done <= 1'b1;
+            cmd_ok   <= result_q;
+            hs_state <= HS_IDLE;
+          end else if (srst_seen) begin
+            cmd_done    <= 1'b1;
+            cmd_aborted <= 1'b1;
+            hs_state    <= HS_IDLE;
           end
         end
       endcase
@@ -173,7 +229,7 @@ module dtu_cdc
   logic [TERM_BITS-1:0] hold_count;
   logic [TERM_BITS-1:0] hold_epoch;
 
-  assign snap_load = (hs_state == HS_REQUEST) & ack_seen & result_q & cmd_q[CMD_SNAPSHOT];
+  assign snap_load = hs_state == HS_WAIT && ack_seen && result_q && cmd_q[CMD_SNAPSHOT];
 
   dtu_clock_gate u_snap_gate (
     .clk     (hclk),
@@ -198,14 +254,12 @@ module dtu_cdc
 
   logic req_seen;
   logic req_last;
+  logic awake;
   logic act;
   logic pending_after;
   logic result;
   logic accept;
 
-  // The request synchronizer has no reset, and req_last leaves reset high.
-  // The detector therefore arms only once it has seen the request low, and a
-  // request held across rst_n never acts.
   dtu_sync #(.RESET(1'b0)) u_req_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -224,15 +278,24 @@ module dtu_cdc
   assign do_tload    = accept & cmd_q[CMD_TIMELOAD];
   assign do_clear    = accept & cmd_q[CMD_CLEAR];
 
-  // Acknowledge
+  // The reset that clears this side also cleared the request, but the
+  // synchronizer may still hold it at the first edge after the reset. That
+  // edge is skipped, and from the next one every rising request acts, also
+  // one that rose while this side was still in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      awake    <= 1'b0;
       req_last <= 1'b1;
-      ack      <= 1'b0;
     end else begin
-      req_last <= req_seen;
-      ack      <= req_seen & (ack | act);
+      awake    <= 1'b1;
+      req_last <= req_seen & awake;
     end
+  end
+
+  // The acknowledge has no reset: it falls only when this side has seen the
+  // request low, so the hclk side never meets a pulse cut short by rst_n.
+  always_ff @(posedge clk) begin
+    ack <= req_seen & (ack | act);
   end
 
   // The result and the held counts have no reset. An acknowledge that the

@@ -44,19 +44,19 @@ reason = "command request and acknowledge, and the PENDING, LATE and GUARD statu
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.g_stage[*].hi_q", "u_ahb.g_stage[*].lo_q", "u_cdc.cmd_q"]
-reason = "staged set, switch count, load value and command word are held while the request is high; the sample domain copies them on its synchronized request"
+reason = "the command word is taken one hclk edge before the request rises, has no reset and holds until the handshake has returned to zero; the staging registers have no reset and take no write while the request is high, because the COMMAND holds the bus and a staging write after hresetn waits with its clock gate closed; the sample domain decodes them on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.hold_count", "u_cdc.hold_epoch"]
 to     = ["u_cdc.snap_count", "u_cdc.snap_epoch"]
-reason = "snapshot counts are held from the request until the next one; the AHB side copies them on its synchronized acknowledge"
+reason = "the held counts are loaded at the clk edge where a SNAPSHOT acts and raises the acknowledge, have no reset and hold until the next SNAPSHOT acts, which needs a new request; the AHB side copies them on its synchronized acknowledge, in HS_WAIT only"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.result_q"]
 to     = ["u_cdc.cmd_ok", "u_cdc.u_snap_gate.u_cell.GATE"]
-reason = "the command result is set before the acknowledge rises and held while it is high; the AHB side reads it on its synchronized acknowledge"
+reason = "the command result is set at the clk edge that raises the acknowledge, has no reset and holds while the acknowledge is high and until the next request acts; the AHB side reads it on its synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
 # Structure
