@@ -81,10 +81,13 @@ for {set bit 0} {$bit < 14} {incr bit} {
 # Revision A's netlist already forms valid_q & (below_q | above_q) for
 # GUARD. Where synthesis formed only its complement, the second form
 # takes that net with the data inputs swapped. Where no island may tap
-# that net, the third form builds GUARD from the three registers' outputs.
+# that net, the third form builds its complement from the three registers'
+# outputs in one OAI gate, as synthesis does, and the fourth from NOR gates
+# and an inverter.
 lappend metal_pins [list u_addr.a3_invalid D [dict create 0 {
     {{mux2 {A0 old A1 high S guard_hit0}}}
     {{mux2 {A0 high A1 old S guard_hit1}}}
+    {{o21ai {A1 held_below0 A2 held_above0 B1 held_valid0}} {mux2 {A0 high A1 old S @0}}}
     {{nor2 {A held_below0 B held_above0}} {inv {A held_valid0}} {nor2 {A @0 B @1}}
         {mux2 {A0 old A1 high S @2}}}
 }]]

@@ -232,10 +232,17 @@ proc wire_weight {net} {
 
 # A cell of the least drive (_0) is never tapped: an o21ai_0 tapped for
 # GUARD gave 1.31 ns of slew at a spare multiplexer's select (run 24).
+# Nor is an inverting gate of drive 1 with stacked inputs (AOI, OAI, NAND
+# and NOR of three or more inputs): an o21ai_1 tapped for GUARD 59 um from
+# its island gave 0.85 ns there (run 31).
 proc tap_cost {net x y} {
     global added_loads weak_tap_reach
     set driver [driver_of $net]
-    if {$driver ne "" && [regexp {_0$} [[[$driver getInst] getMaster] getName]]} { return 1e9 }
+    if {$driver ne ""} {
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {_0$} $master]} { return 1e9 }
+        if {[regexp {__(a[0-9]+oi|o[0-9]+ai|nand[34]|nor[34])[a-z]*_1$} $master]} { return 1e9 }
+    }
     set extra [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
     set distance [box_distance [net_box $net] $x $y]
     if {[wire_weight $net] > 1 && $distance > $weak_tap_reach} { return 1e9 }
@@ -284,8 +291,12 @@ set mux_level      150.0
 set repeater_level 100.0
 
 # A spare drives its sink from at most 160 um: a mux2_2 at 185 um gave
-# 0.514 ns of slew at the register, over the 0.5 ns limit (run 24).
+# 0.514 ns of slew at the register, over the 0.5 ns limit (run 24). A
+# repeater of drive 8 or more loads it as much as 100 um of wire, so such
+# a sink is reached from at most 40 um: a mux2_2 at 76 um from a
+# clkinv_16 gave 0.501 ns (run 31).
 set spare_reach    160.0
+set strong_reach   40.0
 
 # Spares that a form and the selects it lacks take from an island, and
 # the cost of those selects
@@ -324,7 +335,7 @@ proc form_needs {form island} {
 }
 
 proc form_cost {form island cut} {
-    global free island_centre gate_level mux_level repeater_level spare_reach
+    global free island_centre gate_level mux_level repeater_level spare_reach strong_reach
     lassign $cut net polarity sink
     lassign [island_centre_of $island] x y
     set needs [form_needs $form $island]
@@ -334,7 +345,9 @@ proc form_cost {form island cut} {
         if {[llength [free_list $island $type]] < $count} { return {} }
     }
     lassign [location [$sink getInst]] sx sy
-    if {abs($sx - $x) + abs($sy - $y) > $spare_reach} { return {} }
+    set reach $spare_reach
+    if {[regexp {_(\d+)$} [[[$sink getInst] getMaster] getName] -> drive] && $drive >= 8} { set reach $strong_reach }
+    if {abs($sx - $x) + abs($sy - $y) > $reach} { return {} }
     set cost [expr {$cost + 3.0 * (abs($sx - $x) + abs($sy - $y)) + [tap_cost $net $x $y] + $repeater_level * [lindex $cut 3]}]
     foreach gate $form {
         set cost [expr {$cost + ([string match mux2* [lindex $gate 0]] && [dict get [lindex $gate 1] S] ne "old" ? $mux_level : $gate_level)}]
