@@ -492,7 +492,8 @@ ci-layout: place place-gate check-floorplan check-density equiv-synth equiv-plac
 	$(SIGNOFF) --early $(PLACED_DEF)
 
 ci-checks: place-gate-selftest check-floorplan-selftest check-density-selftest scan-shift scan-shift-selftest \
-           xcheck xcheck-selftest model-check model-check-selftest bench-branches bench-branch-selftest
+           xcheck xcheck-selftest model-check model-check-selftest bench-branches bench-branch-selftest \
+           reset-crossings reset-crossings-selftest reset-crossings-history
 
 # The grade's bench at 10 ns, and its placed block
 ci-g100:
@@ -562,7 +563,7 @@ equiv-final: $(FINAL_NETLIST)
 # Checks of one layout, for either grade
 own-checks-grade: scan-shift-final xcheck check-floorplan check-density equiv-final scan-enable power-sources
 
-own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest
+own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest reset-crossings
 
 own-checks-revb: revb-count revb-count-selftest revb-metal-selftest revb-equiv revb-equiv-reva revb-scan-shift \
     revb-xcheck idle-ratio-revb revb-scan-enable
@@ -1007,3 +1008,4 @@ include tests/derivative.mk
 include tests/history.mk
 include tests/gating.mk
 include tests/power.mk
+include tests/crossings.mk

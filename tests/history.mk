@@ -1,15 +1,18 @@
 # ===========================================================================
-# history.mk: revision A's RTL of release 2.0 side by side with the present
+# history.mk: revision A's RTL of release 2.0 side by side with 5.0
 # ===========================================================================
 
 # Finding G6 of the design review: release 3.0 gave the input stage a clock
 # gate of its own and took smp_valid out of pipe_busy. Revision A's RTL of
-# release 2.0, read from the repository's history, and revision A's present
-# RTL (rtl/ of the working tree, no patch, no DTU_SRAM_2K) run the same
-# stimulus in two simulations, with the port tracer, the driver and the
+# release 2.0 and of release 5.0, both read from the repository's history
+# (no patch, no DTU_SRAM_2K), run the same stimulus in two simulations, with the port tracer, the driver and the
 # compare of the side-by-side check of tests/derivative.mk (SIDE_DRIVER,
 # SIDE_TRACE, SIDE_COMPARE, SIDE_SEEDS, SIDE_CLOCKS, included before this
-# file). Both RTLs take the present model and the released bench.
+# file). Both RTLs take the present model and the released bench. Release
+# 5.0 is the last RTL whose COMMAND writes take release 2.0's wait states:
+# the handshake of release 6.0 raises its request one hclk edge later, so
+# every bus transfer after the first COMMAND moves and the present RTL can
+# no longer be compared edge for edge.
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -17,10 +20,13 @@
 
 # Release 2.0 (tag release-2.0, which a clone may lack)
 HISTORY_COMMIT  ?= 7c0faed
+# Release 5.0 (tag release-5.0)
+HISTORY_NEW_COMMIT ?= 83b12ea
 # The git command that reads the history; the selftest points it elsewhere
 HISTORY_GIT     ?= git
 HISTORY_DIR     := build/history
 HISTORY_SRC     := $(HISTORY_DIR)/src
+HISTORY_NEW_SRC := $(HISTORY_DIR)/new_src
 HISTORY_SIDE    := $(HISTORY_DIR)/side
 HISTORY_SELF    := $(HISTORY_DIR)/selftest
 HISTORY_MODEL   := model/dtu_ref_pkg.sv
@@ -81,12 +87,12 @@ history_sim = mkdir -p $(5) && \
     $(if $(filter driver_%,$(1)), \
         echo "clean exit" > $(5)/$(1).$(2).done, \
         [ "$$(grep '^BENCH' $(5)/$(1).$(2).log | tail -1)" = "BENCH PASS" ] && echo "BENCH PASS" > $(5)/$(1).$(2).done) || \
-    { echo "side $(1): the run on the $(if $(filter old,$(2)),release 2.0,present) RTL failed ($$(grep '^BENCH' $(5)/$(1).$(2).log | tail -1)), see $(5)/$(1).$(2).log"; false; }
+    { echo "side $(1): the run on the $(if $(filter old,$(2)),release 2.0,release 5.0) RTL failed ($$(grep '^BENCH' $(5)/$(1).$(2).log | tail -1)), see $(5)/$(1).$(2).log"; false; }
 
 HISTORY_OLD_RTL = $$(cat $(1)/files.txt)
 
 # The compare takes release 2.0's trace as its reference: where it names
-# revision B it means release 2.0, and dtu-2k the present RTL.
+# revision B it means release 2.0, and dtu-2k release 5.0.
 # $(1): run name, $(2): folder
 history_compare = $(HISTORY_COMPARE) $(2)/$(1).old.trace $(2)/$(1).new.trace --name $(1)
 
@@ -98,7 +104,7 @@ $(HISTORY_SIDE)/%.old.done:
 	@$(call history_sim,$*,old,$(call HISTORY_OLD_RTL,$(HISTORY_SRC)),,$(HISTORY_SIDE))
 
 $(HISTORY_SIDE)/%.new.done:
-	@$(call history_sim,$*,new,$(RTL),,$(HISTORY_SIDE))
+	@$(call history_sim,$*,new,$(call HISTORY_OLD_RTL,$(HISTORY_NEW_SRC)),,$(HISTORY_SIDE))
 
 # The compare's status goes into the file, so that each run is listed.
 # The done files are kept for the list of runs after make is through.
@@ -111,6 +117,7 @@ $(HISTORY_SIDE)/%.result: $(HISTORY_SIDE)/%.old.done $(HISTORY_SIDE)/%.new.done
 # each seed of SIDE_SEEDS, on both RTLs, then each compare
 bench-history-side:
 	@$(call history_src,$(HISTORY_COMMIT),$(HISTORY_SRC))
+	@$(call history_src,$(HISTORY_NEW_COMMIT),$(HISTORY_NEW_SRC))
 	@rm -rf $(HISTORY_SIDE) && mkdir -p $(HISTORY_SIDE)
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(HISTORY_JOBS) \
@@ -118,7 +125,7 @@ bench-history-side:
 	for name in $(HISTORY_NAMES); do \
 	    old=$$(head -1 $(HISTORY_SIDE)/$$name.old.done 2>/dev/null); \
 	    new=$$(head -1 $(HISTORY_SIDE)/$$name.new.done 2>/dev/null); \
-	    echo "side $$name: release 2.0 $${old:-FAILED}, present $${new:-FAILED}"; \
+	    echo "side $$name: release 2.0 $${old:-FAILED}, release 5.0 $${new:-FAILED}"; \
 	    if [ -f $(HISTORY_SIDE)/$$name.result ]; then \
 	        cat $(HISTORY_SIDE)/$$name.compare.txt; \
 	        [ "$$(cat $(HISTORY_SIDE)/$$name.result)" = 0 ] || status=1; \
@@ -135,9 +142,9 @@ bench-history-side:
 # an unknown commit, no repository (GIT_DIR names no folder), and a shallow
 # clone of one commit. No simulation may run in these cases, and none of
 # them touches build/history/src or build/history/side. Then the workload
-# run, with the present RTL's trace showing out_* one clk late
+# run, with release 5.0's trace showing out_* one clk late
 # (DTU_TRACE_LATE), must fail the compare on out_valid. Last, the case that
-# the design review proposes for G6: the present RTL with pipe_busy taken
+# the design review proposes for G6: release 5.0's RTL with pipe_busy taken
 # without rd_valid must fail the idle run's bench and its compare on
 # out_valid.
 HISTORY_UNKNOWN := 0123456789abcdef0123456789abcdef01234567
@@ -160,7 +167,8 @@ bench-history-side-selftest:
 	@$(call history_absent,shallow_clone,,HISTORY_GIT="git -C $(abspath $(HISTORY_SELF))/shallow",$(HISTORY_SHALLOW))
 	@$(call history_src,$(HISTORY_COMMIT),$(HISTORY_SELF)/src)
 	@$(call history_sim,workload,old,$(call HISTORY_OLD_RTL,$(HISTORY_SELF)/src),,$(HISTORY_SELF)/late)
-	@$(call history_sim,workload,new,$(RTL),$(call SIM_DEFINE,DTU_TRACE_LATE),$(HISTORY_SELF)/late)
+	@$(call history_src,$(HISTORY_NEW_COMMIT),$(HISTORY_SELF)/new_src)
+	@$(call history_sim,workload,new,$(call HISTORY_OLD_RTL,$(HISTORY_SELF)/new_src),$(call SIM_DEFINE,DTU_TRACE_LATE),$(HISTORY_SELF)/late)
 	@if $(call history_compare,workload,$(HISTORY_SELF)/late) > $(HISTORY_SELF)/late/compare.txt 2>&1; then \
 	    cat $(HISTORY_SELF)/late/compare.txt; echo "history: outputs one clock late not detected"; exit 1; fi
 	@grep -q '^side workload: FAIL, .*out_valid' $(HISTORY_SELF)/late/compare.txt || \
@@ -168,10 +176,10 @@ bench-history-side-selftest:
 	@head -3 $(HISTORY_SELF)/late/compare.txt; tail -1 $(HISTORY_SELF)/late/compare.txt
 	@echo "history: outputs one clock late detected"
 	@mkdir -p $(HISTORY_MUTANT)
-	@sed '/assign pipe_busy/s/ | rd_valid//' rtl/dtu.sv > $(HISTORY_MUTANT)/dtu.sv
-	@if cmp -s rtl/dtu.sv $(HISTORY_MUTANT)/dtu.sv; then echo "history: the pipe_busy case changed nothing"; exit 1; fi
+	@sed '/assign pipe_busy/s/ | rd_valid//' $(HISTORY_SELF)/new_src/rtl/dtu.sv > $(HISTORY_MUTANT)/dtu.sv
+	@if cmp -s $(HISTORY_SELF)/new_src/rtl/dtu.sv $(HISTORY_MUTANT)/dtu.sv; then echo "history: the pipe_busy case changed nothing"; exit 1; fi
 	@$(call history_sim,idle,old,$(call HISTORY_OLD_RTL,$(HISTORY_SELF)/src),,$(HISTORY_MUTANT))
-	@if $(call history_sim,idle,new,$(patsubst rtl/dtu.sv,$(HISTORY_MUTANT)/dtu.sv,$(RTL)),,$(HISTORY_MUTANT)); then \
+	@if $(call history_sim,idle,new,$$(sed 's|.*/rtl/dtu.sv$$|$(HISTORY_MUTANT)/dtu.sv|' $(HISTORY_SELF)/new_src/files.txt),,$(HISTORY_MUTANT)); then \
 	    echo "history: pipe_busy without rd_valid passes the idle run's bench"; exit 1; fi
 	@if $(call history_compare,idle,$(HISTORY_MUTANT)) > $(HISTORY_MUTANT)/compare.txt 2>&1; then \
 	    cat $(HISTORY_MUTANT)/compare.txt; echo "history: pipe_busy without rd_valid not detected by the compare"; exit 1; fi
