@@ -49,11 +49,19 @@ joined to them inside the block.
 4 Clocks and resets
 ===================
 
-``clk`` (80 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. Each
-has its own tree inside the block, rooted at its pin. The port budgets in
-table 2 are measured from the mean clock arrival at the block's port
-registers, so the chip's clock tree must deliver each clock to the pin with
-its own insertion delay accounted for.
+``clk`` and ``hclk`` are asynchronous to each other. ``clk`` must run at its
+rated period, 12.5 ns (80 MHz) or 10 ns in ``dtu-100`` (section 10), and
+``hclk`` at a period of 20 ns (50 MHz) or longer, which only adds slack to
+the paths that ``hclk`` times. Other clocks are not supported. No state of
+the command handshake depends on the ratio of the two clocks (DTU block
+specification, section 7), and in simulation it also completes with ``clk``
+anywhere from 2.5 to 250 ns at a 20 ns ``hclk``, but such clocks are
+neither timed nor tested.
+
+Each clock has its own tree inside the block, rooted at its pin. The port
+budgets in table 2 are measured from the mean clock arrival at the block's
+port registers, so the chip's clock tree must deliver each clock to the pin
+with its own insertion delay accounted for.
 
 ===================  ==========================================================
 Ports                Budget outside the block
@@ -66,9 +74,15 @@ AHB-Lite (``h*``)    10 ns each way on ``hclk``
 
 ``rst_n`` may be asserted at any time and is released inside through a
 two-stage synchronizer: ``smp_*`` are taken from the third ``clk`` edge
-after its release. ``hresetn`` must be released synchronously to ``hclk``,
-as AHB-Lite requires, because the slave takes the first transfer after
-it. Either reset may be applied alone; the other domain keeps running.
+after its release. It must be held low for at least 1.12 ns, the minimum
+pulse width of the reset pin of the flip-flops in the reset synchronizers
+(``sky130_fd_sc_hd__dfrtp_1`` in the netlist, ``sky130_fd_sc_hd__sdfrtp_1``
+in the layout) at the slow corner (ss, 1.60 V, 100 C) and the block's slew
+limit of 0.5 ns. Every pulse at least that long resets the whole sample
+domain and ends a COMMAND in flight as Interface, table 6 gives.
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+requires, because the slave takes the first transfer after it. Either reset
+may be applied alone; the other domain keeps running.
 
 5 Scan
 ======

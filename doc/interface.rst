@@ -16,7 +16,8 @@ as "Interface, section N".
 
 All ports are single-bit or packed vectors. Inputs in the ``clk`` domain are
 sampled on the rising edge of ``clk``; AHB-Lite ports on the rising edge of
-``hclk``.
+``hclk``. The clock periods that are supported are given in the DTU
+integration notes, section 4.
 
 Table 1 lists the ports.
 
@@ -320,21 +321,27 @@ Offset   Name            Access  Content
 
 STATUS bits PENDING, GUARD and LATE live in the sample domain and are read
 through two-stage synchronizers, so a change shows in STATUS within 4
-``hclk`` cycles. SRST is 1 while the sample domain is in reset, as seen
-through its reset synchronizer and a two-stage synchronizer (asserted within
-4 ``hclk`` cycles of ``rst_n`` falling). LOST is set when SRST ends a
-command after its request has been raised (table 6). COUNT and EPOCH are 0
-after ``hresetn``.
+``hclk`` cycles of the ``clk`` edge that makes it. With ``E`` the edge that
+samples a slot (section 4.1), PENDING clears at ``E + 1`` of the switch
+slot, LATE is set at the same edge when the switch is late, and GUARD is set
+at ``E + 2`` of a valid slot with a guard event. A command changes PENDING
+(SEGMENT, CANCEL) and clears LATE (CLEAR) at the edge where it acts (section
+6.3), and clears GUARD one edge later. SRST is 1 while the sample domain is
+in reset, as seen through its reset synchronizer and a two-stage
+synchronizer. It is set at the second or third ``hclk`` edge after ``rst_n``
+falls and cleared at the fourth or fifth after ``rst_n`` rises. LOST is set
+when SRST ends a command after its request has been raised (table 6). COUNT
+and EPOCH are 0 after ``hresetn``.
 
 6.3 Commands
 ------------
 
 A write to COMMAND carries a command word. Table 6 gives the outcome. A
-command that reaches the sample domain does so through a four-phase
-request and acknowledge. The request is raised at the ``hclk`` edge that
-ends the write's second data-phase cycle, and ``hreadyout`` stays low until
-the outcome is known, so OKAY means that the command has taken effect and
-ERROR that it has none.
+command that reaches the sample domain does so through a four-phase request
+and acknowledge. The request is raised at the second ``hclk`` edge after the
+one that takes the write's address phase (the edge that ends its second
+data-phase cycle), and ``hreadyout`` stays low until the outcome is known,
+so OKAY means that the command has taken effect and ERROR that it has none.
 
 ==================================================  ========  =============================
 Condition (checked in this order)                   Response  Effect
@@ -363,8 +370,8 @@ at that one slot ``m``:
   PENDING sets; the switch is compared from slot ``m + 1`` on.
 - CANCEL: PENDING clears; the old polynomial goes on.
 - TIMELOAD: the staged load value is armed for the next epoch slot after ``m``.
-- SNAPSHOT: the count of slot ``m`` and the epoch count are copied to COUNT
-  and EPOCH.
+- SNAPSHOT: ``count(m)`` and the epoch count after slot ``m``, which includes
+  slot ``m`` when it is an epoch slot, are copied to COUNT and EPOCH.
 - CLEAR: GUARD, LATE and LOST clear. A guard event or late switch at the
   same slot sets its bit again.
 
@@ -372,10 +379,12 @@ A switch that falls on slot ``m`` wins over a CANCEL at ``m`` (the CANCEL gets
 ERROR), and lets a SEGMENT at ``m`` land (OKAY).
 
 The command acts at the third rising edge of ``clk`` after the request
-rises, or at the fourth when the request reaches its synchronizer late. A
-COMMAND written while the previous handshake still returns to zero waits
-for it and then raises its request. The bus is held until the outcome of a
-COMMAND is known, so a staging write cannot occur during a command.
+rises, or at the fourth when the request reaches its synchronizer late. That
+edge is ``E + 1`` of the slot ``m`` where it acts, with ``E`` the edge that
+samples slot ``m`` (section 4.1). A COMMAND written while the previous
+handshake still returns to zero waits for it and then raises its request.
+The bus is held until the outcome of a COMMAND is known, so a staging write
+cannot occur during a command.
 
 A COMMAND answered from the first three rows of table 6 has one wait state.
 At the rated clocks (``clk`` 12.5 ns, ``hclk`` 20 ns) one that reaches the
@@ -419,7 +428,8 @@ first access after ``hresetn`` rises               taken as usual in its first c
 ========
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. It clears the time base, the model, the next-segment set,
+synchronizer. Its shortest pulse is given in the DTU integration notes,
+section 4. It clears the time base, the model, the next-segment set,
 PENDING, GUARD, LATE, the stretch list, the pointers and the pipeline. It
 also clears the command request at once, and the request cannot rise again
 before SRST has been seen (table 6). During it the AHB slave keeps running;
@@ -441,6 +451,15 @@ own request. At the rated clocks, for the first access after a one-cycle
 ``hresetn``, this makes at most 5 wait states for a staging write and 17 for
 a COMMAND (3 and 13 in simulation without crossing delays, section 6.3).
 Staging registers keep their content.
+
+Once a staging write after ``hresetn`` has completed, a cut command has
+acted if it is to act at all, and STATUS shows the outcome of a cut SEGMENT
+or CANCEL whose switch count lies beyond that point. PENDING then reads 1
+after a SEGMENT that acted and 0 after a CANCEL that acted. A SEGMENT that
+switches before STATUS is read leaves PENDING at 0, as one that did not act,
+and sets LATE only when the switch is late (section 5.2). A cut TIMELOAD or
+SNAPSHOT leaves no sign, because no STATUS bit shows an armed load, and
+COUNT and EPOCH clear on ``hresetn`` and are not loaded by a cut SNAPSHOT.
 
 ``test_mode`` bypasses both reset synchronizers and holds every SRAM chip
 select inactive.
