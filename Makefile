@@ -493,7 +493,7 @@ ci-layout: place place-gate check-floorplan check-density equiv-synth equiv-plac
 
 ci-checks: place-gate-selftest check-floorplan-selftest check-density-selftest scan-shift scan-shift-selftest \
            xcheck xcheck-selftest model-check model-check-selftest bench-branches bench-branch-selftest \
-           reset-crossings reset-crossings-selftest reset-crossings-history
+           reset-crossings reset-crossings-selftest reset-crossings-history bench-handshake bench-handshake-selftest
 
 # The grade's bench at 10 ns, and its placed block
 ci-g100:
@@ -563,7 +563,8 @@ equiv-final: $(FINAL_NETLIST)
 # Checks of one layout, for either grade
 own-checks-grade: scan-shift-final xcheck check-floorplan check-density equiv-final scan-enable power-sources
 
-own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest reset-crossings
+own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest reset-crossings \
+    bench-handshake
 
 own-checks-revb: revb-count revb-count-selftest revb-metal-selftest revb-equiv revb-equiv-reva revb-scan-shift \
     revb-xcheck idle-ratio-revb revb-scan-enable
@@ -1009,3 +1010,4 @@ include tests/history.mk
 include tests/gating.mk
 include tests/power.mk
 include tests/crossings.mk
+include tests/handshake.mk

@@ -841,3 +841,74 @@ The checks leave the following open.
 - The side-by-side check runs on the RTL. Netlists and scan chains
   (``scan_out`` is 0 in the RTL) are not compared, nor ``out_data`` of
   words read in test mode.
+
+8 Command handshake bench
+=========================
+
+``tb/dtu_handshake_tb.sv`` holds a COMMAND write against a reset applied
+alone in the middle of its handshake. It drives ``dtu`` with the 1 KB SRAM
+model, a valid word on every ``clk`` edge and single AHB-Lite transfers,
+with ``clk`` at 12.5 ns and ``hclk`` at 20 ns. It has no reference model.
+Every check follows from the DTU interface and register reference,
+sections 3, 5.3, 6 and 7, with ``count(m) = 8m`` because no load is armed
+except in the TIMELOAD run. H0 is the ``hclk`` edge that takes the
+COMMAND's address phase and H1 the edge after it. The two clocks repeat
+every 100 ns, so H0 takes one of five places against ``clk`` (the phase),
+and every step of a sweep is tried at all five. Edges of ``rst_n`` and
+``hresetn`` never meet an edge of either clock. Table 16 lists the runs,
+each selected by ``+test=NAME``.
+
+===============  ==================================================  ================================================
+Run              Stimulus                                            Violation
+===============  ==================================================  ================================================
+fabric_snapshot  CLEAR or SNAPSHOT cut by ``hresetn`` falling        COUNT of a slot before the SNAPSHOT's address
+                 0.25 to 59.75 ns after H0 in 0.5 ns steps, low      phase or after its answer, or ERROR
+                 across one edge and released 1 ns after it, then
+                 SNAPSHOT in the first cycle, then COUNT
+fabric_segment   the same with CLEAR cut and SEGMENT after it,       OKAY, or PENDING cleared
+                 while a set with its switch far ahead is pending
+sample_timeload  TIMELOAD with ``rst_n`` low for 1.25 to 37.25 ns    ERROR with the load armed, or OKAY without it
+                 from 19.5 ns before to 19.5 ns after H0 in 1 ns     where the reset fell before H1, or COUNT and
+                 steps, then an epoch slot about 20 slots after the  EPOCH that fit neither
+                 reset, SNAPSHOT, COUNT and EPOCH
+sample_segment   the same pulses around SEGMENT, then STATUS once    ERROR with PENDING set, or OKAY without it
+                 SRST reads 0                                        where the reset fell before H1
+===============  ==================================================  ================================================
+
+The command word is on the bus only in its data phase, so a command cannot
+act before H1. An OKAY without its effect is accepted only when ``rst_n``
+fell after H1, since that reset may have cleared the effect, and no pulse
+of the sweep falls that late. In every run each transfer must be taken in
+its first cycle, because none starts while another is in its data phase,
+and the first transfer after each reset is counted. A transfer with more
+than 200 wait states and a run longer than 10 ms fail. The shortest pulse
+is above the 1.12 ns that the DTU integration notes, section 4, require.
+
+Each violation is printed on one line that starts with ``FAIL`` and the
+run's name and gives the cut or pulse and the phase. The run then prints
+the count of each outcome and ends with ``BENCH PASS`` or ``BENCH FAIL``,
+and exits with status 1 after a violation. ``tests/handshake.mk`` holds two
+targets. ``make bench-handshake`` runs the four runs on ``rtl/``, four at a
+time, with logs in ``build/handshake/present``, and passes when every run
+passes. It takes about 10 s. ``make bench-handshake-selftest`` reads the
+RTL of release 5.0 from commit 83b12ea of the repository's history, as
+``make bench-history-side`` does, and stops with a message where the
+history is absent. It passes only when each run fails there with its own
+violation. Table 17 gives the outcomes of both RTLs (run 31).
+
+===============  =====  ===============================================  ==========================
+Run              Tries  Release 5.0                                      Present RTL
+===============  =====  ===============================================  ==========================
+fabric_snapshot  1,200  480 SNAPSHOTs answered after 3 wait states with  1,200 with a fresh COUNT
+                        a stale COUNT, 720 with a fresh one
+fabric_segment   600    240 OKAY, 360 ERROR                              600 ERROR
+sample_timeload  2,000  974 ERROR with the load armed, 1,026 ERROR       2,000 ERROR without the
+                        without it                                       load
+sample_segment   2,000  974 ERROR with PENDING set, 1,026 ERROR          2,000 ERROR with PENDING
+                        without it                                       clear
+===============  =====  ===============================================  ==========================
+
+On release 5.0 the fabric runs fail from 23.25 ns after H0 at the earliest,
+in windows that move with the phase. The sample runs fail on pulses that
+end no later than 17.75 ns after H0, with a bound that depends on the
+phase. No try of either RTL gave OKAY in the sample runs.

@@ -1,0 +1,698 @@
+// ===========================================================================
+// dtu_handshake_tb.sv: COMMAND handshake across fabric and sample resets
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module dtu_handshake_tb;
+
+  // ========================================================================
+  // Constants
+  // ========================================================================
+
+  localparam real CLK_PERIOD  = 12.5;
+  localparam real HCLK_PERIOD = 20.0;
+  // First hclk edge at 13.3 ns, so that no hclk edge meets a clk edge
+  localparam real HCLK_START  = 3.3;
+  // Five hclk edges take every place against clk, which repeats each 100 ns
+  localparam int  PHASES      = 5;
+  localparam int  WAIT_LIMIT  = 200;
+  localparam real RUN_LIMIT   = 1.0e7;
+
+  localparam logic [11:0] ADDR_STATUS  = 12'h004;
+  localparam logic [11:0] ADDR_COMMAND = 12'h008;
+  localparam logic [11:0] ADDR_STAGE   = 12'h010;
+  localparam logic [11:0] ADDR_SWITCH  = 12'h050;
+  localparam logic [11:0] ADDR_TLOAD   = 12'h058;
+  localparam logic [11:0] ADDR_COUNT   = 12'h060;
+  localparam logic [11:0] ADDR_EPOCH   = 12'h068;
+
+  localparam logic [31:0] SEGMENT  = 32'h01;
+  localparam logic [31:0] CANCEL   = 32'h02;
+  localparam logic [31:0] TIMELOAD = 32'h04;
+  localparam logic [31:0] SNAPSHOT = 32'h08;
+  localparam logic [31:0] CLEAR    = 32'h10;
+
+  localparam int ST_PENDING = 0;
+  localparam int ST_SRST    = 4;
+
+  localparam logic [47:0] LOAD_VALUE   = 48'habc0_0190_0000;
+  // 2^28 samples, about 0.4 s beyond any count that a run reaches
+  localparam logic [47:0] SWITCH_COUNT = 48'h0000_1000_0000;
+
+  // rst_n pulses start on half-ns points and last whole ns or a quarter
+  // more, so that no edge of rst_n meets an edge of either clock. The
+  // shortest is just above the 1.12 ns that the reset pin of the
+  // synchronizer flops needs.
+  localparam int  STARTS      = 40;
+  localparam real FIRST_START = -19.5;
+  localparam real WIDTHS [10] = '{1.25, 2.0, 3.0, 5.0, 8.0, 12.0, 17.0, 23.0, 30.0, 37.25};
+  // hresetn falls on odd quarter-ns points across three hclk cycles
+  localparam real OFFSET_STEP = 0.5;
+
+  // ========================================================================
+  // Pins
+  // ========================================================================
+
+  logic        clk       = 1'b0;
+  logic        hclk      = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic        hresetn   = 1'b1;
+  logic [15:0] smp_data  = '0;
+  logic        smp_valid = 1'b0;
+  logic        smp_epoch = 1'b0;
+  logic [63:0] out_data;
+  logic        out_valid;
+  logic        out_invalid;
+  logic        out_epoch;
+  logic        hsel      = 1'b0;
+  logic [11:0] haddr     = '0;
+  logic [1:0]  htrans    = 2'b00;
+  logic        hwrite    = 1'b0;
+  logic [2:0]  hsize     = 3'd2;
+  logic [31:0] hwdata    = '0;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic [7:0]  scan_out;
+
+  // ========================================================================
+  // Clocks
+  // ========================================================================
+
+  // The edge counts change just before the edge, so that a process that
+  // the edge wakes reads the new values
+  longint  clk_edges  = 0;
+  realtime clk_last   = 0.0;
+  longint  hclk_edges = 0;
+  realtime hclk_last  = 0.0;
+
+  initial forever begin
+    #(CLK_PERIOD / 2.0);
+    if (!clk) begin
+      clk_edges++;
+      clk_last = $realtime;
+    end
+    clk = ~clk;
+  end
+
+  initial begin
+    #(HCLK_START);
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      if (!hclk) begin
+        hclk_edges++;
+        hclk_last = $realtime;
+      end
+      hclk = ~hclk;
+    end
+  end
+
+  // ========================================================================
+  // Device under test
+  // ========================================================================
+
+  dtu dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp_data    (smp_data),
+    .smp_valid   (smp_valid),
+    .smp_epoch   (smp_epoch),
+    .out_data    (out_data),
+    .out_valid   (out_valid),
+    .out_invalid (out_invalid),
+    .out_epoch   (out_epoch),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hburst      (3'd0),
+    .hprot       (4'd3),
+    .hmastlock   (1'b0),
+    .hready      (hreadyout),
+    .hwdata      (hwdata),
+    .hrdata      (hrdata),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out)
+  );
+
+  // ========================================================================
+  // Results
+  // ========================================================================
+
+  string test;
+  int    failures       = 0;
+  int    first_checked  = 0;
+  int    first_taken    = 0;
+
+  function automatic void violation(string text);
+    failures++;
+    $display("FAIL %s: %s", test, text);
+  endfunction
+
+  function automatic string hex48(logic [47:0] value);
+    return $sformatf("0x%04h_%08h", value[47:32], value[31:0]);
+  endfunction
+
+  // ========================================================================
+  // Sample domain
+  // ========================================================================
+
+  // Slot 0 is taken by the third clk edge after rst_n rises. A rise less
+  // than 1 ns before an edge may move it one edge later, so the slots of
+  // that reset are then known to one slot only (slot_fuzzy).
+  localparam longint NO_SLOT0 = 64'sd1 <<< 40;
+
+  longint  slot0_edge  = NO_SLOT0;
+  bit      slot_fuzzy  = 0;
+  realtime rst_fall_at = 0.0;
+
+  // Set by a reset, so that the next access is checked as its first
+  bit    first_after_reset = 0;
+  string first_reset_name  = "";
+
+  function automatic longint slot_now();
+    return clk_edges - slot0_edge;
+  endfunction
+
+  task automatic sample_reset_fall();
+    rst_n       = 1'b0;
+    rst_fall_at = $realtime;
+    slot0_edge  = NO_SLOT0;
+  endtask
+
+  task automatic sample_reset_rise();
+    rst_n             = 1'b1;
+    slot0_edge        = clk_edges + 3;
+    slot_fuzzy        = clk_last + CLK_PERIOD - $realtime < 1.0;
+    first_after_reset = 1;
+    first_reset_name  = "rst_n";
+  endtask
+
+  // Valid words on every clock, an epoch only in slot epoch_slot
+  longint epoch_slot = -1;
+
+  always @(posedge clk) begin
+    #1;
+    smp_valid = 1'b1;
+    smp_data  = 16'($urandom);
+    smp_epoch = clk_edges + 1 - slot0_edge == epoch_slot;
+  end
+
+  // ========================================================================
+  // AHB-Lite master
+  // ========================================================================
+
+  typedef struct {
+    bit          done;
+    bit          error;
+    bit          cut;
+    int          waits;
+    realtime     addr_at;
+    longint      addr_slot;
+    longint      done_slot;
+    logic [31:0] rdata;
+  } access_t;
+
+  // Responses are sampled 1 ns before each hclk edge
+  task automatic to_sample_point();
+    realtime wait_ns = hclk_last + HCLK_PERIOD - 1.0 - $realtime;
+    if (wait_ns < 0.0) $fatal(1, "bench: the sample point of this hclk cycle has passed");
+    #(wait_ns);
+  endtask
+
+  task automatic next_cycle();
+    @(posedge hclk);
+    #1;
+  endtask
+
+  // One transfer, started 1 ns after an hclk edge so that the next edge
+  // takes its address phase. Every transfer starts with no other in its
+  // data phase, so hreadyout must be high there. It returns 1 ns after the
+  // edge that ends it, or at the first edge with hresetn low.
+  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                        output access_t a);
+    string name = $sformatf("%s %h", write ? "write" : "read", addr);
+    bit    first = first_after_reset;
+    bit    ready;
+    int    stalls = 0;
+    a = '{default: 0};
+    first_after_reset = 0;
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr  = addr;
+    hsize  = 3'd2;
+
+    // Address phase
+    forever begin
+      to_sample_point();
+      ready = hreadyout === 1'b1;
+      @(posedge hclk);
+      if (!hresetn) begin
+        a.cut  = 1;
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        return;
+      end
+      if (ready) break;
+      if (stalls == 0)
+        violation($sformatf("%s not taken in its first cycle (hreadyout low with no transfer in its data phase)%s",
+                            name, first ? {", the first access after ", first_reset_name} : ""));
+      if (++stalls > WAIT_LIMIT) begin
+        violation($sformatf("%s: address phase held for %0d cycles", name, stalls));
+        #1;
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        return;
+      end
+    end
+    if (first) begin
+      first_checked++;
+      if (stalls == 0) first_taken++;
+    end
+    a.addr_at   = $realtime;
+    a.addr_slot = slot_now();
+    #1;
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = write ? data : 32'($urandom);
+
+    // Data phase
+    forever begin
+      bit          done;
+      bit          resp;
+      logic [31:0] rdata;
+      to_sample_point();
+      done  = hreadyout === 1'b1;
+      resp  = hresp === 1'b1;
+      rdata = hrdata;
+      @(posedge hclk);
+      if (!hresetn) begin
+        a.cut = 1;
+        return;
+      end
+      if (done) begin
+        a.done      = 1;
+        a.error     = resp;
+        a.rdata     = rdata;
+        a.done_slot = slot_now();
+        #1;
+        return;
+      end
+      if (++a.waits > WAIT_LIMIT) begin
+        violation($sformatf("%s data %h: no response after %0d wait states", name, data, WAIT_LIMIT));
+        #1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic string response(access_t a);
+    if (a.cut) return "cut";
+    if (!a.done) return "no response";
+    return a.error ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic write(logic [11:0] addr, logic [31:0] data);
+    access_t a;
+    next_cycle();
+    access(1, addr, data, a);
+    if (a.done && a.error) violation($sformatf("write %h data %h: ERROR", addr, data));
+  endtask
+
+  task automatic read(logic [11:0] addr, output logic [31:0] value);
+    access_t a;
+    next_cycle();
+    access(0, addr, '0, a);
+    if (a.done && a.error) violation($sformatf("read %h: ERROR", addr));
+    value = a.rdata;
+  endtask
+
+  task automatic read_48(logic [11:0] addr, output logic [47:0] value);
+    logic [31:0] low, high;
+    read(addr, low);
+    read(addr + 12'd4, high);
+    value = {high[15:0], low};
+  endtask
+
+  task automatic command(logic [31:0] bits, output access_t a);
+    next_cycle();
+    access(1, ADDR_COMMAND, bits, a);
+  endtask
+
+  // SRST is asserted within 4 hclk cycles of rst_n falling, so it is read
+  // only after 6
+  task automatic wait_srst_clear(output logic [31:0] status);
+    repeat (6) @(posedge hclk);
+    for (int i = 0; i < 40; i++) begin
+      read(ADDR_STATUS, status);
+      if (!status[ST_SRST]) return;
+    end
+    violation("SRST still set after 40 reads of STATUS");
+  endtask
+
+  // 1 ns after the hclk edge that lies ahead edges before an edge of the
+  // given phase
+  task automatic align(int phase, int ahead);
+    do @(posedge hclk); while ((hclk_edges + ahead) % PHASES != phase);
+    #1;
+  endtask
+
+  // Set with every term in range and a switch far ahead
+  task automatic stage_far_segment();
+    for (int i = 0; i < 8; i++) begin
+      write(ADDR_STAGE + 12'(8 * i), 32'h0040_0000 * (i + 1));
+      write(ADDR_STAGE + 12'(8 * i + 4), i == 0 ? 32'h0000_0200 : 32'h0);
+    end
+    write(ADDR_SWITCH, SWITCH_COUNT[31:0]);
+    write(ADDR_SWITCH + 12'd4, {16'd0, SWITCH_COUNT[47:32]});
+  endtask
+
+  // ========================================================================
+  // Power-up
+  // ========================================================================
+
+  // rst_n is pulsed once first, so that the reset synchronizer gives the
+  // registers behind it a falling edge whatever it starts from
+  task automatic power_up();
+    access_t     a;
+    logic [31:0] status;
+    #1;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+    sample_reset_fall();
+    @(posedge hclk);
+    #1;
+    hresetn           = 1'b1;
+    first_after_reset = 1;
+    first_reset_name  = "hresetn";
+    access(0, ADDR_STATUS, '0, a);
+    repeat (2) @(posedge clk);
+    #(CLK_PERIOD / 2.0);
+    sample_reset_rise();
+    wait_srst_clear(status);
+  endtask
+
+  // ========================================================================
+  // hresetn inside a handshake
+  // ========================================================================
+
+  // The cut command's address phase is taken at H0, an edge of the given
+  // phase, and hresetn falls offset ns later. It is low across one hclk
+  // edge and released 1 ns after it, so that the next edge takes the
+  // address phase of the second command.
+  task automatic fabric_cut(input logic [31:0] cut_bits, input real offset, input int phase,
+                            input logic [31:0] next_bits, output access_t cut, output access_t next);
+    align(phase, 1);
+    fork
+      access(1, ADDR_COMMAND, cut_bits, cut);
+      begin
+        @(posedge hclk);
+        #(offset);
+        hresetn = 1'b0;
+      end
+    join
+    if (!cut.cut) @(posedge hclk);
+    #1;
+    hresetn           = 1'b1;
+    first_after_reset = 1;
+    first_reset_name  = "hresetn";
+    access(1, ADDR_COMMAND, next_bits, next);
+  endtask
+
+  function automatic string fabric_where(logic [31:0] cut_bits, real offset, int phase);
+    return $sformatf("%s cut, hresetn %0.2f ns after H0, phase %0d",
+                     cut_bits == CLEAR ? "CLEAR" : "SNAPSHOT", offset, phase);
+  endfunction
+
+  // A SNAPSHOT after the cut must copy the count of a slot of its own
+  // handshake: count(m) = 8m with no load
+  task automatic test_fabric_snapshot();
+    logic [31:0] cuts [2] = '{CLEAR, SNAPSHOT};
+    int tries = 0, cut = 0, okay = 0, error = 0, fresh = 0, stale = 0, late = 0;
+    foreach (cuts[c])
+      for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * HCLK_PERIOD; offset += OFFSET_STEP)
+        for (int phase = 0; phase < PHASES; phase++) begin
+          access_t     first, snap;
+          logic [47:0] count;
+          string       where = fabric_where(cuts[c], offset, phase);
+          tries++;
+          fabric_cut(cuts[c], offset, phase, SNAPSHOT, first, snap);
+          if (first.cut) cut++;
+          if (!snap.done) continue;
+          if (snap.error) begin
+            error++;
+            violation($sformatf("%s: SNAPSHOT answered ERROR after %0d wait states, with no sample reset",
+                                where, snap.waits));
+            continue;
+          end
+          okay++;
+          read_48(ADDR_COUNT, count);
+          if (count < 48'(8 * snap.addr_slot)) begin
+            stale++;
+            violation($sformatf("%s: stale COUNT %s (slot %0d) after SNAPSHOT OKAY with %0d wait states, expected slot %0d to %0d",
+                                where, hex48(count), count / 8, snap.waits, snap.addr_slot, snap.done_slot));
+          end else if (count > 48'(8 * snap.done_slot)) begin
+            late++;
+            violation($sformatf("%s: COUNT %s (slot %0d) after SNAPSHOT OKAY with %0d wait states is later than its answer, expected slot %0d to %0d",
+                                where, hex48(count), count / 8, snap.waits, snap.addr_slot, snap.done_slot));
+          end else begin
+            fresh++;
+          end
+        end
+    $display("fabric_snapshot: %0d tries, %0d with the first command cut, %0d answered before hresetn",
+             tries, cut, tries - cut);
+    $display("fabric_snapshot: SNAPSHOT OKAY %0d (COUNT of its own handshake %0d, stale %0d, later than its answer %0d), ERROR %0d",
+             okay, fresh, stale, late, error);
+  endtask
+
+  // A SEGMENT while PENDING after the cut must be refused
+  task automatic test_fabric_segment();
+    access_t     a;
+    logic [31:0] status;
+    int tries = 0, cut = 0, okay = 0, error = 0;
+    stage_far_segment();
+    command(SEGMENT, a);
+    if (!a.done || a.error) violation($sformatf("first SEGMENT with PENDING clear: %s", response(a)));
+    repeat (5) @(posedge hclk);
+    read(ADDR_STATUS, status);
+    if (!status[ST_PENDING]) begin
+      violation($sformatf("STATUS %h: PENDING clear after a SEGMENT with its switch far ahead", status));
+      return;
+    end
+
+    for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * HCLK_PERIOD; offset += OFFSET_STEP)
+      for (int phase = 0; phase < PHASES; phase++) begin
+        access_t first, segment;
+        string   where = fabric_where(CLEAR, offset, phase);
+        tries++;
+        fabric_cut(CLEAR, offset, phase, SEGMENT, first, segment);
+        if (first.cut) cut++;
+        if (!segment.done) continue;
+        if (segment.error) begin
+          error++;
+        end else begin
+          okay++;
+          violation($sformatf("%s: SEGMENT while PENDING answered OKAY after %0d wait states, expected ERROR",
+                              where, segment.waits));
+        end
+        read(ADDR_STATUS, status);
+        if (!status[ST_PENDING]) begin
+          violation($sformatf("%s: STATUS %h, PENDING cleared with no switch, CANCEL or sample reset",
+                              where, status));
+          return;
+        end
+      end
+    $display("fabric_segment: %0d tries, %0d with CLEAR cut, %0d answered before hresetn", tries, cut, tries - cut);
+    $display("fabric_segment: SEGMENT while PENDING ERROR %0d, OKAY %0d", error, okay);
+  endtask
+
+  // ========================================================================
+  // rst_n around a command
+  // ========================================================================
+
+  // The command's address phase is taken at H0, an edge of the given phase.
+  // rst_n falls at H0 + start and rises width ns later.
+  task automatic sample_cut(input logic [31:0] bits, input real start, input real width, input int phase,
+                            output access_t a);
+    align(phase, 2);
+    fork
+      begin
+        #(2.0 * HCLK_PERIOD - 1.0 + start);
+        sample_reset_fall();
+        #(width);
+        sample_reset_rise();
+      end
+      command(bits, a);
+    join
+  endtask
+
+  // The command word is on the bus only in the data phase, so a command
+  // cannot act before H1. A reset that falls after H1 may come after it
+  // acted and clear its effect, which is then not required.
+  function automatic bit reset_may_follow(access_t a);
+    return rst_fall_at > a.addr_at + HCLK_PERIOD;
+  endfunction
+
+  function automatic string sample_where(real start, real width, int phase);
+    return $sformatf("rst_n low for %0.2f ns from %0.2f ns after H0, phase %0d", width, start, phase);
+  endfunction
+
+  // A TIMELOAD refused must leave no load armed
+  task automatic test_sample_timeload();
+    int tries = 0, okay_load = 0, okay_none = 0, error_load = 0, error_none = 0, other = 0;
+    for (int s = 0; s < STARTS; s++)
+      foreach (WIDTHS[w])
+        for (int phase = 0; phase < PHASES; phase++) begin
+          access_t     load, snap;
+          logic [31:0] status;
+          logic [47:0] count, epoch;
+          longint      at;
+          bit          loaded, plain;
+          real         start = FIRST_START + s;
+          string       where = sample_where(start, WIDTHS[w], phase);
+          tries++;
+          write(ADDR_TLOAD, LOAD_VALUE[31:0]);
+          write(ADDR_TLOAD + 12'd4, {16'd0, LOAD_VALUE[47:32]});
+          sample_cut(TIMELOAD, start, WIDTHS[w], phase, load);
+          wait_srst_clear(status);
+
+          // Epoch slot about 20 slots after the reset, then SNAPSHOT
+          at = slot_now() + 3;
+          if (at < 20) at = 20;
+          epoch_slot = at;
+          while (slot_now() < at + 4) @(posedge clk);
+          epoch_slot = -1;
+          command(SNAPSHOT, snap);
+          if (!snap.done || snap.error) begin
+            other++;
+            violation($sformatf("%s: SNAPSHOT %s after the reset", where, response(snap)));
+            continue;
+          end
+          read_48(ADDR_COUNT, count);
+          read_48(ADDR_EPOCH, epoch);
+
+          // Loaded, EPOCH holds the load value and COUNT counts on from it.
+          // Otherwise both count from the reset.
+          loaded = epoch == LOAD_VALUE &&
+                   count >= LOAD_VALUE + 48'(8 * (snap.addr_slot - at)) &&
+                   count <= LOAD_VALUE + 48'(8 * (snap.done_slot - at));
+          plain  = epoch >= 48'(8 * (at - slot_fuzzy)) && epoch <= 48'(8 * (at + slot_fuzzy)) &&
+                   count >= 48'(8 * (snap.addr_slot - slot_fuzzy)) &&
+                   count <= 48'(8 * (snap.done_slot + slot_fuzzy));
+          if (!load.done) begin
+            other++;
+          end else if (!loaded && !plain) begin
+            other++;
+            violation($sformatf("%s: TIMELOAD %s, then COUNT %s and EPOCH %s fit neither a load at slot %0d nor none",
+                                where, response(load), hex48(count), hex48(epoch), at));
+          end else if (load.error && loaded) begin
+            error_load++;
+            violation($sformatf("%s: TIMELOAD answered ERROR after %0d wait states, but the load was armed (EPOCH %s at slot %0d)",
+                                where, load.waits, hex48(epoch), at));
+          end else if (load.error) begin
+            error_none++;
+          end else if (loaded) begin
+            okay_load++;
+          end else begin
+            okay_none++;
+            if (!reset_may_follow(load))
+              violation($sformatf("%s: TIMELOAD answered OKAY after %0d wait states, but no load was armed (EPOCH %s at slot %0d)",
+                                  where, load.waits, hex48(epoch), at));
+          end
+        end
+    $display("sample_timeload: %0d tries, OKAY with the load %0d, OKAY without it %0d, ERROR without the load %0d, ERROR with it %0d, other %0d",
+             tries, okay_load, okay_none, error_none, error_load, other);
+  endtask
+
+  // A SEGMENT refused must leave PENDING clear
+  task automatic test_sample_segment();
+    int tries = 0, okay_set = 0, okay_clear = 0, error_set = 0, error_clear = 0, other = 0;
+    stage_far_segment();
+    for (int s = 0; s < STARTS; s++)
+      foreach (WIDTHS[w])
+        for (int phase = 0; phase < PHASES; phase++) begin
+          access_t     a, segment;
+          logic [31:0] status;
+          real         start = FIRST_START + s;
+          string       where = sample_where(start, WIDTHS[w], phase);
+          tries++;
+          read(ADDR_STATUS, status);
+          if (status[ST_PENDING]) begin
+            command(CANCEL, a);
+            if (!a.done || a.error) violation($sformatf("CANCEL with PENDING set: %s", response(a)));
+          end
+          sample_cut(SEGMENT, start, WIDTHS[w], phase, segment);
+          wait_srst_clear(status);
+          repeat (10) @(posedge hclk);
+          read(ADDR_STATUS, status);
+          if (!segment.done) begin
+            other++;
+          end else if (segment.error && status[ST_PENDING]) begin
+            error_set++;
+            violation($sformatf("%s: SEGMENT answered ERROR after %0d wait states, but PENDING is set (STATUS %h)",
+                                where, segment.waits, status));
+          end else if (segment.error) begin
+            error_clear++;
+          end else if (status[ST_PENDING]) begin
+            okay_set++;
+          end else begin
+            okay_clear++;
+            if (!reset_may_follow(segment))
+              violation($sformatf("%s: SEGMENT answered OKAY after %0d wait states, but PENDING is clear (STATUS %h)",
+                                  where, segment.waits, status));
+          end
+        end
+    $display("sample_segment: %0d tries, OKAY with PENDING %0d, OKAY without it %0d, ERROR without PENDING %0d, ERROR with it %0d, other %0d",
+             tries, okay_set, okay_clear, error_clear, error_set, other);
+  endtask
+
+  // ========================================================================
+  // Run
+  // ========================================================================
+
+  task automatic finish();
+    $display("%s: %0d first accesses after a reset, %0d taken in their first cycle", test,
+             first_checked, first_taken);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%s: %0d violations", test, failures);
+      $display("BENCH FAIL %s: %0d violations", test, failures);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(RUN_LIMIT);
+    violation($sformatf("run not finished after %0.0f ns", RUN_LIMIT));
+    finish();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "";
+    power_up();
+    case (test)
+      "fabric_snapshot": test_fabric_snapshot();
+      "fabric_segment":  test_fabric_segment();
+      "sample_timeload": test_sample_timeload();
+      "sample_segment":  test_sample_segment();
+      default:           violation($sformatf("unknown test '%s'", test));
+    endcase
+    finish();
+  end
+
+endmodule
