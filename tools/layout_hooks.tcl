@@ -7,3 +7,9 @@
 proc set_test_activity {vcd report} {
     report_power_profile -input_vcd $vcd > $report
 }
+
+# Setup repair may spend more area on a miss: the core has room, and the
+# default price of area stops it short of closing the clock
+proc allow_area_for_setup {} {
+    set_opt_config -area_per_period 20
+}
