@@ -135,7 +135,7 @@ $(eval $(call stage_rule,01_floorplan,$(NETLIST)))
 $(eval $(call stage_rule,02_pdn,$(FLOW_DIR)/01_floorplan.odb))
 $(eval $(call stage_rule,03_place,$(FLOW_DIR)/02_pdn.odb flow/spares.tcl flow/reports.tcl))
 $(eval $(call stage_rule,04_cts,$(FLOW_DIR)/03_place.odb flow/reports.tcl flow/clock_cluster.tcl))
-$(eval $(call stage_rule,05_route,$(FLOW_DIR)/04_cts.odb flow/reports.tcl flow/detail.tcl))
+$(eval $(call stage_rule,05_route,$(FLOW_DIR)/04_cts.odb flow/reports.tcl flow/detail.tcl $(LAYOUT_HOOKS)))
 $(eval $(call stage_rule,06_eco,$(FLOW_DIR)/05_route.odb flow/reports.tcl flow/detail.tcl))
 $(eval $(call stage_rule,07_finish,$(FLOW_DIR)/06_eco.odb scripts/merge_gds.py flow/picture.tcl))
 

@@ -68,6 +68,12 @@ set route_slew_margin 30
 
 # The test ports are free for the limit repairs, or the test_mode tree
 # keeps the chains of small inverters that timing repair left on it
+# The 10 ns grade's sample inputs cross the whole die to the time base,
+# and the repair took back the buffers on them as not worth their area
+# (run 31)
+source $::env(DTU_LAYOUT_HOOKS)
+allow_area_for_setup
+
 global_route -start_incremental
 release_test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
