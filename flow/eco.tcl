@@ -49,10 +49,37 @@ set hold_margin       0.05
 
 # Every cell that the repairs keep as it was is LOCKED for the legalizer,
 # so that only new and resized cells move
-set original_master [dict create]
-foreach inst [$block getInsts] {
-    dict set original_master [$inst getName] [[$inst getMaster] getName]
+proc record_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
+
+proc place_changes {original_master} {
+    set locked {}
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $original_master $name] && [dict get $original_master $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } else {
+            incr changed
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+    return $changed
+}
+
+set original_master [record_masters]
 
 remove_fillers
 global_route -start_incremental
@@ -64,25 +91,7 @@ repair_timing -setup -setup_margin $setup_margin
 hold_endpoint_report $report_dir/hold_eco_before.tsv
 repair_hold $hold_margin
 
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $original_master $name] && [dict get $original_master $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    } else {
-        incr changed
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
-puts "eco: $changed new or resized cells placed"
+puts "eco: [place_changes $original_master] new or resized cells placed"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 puts "eco: repaired after [expr {[clock seconds] - $start}] s"
@@ -93,6 +102,25 @@ puts "eco: repaired after [expr {[clock seconds] - $start}] s"
 
 set drc_count [route_detail eco]
 puts "eco: detailed route after [expr {[clock seconds] - $start}] s, $drc_count violations"
+
+# The repair judges a changed net by estimates, and its detailed route can
+# come out longer: on the 10 ns grade two pins ended 0.02 ns over the slew
+# limit (run 31). Slew is therefore read once more on extracted wires, and
+# pins over the limit are repaired and routed again.
+read_routed_parasitics 06_eco_slew
+release_test_ports
+set slew_over [sta::max_slew_violation_count]
+if {$slew_over > 0} {
+    set original_master [record_masters]
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+    puts "eco: $slew_over pins over the slew limit, [place_changes $original_master] new or resized cells placed"
+    global_route -end_incremental
+    hold_test_ports
+    set drc_count [route_detail eco]
+    puts "eco: slew repair routed after [expr {[clock seconds] - $start}] s, $drc_count violations"
+}
+hold_test_ports
 
 place_fill
 

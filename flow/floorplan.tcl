@@ -321,4 +321,11 @@ if {[llength $write_region_regexps]} {
     add_region write [lsort -unique $members] $core_x0 [expr {$core_x0 + $write_region_width}] $channel_middle
 }
 
+# Time base beside the channel that carries the sample inputs
+if {[llength $timebase_region_regexps]} {
+    set members {}
+    foreach pattern $timebase_region_regexps { lappend members {*}[insts_matching $pattern] }
+    add_region timebase [lsort -unique $members] [expr {$core_x1 - $timebase_region_width}] $core_x1 $channel_middle
+}
+
 save_stage 01_floorplan

@@ -110,6 +110,16 @@ set centre_region_width    160.0
 # Registers fenced at the west end of the central channel, none here
 set write_region_regexps   {}
 set write_region_width     60.0
+# At the 10 ns grade the time base's registers are fenced at the east edge
+# of the east region, level with the central channel: the sample inputs
+# reach it along the channel, where in the north-east they missed setup
+# by 0.04 ns. The region's west end stays free for the repeaters of the
+# wires that leave the channel (run 31).
+set timebase_region_regexps {}
+set timebase_region_width  150.0
+if {[info exists ::env(DTU_CLK_PERIOD)] && $::env(DTU_CLK_PERIOD) < 12.5} {
+    set timebase_region_regexps {{^u_timebase\W}}
+}
 set region_density         0.30
 
 # Scan flip-flops: functional masters, the prefix of their scan twins and
