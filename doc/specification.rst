@@ -1232,9 +1232,9 @@ clock gates of its two ports and its 32-bit capture register). The definition ch
 byte masks of ``dtu_write``, the rows, selects and rotation width of
 ``dtu_addr``, the window select of ``dtu_align`` and the bank array of the
 top level. Without it the preprocessed sources of the released levels are
-unchanged, and their synthesized netlists equal those of release 3.0 byte
+unchanged, and their synthesized netlists equal those of release 6.0 byte
 for byte (``make release-netlists``, against the hashes in
-``signoff/release_3.0.sha256``). ``make d2k-TARGET`` runs any target of
+``signoff/release_6.0.sha256``). ``make d2k-TARGET`` runs any target of
 the flow for the derivative in its own folders.
 
 Synthesis gives 20,873 cells with 4,259 registers (run 26), 66 registers
