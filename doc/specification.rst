@@ -1061,9 +1061,14 @@ Each failing group is fixed at its cause.
   at high effort for the grade, which its own estimate asks for when the
   clock is missed by under 3%. The adders stay as synthesis builds them
   for the 10 ns constraint, and the flow's repair after the tree takes the
-  rest. The time base's gates ``u_epoch_gate`` and ``u_upper_gate`` take
-  ``smp_valid`` too. They sit beside the time base in the north-east and
-  are timed like ``u_in_gate``.
+  rest, spending area on the paths that miss at the price of 20% of area
+  for 1% of the period. The time base's gates ``u_epoch_gate`` and
+  ``u_upper_gate`` take ``smp_valid`` too, and are timed like
+  ``u_in_gate``. The time base's registers are fenced at the east edge of
+  the east region, level with the central channel that carries the sample
+  inputs. Left to the placer they went to the north-east corner, 2.5 mm
+  of wire from the sample pins, and missed setup there by 0.04 ns (run
+  31).
 - **Setup reserve.** The layout reads the reserve of section 15.2 at the
   grade too, so that a later stepping of the grade can take revision B's
   change in metal. It binds the paths captured by ``Dw``, ``a3_invalid``
