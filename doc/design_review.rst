@@ -1212,3 +1212,216 @@ give its findings, commonest cases first.
        of their openings is kept.
      - ``bench-2k-gating-selftest``: ``d2k_gate_write_dropped`` detected
        (``slot 20 written 0 times, expected once in bank 2``).
+
+9 Review of the handshake repair
+================================
+
+The repair of the command handshake (commit b9c030f) was reviewed line by
+line in the RTL of ``dtu_cdc``, ``dtu_ahb`` and the top level against
+sections 6 and 7 of the interface reference, section 7 of the
+specification and section 4 of the integration notes, as committed up to
+run 31, and against the three faults that it mends. Sequences of ``hresetn``, ``rst_n`` pulses
+from 1.12 ns, COMMANDs and staging writes were worked through the
+sequencer, the request, the acknowledge and the edge detector, together
+with every register that samples a register which an asynchronous reset
+is clearing in the same clock. The review ran ``make reset-crossings``
+with its selftest and history targets (all passed), the four tests of the
+handshake bench on the repaired RTL (all passed) and on release 5.0's RTL
+(each found its fault), and scratch benches compiled like
+``bench-branches``. These ran the RTL without crossing delays, a copy of
+``dtu_cdc`` with transport delays on its crossing and reset wires, and
+the synthesized netlist. The reset paths of run 31's routed layout were
+timed at the slow corner with the clear and preset arcs of the
+flip-flops enabled.
+
+The runs bear out the figures of Interface section 6.3. The request rises
+at the second ``hclk`` edge after the address phase and the command acts
+at the third ``clk`` edge after that. The first three rows of table 6
+take one wait state. Without crossing delays a COMMAND takes 7 wait states
+at every phase, 9 when its address phase is the last cycle of the
+previous COMMAND and 8 one cycle later, and an ERROR from the sample
+domain ends one cycle after OKAY would. With the request and the
+acknowledge each delayed 0 to 12.5 ns (16 pairs of delays at eight
+phases) the ranges were 7 to 9 and 8 to 12. After a one-cycle ``hresetn``
+at any offset into a COMMAND, the first staging write took at most 3 and
+the first COMMAND at most 13 wait states without delays, and 5 and 17
+with them, and the first access was always taken in its first cycle. In
+normal operation ``hs_busy`` held no staging write after any outcome of a
+COMMAND (150 writes, and 25 more after commands refused on SRST). Power-up
+with both resets together, with either one released first and with
+either one applied alone first left no unknown on ``hreadyout`` or
+``hresp``, in the RTL and in the synthesized netlist. Random ``rst_n`` and
+``hresetn`` pulses around 300 SEGMENTs at each of 20 pairs of clocks
+(``clk`` 2.5 to 250 ns, ``hclk`` 20 to 100 ns) gave no hang and no ERROR
+with PENDING set in the RTL without delays. The codes of ``hs_state``
+change one bit on each step that ``hs_free`` decides. A ``cmd_q`` or
+``cmd_word`` loaded in part at a reset edge never reaches the ``clk``
+side, and ``hs_busy`` sampled as ``req`` is cleared only moves a staging
+write by a cycle. The three faults of the commit recur in no run without
+crossing delays. Rows H1 to H8 give the findings, commonest cases first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - An ``rst_n`` that falls 2.4 to 4.1 ns before the ``clk`` edge where
+       a SNAPSHOT acts. In run 31's layout of revision A at the slow
+       corner the reset values reach the D inputs of the held counts 6.08
+       to 8.70 ns after the pin, while the fall of ``act``, which the
+       reset brings about through ``req_last``, reaches ``ack`` only
+       7.64 ns and the hold gate's enable 8.52 ns after it. The held
+       counts, which have no reset, then take part of the reset values
+       with the gate still open, and ``ack`` and ``result_q`` still take
+       the action. The acknowledge and SRST reach their synchronizers 4 to
+       6 ns apart, and where no ``hclk`` edge falls between them the
+       acknowledge wins, so the SNAPSHOT is answered OKAY with a COUNT and
+       an EPOCH made partly of count(m) and partly of the reset values. In
+       the RTL with the edge detector's reset delayed 1.25 ns behind the
+       time base's, 35 of 801 positions of a 5 ns pulse gave OKAY with
+       COUNT 0xFFFF_FFFF_FFF8 where the count was 0x178, and none did
+       without the delay. The paths lie inside the ``clk`` domain, where
+       neither crossing check looks, and the specification's argument
+       covers only the lack of reset of ``result_q``, the held counts and
+       ``ack``.
+     - serious
+     - Open. The held counts sample registers that the same reset clears
+       with skew, and no order of the reset's arrival is constrained.
+       In run 31's layout of revision A the window was 1.7 ns wide at the
+       slow corner, before the one edge where a SNAPSHOT acts. The README
+       lists it.
+     - Not covered. Shown by a scratch bench whose copy of ``dtu_cdc``
+       delays the detector's reset, and by the timing of run 31's
+       layout.
+   * - H2
+     - An ``hresetn`` falls inside the setup window of ``req`` at the
+       edge where the request would rise. ``req`` goes metastable, and
+       where it settles low while the first stage of ``u_req_sync``
+       settles high on the runt, the ``clk`` side acts on the cut command
+       and returns a one-cycle acknowledge that no request accounts for.
+       The ``hclk`` side finds the handshake free and takes the next
+       COMMAND at once. With that stage forced high for one ``clk`` cycle
+       and the acknowledge's wire at 4 to 12.5 ns at the rated clocks, a
+       SNAPSHOT taken right after ``hresetn`` was answered OKAY after 4
+       wait states with the cut SNAPSHOT's count (816 against 856 for
+       its own), and one taken a cycle later hung in ``HS_WAIT`` with
+       ``req`` low, because the stale acknowledge held the request down
+       at its edge. Without delays the hang also occurs at ``hclk``
+       30 ns. This is fault (1) again. The specification's "leaves req
+       high or low as a whole" holds for ``req`` but not for what the
+       ``clk`` side took from it.
+     - minor
+     - Open. It needs ``hresetn`` inside the setup window of ``req``, a
+       metastable ``req`` and a first stage that settles the other way.
+     - Not covered. Shown by a scratch bench that forces the first stage
+       of ``u_req_sync``.
+   * - H3
+     - An ``rst_n`` of 1.12 ns falls after the request has risen and
+       before the ``clk`` side has acted. The ``clk`` side leaves reset
+       at the second edge after the pulse, skips one edge and then acts
+       on what the first stage of ``u_req_sync`` took at its release. The
+       request's clear reaches that stage through the clear arcs of
+       ``u_rst_srst``, ``u_cdc.u_rst_req`` and ``req``, two test-mode
+       multiplexers and wires that the constraints bound to 12.5 ns each,
+       and no check times the whole path. Where it arrives after that
+       edge the command acts after the reset and is answered ERROR from
+       ``HS_WAIT`` with LOST set. With the request's wire at 12.5 ns and
+       its fall at 15.5 ns, 26 of 108 pulse positions gave a SEGMENT
+       answered ERROR with PENDING set after the reset. The 10 ns grade
+       fails in the same way (10 and 13 ns, 17 of 108), and so does
+       ``clk`` at 2.5 ns with a fall of only 4 ns (9 of 307). Pulses of
+       3 ns or more gave none. Run 31's layout reaches the stage 5.14 ns
+       after the pin, 9.9 ns inside the limit at the slow corner, so the
+       case does not arise there, but the specification's "at any ratio
+       of the clocks" does not hold.
+     - minor
+     - Fixed. The detector ignores the request for three ``clk`` edges
+       after its reset, arms only once it reads the request low and then
+       sets ``ready``, and the sequencer raises no request before it has
+       seen ``ready`` (DTU specification, section 7). The first value it
+       reads was sampled three ``clk`` periods after ``rst_n`` fell,
+       beyond the clear arcs and the wire's bound of one period. The same
+       scratch bench on the changed RTL gave no failure in 108 positions
+       at 12.5 and 15.5 ns, nor in 108 at the grade's 10 and 13 ns.
+     - Not covered. Shown by a scratch bench on a copy of ``dtu_cdc``
+       with transport delays on the request's wire, and timed on run
+       31's layout.
+   * - H4
+     - Interface section 7 says that ``test_mode`` bypasses both reset
+       synchronizers, as do the specification's section 2 and the
+       integration notes' section 5. The repair adds a third,
+       ``u_cdc.u_rst_req``, which ``test_mode`` bypasses as well. In a
+       test mode ``req`` and ``hs_free`` are then reset straight from
+       ``rst_n``, and the release order of the specification's section 7
+       (``req_rst_n`` at the edge where SRST clears) does not hold there.
+     - minor
+     - Fixed in the three documents, which now say three reset
+       synchronizers. Functional operation is not affected.
+     - The three documents read against ``dtu_reset_sync`` and the top
+       level.
+   * - H5
+     - Interface section 6.1 says that an access with ERROR changes
+       nothing, while table 6 sets LOST for a COMMAND refused after its
+       request was raised. The note under table 6 refers to section 7
+       for a request that the reset holds low counting as raised, but
+       section 7 does not say so. Only the specification's section 7
+       gives it, through ``HS_RAISE`` moving on to ``HS_WAIT``.
+     - minor
+     - Fixed. Section 6.1 names LOST as the one change of an ERROR, and
+       the note under table 6 states the rule itself.
+     - Interface sections 6.1, 6.3 and 7 read against the sequencer.
+   * - H6
+     - The specification's section 7 says that the sequencer has seen
+       SRST for at least two edges before a request can rise again. When
+       the first stage of ``u_srst_sync`` takes the fall of
+       ``srst_hclk_n`` one edge late, as Interface section 6.2 allows
+       (set at the third edge, cleared at the fourth), SRST is seen at
+       one edge only. With 1.5 ns into that stage, 2 of 74 positions of
+       a 1.12 ns ``rst_n`` gave one edge.
+     - minor
+     - Fixed in the specification, which now says one edge at least. One
+       edge is enough, because every waiting state of the sequencer
+       leaves on it and no COMMAND starts while SRST reads 1.
+     - A scratch bench with a delay on the SRST synchronizer's input.
+   * - H7
+     - The handshake bench catches faults (1) and (3) on release 5.0
+       (480 stale COUNTs, 240 SEGMENTs answered OKAY while PENDING, and
+       974 TIMELOADs and 974 SEGMENTs answered ERROR with their effect),
+       and fault (2) is caught only by ``reset-crossings-history``. On
+       the repaired RTL its ``hresetn`` offsets end 59.75 ns after the
+       address phase, before the ``clk`` side acts at 65 to 77.5 ns, so
+       no cut falls while the acknowledge returns. Its ``rst_n`` pulses
+       start at most 19.5 ns after the address phase, before the request
+       rises at 40 ns. All 4,000 of those tries end in ERROR with no
+       effect, none has the request high before the reset, and LOST is
+       never read. No staging write follows ``hresetn``, so the hold and
+       the figures of Interface section 7 are not exercised, and without
+       crossing delays or a forced synchronizer none of H1 to H3 can
+       show.
+     - minor
+     - Open.
+     - The four reset tests of the handshake bench on the repaired RTL
+       and on release 5.0's.
+   * - H8
+     - ``make reset-crossings`` passes on both levels (57 paths between
+       the clocks, 53 from registers without reset and 4 into first
+       stages), but it examines only paths between the two clocks. Paths
+       inside one clock from a register with one asynchronous reset into
+       a register with another reset or none are not examined, 720 in the
+       elaborated RTL (692 in ``clk``, 28 in ``hclk``). Among them are
+       ``hs_state`` into ``req``, ``hs_free`` into ``hs_state`` and
+       ``cmd_q``, ``req`` into ``hs_busy``, and ``req_last``, ``pending``
+       and ``count`` into ``ack``, ``result_q`` and the held counts, where
+       H1 and H2 arise. The check also accepts a source without reset
+       whatever that source samples, times no reset path (H3) and reads
+       the RTL rather than the netlist.
+     - minor
+     - Open. The specification states the check's scope (section 7).
+     - ``reset-crossings``, ``reset-crossings-selftest`` and
+       ``reset-crossings-history`` (passed), and a listing of the
+       same-clock pairs from the check's own elaborated netlist.

@@ -287,7 +287,8 @@ write (section 6.3) and a staging write while a request that ``hresetn``
 cut is still high (section 7). An access gets the two-cycle ERROR response
 (``hresp`` high with ``hreadyout`` low, then both high) when its size is not
 32 bits, its address is not aligned or not in table 5, it writes a read-only
-register, or section 6.3 says so. An access with ERROR changes nothing.
+register, or section 6.3 says so. An access with ERROR changes nothing but
+LOST, which table 6 sets for a COMMAND refused after its request was raised.
 ``hreadyout`` is 1 and ``hresp`` 0 when no transfer is in its data phase,
 and during ``hresetn``.
 
@@ -360,7 +361,11 @@ otherwise                                           OKAY      every bit set take
 ==================================================  ========  =============================
 
 A request that the sample-domain reset holds low at the edge where it
-would rise counts as raised (section 7).
+would rise counts as raised, so such a COMMAND also sets LOST. After a
+sample-domain reset, a COMMAND that SRST no longer refuses waits until the
+sample domain has armed its detector, at the sixth or seventh ``clk`` edge
+after ``rst_n`` rises, and the sequencer has seen that three ``hclk`` edges
+later. It then raises its request.
 
 PENDING in the last two rows is the value in the sample domain at the slot
 where the command acts, after that slot's switch decision. The effects, all
@@ -461,5 +466,5 @@ and sets LATE only when the switch is late (section 5.2). A cut TIMELOAD or
 SNAPSHOT leaves no sign, because no STATUS bit shows an armed load, and
 COUNT and EPOCH clear on ``hresetn`` and are not loaded by a cut SNAPSHOT.
 
-``test_mode`` bypasses both reset synchronizers and holds every SRAM chip
+``test_mode`` bypasses the three reset synchronizers and holds every SRAM chip
 select inactive.

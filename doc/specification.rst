@@ -49,8 +49,9 @@ would make the slave miss the first transfer. It is timed as an ``hclk``
 input.
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and
-both clocks run at 25 MHz. ``test_mode`` bypasses both reset synchronizers and
-holds every SRAM chip select inactive; ``scan_en`` opens every clock gate.
+both clocks run at 25 MHz. ``test_mode`` bypasses the three reset
+synchronizers and holds every SRAM chip select inactive; ``scan_en`` opens
+every clock gate.
 
 3 Units
 =======
@@ -280,7 +281,7 @@ bit and, for SNAPSHOT, the held counts. On the acknowledge the sequencer
 copies the result and the counts, drops the request and ends the transfer.
 The ``clk`` side drops the acknowledge when it has seen the request low, and
 the handshake is free again (``hs_free``) once the ``hclk`` side has seen
-both low.
+both low and the ``clk`` side ready (below).
 
 The sequencer (``hs_state``) waits in ``HS_IDLE``. The edge that ends the
 first data-phase cycle of a COMMAND write, unless the AHB slave answers the
@@ -314,7 +315,9 @@ staging registers            hclk   none           set, switch count and load va
 ``u_ack_sync``,              hclk   none           acknowledge and SRST synchronizers
 ``u_srst_sync``
 ``u_req_sync``               clk    none           request synchronizer
-``req_last``, ``awake``      clk    ``rst_clk_n``  edge detector of the request
+``req_last``, ``settle``    clk    ``rst_clk_n``  edge detector of the request
+``ready``                    clk    ``rst_clk_n``  detector armed after its reset
+``u_ready_sync``             hclk   none           synchronizer of ``ready``
 ``ack``                      clk    none           acknowledge
 ``result_q``                 clk    none           result of the command
 ``hold_count``,              clk    none           counts taken by SNAPSHOT
@@ -329,7 +332,10 @@ reset, and ``req`` reaches the ``clk`` side only through its synchronizer.
 without a synchronizer: ``result_q``, the held counts and ``ack`` have no
 reset, so an acknowledge that the ``hclk`` side has caught when ``rst_n``
 falls still comes with the result and counts of the command that acted.
-``make reset-crossings`` checks this rule on the elaborated RTL.
+``make reset-crossings`` checks this rule on the elaborated RTL. It
+examines paths between the two clocks alone. Paths inside one clock from a
+register with one asynchronous reset into a register with another reset or
+none are argued below and are not checked.
 
 ``hresetn`` resets the sequencer, its answer, and COUNT and EPOCH, but not
 the request, so a handshake that it cuts runs to its end. The request stays
@@ -350,8 +356,10 @@ of their own (``u_cdc.u_rst_req``, on ``hclk``), which is fed by
 (``u_rst_srst``). ``rst_n`` thus clears the request at once, as it clears
 the ``clk`` side. ``req_rst_n`` is released two ``hclk`` edges after
 ``srst_hclk_n``, at the edge where SRST (``srst_seen``, through
-``u_srst_sync``) clears, so the sequencer has seen SRST for at least two
-edges before a request can rise again. ``HS_QUEUED`` and ``HS_RAISE`` refuse
+``u_srst_sync``) clears, so the sequencer has seen SRST before a request can
+rise again. That is one edge at least, and two unless the first stage of
+``u_srst_sync`` takes the fall of ``srst_hclk_n`` one edge late; every
+waiting state of the sequencer leaves on one edge of SRST. ``HS_QUEUED`` and ``HS_RAISE`` refuse
 a command when they see SRST, before its request is raised, and leave LOST
 alone. ``HS_WAIT`` refuses it and sets LOST (``cmd_aborted``) when SRST
 comes before the acknowledge. The acknowledge wins when both arrive at one
@@ -377,9 +385,9 @@ cleanly one edge before.
 An answer ERROR means that the command has had no effect, at any ratio of
 the clocks. A command refused before its request is raised never reaches the
 ``clk`` side. A request that the reset has cleared cannot act later, because
-the ``clk`` side is reset at the same moment and skips its first edge after
-the reset (below), and the request cannot rise again before the sequencer
-has refused its command. A command that acted in the last ``clk`` cycles
+the ``clk`` side is reset at the same moment and ignores the request until
+the clear has passed its synchronizer (below), and the request cannot rise
+again before the sequencer has refused its command. A command that acted in the last ``clk`` cycles
 before the reset gets OKAY if its acknowledge is seen no later than SRST.
 Otherwise it gets ERROR, and the same reset has cleared everything that it
 set in the sample domain (PENDING, the next-segment set, the armed load,
@@ -389,15 +397,22 @@ do not give, or an acknowledge that reaches the ``hclk`` side after the
 reset does, through crossing delay or a synchronizer that resolves late.
 
 The request synchronizer has no reset. The edge detector (``req_last``,
-``awake``) is reset by ``rst_clk_n``, which is ``rst_n`` through its reset
-synchronizer. It skips the first ``clk`` edge after the reset, where the
-synchronizer may still hold the request that the reset cleared, and from the
-next edge every rising request acts, also one that rose while the ``clk``
-side was still in reset, as it can when ``clk`` is much slower than
-``hclk``. The acknowledge has no reset and falls only when the ``clk`` side
-has seen the request low. No state of the handshake waits for an event that
-a reset can suppress, so it cannot hang at any ratio of the clocks. Status
-bits reach ``hclk`` through ``dtu_sync``.
+``settle``) is reset by ``rst_clk_n``, which is ``rst_n`` through its reset
+synchronizer. The clear of the request reaches the synchronizer through the
+clear arcs of three reset synchronizers and of ``req`` (about 3 ns at the
+slow corner) and through the crossing's wire, which the constraints bound
+to one sample period, and a request that rose just before the reset can
+reach it after the ``clk`` side has left its reset. The detector therefore
+holds ``req_last`` high for three edges after the reset, so that the first
+value it reads was sampled at least three ``clk`` periods after ``rst_n``
+fell, and then arms once it reads the request low. It then sets ``ready``,
+which reaches the sequencer through ``u_ready_sync``, and ``hs_free`` stays
+low until the sequencer has seen it. A request therefore rises only while
+the detector is armed, and every request that rises acts. The acknowledge
+has no reset and falls only when the ``clk`` side has seen the request low.
+No state of the handshake waits for an event that a reset can suppress, so
+it cannot hang at any ratio of the clocks. Status bits reach ``hclk``
+through ``dtu_sync``.
 
 Crossings are constrained with ``set_max_delay -ignore_clock_latency`` of one
 sample period (12.5 ns) and ``set_false_path -hold``; the raw resets reach

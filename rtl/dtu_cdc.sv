@@ -57,6 +57,8 @@ module dtu_cdc
   logic [CMD_BITS-1:0] cmd_q;
   logic [CMD_BITS-1:0] cmd_word;
   logic                ack_seen;
+  logic                ready;
+  logic                ready_seen;
   logic                srst_seen_n;
   logic                srst_seen;
   logic                ack;
@@ -75,6 +77,13 @@ module dtu_cdc
     .rst_n (1'b1),
     .d     (ack),
     .q     (ack_seen)
+  );
+
+  dtu_sync #(.RESET(1'b0)) u_ready_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (ready),
+    .q     (ready_seen)
   );
 
   dtu_sync #(.RESET(1'b0)) u_srst_sync (
@@ -137,7 +146,7 @@ module dtu_cdc
       end else if (raise) begin
         req <= 1'b1;
       end
-      hs_free <= !req && !ack_seen;
+      hs_free <= !req && !ack_seen && ready_seen;
     end
   end
 
@@ -254,7 +263,7 @@ module dtu_cdc
 
   logic req_seen;
   logic req_last;
-  logic awake;
+  logic [1:0] settle;
   logic act;
   logic pending_after;
   logic result;
@@ -278,17 +287,24 @@ module dtu_cdc
   assign do_tload    = accept & cmd_q[CMD_TIMELOAD];
   assign do_clear    = accept & cmd_q[CMD_CLEAR];
 
-  // The reset that clears this side also cleared the request, but the
-  // synchronizer may still hold it at the first edge after the reset. That
-  // edge is skipped, and from the next one every rising request acts, also
-  // one that rose while this side was still in reset.
+  // The reset that clears this side also clears the request, but the clear
+  // reaches the request synchronizer up to one sample period later, through
+  // the crossing's wire, and a request that rose just before the reset may
+  // arrive there after it. The detector therefore ignores the request for
+  // three edges after the reset, then arms once it sees the request low, and
+  // reports that it is ready. The hclk side raises no request before it has
+  // seen ready, so no request is lost at any ratio of the clocks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      awake    <= 1'b0;
+      settle   <= '0;
       req_last <= 1'b1;
+      ready    <= 1'b0;
     end else begin
-      awake    <= 1'b1;
-      req_last <= req_seen & awake;
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+      req_last <= settle == 2'd3 ? req_seen : 1'b1;
+      ready    <= ready | (settle == 2'd3 && !req_seen);
     end
   end
 

@@ -38,8 +38,8 @@ reason = "test_mode bypasses the reset synchronizers in test modes"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.req", "u_cdc.ack", "u_model.pending", "u_model.late_sticky", "u_addr.guard_sticky"]
-reason = "command request and acknowledge, and the PENDING, LATE and GUARD status levels, each through a two-stage dtu_sync"
+from   = ["u_cdc.req", "u_cdc.ack", "u_cdc.ready", "u_model.pending", "u_model.late_sticky", "u_addr.guard_sticky"]
+reason = "command request and acknowledge, the sample side's ready after its reset, and the PENDING, LATE and GUARD status levels, each through a two-stage dtu_sync"
 
 [[crossing]]
 scheme = "qualified"
