@@ -336,10 +336,14 @@ event.
 5 Mutation results
 ==================
 
-The sign-off mutation check caught 27 of the 30 mutants of its default draw
-over all modules, and all 20 of the control draw besides 3 that it proved
-equivalent. The three survivors in table 4 stay, because no input makes an
-output differ from the specification.
+The sign-off mutation check, with the handshake bench of section 8 as its
+extra bench, caught 26 of the 30 mutants of its default draw over all
+modules and the control draw in full (run 31). The released bench alone
+catches 24 of the 30 (80%) and 18 of the 20 control mutants (90%), because
+the handshake's code of release 6.0 brings mutants that only section 8
+reaches, and the bar of a release run counts the design's own bench alone.
+The four survivors in table 4 stay, because no input makes an output differ
+from the specification in a simulation without delays.
 
 Two mutants of the stretch drop are caught only by the burst at the end of
 the dropouts run (section 2), which sign-off runs as the first part of the
@@ -361,7 +365,14 @@ Number  Mutant                                  Why no input reaches it
         stuck at 0 (lane 6)                     magnitude, y C + 1,024 is at least -15,232, which
                                                 shifted by 11 is -8. The lower clamp is never taken,
                                                 for I or Q.
-25      ``dtu_model.sv:100``,                   The lower bound, 16 x 88 = 1,408, is a multiple of 8,
+12      ``dtu_reset_sync.sv:26``, the bypass    ``u_cdc.u_rst_req`` then follows ``srst_hclk_n`` with
+        of ``u_cdc.u_rst_req`` inverted, so     no delay, so the request's reset ends two ``hclk`` edges
+        ``req_rst_n`` is ``srst_hclk_n`` in     earlier. A request can still rise only once the
+        functional mode                         sequencer sees SRST clear, which comes later, unless
+                                                the first stage of ``u_srst_sync`` settles late on a
+                                                metastable input (DTU specification, section 7). A
+                                                simulation without delays has no such stage.
+29      ``dtu_model.sv:100``,                   The lower bound, 16 x 88 = 1,408, is a multiple of 8,
         ``stage_delay[2]`` stuck at 0 in the    so the comparison depends on bits 19 to 3 alone. The
         below flag of a loaded segment          mutant is equivalent to the design.
 ======  ======================================  ========================================================
@@ -845,70 +856,160 @@ The checks leave the following open.
 8 Command handshake bench
 =========================
 
-``tb/dtu_handshake_tb.sv`` holds a COMMAND write against a reset applied
-alone in the middle of its handshake. It drives ``dtu`` with the 1 KB SRAM
-model, a valid word on every ``clk`` edge and single AHB-Lite transfers,
-with ``clk`` at 12.5 ns and ``hclk`` at 20 ns. It has no reference model.
-Every check follows from the DTU interface and register reference,
-sections 3, 5.3, 6 and 7, with ``count(m) = 8m`` because no load is armed
-except in the TIMELOAD run. H0 is the ``hclk`` edge that takes the
+``tb/dtu_handshake_tb.sv`` holds COMMAND writes on a quiet bus and against
+a reset applied alone in the middle of their handshake. It drives ``dtu``
+with the 1 KB SRAM model, a valid word on every ``clk`` edge and single
+AHB-Lite transfers, with ``clk`` at 12.5 ns and ``hclk`` at 20 ns. It has
+no reference model. Every check follows from the DTU interface and register
+reference, sections 3, 5.3, 6 and 7, with ``count(m) = 8m`` because no load
+is armed except in the TIMELOAD run. H0 is the ``hclk`` edge that takes the
 COMMAND's address phase and H1 the edge after it. The two clocks repeat
 every 100 ns, so H0 takes one of five places against ``clk`` (the phase),
 and every step of a sweep is tried at all five. Edges of ``rst_n`` and
 ``hresetn`` never meet an edge of either clock. Table 16 lists the runs,
 each selected by ``+test=NAME``.
 
-===============  ==================================================  ================================================
-Run              Stimulus                                            Violation
-===============  ==================================================  ================================================
-fabric_snapshot  CLEAR or SNAPSHOT cut by ``hresetn`` falling        COUNT of a slot before the SNAPSHOT's address
-                 0.25 to 59.75 ns after H0 in 0.5 ns steps, low      phase or after its answer, or ERROR
-                 across one edge and released 1 ns after it, then
-                 SNAPSHOT in the first cycle, then COUNT
-fabric_segment   the same with CLEAR cut and SEGMENT after it,       OKAY, or PENDING cleared
-                 while a set with its switch far ahead is pending
-sample_timeload  TIMELOAD with ``rst_n`` low for 1.25 to 37.25 ns    ERROR with the load armed, or OKAY without it
-                 from 19.5 ns before to 19.5 ns after H0 in 1 ns     where the reset fell before H1, or COUNT and
-                 steps, then an epoch slot about 20 slots after the  EPOCH that fit neither
-                 reset, SNAPSHOT, COUNT and EPOCH
-sample_segment   the same pulses around SEGMENT, then STATUS once    ERROR with PENDING set, or OKAY without it
-                 SRST reads 0                                        where the reset fell before H1
-===============  ==================================================  ================================================
+===================  ==================================================  ================================================
+Run                  Stimulus                                            Violation
+===================  ==================================================  ================================================
+fabric_snapshot      CLEAR or SNAPSHOT cut by ``hresetn`` falling        COUNT of a slot before the SNAPSHOT's address
+                     0.25 to 59.75 ns after H0 in 0.5 ns steps, low      phase or after its answer, or ERROR
+                     across one edge and released 1 ns after it, then
+                     SNAPSHOT in the first cycle, then COUNT
+fabric_segment       the same with CLEAR cut and SEGMENT after it,       OKAY, or PENDING cleared
+                     while a set with its switch far ahead is pending
+fabric_cut_snapshot  SNAPSHOT, then the same cuts of a SNAPSHOT with no  COUNT or EPOCH not 0
+                     command after them, then COUNT and EPOCH 20
+                     cycles after the release
+sample_timeload      TIMELOAD with ``rst_n`` low for 1.25 to 37.25 ns    ERROR with the load armed, or OKAY without it
+                     from 19.5 ns before to 19.5 ns after H0 in 1 ns     where the reset fell before H1, or COUNT and
+                     steps, then an epoch slot about 20 slots after the  EPOCH that fit neither
+                     reset, SNAPSHOT, COUNT and EPOCH
+sample_segment       the same pulses around SEGMENT, then STATUS once    ERROR with PENDING set, or OKAY without it
+                     SRST reads 0                                        where the reset fell before H1
+command_waits        SNAPSHOT, CLEAR, SEGMENT and CANCEL alone, then     wait states other than 7 alone, 9 overlapping
+                     pairs of COMMANDs, the second overlapping the       a COMMAND and 7 or 8 otherwise, ERROR, or a
+                     first or 0 to 8 idle cycles after it, with or       missing effect
+                     without a staging write between them
+===================  ==================================================  ================================================
 
 The command word is on the bus only in its data phase, so a command cannot
 act before H1. An OKAY without its effect is accepted only when ``rst_n``
 fell after H1, since that reset may have cleared the effect, and no pulse
-of the sweep falls that late. In every run each transfer must be taken in
-its first cycle, because none starts while another is in its data phase,
-and the first transfer after each reset is counted. A transfer with more
-than 200 wait states and a run longer than 10 ms fail. The shortest pulse
-is above the 1.12 ns that the DTU integration notes, section 4, require.
+of the sweep falls that late. A transfer that starts while no other is in
+its data phase must be taken in its first cycle, and the first transfer
+after each reset is counted. A transfer with more than 200 wait states and
+a run longer than 10 ms fail. The shortest pulse is above the 1.12 ns that
+the DTU integration notes, section 4, require.
+
+The fabric_cut_snapshot run starts with an epoch slot, and before each cut
+a SNAPSHOT loads COUNT and EPOCH, so that neither reads 0 unless
+``hresetn`` has cleared it. A cut SNAPSHOT whose request rose at H2, before
+``hresetn`` fell, acts in the sample domain but must not load COUNT and
+EPOCH. They are read 20 cycles after ``hresetn`` rises. A COMMAND as the
+first access after a one-cycle ``hresetn`` has at most 17 wait states at
+the rated clocks and raises its request only after the cut handshake has
+returned to zero, so that handshake has ended before the reads.
+
+The command_waits run takes its wait states from section 6.3 for simulation
+without crossing delays. A COMMAND alone starts at least 10 cycles after
+the one before has ended. At the rated clocks a COMMAND that waits for a
+returning handshake has at most 5 wait states more than one alone, so the
+handshake is then free, and the COMMAND must get OKAY after exactly 7 wait
+states. The run first writes a switch count of 0, so that the SEGMENT
+switches late at once and its set (a delay of 512 samples) ends the guard
+events of the model after reset. STATUS must then show LATE without
+PENDING, and none of GUARD, LATE and LOST after the CLEAR. A SEGMENT with
+its switch far ahead must set PENDING and the CANCEL after it must clear
+it. A SNAPSHOT must copy the count of a slot from its address phase to its
+answer, and EPOCH must read 0, because no slot is an epoch slot.
+
+Of each pair, the first COMMAND is CLEAR or SNAPSHOT and goes alone. The
+second is SEGMENT, CANCEL or SNAPSHOT and must get OKAY with the effect
+above. Where the pair before has left PENDING otherwise than the second
+COMMAND needs it, a SEGMENT or CANCEL ahead of the pair sets it. A second
+COMMAND whose address phase lies in the last cycle of the first must have 9
+wait states. The bench gives this case by starting the transfer while the
+first is in its data phase. Every other second COMMAND must have 7 wait
+states, or 8 when it waited for the handshake. A word taken from the bus
+one cycle early is thus the first COMMAND's, or all ones where a staging
+write of 0xFFFF_FFFF to TLOAD_LO lies between the two. All ones sets
+SEGMENT and CANCEL together and gets ERROR. The staging write must complete
+with no wait state. On the present RTL three steps make the second COMMAND
+wait: overlapping the first COMMAND (9 wait states), overlapping the
+staging write and 0 idle cycles after the first COMMAND (8 each). Every
+other step gives 7.
 
 Each violation is printed on one line that starts with ``FAIL`` and the
-run's name and gives the cut or pulse and the phase. The run then prints
-the count of each outcome and ends with ``BENCH PASS`` or ``BENCH FAIL``,
-and exits with status 1 after a violation. ``tests/handshake.mk`` holds two
-targets. ``make bench-handshake`` runs the four runs on ``rtl/``, four at a
-time, with logs in ``build/handshake/present``, and passes when every run
-passes. It takes about 10 s. ``make bench-handshake-selftest`` reads the
-RTL of release 5.0 from commit 83b12ea of the repository's history, as
-``make bench-history-side`` does, and stops with a message where the
-history is absent. It passes only when each run fails there with its own
-violation. Table 17 gives the outcomes of both RTLs (run 31).
+run's name and gives the cut, pulse or pair and the phase. The run then
+prints the count of each outcome and ends with ``BENCH PASS`` or ``BENCH
+FAIL``, and exits with status 1 after a violation. The sign-off command
+builds the bench in Verilator as a further bench of ``dtu`` for coverage
+and mutants. There each run takes 0.5 to 4 s of CPU time, the longest being
+sample_timeload. ``tests/handshake.mk`` holds three targets, listed in
+table 17, each of which runs four simulations at a time.
 
-===============  =====  ===============================================  ==========================
-Run              Tries  Release 5.0                                      Present RTL
-===============  =====  ===============================================  ==========================
-fabric_snapshot  1,200  480 SNAPSHOTs answered after 3 wait states with  1,200 with a fresh COUNT
-                        a stale COUNT, 720 with a fresh one
-fabric_segment   600    240 OKAY, 360 ERROR                              600 ERROR
-sample_timeload  2,000  974 ERROR with the load armed, 1,026 ERROR       2,000 ERROR without the
-                        without it                                       load
-sample_segment   2,000  974 ERROR with PENDING set, 1,026 ERROR          2,000 ERROR with PENDING
-                        without it                                       clear
-===============  =====  ===============================================  ==========================
+=================================  ==========================================  ==========================================  ======
+Target                             Sources and logs                            Passes when                                 Time
+=================================  ==========================================  ==========================================  ======
+``make bench-handshake``           ``rtl/``, in ``build/handshake/present``    every run passes                            10 s
+``make bench-handshake-selftest``  release 5.0, in                             each run but fabric_cut_snapshot fails      10 s
+                                   ``build/handshake/release-5.0``             with its own violation
+``make bench-handshake-cases``     a copy of ``rtl/`` for each case, in        the run of each case fails with its         6 s
+                                   ``build/handshake/cases/NAME``              violation
+=================================  ==========================================  ==========================================  ======
+
+The selftest reads the RTL of release 5.0 from commit 83b12ea of the
+repository's history, as ``make bench-history-side`` does, and stops with
+a message where the history is absent. Release 5.0 answers every COMMAND
+alone after 6 wait states, one fewer than section 6.3 gives, so
+command_waits fails there. Its cut SNAPSHOT loads nothing, so
+fabric_cut_snapshot passes there and is left to the cases. Table 18 gives
+the outcomes of both RTLs. The rows of the four earlier runs are those of
+run 31.
+
+===================  =========  ===============================================  ==========================
+Run                  Tries      Release 5.0                                      Present RTL
+===================  =========  ===============================================  ==========================
+fabric_snapshot      1,200      480 SNAPSHOTs answered after 3 wait states with  1,200 with a fresh COUNT
+                                a stale COUNT, 720 with a fresh one
+fabric_segment       600        240 OKAY, 360 ERROR                              600 ERROR
+fabric_cut_snapshot  600        600 with COUNT and EPOCH 0 (not in the           600 with COUNT and EPOCH 0
+                                selftest)
+sample_timeload      2,000      974 ERROR with the load armed, 1,026 ERROR       2,000 ERROR without the
+                                without it                                       load
+sample_segment       2,000      974 ERROR with PENDING set, 1,026 ERROR          2,000 ERROR with PENDING
+                                without it                                       clear
+command_waits        25 alone,  610 COMMANDs OKAY after 6 wait states where 7    every COMMAND OKAY with
+                     300 pairs  or 8 are due, 15 after 7 where 9 are due         its wait states and effect
+===================  =========  ===============================================  ==========================
 
 On release 5.0 the fabric runs fail from 23.25 ns after H0 at the earliest,
 in windows that move with the phase. The sample runs fail on pulses that
 end no later than 17.75 ns after H0, with a bound that depends on the
 phase. No try of either RTL gave OKAY in the sample runs.
+
+Each case ``tests/cases/handshake_*.sed`` is a sed script for one file of
+``rtl/``. Its lines ``# file:``, ``# run:`` and ``# expect:`` name the
+file, the run and the violation that the run must report. The cases
+target fails on a case that names none of them or changes nothing. The
+four cases are the mutants of ``dtu_cdc`` that survived the sign-off
+mutation check with the four earlier runs (drawn there as 5, 24, 98 and
+104). Table 19 gives them with the run that catches each.
+
+===============================  ==========================================  ===================  ==========================================
+Case                             Change                                      Run                  Outcome on the case
+===============================  ==========================================  ===================  ==========================================
+handshake_capture_queued         idle term of the capture condition          command_waits        325 violations, every COMMAND alone and
+                                 inverted, so a COMMAND alone is first                            every first COMMAND of a pair OKAY after 8
+                                 queued and raises its request a cycle late                       wait states
+handshake_segment_bit_lost       SEGMENT bit of the bus copy of the command  command_waits        15 violations, PENDING clear after a
+                                 word stuck at 0                                                  waiting SEGMENT got OKAY
+handshake_snapshot_outside_wait  wait term of the snapshot load inverted,    fabric_cut_snapshot  200 violations, COUNT and EPOCH of the cut
+                                 so COUNT and EPOCH load when the                                 SNAPSHOT wherever ``hresetn`` fell from
+                                 acknowledge of a SNAPSHOT is seen outside                        40.25 ns after H0
+                                 the wait
+handshake_word_stale             bus copy of the command word loaded in      command_waits        30 violations, a second COMMAND that
+                                 every cycle but the write's first                                waited one cycle acted as the first
+                                 data-phase cycle                                                 COMMAND or as all ones
+===============================  ==========================================  ===================  ==========================================

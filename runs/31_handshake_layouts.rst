@@ -110,7 +110,32 @@ and one re-read (h) repairs the two pins that were 0.022 ns over.
 Trial h's worst setup path at sign-off still runs from ``smp_epoch``, to
 ``u_timebase.count_high[29]`` (+0.142 ns).
 
-4 Not checked
+4 After the review
+==================
+
+The review of the repair (design review, section 9) found that a request
+which rose just before a short ``rst_n`` could reach the ``clk`` side's
+synchronizer after that side had left its reset, through the clear arcs
+and the crossing's wire, and act while the command was answered ERROR
+(finding H3). The detector now waits three edges after its reset and
+reports when it is armed. Table 4 gives the review's scratch bench, which
+delays the request's rise and fall at the synchronizer, and the four
+layouts rebuilt from the changed RTL (the flow's own figures after the ECO
+stage, and sign-off's slack and electrical checks for the grade).
+
+=========================================  ===================  ===================
+Case                                       Before               After
+=========================================  ===================  ===================
+1.12 ns ``rst_n``, wire 12.5 / 15.5 ns     26 of 108 fail       0 of 108 fail
+the same at the grade, 10 / 13 ns          17 of 108 fail       0 of 108 fail
+revision A, setup in the flow              +1.322 ns            +1.231 ns
+revision B, setup in the flow              +1.322 ns            +1.231 ns
+``dtu-2k``, setup in the flow              +0.918 ns            +1.435 ns
+``dtu-100``, setup at sign-off             +0.142 ns            +0.380 ns
+``dtu-100``, pins over the slew limit      0                    0
+=========================================  ===================  ===================
+
+5 Not checked
 =============
 
 No trial was signed off beyond the slack and electrical checks. The

@@ -66,3 +66,15 @@ reason = "the command result is set at the clk edge that raises the acknowledge,
 what   = "unread_input"
 names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "the slave treats every transfer as a single access, so burst type, protection, lock and the SEQ/NONSEQ distinction do not change its answer"
+
+# ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# The directed bench of the command handshake across resets, which catches
+# the mutants of the handshake that the released bench leaves alive
+[[extra_bench]]
+top      = "dtu_handshake_tb"
+files    = ["tb/dtu_handshake_tb.sv"]
+plusargs = ["+test=fabric_snapshot", "+test=fabric_segment", "+test=fabric_cut_snapshot", "+test=sample_timeload",
+            "+test=sample_segment", "+test=command_waits"]

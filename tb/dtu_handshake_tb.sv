@@ -1,5 +1,5 @@
 // ===========================================================================
-// dtu_handshake_tb.sv: COMMAND handshake across fabric and sample resets
+// dtu_handshake_tb.sv: COMMAND handshake, its wait states and resets
 // ===========================================================================
 
 `timescale 1ns/1ps
@@ -34,7 +34,19 @@ module dtu_handshake_tb;
   localparam logic [31:0] CLEAR    = 32'h10;
 
   localparam int ST_PENDING = 0;
+  localparam int ST_GUARD   = 1;
+  localparam int ST_LATE    = 2;
+  localparam int ST_LOST    = 3;
   localparam int ST_SRST    = 4;
+
+  // COMMAND wait states in simulation without crossing delays: alone,
+  // behind a returning handshake, and with the address phase in the last
+  // cycle of the COMMAND before
+  localparam int ALONE_WAITS   = 7;
+  localparam int WAITING_WAITS = 8;
+  localparam int BEHIND_WAITS  = 9;
+  // 0 to 8 idle cycles ahead of the second COMMAND of a pair
+  localparam int GAPS          = 9;
 
   localparam logic [47:0] LOAD_VALUE   = 48'habc0_0190_0000;
   // 2^28 samples, about 0.4 s beyond any count that a run reaches
@@ -233,18 +245,25 @@ module dtu_handshake_tb;
     #1;
   endtask
 
+  // Set for a transfer whose address phase overlaps the data phase of the
+  // one before, which may hold it
+  bit   overlapped = 0;
+  event addr_taken;
+
   // One transfer, started 1 ns after an hclk edge so that the next edge
-  // takes its address phase. Every transfer starts with no other in its
-  // data phase, so hreadyout must be high there. It returns 1 ns after the
-  // edge that ends it, or at the first edge with hresetn low.
+  // takes its address phase. Unless overlapped, a transfer starts with no
+  // other in its data phase, so hreadyout must be high there. It returns
+  // 1 ns after the edge that ends it, or at the first edge with hresetn low.
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                         output access_t a);
     string name = $sformatf("%s %h", write ? "write" : "read", addr);
     bit    first = first_after_reset;
+    bit    behind = overlapped;
     bit    ready;
     int    stalls = 0;
     a = '{default: 0};
     first_after_reset = 0;
+    overlapped        = 0;
     hsel   = 1'b1;
     htrans = 2'b10;
     hwrite = write;
@@ -263,7 +282,7 @@ module dtu_handshake_tb;
         return;
       end
       if (ready) break;
-      if (stalls == 0)
+      if (stalls == 0 && !behind)
         violation($sformatf("%s not taken in its first cycle (hreadyout low with no transfer in its data phase)%s",
                             name, first ? {", the first access after ", first_reset_name} : ""));
       if (++stalls > WAIT_LIMIT) begin
@@ -278,6 +297,7 @@ module dtu_handshake_tb;
       first_checked++;
       if (stalls == 0) first_taken++;
     end
+    -> addr_taken;
     a.addr_at   = $realtime;
     a.addr_slot = slot_now();
     #1;
@@ -407,6 +427,219 @@ module dtu_handshake_tb;
   endtask
 
   // ========================================================================
+  // COMMAND wait states
+  // ========================================================================
+
+  // At the rated clocks a COMMAND that waits for the returning handshake
+  // has at most 5 wait states more than one alone, so the handshake is
+  // free 10 cycles after a COMMAND ends
+  task automatic settle();
+    repeat (10) @(posedge hclk);
+  endtask
+
+  function automatic string command_name(logic [31:0] bits);
+    case (bits)
+      SEGMENT:  return "SEGMENT";
+      CANCEL:   return "CANCEL";
+      TIMELOAD: return "TIMELOAD";
+      SNAPSHOT: return "SNAPSHOT";
+      CLEAR:    return "CLEAR";
+      default:  return $sformatf("COMMAND %h", bits);
+    endcase
+  endfunction
+
+  // OKAY with waits from low to high
+  function automatic bit answered(access_t a, int low, int high, string where);
+    if (!a.done || a.error) begin
+      violation($sformatf("%s: %s after %0d wait states, expected OKAY", where, response(a), a.waits));
+      return 0;
+    end
+    if (a.waits < low || a.waits > high) begin
+      if (low == high)
+        violation($sformatf("%s: OKAY after %0d wait states, expected %0d", where, a.waits, low));
+      else
+        violation($sformatf("%s: OKAY after %0d wait states, expected %0d to %0d", where, a.waits, low, high));
+    end
+    return 1;
+  endfunction
+
+  // Effect of an OKAY command, read once STATUS has caught up. A SEGMENT
+  // has its switch far ahead, and no slot since power-up is an epoch slot.
+  task automatic check_effect(logic [31:0] bits, access_t a, string where);
+    logic [31:0] status;
+    logic [47:0] count, epoch;
+    settle();
+    case (bits)
+      SEGMENT: begin
+        read(ADDR_STATUS, status);
+        if (!status[ST_PENDING])
+          violation($sformatf("%s: STATUS %h, PENDING clear after SEGMENT OKAY", where, status));
+      end
+      CANCEL: begin
+        read(ADDR_STATUS, status);
+        if (status[ST_PENDING])
+          violation($sformatf("%s: STATUS %h, PENDING set after CANCEL OKAY", where, status));
+      end
+      CLEAR: begin
+        read(ADDR_STATUS, status);
+        if (status[ST_GUARD] || status[ST_LATE] || status[ST_LOST])
+          violation($sformatf("%s: STATUS %h, GUARD, LATE or LOST set after CLEAR OKAY", where, status));
+      end
+      SNAPSHOT: begin
+        read_48(ADDR_COUNT, count);
+        read_48(ADDR_EPOCH, epoch);
+        if (count < 48'(8 * a.addr_slot) || count > 48'(8 * a.done_slot))
+          violation($sformatf("%s: COUNT %s (slot %0d) after SNAPSHOT OKAY with %0d wait states, expected slot %0d to %0d",
+                              where, hex48(count), count / 8, a.waits, a.addr_slot, a.done_slot));
+        if (epoch != '0)
+          violation($sformatf("%s: EPOCH %s after SNAPSHOT OKAY with no epoch slot", where, hex48(epoch)));
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic write_switch(logic [47:0] value);
+    write(ADDR_SWITCH, value[31:0]);
+    write(ADDR_SWITCH + 12'd4, {16'd0, value[47:32]});
+  endtask
+
+  // A COMMAND alone, its address phase taken at an edge of the phase
+  task automatic command_alone(input logic [31:0] bits, input int phase, output access_t a);
+    settle();
+    align(phase, 1);
+    access(1, ADDR_COMMAND, bits, a);
+  endtask
+
+  // PENDING set ahead of a CANCEL and clear ahead of a SEGMENT, whatever
+  // the pair before has left
+  task automatic pending_for(logic [31:0] bits, string where);
+    access_t     a;
+    logic [31:0] status;
+    logic [31:0] fix = bits == SEGMENT ? CANCEL : SEGMENT;
+    if (bits != SEGMENT && bits != CANCEL) return;
+    read(ADDR_STATUS, status);
+    if (status[ST_PENDING] == (bits == CANCEL)) return;
+    command(fix, a);
+    if (!a.done || a.error)
+      violation($sformatf("%s: %s ahead of the pair, STATUS %h: %s", where, command_name(fix), status, response(a)));
+  endtask
+
+  function automatic string gap_name(int gap);
+    if (gap < 0) return "overlapping";
+    return $sformatf("%0d idle cycles after", gap);
+  endfunction
+
+  // A pair of COMMANDs, with a staging write of all ones between them or
+  // not, so that a word taken from the bus a cycle early is the first
+  // COMMAND's or all ones. At gap -1 each transfer overlaps the data phase
+  // of the one before. Otherwise the transfers follow each other, and gap
+  // idle cycles precede the second COMMAND.
+  task automatic command_pair(input logic [31:0] first_bits, input bit staged, input logic [31:0] second_bits,
+                              input int gap, input int phase, output int waits);
+    access_t first, stage, second;
+    bit      right_behind = gap < 0 && !staged;
+    string   where = $sformatf("%s %s %s", command_name(second_bits), gap_name(gap), command_name(first_bits));
+    if (staged) where = {where, " and a staging write"};
+    where = $sformatf("%s, phase %0d", where, phase);
+    waits = -1;
+    pending_for(second_bits, where);
+    settle();
+    align(phase, 1);
+    if (gap < 0) begin
+      // The later transfers start 1.5 ns after an edge, so that the
+      // transfer ahead has already driven its data phase at 1 ns
+      fork
+        access(1, ADDR_COMMAND, first_bits, first);
+        begin
+          next_cycle();
+          next_cycle();
+          #0.5;
+          overlapped = 1;
+          if (staged) access(1, ADDR_TLOAD, '1, stage);
+          else        access(1, ADDR_COMMAND, second_bits, second);
+        end
+        if (staged) begin
+          next_cycle();
+          next_cycle();
+          @(addr_taken);
+          #1.5;
+          overlapped = 1;
+          access(1, ADDR_COMMAND, second_bits, second);
+        end
+      join
+    end else begin
+      access(1, ADDR_COMMAND, first_bits, first);
+      if (staged) access(1, ADDR_TLOAD, '1, stage);
+      repeat (gap) next_cycle();
+      access(1, ADDR_COMMAND, second_bits, second);
+    end
+
+    void'(answered(first, ALONE_WAITS, ALONE_WAITS, {where, ", first COMMAND"}));
+    if (staged && (!stage.done || stage.error || stage.waits != 0))
+      violation($sformatf("%s: staging write %s after %0d wait states, expected OKAY with none",
+                          where, response(stage), stage.waits));
+    if (answered(second, right_behind ? BEHIND_WAITS : ALONE_WAITS, right_behind ? BEHIND_WAITS : WAITING_WAITS,
+                 where)) begin
+      waits = second.waits;
+      check_effect(second_bits, second, where);
+    end
+  endtask
+
+  task automatic test_command_waits();
+    access_t     a;
+    logic [31:0] status;
+    logic [31:0] firsts  [6] = '{CLEAR, SNAPSHOT, CLEAR, SNAPSHOT, CLEAR, CLEAR};
+    bit          staged  [6] = '{0, 0, 0, 1, 1, 1};
+    logic [31:0] seconds [6] = '{SEGMENT, CANCEL, SNAPSHOT, SEGMENT, CANCEL, SNAPSHOT};
+    int          counts  [GAPS + 1][BEHIND_WAITS - ALONE_WAITS + 1];
+    int          alone = 0, pairs = 0;
+    foreach (counts[g, w]) counts[g][w] = 0;
+    stage_far_segment();
+
+    // One COMMAND at a time
+    for (int phase = 0; phase < PHASES; phase++) begin
+      string where = $sformatf("alone, phase %0d", phase);
+
+      // A switch count of 0 lies behind, so the set switches late at once
+      // and stops the guard events of the reset's model
+      write_switch('0);
+      command_alone(SEGMENT, phase, a);
+      if (answered(a, ALONE_WAITS, ALONE_WAITS, {"late SEGMENT ", where})) begin
+        settle();
+        read(ADDR_STATUS, status);
+        if (status[ST_PENDING] || !status[ST_LATE])
+          violation($sformatf("late SEGMENT %s: STATUS %h, expected PENDING clear and LATE set", where, status));
+      end
+      command_alone(CLEAR, phase, a);
+      if (answered(a, ALONE_WAITS, ALONE_WAITS, {"CLEAR ", where})) check_effect(CLEAR, a, {"CLEAR ", where});
+
+      write_switch(SWITCH_COUNT);
+      command_alone(SEGMENT, phase, a);
+      if (answered(a, ALONE_WAITS, ALONE_WAITS, {"SEGMENT ", where})) check_effect(SEGMENT, a, {"SEGMENT ", where});
+      command_alone(CANCEL, phase, a);
+      if (answered(a, ALONE_WAITS, ALONE_WAITS, {"CANCEL ", where})) check_effect(CANCEL, a, {"CANCEL ", where});
+      command_alone(SNAPSHOT, phase, a);
+      if (answered(a, ALONE_WAITS, ALONE_WAITS, {"SNAPSHOT ", where})) check_effect(SNAPSHOT, a, {"SNAPSHOT ", where});
+      alone += 5;
+    end
+
+    // Two COMMANDs, the second waiting for the first's handshake or not
+    for (int gap = -1; gap < GAPS; gap++)
+      for (int phase = 0; phase < PHASES; phase++)
+        foreach (firsts[p]) begin
+          int waits;
+          command_pair(firsts[p], staged[p], seconds[p], gap, phase, waits);
+          if (waits >= ALONE_WAITS && waits <= BEHIND_WAITS) counts[gap + 1][waits - ALONE_WAITS]++;
+          pairs++;
+        end
+
+    $display("command_waits: %0d COMMANDs alone, %0d pairs", alone, pairs);
+    for (int gap = -1; gap < GAPS; gap++)
+      $display("command_waits: second COMMAND %s the first, OKAY with 7 wait states %0d, with 8 %0d, with 9 %0d",
+               gap_name(gap), counts[gap + 1][0], counts[gap + 1][1], counts[gap + 1][2]);
+  endtask
+
+  // ========================================================================
   // hresetn inside a handshake
   // ========================================================================
 
@@ -414,8 +647,8 @@ module dtu_handshake_tb;
   // phase, and hresetn falls offset ns later. It is low across one hclk
   // edge and released 1 ns after it, so that the next edge takes the
   // address phase of the second command.
-  task automatic fabric_cut(input logic [31:0] cut_bits, input real offset, input int phase,
-                            input logic [31:0] next_bits, output access_t cut, output access_t next);
+  task automatic fabric_reset(input logic [31:0] cut_bits, input real offset, input int phase,
+                              output access_t cut);
     align(phase, 1);
     fork
       access(1, ADDR_COMMAND, cut_bits, cut);
@@ -430,6 +663,11 @@ module dtu_handshake_tb;
     hresetn           = 1'b1;
     first_after_reset = 1;
     first_reset_name  = "hresetn";
+  endtask
+
+  task automatic fabric_cut(input logic [31:0] cut_bits, input real offset, input int phase,
+                            input logic [31:0] next_bits, output access_t cut, output access_t next);
+    fabric_reset(cut_bits, offset, phase, cut);
     access(1, ADDR_COMMAND, next_bits, next);
   endtask
 
@@ -518,6 +756,46 @@ module dtu_handshake_tb;
       end
     $display("fabric_segment: %0d tries, %0d with CLEAR cut, %0d answered before hresetn", tries, cut, tries - cut);
     $display("fabric_segment: SEGMENT while PENDING ERROR %0d, OKAY %0d", error, okay);
+  endtask
+
+  // A COMMAND as the first access after a one-cycle hresetn has at most 17
+  // wait states at the rated clocks, and its request waits for the cut one
+  // to return, so the cut handshake is over 20 cycles after the release
+  localparam int CUT_RETURN = 20;
+
+  // COUNT and EPOCH are loaded first, so that both a reset that leaves
+  // them and a cut SNAPSHOT that loads them show
+  task automatic test_fabric_cut_snapshot();
+    int tries = 0, cut = 0, clear = 0, loaded = 0;
+    epoch_slot = slot_now() + 3;
+    while (slot_now() < epoch_slot + 4) @(posedge clk);
+    epoch_slot = -1;
+
+    for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * HCLK_PERIOD; offset += OFFSET_STEP)
+      for (int phase = 0; phase < PHASES; phase++) begin
+        access_t     earlier, snap;
+        logic [47:0] count, epoch;
+        string       where = fabric_where(SNAPSHOT, offset, phase);
+        tries++;
+        command_alone(SNAPSHOT, phase, earlier);
+        void'(answered(earlier, 0, WAIT_LIMIT, {where, ", SNAPSHOT before the cut"}));
+        settle();
+        fabric_reset(SNAPSHOT, offset, phase, snap);
+        if (snap.cut) cut++;
+        repeat (CUT_RETURN) @(posedge hclk);
+        read_48(ADDR_COUNT, count);
+        read_48(ADDR_EPOCH, epoch);
+        if (count == '0 && epoch == '0) begin
+          clear++;
+        end else begin
+          loaded++;
+          violation($sformatf("%s: COUNT %s and EPOCH %s %0d cycles after hresetn, expected 0",
+                              where, hex48(count), hex48(epoch), CUT_RETURN));
+        end
+      end
+    $display("fabric_cut_snapshot: %0d tries, %0d with the SNAPSHOT cut, %0d answered before hresetn",
+             tries, cut, tries - cut);
+    $display("fabric_cut_snapshot: COUNT and EPOCH 0 %0d, loaded %0d", clear, loaded);
   endtask
 
   // ========================================================================
@@ -686,11 +964,13 @@ module dtu_handshake_tb;
     if (!$value$plusargs("test=%s", test)) test = "";
     power_up();
     case (test)
-      "fabric_snapshot": test_fabric_snapshot();
-      "fabric_segment":  test_fabric_segment();
-      "sample_timeload": test_sample_timeload();
-      "sample_segment":  test_sample_segment();
-      default:           violation($sformatf("unknown test '%s'", test));
+      "fabric_snapshot":     test_fabric_snapshot();
+      "fabric_segment":      test_fabric_segment();
+      "fabric_cut_snapshot": test_fabric_cut_snapshot();
+      "sample_timeload":     test_sample_timeload();
+      "sample_segment":      test_sample_segment();
+      "command_waits":       test_command_waits();
+      default:               violation($sformatf("unknown test '%s'", test));
     endcase
     finish();
   end

@@ -1,0 +1,12 @@
+# ===========================================================================
+# handshake_word_stale.sed: bus copy misses the write's data
+# ===========================================================================
+
+# Applies to dtu_cdc.sv. The bus copy of the command word is loaded in
+# every cycle but the write's first data-phase cycle, so a COMMAND that
+# waits one cycle for the previous handshake takes the word of the
+# transfer before it.
+# file: dtu_cdc.sv
+# run: command_waits
+# expect: overlapping CLEAR and a staging write, phase 0: ERROR after
+s/^\( *\)if (cmd_start) begin$/\1if (!cmd_start) begin/
