@@ -1404,7 +1404,14 @@ crossing delays. Rows H1 to H8 give the findings, commonest cases first.
        crossing delays or a forced synchronizer none of H1 to H3 can
        show.
      - minor
-     - Open.
+     - In part. The bench gained ``command_waits`` (exact wait states and
+       the effect of lone and queued COMMANDs) and
+       ``fabric_cut_snapshot`` (COUNT and EPOCH stay 0 after a cut
+       SNAPSHOT), which catch the four handshake mutants that the
+       released bench left alive (testbench documentation, section 8).
+       A cut while the acknowledge returns, an ``rst_n`` after the
+       request has risen and a staging write after ``hresetn`` are still
+       run only by the review's scratch benches.
      - The four reset tests of the handshake bench on the repaired RTL
        and on release 5.0's.
    * - H8
@@ -1425,3 +1432,10 @@ crossing delays. Rows H1 to H8 give the findings, commonest cases first.
      - ``reset-crossings``, ``reset-crossings-selftest`` and
        ``reset-crossings-history`` (passed), and a listing of the
        same-clock pairs from the check's own elaborated netlist.
+
+After the review the ``clk`` side's detector gained its wait of three
+edges and ``ready`` (H3), and the sequencer's answer to the slave is
+decoded from its state in the cycle that ends the wait instead of being
+registered, which takes one wait state off every COMMAND answered from the
+sample domain. The figures of this section are those of the reviewed
+commit.

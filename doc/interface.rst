@@ -393,10 +393,10 @@ cannot occur during a command.
 
 A COMMAND answered from the first three rows of table 6 has one wait state.
 At the rated clocks (``clk`` 12.5 ns, ``hclk`` 20 ns) one that reaches the
-sample domain and gets OKAY has 7 to 9 wait states, and one that waits for
-a returning handshake 8 to 12. In simulation without crossing delays the
-figures are 7 at every phase of the two clocks, and 8 or 9 for a waiting
-write (9 when its address phase is the last cycle of the previous
+sample domain and gets OKAY has 6 to 8 wait states, and one that waits for
+a returning handshake 7 to 12. In simulation without crossing delays the
+figures are 6 at every phase of the two clocks, and 7 to 9 for a waiting
+write (8 or 9 when its address phase is the last cycle of the previous
 COMMAND); a request and an acknowledge that each reach their synchronizer
 up to one ``clk`` period late add the rest. An ERROR from the sample domain
 (SEGMENT while PENDING, CANCEL while not PENDING) ends one cycle later than
@@ -453,8 +453,8 @@ way. A cut SNAPSHOT does not load COUNT and EPOCH. Until the cut request has
 fallen, a staging write waits, and a COMMAND waits after its first
 data-phase cycle for the handshake to return to zero before it raises its
 own request. At the rated clocks, for the first access after a one-cycle
-``hresetn``, this makes at most 5 wait states for a staging write and 17 for
-a COMMAND (3 and 13 in simulation without crossing delays, section 6.3).
+``hresetn``, this makes at most 5 wait states for a staging write and 16 for
+a COMMAND (3 and 12 in simulation without crossing delays, section 6.3).
 Staging registers keep their content.
 
 Once a staging write after ``hresetn`` has completed, a cut command has

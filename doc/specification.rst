@@ -301,9 +301,10 @@ The registers of the handshake are listed below with their clock and reset.
 ===========================  =====  =============  ==========================================
 Register                     Clock  Reset          Role
 ===========================  =====  =============  ==========================================
-``hs_state``                 hclk   ``hresetn``    sequencer
-``cmd_done``, ``cmd_ok``,    hclk   ``hresetn``    answer to the AHB slave
-``cmd_aborted``
+``hs_state``                 hclk   ``hresetn``    sequencer; its answer to the AHB slave
+                                                   (``cmd_done``, ``cmd_ok``, ``cmd_aborted``)
+                                                   is decoded from it in the cycle that ends
+                                                   the wait
 ``cmd_word``                 hclk   none           word of a COMMAND in ``HS_QUEUED``
 ``cmd_q``                    hclk   none           command word decoded by the ``clk`` side
 staging registers            hclk   none           set, switch count and load value

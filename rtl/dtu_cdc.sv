@@ -180,15 +180,8 @@ module dtu_cdc
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      hs_state    <= HS_IDLE;
-      cmd_done    <= 1'b0;
-      cmd_ok      <= 1'b0;
-      cmd_aborted <= 1'b0;
+      hs_state <= HS_IDLE;
     end else begin
-      cmd_done    <= 1'b0;
-      cmd_ok      <= 1'b0;
-      cmd_aborted <= 1'b0;
-
       case (hs_state)
         HS_IDLE: begin
           if (capture) begin
@@ -198,36 +191,30 @@ module dtu_cdc
           end
         end
         HS_QUEUED: begin
-          // Refused before the request is raised, so LOST stays clear
           if (srst_seen) begin
-            cmd_done <= 1'b1;
             hs_state <= HS_IDLE;
           end else if (capture) begin
             hs_state <= HS_RAISE;
           end
         end
         HS_RAISE: begin
-          if (srst_seen) begin
-            cmd_done <= 1'b1;
-            hs_state <= HS_IDLE;
-          end else begin
-            hs_state <= HS_WAIT;
-          end
+          hs_state <= srst_seen ? HS_IDLE : HS_WAIT;
         end
         HS_WAIT: begin
-          if (ack_seen) begin
-            cmd_done <= 1'b1;
-            cmd_ok   <= result_q;
+          if (ack_seen || srst_seen) begin
             hs_state <= HS_IDLE;
-          end else if (srst_seen) begin
-            cmd_done    <= 1'b1;
-            cmd_aborted <= 1'b1;
-            hs_state    <= HS_IDLE;
           end
         end
       endcase
     end
   end
+
+  // Answer to the bus, in the cycle that ends the sequencer's wait. A
+  // command refused before its request is raised leaves LOST clear.
+  assign cmd_done    = (hs_state == HS_WAIT && (ack_seen || srst_seen)) ||
+                       ((hs_state == HS_QUEUED || hs_state == HS_RAISE) && srst_seen);
+  assign cmd_ok      = hs_state == HS_WAIT && ack_seen && result_q;
+  assign cmd_aborted = hs_state == HS_WAIT && !ack_seen && srst_seen;
 
   // --------------------------------------------------------------------------
   // Snapshot counts

@@ -55,8 +55,7 @@ reason = "the held counts are loaded at the clk edge where a SNAPSHOT acts and r
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.result_q"]
-to     = ["u_cdc.cmd_ok", "u_cdc.u_snap_gate.u_cell.GATE"]
-reason = "the command result is set at the clk edge that raises the acknowledge, has no reset and holds while the acknowledge is high and until the next request acts; the AHB side reads it on its synchronized acknowledge"
+reason = "the command result is set at the clk edge that raises the acknowledge, has no reset and holds while the acknowledge is high and until the next request acts; the AHB side reads it only together with its synchronized acknowledge, into the slave's state, LOST and the snapshot gate"
 
 # ---------------------------------------------------------------------------
 # Structure

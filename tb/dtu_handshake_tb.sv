@@ -42,7 +42,7 @@ module dtu_handshake_tb;
   // COMMAND wait states in simulation without crossing delays: alone,
   // behind a returning handshake, and with the address phase in the last
   // cycle of the COMMAND before
-  localparam int ALONE_WAITS   = 7;
+  localparam int ALONE_WAITS   = 6;
   localparam int WAITING_WAITS = 8;
   localparam int BEHIND_WAITS  = 9;
   // 0 to 8 idle cycles ahead of the second COMMAND of a pair
@@ -635,8 +635,9 @@ module dtu_handshake_tb;
 
     $display("command_waits: %0d COMMANDs alone, %0d pairs", alone, pairs);
     for (int gap = -1; gap < GAPS; gap++)
-      $display("command_waits: second COMMAND %s the first, OKAY with 7 wait states %0d, with 8 %0d, with 9 %0d",
-               gap_name(gap), counts[gap + 1][0], counts[gap + 1][1], counts[gap + 1][2]);
+      $display("command_waits: second COMMAND %s the first, OKAY with %0d wait states %0d, with %0d %0d, with %0d %0d, with %0d %0d",
+               gap_name(gap), ALONE_WAITS, counts[gap + 1][0], ALONE_WAITS + 1, counts[gap + 1][1],
+               ALONE_WAITS + 2, counts[gap + 1][2], ALONE_WAITS + 3, counts[gap + 1][3]);
   endtask
 
   // ========================================================================

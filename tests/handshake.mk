@@ -15,7 +15,7 @@ HANDSHAKE_JOBS      := 4
 HANDSHAKE_COMMIT    ?= 83b12ea
 HANDSHAKE_OLD       := $(HANDSHAKE_DIR)/release-5.0
 # Release 5.0's cut SNAPSHOT loads nothing, so this run is left to the cases
-HANDSHAKE_OLD_TESTS := $(filter-out fabric_cut_snapshot,$(HANDSHAKE_TESTS))
+HANDSHAKE_OLD_TESTS := $(filter-out fabric_cut_snapshot command_waits,$(HANDSHAKE_TESTS))
 HANDSHAKE_CASES     := $(wildcard tests/cases/handshake_*.sed)
 
 # The violation that each test must report on release 5.0's RTL
@@ -23,7 +23,6 @@ HANDSHAKE_EXPECT_fabric_snapshot := stale COUNT
 HANDSHAKE_EXPECT_fabric_segment  := SEGMENT while PENDING answered OKAY
 HANDSHAKE_EXPECT_sample_timeload := TIMELOAD answered ERROR after .*, but the load was armed
 HANDSHAKE_EXPECT_sample_segment  := SEGMENT answered ERROR after .*, but PENDING is set
-HANDSHAKE_EXPECT_command_waits   := alone, phase 0: OKAY after 6 wait states, expected 7
 
 .PHONY: bench-handshake bench-handshake-selftest bench-handshake-cases
 

@@ -7,5 +7,5 @@
 # its request one cycle late.
 # file: dtu_cdc.sv
 # run: command_waits
-# expect: alone, phase 0: OKAY after 8 wait states, expected 7
+# expect: alone, phase 0: OKAY after 7 wait states, expected 6
 /assign capture/s/hs_state == HS_IDLE/hs_state != HS_IDLE/

@@ -8,5 +8,5 @@
 # transfer before it.
 # file: dtu_cdc.sv
 # run: command_waits
-# expect: overlapping CLEAR and a staging write, phase 0: ERROR after
+# expect: 1 idle cycles after CLEAR, phase 0: STATUS 00000000, PENDING clear after SEGMENT OKAY
 s/^\( *\)if (cmd_start) begin$/\1if (!cmd_start) begin/
