@@ -301,9 +301,8 @@ The registers of the handshake are listed below with their clock and reset.
 ===========================  =====  =============  ==========================================
 Register                     Clock  Reset          Role
 ===========================  =====  =============  ==========================================
-``hs_state``                 hclk   ``hresetn``    sequencer; its answer to the AHB slave
-                                                   (``cmd_done``, ``cmd_ok``, ``cmd_aborted``)
-                                                   is decoded from it in the cycle that ends
+``hs_state``                 hclk   ``hresetn``    sequencer, whose state gives the answer
+                                                   to the AHB slave in the cycle that ends
                                                    the wait
 ``cmd_word``                 hclk   none           word of a COMMAND in ``HS_QUEUED``
 ``cmd_q``                    hclk   none           command word decoded by the ``clk`` side
@@ -316,7 +315,7 @@ staging registers            hclk   none           set, switch count and load va
 ``u_ack_sync``,              hclk   none           acknowledge and SRST synchronizers
 ``u_srst_sync``
 ``u_req_sync``               clk    none           request synchronizer
-``req_last``, ``settle``    clk    ``rst_clk_n``  edge detector of the request
+``req_last``, ``settle``     clk    ``rst_clk_n``  edge detector of the request
 ``ready``                    clk    ``rst_clk_n``  detector armed after its reset
 ``u_ready_sync``             hclk   none           synchronizer of ``ready``
 ``ack``                      clk    none           acknowledge

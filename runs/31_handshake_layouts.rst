@@ -135,7 +135,39 @@ revision B, setup in the flow              +1.322 ns            +1.231 ns
 ``dtu-100``, pins over the slew limit      0                    0
 =========================================  ===================  ===================
 
-5 Not checked
+5 Answer register and slew of revision A
+========================================
+
+The released bench's epoch run failed at the 10 ns grade on the repaired
+RTL (``before the load: STATUS 00000000, bit 0 should be 1``), because its
+TIMELOAD and SEGMENT before a switch on the loaded count each took one
+``hclk`` cycle more than in release 5.0. The sequencer's answer to the
+slave is now decoded in the cycle that ends its wait, which gives a lone
+COMMAND release 5.0's 6 wait states, and the run passes. The grade's
+layout from that RTL gives +0.298 ns of setup at sign-off with no pin over
+its limits.
+
+Revision A rebuilt from that RTL has two pins 0.0105 ns over the slew
+limit at sign-off on a repeater chain beside the centre fence
+(``load_slew12429/A`` 0.5105 ns). The ECO stage's repair inserts
+repeaters there, and the legalizer, with every other cell locked, finds
+no room and moves them up to 225 um. Table 5 gives three attempts in the
+ECO stage, none kept.
+
+=====================================================  ===========================================
+Attempt                                                Sign-off
+=====================================================  ===========================================
+repair slew again on extracted wires, with the         the same two pins, 0.5105 ns
+margin, whatever the count of pins over the limit
+new repeaters inside a fence join the fence's group    the legalizer fails (``DPL-0036``): the
+                                                       fence has no room
+new repeaters that land over 50 um from their place    12 pins over, up to 0.699 ns
+are taken out again
+=====================================================  ===========================================
+
+The two pins stay in ``signoff/pending`` for revisions A and B.
+
+6 Not checked
 =============
 
 No trial was signed off beyond the slack and electrical checks. The

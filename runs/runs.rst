@@ -65,6 +65,8 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 30b  30_signoff_four     sign-off        +1.247    0.000     +0.085     \-        0    304,367
 30c  30_signoff_four     sign-off        +0.223    0.000     +0.097     \-        0    306,142
 30d  30_signoff_four     sign-off        +1.279    0.000     +0.084     \-        0    300,861
+32a  32_signoff_stopped  sign-off        +1.431    0.000     +0.083     \-        0    307,661
+32b  32_signoff_stopped  sign-off        +1.428    0.000     +0.080     \-        0    \-
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
@@ -81,4 +83,7 @@ splits the derivative's power by class, and run 29 gives its power
 trials with sign-off's slack and power checks alone (``--only``), 29a
 for trial t6 and 29b for t10. Run 30 is the release build of release
 5.0, 30c the grade and 30d the derivative, which ended open on its
-standard-cell power.
+standard-cell power. Run 31 gives the trials of release 6.0's layouts (no row: its figures are
+the flow's and the grade's slack and electrical checks), and run 32
+the release build of revisions A (32a) and B (32b), stopped before the
+grade and the derivative.
