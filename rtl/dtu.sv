@@ -152,7 +152,6 @@ module dtu
     .hclk         (hclk),
     .hresetn      (hresetn),
     .srst_hclk_n  (srst_hclk_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .cmd_start    (cmd_start),
     .cmd_bits     (cmd_bits),

@@ -10,7 +10,6 @@ module dtu_cdc
   input  logic                 hclk,
   input  logic                 hresetn,
   input  logic                 srst_hclk_n,
-  input  logic                 test_mode,
   input  logic                 scan_en,
   input  logic                 cmd_start,
   input  logic [CMD_BITS-1:0]  cmd_bits,
@@ -52,10 +51,9 @@ module dtu_cdc
 
   hs_state_t           hs_state;
   logic                req;
-  logic                req_rst_n;
+  logic                go;
   logic                hs_free;
   logic [CMD_BITS-1:0] cmd_q;
-  logic [CMD_BITS-1:0] cmd_word;
   logic                ack_seen;
   logic                ready;
   logic                ready_seen;
@@ -63,8 +61,9 @@ module dtu_cdc
   logic                srst_seen;
   logic                ack;
   logic                result_q;
+  logic                lost_q;
+  logic                want;
   logic                capture;
-  logic                raise;
 
   // --------------------------------------------------------------------------
   // Synchronizers into hclk
@@ -118,36 +117,26 @@ module dtu_cdc
   assign st_srst   = srst_seen;
 
   // --------------------------------------------------------------------------
-  // Request
+  // Request and command word
   // --------------------------------------------------------------------------
 
-  // The request belongs to the handshake, not to the bus, so hresetn leaves
-  // it alone and a cut handshake still returns to zero. A sample-domain
-  // reset clears it at once, as it clears the clk side. Its release comes
-  // two hclk edges after SRST's release into the sequencer has begun, so
-  // the sequencer has seen SRST before a request can rise again, and never
-  // aborts a request that the clk side can still take.
-  dtu_reset_sync u_rst_req (
-    .clk       (hclk),
-    .rst_in_n  (srst_hclk_n),
-    .test_mode (test_mode),
-    .rst_out_n (req_rst_n)
-  );
+  // The handshake registers have no asynchronous reset, so neither reset
+  // can change them between two edges. SRST clears them at an hclk edge.
+  // The bus side's decision to raise a request reaches them only through
+  // go, which hresetn may catch in its setup window. go then has a whole
+  // hclk cycle to settle before the request and the word follow it.
+  assign want    = (hs_state == HS_IDLE && cmd_start) ||
+                   (hs_state == HS_QUEUED && !srst_seen);
+  assign capture = want && hs_free;
 
-  assign raise = hs_state == HS_RAISE && !srst_seen;
-
-  always_ff @(posedge hclk or negedge req_rst_n) begin
-    if (!req_rst_n) begin
-      req     <= 1'b0;
-      hs_free <= 1'b0;
-    end else begin
-      if (ack_seen) begin
-        req <= 1'b0;
-      end else if (raise) begin
-        req <= 1'b1;
-      end
-      hs_free <= !req && !ack_seen && ready_seen;
+  always_ff @(posedge hclk) begin
+    go <= capture;
+    if (srst_seen || ack_seen) begin
+      req <= 1'b0;
+    end else if (go) begin
+      req <= 1'b1;
     end
+    hs_free <= !req && !go && !ack_seen && ready_seen && !srst_seen;
   end
 
   // Staging writes wait while a request that hresetn cut is still high
@@ -155,22 +144,12 @@ module dtu_cdc
     hs_busy <= req;
   end
 
-  // --------------------------------------------------------------------------
-  // Command word
-  // --------------------------------------------------------------------------
-
-  // The word is taken one edge before the request rises and has no reset,
-  // so the clk side never decodes a word that a reset is clearing. The bus
-  // copy holds a command that waits for the previous handshake.
-  assign capture = (hs_state == HS_IDLE && cmd_start && hs_free) ||
-                   (hs_state == HS_QUEUED && !srst_seen && hs_free);
-
+  // The word follows the write data while the handshake is free, so it is
+  // whole at the edge where go is set. A waiting COMMAND still drives its
+  // word, because the bus holds the data phase.
   always_ff @(posedge hclk) begin
-    if (cmd_start) begin
-      cmd_word <= cmd_bits;
-    end
-    if (capture) begin
-      cmd_q <= hs_state == HS_IDLE ? cmd_bits : cmd_word;
+    if (hs_free && !go && !req) begin
+      cmd_q <= cmd_bits;
     end
   end
 
@@ -214,7 +193,7 @@ module dtu_cdc
   assign cmd_done    = (hs_state == HS_WAIT && (ack_seen || srst_seen)) ||
                        ((hs_state == HS_QUEUED || hs_state == HS_RAISE) && srst_seen);
   assign cmd_ok      = hs_state == HS_WAIT && ack_seen && result_q;
-  assign cmd_aborted = hs_state == HS_WAIT && !ack_seen && srst_seen;
+  assign cmd_aborted = hs_state == HS_WAIT && (ack_seen ? lost_q : srst_seen);
 
   // --------------------------------------------------------------------------
   // Snapshot counts
@@ -255,6 +234,10 @@ module dtu_cdc
   logic pending_after;
   logic result;
   logic accept;
+  logic rst_look;
+  logic rst_held;
+  logic act_1;
+  logic act_2;
 
   dtu_sync #(.RESET(1'b0)) u_req_sync (
     .clk   (clk),
@@ -274,15 +257,23 @@ module dtu_cdc
   assign do_tload    = accept & cmd_q[CMD_TIMELOAD];
   assign do_clear    = accept & cmd_q[CMD_CLEAR];
 
-  // The reset that clears this side also clears the request, but the clear
-  // reaches the request synchronizer up to one sample period later, through
-  // the crossing's wire, and a request that rose just before the reset may
-  // arrive there after it. The detector therefore ignores the request for
-  // three edges after the reset, then arms once it sees the request low, and
-  // reports that it is ready. The hclk side raises no request before it has
-  // seen ready, so no request is lost at any ratio of the clocks.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Reset seen at clk edges. A reset that has cleared any register of the
+  // sample domain by an edge has left its synchronizer before that edge, so
+  // rst_look, timed from that synchronizer within one period, shows it at
+  // the next edge. rst_held is its second stage.
+  always_ff @(posedge clk) begin
+    rst_look <= rst_n;
+    rst_held <= rst_look;
+  end
+
+  // The detector is reset synchronously from rst_held, so the acknowledge
+  // never takes a value from a register that the reset is clearing. It
+  // ignores the request for three edges after the reset, then arms once it
+  // sees the request low, and reports that it is ready. The hclk side
+  // raises no request before it has seen ready, so no request is lost at
+  // any ratio of the clocks.
+  always_ff @(posedge clk) begin
+    if (!rst_held) begin
       settle   <= '0;
       req_last <= 1'b1;
       ready    <= 1'b0;
@@ -301,12 +292,20 @@ module dtu_cdc
     ack <= req_seen & (ack | act);
   end
 
-  // The result and the held counts have no reset. An acknowledge that the
-  // hclk side has already caught when rst_n falls must still come with the
-  // result and counts of the command that acted.
+  // The result, the held counts and their validity have no reset. The
+  // result and the counts taken at the action edge may come from registers
+  // that a reset is clearing. Two edges later, if rst_look has seen the
+  // reset, the result is withdrawn and LOST reported instead, long before
+  // the hclk side reads them on its synchronized acknowledge.
   always_ff @(posedge clk) begin
+    act_1 <= act;
+    act_2 <= act_1;
     if (act) begin
       result_q <= result;
+      lost_q   <= 1'b0;
+    end else if (act_2 && !rst_look) begin
+      result_q <= 1'b0;
+      lost_q   <= 1'b1;
     end
   end
 

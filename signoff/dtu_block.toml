@@ -44,7 +44,7 @@ reason = "command request and acknowledge, the sample side's ready after its res
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.g_stage[*].hi_q", "u_ahb.g_stage[*].lo_q", "u_cdc.cmd_q"]
-reason = "the command word is taken one hclk edge before the request rises, has no reset and holds until the handshake has returned to zero; the staging registers have no reset and take no write while the request is high, because the COMMAND holds the bus and a staging write after hresetn waits with its clock gate closed; the sample domain decodes them on its synchronized request"
+reason = "the command word follows the write data only while the handshake is free, has no reset and holds from the hclk edge before the request rises until the handshake has returned to zero; the staging registers have no reset and take no write while the request is high, because the COMMAND holds the bus and a staging write after hresetn waits with its clock gate closed; the sample domain decodes them on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -54,8 +54,8 @@ reason = "the held counts are loaded at the clk edge where a SNAPSHOT acts and r
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.result_q"]
-reason = "the command result is set at the clk edge that raises the acknowledge, has no reset and holds while the acknowledge is high and until the next request acts; the AHB side reads it only together with its synchronized acknowledge, into the slave's state, LOST and the snapshot gate"
+from   = ["u_cdc.result_q", "u_cdc.lost_q"]
+reason = "the command result and its LOST flag are set at the clk edge that raises the acknowledge and changed at most once, two clk edges later, when a sample-domain reset has begun; they have no reset and then hold until the next request acts; the AHB side reads them only together with its synchronized acknowledge, two hclk periods or more after it rises, into the slave's state, LOST and the snapshot gate"
 
 # ---------------------------------------------------------------------------
 # Structure

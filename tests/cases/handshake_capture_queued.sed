@@ -8,4 +8,4 @@
 # file: dtu_cdc.sv
 # run: command_waits
 # expect: alone, phase 0: OKAY after 7 wait states, expected 6
-/assign capture/s/hs_state == HS_IDLE/hs_state != HS_IDLE/
+/assign want/s/hs_state == HS_IDLE/hs_state != HS_IDLE/

@@ -1,5 +1,5 @@
 # ===========================================================================
-# handshake_word_stale.sed: bus copy misses the write's data
+# handshake_word_stale.sed: waiting COMMAND misses the write's data
 # ===========================================================================
 
 # Applies to dtu_cdc.sv. The bus copy of the command word is loaded in
@@ -9,4 +9,4 @@
 # file: dtu_cdc.sv
 # run: command_waits
 # expect: 1 idle cycles after CLEAR, phase 0: STATUS 00000000, PENDING clear after SEGMENT OKAY
-s/^\( *\)if (cmd_start) begin$/\1if (!cmd_start) begin/
+s/if (hs_free \&\& !go \&\& !req) begin/if (hs_free \&\& !go \&\& !req \&\& hs_state == HS_IDLE) begin/
