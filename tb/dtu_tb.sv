@@ -307,6 +307,7 @@ module dtu_tb;
     int          cmd_rst_events;
     realtime     cmd_time;
     realtime     cmd_done_time;
+    realtime     fabric_time;
     bit          cmd_spawned;
     bit          error_seen;
     int          status_span;
@@ -380,6 +381,7 @@ module dtu_tb;
       cmd_rst_events  = 0;
       cmd_time        = 0.0;
       cmd_done_time   = -1000.0;
+      fabric_time     = -1000.0;
       cmd_spawned     = 0;
       error_seen      = 0;
       status_span     = int'($ceil(5.0 * HCLK_PERIOD / clk_period)) + 2;
@@ -765,6 +767,7 @@ module dtu_tb;
 
     function void fabric_reset_now();
       req_hresetn     = 1'b0;
+      fabric_time     = $realtime;
       -> apply_pins;
       regs.lost       = 0;
       regs.lost_known = 1;
@@ -891,6 +894,11 @@ module dtu_tb;
             if (!x.error && x.waits < 2)
               fail($sformatf("COMMAND %h: OKAY after %0d wait states, before an acknowledge could return",
                              cmd_word, x.waits));
+            // Rated clocks, no crossing delay, handshake free at the write
+            if (clk_period == 12.5 && cmd_time - cmd_done_time > 8.0 * HCLK_PERIOD &&
+                cmd_time - fabric_time > 20.0 * HCLK_PERIOD && cmd_time - rst_change > 20.0 * HCLK_PERIOD &&
+                x.waits != 6)
+              fail($sformatf("COMMAND %h: %0d wait states, expected 6 (Interface 6.3)", cmd_word, x.waits));
           end
           if (!x.error && cmd_word[CMD_CLEAR]) begin
             regs.lost       = 0;
@@ -2014,6 +2022,18 @@ module dtu_tb;
       wait_slot(model.slot() + 30);
       status_expect(ST_PENDING, 0, "just in time");
       clear_flags();
+
+      // COMMAND written while the previous handshake returns to zero
+      at = model.slot() + 150;
+      stage(linear(698.0, 0.0003, 0.5, 0.04), model.count_at(at));
+      bus_q.delete();
+      push_write(ADDR_COMMAND, CLEAR);
+      push_write(ADDR_COMMAND, SEGMENT);
+      bus_run();
+      status_expect(ST_PENDING, 1, "SEGMENT queued behind CLEAR");
+      wait_slot(at + 20);
+      status_expect(ST_PENDING, 0, "switch of the queued SEGMENT");
+      status_expect(ST_LATE, 0, "switch of the queued SEGMENT");
 
       // Count wrap after a time-base load
       epoch_slot = model.slot() + 80;
