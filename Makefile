@@ -494,7 +494,7 @@ ci-layout: place place-gate check-floorplan check-density equiv-synth equiv-plac
 ci-checks: place-gate-selftest check-floorplan-selftest check-density-selftest scan-shift scan-shift-selftest \
            xcheck xcheck-selftest model-check model-check-selftest bench-branches bench-branch-selftest \
            reset-crossings reset-crossings-selftest reset-crossings-history bench-handshake bench-handshake-selftest \
-           bench-handshake-cases
+           bench-handshake-cases reset-paths reset-paths-selftest reset-paths-history
 
 # The grade's bench at 10 ns, and its placed block
 ci-g100:
