@@ -804,30 +804,46 @@ REVB_METAL       ?= eco/revb_metal.tcl
 REVB_SIGNALS     := $(REVB_ECO_DIR)/signals.tcl
 SIGNAL_LIBERTY   := --liberty $(REVB_CELL_LIB) --liberty $(REVA_DIR)/views/$(SRAM)_slow.lib
 
+# Synthesis may fold GUARD into the gate before guard_sticky, so that no
+# net carries it. The patch then takes its forms that build the flag anew.
+REVB_OPTIONAL    := guard_hit
+
 $(REVB_SIGNALS): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_METAL) scripts/eco_signals.py scripts/eco_patch.py
 	@mkdir -p $(REVB_ECO_DIR)
 	python3 scripts/eco_signals.py $(REVA_NETLIST) $(REVB_METAL) $(SIGNAL_LIBERTY) \
-	    --tcl $@ --report $(REVB_ECO_DIR)/signals.txt
+	    $(addprefix --optional ,$(REVB_OPTIONAL)) --tcl $@ --report $(REVB_ECO_DIR)/signals.txt
 
-# The case spoils a copy of A's netlist so that no net carries GUARD, and
-# the finder must stop with the lines that the case expects
+# Both runs require every signal. The control adds a gate that forms GUARD
+# from the three registers to a copy of A's netlist, and the finder must
+# take it. The case then swaps two of the registers' outputs, so that the
+# gate forms another function, and the finder must stop with the lines
+# that the case expects.
+REVB_SIGNAL_GATE := tests/cases/eco_signal_guard_gate.sed
 REVB_SIGNAL_CASE := tests/cases/eco_signal_swapped_flags.sed
 SIGNAL_SELFTEST  := $(REVB_DIR)/selftest/eco_signal_swapped_flags
+SIGNAL_CONTROL   := $(REVB_DIR)/selftest/eco_signal_guard_gate
 
 .PHONY: revb-metal-selftest
 
 revb-metal-selftest: $(REVB_DIR)/stamps/reva-netlist.sha256
 	@mkdir -p $(REVB_DIR)/selftest
-	sed -f $(REVB_SIGNAL_CASE) $(REVA_NETLIST) > $(SIGNAL_SELFTEST).v
-	@if cmp -s $(REVA_NETLIST) $(SIGNAL_SELFTEST).v; then echo "eco signals: the case changed nothing"; exit 1; fi
+	sed -f $(REVB_SIGNAL_GATE) $(REVA_NETLIST) > $(SIGNAL_CONTROL).v
+	sed -f $(REVB_SIGNAL_CASE) $(SIGNAL_CONTROL).v > $(SIGNAL_SELFTEST).v
+	@if cmp -s $(REVA_NETLIST) $(SIGNAL_CONTROL).v || cmp -s $(SIGNAL_CONTROL).v $(SIGNAL_SELFTEST).v; then \
+	    echo "eco signals: a case changed nothing"; exit 1; fi
+	@python3 scripts/eco_signals.py $(SIGNAL_CONTROL).v $(REVB_METAL) $(SIGNAL_LIBERTY) \
+	        --tcl $(SIGNAL_CONTROL).tcl --report $(SIGNAL_CONTROL).txt > $(SIGNAL_CONTROL).log 2>&1 || \
+	    { cat $(SIGNAL_CONTROL).log; echo "eco signals: the added GUARD gate was not found"; exit 1; }
+	@grep -q "guard_hit = .* on net selftest_guard_hit " $(SIGNAL_CONTROL).log || \
+	    { cat $(SIGNAL_CONTROL).log; echo "eco signals: GUARD taken from another net than the added gate's"; exit 1; }
 	@if python3 scripts/eco_signals.py $(SIGNAL_SELFTEST).v $(REVB_METAL) $(SIGNAL_LIBERTY) \
 	        --tcl $(SIGNAL_SELFTEST).tcl --report $(SIGNAL_SELFTEST).txt > $(SIGNAL_SELFTEST).log 2>&1; then \
 	    echo "eco signals: swapped flag registers not detected"; exit 1; fi
 	@sed -n 's/^# expect: //p' $(REVB_SIGNAL_CASE) | while IFS= read -r line; do \
 	    grep -qF -- "$$line" $(SIGNAL_SELFTEST).log || { echo "eco signals: no line '$$line'"; exit 1; }; \
 	done
-	@cat $(SIGNAL_SELFTEST).log
-	@echo "eco signals: swapped flag registers detected"
+	@cat $(SIGNAL_CONTROL).log $(SIGNAL_SELFTEST).log
+	@echo "eco signals: added GUARD gate found, swapped flag registers detected"
 
 # ECO stage on A's routed block, into B's own flow folder: the patch on
 # A's spare cells and a route of the changed nets alone, then those nets

@@ -188,6 +188,10 @@ foreach spec $metal_signals {
         # in the polarity it found. Every cell of the cone it evaluated,
         # registers included, must sit in the DEF with the same master and
         # nets, so that a finder's file of another build cannot pass.
+        if {$signal in $absent_signals} {
+            note [format "signal     %-9s none in revision A; its forms are left out" $signal]
+            continue
+        }
         if {![dict exists $found_signals $signal]} { error "eco_b: $signal_file gives no net for $signal" }
         lassign [dict get $found_signals $signal] polarity driver_name driver_pin cone
         foreach cell $cone {

@@ -223,6 +223,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--reach", type=int, default=8, help="gates searched from the registers")
     parser.add_argument("--cone", type=int, default=12, help="cells allowed in a net's cone")
+    parser.add_argument("--optional", action="append", default=[],
+                        help="signal that the patch can do without, so that its forms are left out")
     args = parser.parse_args()
     pathlib.Path(args.tcl).unlink(missing_ok=True)
 
@@ -242,6 +244,7 @@ def main():
         "# Each signal: polarity (1 inverted), driving cell and pin, and the",
         "# cone that was evaluated, as cells with their masters and pin nets.",
         "set found_signals [dict create]",
+        "set absent_signals {}",
     ]
     report = [f"A: {args.netlist}, {len(design.netlist.instances)} cells", ""]
     failed = False
@@ -251,6 +254,12 @@ def main():
         matches, where, near_pin = find(design, registers, spec, args.reach, args.cone)
         report.append(f"{signal} = {function} ({names})")
         report.append(f"  searched {where}")
+        if not matches and signal in args.optional:
+            report.append("  no net fits; the forms that name it are left out")
+            lines.append(f"lappend absent_signals {signal}")
+            print(f"eco signals: note: no net of {args.netlist} carries {signal} = {function} "
+                  f"({names}) or its complement; the forms that name it are left out")
+            continue
         if not matches:
             failed = True
             report.append("  no net fits")

@@ -3,8 +3,9 @@
 # ===========================================================================
 
 # Every load of valid_q moves to below_q's output and the other way
-# round, whatever cells synthesis formed GUARD from. No net then carries
-# valid & (below | above), and the signal finder must stop.
+# round, whatever cells formed GUARD, the selftest's added gate included.
+# No net then carries valid & (below | above), and the signal finder must
+# stop.
 # expect: eco signals: error: no net of
 # expect: carries guard_hit = valid & (below | above)
 s/^\( *\.Q(\\u_addr\.\)valid_q )/\1below_q )/
