@@ -1290,14 +1290,15 @@ crossing delays. Rows H1 to H8 give the findings, commonest cases first.
        covers only the lack of reset of ``result_q``, the held counts and
        ``ack``.
      - serious
-     - Open. The held counts sample registers that the same reset clears
-       with skew, and no order of the reset's arrival is constrained.
-       In run 31's layout of revision A the window was 1.7 ns wide at the
-       slow corner, before the one edge where a SNAPSHOT acts. The README
-       lists it.
-     - Not covered. Shown by a scratch bench whose copy of ``dtu_cdc``
-       delays the detector's reset, and by the timing of run 31's
-       layout.
+     - Fixed. The detector is reset synchronously, so the acknowledge
+       takes no value that a reset is clearing. The result and held
+       counts are still taken at the action edge, and are withdrawn two
+       edges later (ERROR with LOST set, COUNT and EPOCH not loaded) when
+       ``rst_look`` has seen the reset one edge after the action (DTU
+       specification, section 7).
+     - ``reset-paths`` (structural, with the withdrawn values as its only
+       exceptions) and the handshake bench's ``reset_skew`` run, which
+       delays the detector's reset 1.25 ns behind the time base's.
    * - H2
      - An ``hresetn`` falls inside the setup window of ``req`` at the
        edge where the request would rise. ``req`` goes metastable, and
@@ -1316,10 +1317,13 @@ crossing delays. Rows H1 to H8 give the findings, commonest cases first.
        high or low as a whole" holds for ``req`` but not for what the
        ``clk`` side took from it.
      - minor
-     - Open. It needs ``hresetn`` inside the setup window of ``req``, a
-       metastable ``req`` and a first stage that settles the other way.
-     - Not covered. Shown by a scratch bench that forces the first stage
-       of ``u_req_sync``.
+     - Fixed. No handshake register on the ``hclk`` side has an
+       asynchronous reset, and ``hresetn`` reaches the request only
+       through ``go``, one edge earlier, which has a whole ``hclk`` period
+       to settle, so the request rises or stays low as a whole.
+     - ``reset-paths`` (``req``, ``hs_busy`` and ``cmd_q`` take nothing
+       from ``hresetn`` or from a register that it clears). Metastability
+       of ``go`` is argued, not simulated.
    * - H3
      - An ``rst_n`` of 1.12 ns falls after the request has risen and
        before the ``clk`` side has acted. The ``clk`` side leaves reset
@@ -1360,8 +1364,9 @@ crossing delays. Rows H1 to H8 give the findings, commonest cases first.
        ``rst_n``, and the release order of the specification's section 7
        (``req_rst_n`` at the edge where SRST clears) does not hold there.
      - minor
-     - Fixed in the three documents, which now say three reset
-       synchronizers. Functional operation is not affected.
+     - Fixed. ``u_cdc.u_rst_req`` has since been removed with the
+       request's reset, and the three documents say two reset
+       synchronizers again. Functional operation is not affected.
      - The three documents read against ``dtu_reset_sync`` and the top
        level.
    * - H5
@@ -1428,10 +1433,13 @@ crossing delays. Rows H1 to H8 give the findings, commonest cases first.
        whatever that source samples, times no reset path (H3) and reads
        the RTL rather than the netlist.
      - minor
-     - Open. The specification states the check's scope (section 7).
-     - ``reset-crossings``, ``reset-crossings-selftest`` and
-       ``reset-crossings-history`` (passed), and a listing of the
-       same-clock pairs from the check's own elaborated netlist.
+     - Fixed. ``make reset-paths`` examines the paths inside one clock
+       into the registers that the other domain or the bus answer reads,
+       from registers with another asynchronous reset and from reset
+       nets. It still reads the RTL, not the netlist.
+     - ``reset-paths``, ``reset-paths-selftest`` and
+       ``reset-paths-history``, which fails on release 6.0's
+       ``dtu_cdc`` with nine violations.
 
 After the review the ``clk`` side's detector gained its wait of three
 edges and ``ready`` (H3), and the sequencer's answer to the slave is

@@ -90,7 +90,7 @@ may be applied alone; the other domain keeps running.
 Every flip-flop is on one of eight chains: ``scan_in[k]`` to ``scan_out[k]``,
 chains 0 to 6 clocked by ``clk`` and chain 7 by ``hclk``. Shift runs at 25
 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses the
-three reset synchronizers and keeps the SRAMs deselected, so their contents are
+two reset synchronizers and keeps the SRAMs deselected, so their contents are
 not tested by scan. Each chain starts behind an AND of ``scan_in[k]`` and
 ``scan_en`` and ends in an AND of its last flop and ``scan_en``, so
 ``scan_out`` is 0 while ``scan_en`` is low and the first bit of an unload

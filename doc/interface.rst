@@ -331,7 +331,8 @@ at ``E + 2`` of a valid slot with a guard event. A command changes PENDING
 in reset, as seen through its reset synchronizer and a two-stage
 synchronizer. It is set at the second or third ``hclk`` edge after ``rst_n``
 falls and cleared at the fourth or fifth after ``rst_n`` rises. LOST is set
-when SRST ends a command after its request has been raised (table 6). COUNT
+when a sample-domain reset ends a command after its request has been
+raised (table 6). COUNT
 and EPOCH are 0 after ``hresetn``.
 
 6.3 Commands
@@ -354,18 +355,17 @@ SRST = 1 in the write's first data-phase cycle      ERROR     none; no request, 
 SRST seen before the request is raised, also        ERROR     none; LOST unchanged
 while the write waits for a returning handshake
 SRST seen after the request is raised and before    ERROR     none; LOST set
-the acknowledge
+the acknowledge, or ``rst_n`` asserted before the
+``clk`` edge after the one where the command acts
 SEGMENT while PENDING                               ERROR     none
 CANCEL while not PENDING                            ERROR     none
 otherwise                                           OKAY      every bit set takes effect
 ==================================================  ========  =============================
 
-A request that the sample-domain reset holds low at the edge where it
-would rise counts as raised, so such a COMMAND also sets LOST. After a
-sample-domain reset, a COMMAND that SRST no longer refuses waits until the
-sample domain has armed its detector, at the sixth or seventh ``clk`` edge
-after ``rst_n`` rises, and the sequencer has seen that three ``hclk`` edges
-later. It then raises its request.
+After a sample-domain reset, a COMMAND that SRST no longer refuses waits
+until the sample domain has armed its detector, at the eighth or ninth
+``clk`` edge after ``rst_n`` rises, and the sequencer has seen that three
+``hclk`` edges later. It then raises its request.
 
 PENDING in the last two rows is the value in the sample domain at the slot
 where the command acts, after that slot's switch decision. The effects, all
@@ -415,7 +415,8 @@ staging write during a command                     cannot occur: the bus is held
                                                    request is high (section 7)
 COMMAND SEGMENT while PENDING                      ERROR, nothing changes
 COMMAND during a sample-domain reset               ERROR, no effect; LOST set if the request
-                                                   was raised before SRST was seen (table 6)
+                                                   was raised before SRST was seen, or the
+                                                   reset began as the command acted (table 6)
 switch and command landing on one slot             switch first, then the command (6.3)
 epoch load and switch on one slot                  the switch compares the loaded count
 SRAM row written and read in one clock             cannot occur outside a guard event; in a
@@ -435,21 +436,23 @@ first access after ``hresetn`` rises               taken as usual in its first c
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. Its shortest pulse is given in the DTU integration notes,
 section 4. It clears the time base, the model, the next-segment set,
-PENDING, GUARD, LATE, the stretch list, the pointers and the pipeline. It
-also clears the command request at once, and the request cannot rise again
-before SRST has been seen (table 6). During it the AHB slave keeps running;
-SRST reads 1 and every command that needs the sample domain gets ERROR.
-Output words in flight are lost and the output is 0. The request has no
-other reset, so ``rst_n`` must be asserted once after power-up before the
-first COMMAND or staging write.
+PENDING, GUARD, LATE, the stretch list, the pointers and the pipeline. The
+command request falls at the ``hclk`` edge where SRST is first seen, and
+cannot rise again while SRST is 1 (table 6). During it the AHB slave keeps
+running; SRST reads 1 and every command that needs the sample domain gets
+ERROR. Output words in flight are lost and the output is 0. The request
+has no other reset, so ``rst_n`` must be asserted once after power-up
+before the first COMMAND or staging write.
 
 ``hresetn`` resets the AHB slave and the sequencer of the command handshake
 directly; the first transfer after its release is taken. LOST, COUNT and
 EPOCH clear. The sample domain keeps running, with its model, next-segment
 set and PENDING. ``hresetn`` leaves the request and the command word alone,
-so a handshake that it cuts runs to its end. The cut command acts if its
-request had been raised before ``hresetn`` fell, and gets no response either
-way. A cut SNAPSHOT does not load COUNT and EPOCH. Until the cut request has
+so a handshake that it cuts runs to its end. The cut command acts if
+``hresetn`` fell after the edge that decides to raise its request, one
+edge before the request rises (section 6.3), and gets no response either
+way. An ``hresetn`` that falls in that edge's setup window lets the
+command act whole or not at all. A cut SNAPSHOT does not load COUNT and EPOCH. Until the cut request has
 fallen, a staging write waits, and a COMMAND waits after its first
 data-phase cycle for the handshake to return to zero before it raises its
 own request. At the rated clocks, for the first access after a one-cycle
@@ -466,5 +469,5 @@ and sets LATE only when the switch is late (section 5.2). A cut TIMELOAD or
 SNAPSHOT leaves no sign, because no STATUS bit shows an armed load, and
 COUNT and EPOCH clear on ``hresetn`` and are not loaded by a cut SNAPSHOT.
 
-``test_mode`` bypasses the three reset synchronizers and holds every SRAM chip
+``test_mode`` bypasses the two reset synchronizers and holds every SRAM chip
 select inactive.

@@ -49,7 +49,7 @@ would make the slave miss the first transfer. It is timed as an ``hclk``
 input.
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and
-both clocks run at 25 MHz. ``test_mode`` bypasses the three reset
+both clocks run at 25 MHz. ``test_mode`` bypasses the two reset
 synchronizers and holds every SRAM chip select inactive; ``scan_en`` opens
 every clock gate.
 
@@ -285,16 +285,18 @@ both low and the ``clk`` side ready (below).
 
 The sequencer (``hs_state``) waits in ``HS_IDLE``. The edge that ends the
 first data-phase cycle of a COMMAND write, unless the AHB slave answers the
-write itself (Interface, table 6, first three rows), takes the word from the
-bus into ``cmd_q`` and moves to ``HS_RAISE`` if the handshake is free.
-Otherwise the word waits in ``cmd_word`` in ``HS_QUEUED`` and is copied into
-``cmd_q`` once the handshake is free. ``HS_RAISE`` raises the request at the
-next edge and moves to ``HS_WAIT``, which ends on the acknowledge. Because
-``cmd_q`` is loaded only while the handshake is free, the word is stable
-from one ``hclk`` edge before the request rises until the handshake has
-returned to zero. The staging registers do not change while the request is
-high either, because the COMMAND holds the bus until its outcome is known,
-and after ``hresetn`` because a staging write waits (below).
+write itself (Interface, table 6, first three rows), moves it to
+``HS_RAISE`` if the handshake is free, and to ``HS_QUEUED`` otherwise, from
+where it moves to ``HS_RAISE`` at the first edge with the handshake free.
+The edge that moves it to ``HS_RAISE`` also sets ``go``. The request rises
+at the next edge, and ``HS_RAISE`` moves to ``HS_WAIT``, which ends on the
+acknowledge. ``cmd_q`` follows the write data in every cycle in which the
+handshake is free and neither ``go`` nor the request is high. The bus holds
+the data phase of a waiting COMMAND, so ``cmd_q`` holds the COMMAND's word
+at the edge that sets ``go``, and keeps it until the handshake has returned
+to zero. The staging registers do not change while the request is high
+either, because the COMMAND holds the bus until its outcome is known, and
+after ``hresetn`` because a staging write waits (below).
 
 The registers of the handshake are listed below with their clock and reset.
 
@@ -304,43 +306,57 @@ Register                     Clock  Reset          Role
 ``hs_state``                 hclk   ``hresetn``    sequencer, whose state gives the answer
                                                    to the AHB slave in the cycle that ends
                                                    the wait
-``cmd_word``                 hclk   none           word of a COMMAND in ``HS_QUEUED``
+``go``                       hclk   none           decision to raise the request
 ``cmd_q``                    hclk   none           command word decoded by the ``clk`` side
 staging registers            hclk   none           set, switch count and load value
-``req``                      hclk   ``req_rst_n``  request
-``hs_free``                  hclk   ``req_rst_n``  handshake returned to zero
+``req``                      hclk   SRST, synch.   request
+``hs_free``                  hclk   SRST, synch.   handshake returned to zero
 ``hs_busy``                  hclk   none           copy of ``req`` that holds staging writes
 ``snap_count``,              hclk   ``hresetn``    COUNT and EPOCH
 ``snap_epoch``
 ``u_ack_sync``,              hclk   none           acknowledge and SRST synchronizers
 ``u_srst_sync``
 ``u_req_sync``               clk    none           request synchronizer
-``req_last``, ``settle``     clk    ``rst_clk_n``  edge detector of the request
-``ready``                    clk    ``rst_clk_n``  detector armed after its reset
+``rst_look``, ``rst_held``   clk    none           two stages that sample ``rst_clk_n``
+``req_last``, ``settle``     clk    ``rst_held``,  edge detector of the request
+                                    synch.
+``ready``                    clk    ``rst_held``,  detector armed after its reset
+                                    synch.
 ``u_ready_sync``             hclk   none           synchronizer of ``ready``
 ``ack``                      clk    none           acknowledge
-``result_q``                 clk    none           result of the command
+``result_q``, ``lost_q``     clk    none           result of the command, and whether a
+                                                   reset withdrew it
 ``hold_count``,              clk    none           counts taken by SNAPSHOT
 ``hold_epoch``
 ===========================  =====  =============  ==========================================
 
-No register that the other clock domain reads without a synchronizer has an
-asynchronous reset. The ``clk`` side decodes no register that ``hresetn``
-clears: ``cmd_q``, the staging registers and ``req`` have no ``hresetn``
-reset, and ``req`` reaches the ``clk`` side only through its synchronizer.
-``rst_n`` clears nothing in the ``clk`` domain that the ``hclk`` side reads
-without a synchronizer: ``result_q``, the held counts and ``ack`` have no
-reset, so an acknowledge that the ``hclk`` side has caught when ``rst_n``
-falls still comes with the result and counts of the command that acted.
-``make reset-crossings`` checks this rule on the elaborated RTL. It
-examines paths between the two clocks alone. Paths inside one clock from a
-register with one asynchronous reset into a register with another reset or
-none are argued below and are not checked.
+No register of the handshake on the ``hclk`` side, other than the
+sequencer, has an asynchronous reset, and no register of the handshake on
+the ``clk`` side has one. A reset asserts asynchronously and reaches its
+registers at different times, so a register that samples one of them at
+that moment can take a value that is partly old and partly reset. The
+registers that the other clock domain or the bus answer reads (``ack``,
+``result_q``, ``lost_q``, the held counts, ``req``, ``hs_busy`` and
+``cmd_q``) therefore take no value from a register that a reset clears
+along another path, with one exception below. ``make reset-paths`` checks
+this rule on the elaborated RTL, and ``make reset-crossings`` checks that
+the other domain reads no register with an asynchronous reset except
+through a synchronizer.
 
-``hresetn`` resets the sequencer, its answer, and COUNT and EPOCH, but not
-the request, so a handshake that it cuts runs to its end. The request stays
-high until the acknowledge and then falls, and the command acts if its
-request had been raised. The sequencer, back in ``HS_IDLE``, gives no
+SRST (``srst_seen``) clears ``req``, ``go`` and ``hs_free`` at an ``hclk``
+edge, two or three edges after ``rst_n`` falls, and keeps them clear until
+it ends, so the sequencer has seen SRST before a request can rise again.
+``HS_QUEUED`` and ``HS_RAISE`` refuse a command when they see SRST, before
+its request is raised, and leave LOST alone. ``HS_WAIT`` refuses it and sets
+LOST (``cmd_aborted``) when SRST comes before the acknowledge, or when the
+acknowledge comes with ``lost_q`` set. The acknowledge wins when both
+arrive at one edge. The handshake registers have no other reset, so
+``rst_n`` must be asserted after power-up (Interface, section 7).
+
+``hresetn`` resets the sequencer, its answer, and COUNT and EPOCH, but no
+handshake register, so a handshake that it cuts runs to its end. The
+request stays high until the acknowledge and then falls, and the command
+acts if ``go`` had been set. The sequencer, back in ``HS_IDLE``, gives no
 response, and a cut SNAPSHOT leaves COUNT and EPOCH at 0, because the counts
 are copied only in ``HS_WAIT``. A COMMAND taken after the reset waits in
 ``HS_QUEUED`` until the cut handshake is free. A staging write has to wait
@@ -350,69 +366,55 @@ staging write with wait states and keeps the clock gates of the staging
 registers closed. In normal operation ``hs_busy`` is high only while a
 COMMAND holds the bus, and a staging write has no wait state.
 
-``req`` and ``hs_free`` are reset by ``req_rst_n`` from a reset synchronizer
-of their own (``u_cdc.u_rst_req``, on ``hclk``), which is fed by
-``srst_hclk_n``, the sample-domain reset as seen on the ``hclk`` side
-(``u_rst_srst``). ``rst_n`` thus clears the request at once, as it clears
-the ``clk`` side. ``req_rst_n`` is released two ``hclk`` edges after
-``srst_hclk_n``, at the edge where SRST (``srst_seen``, through
-``u_srst_sync``) clears, so the sequencer has seen SRST before a request can
-rise again. That is one edge at least, and two unless the first stage of
-``u_srst_sync`` takes the fall of ``srst_hclk_n`` one edge late; every
-waiting state of the sequencer leaves on one edge of SRST. ``HS_QUEUED`` and ``HS_RAISE`` refuse
-a command when they see SRST, before its request is raised, and leave LOST
-alone. ``HS_WAIT`` refuses it and sets LOST (``cmd_aborted``) when SRST
-comes before the acknowledge. The acknowledge wins when both arrive at one
-edge. The request has no other reset, so ``rst_n`` must be asserted after
-power-up (Interface, section 7).
-
-``req_rst_n`` clears ``hs_free`` out of step with ``hclk``, and three
-registers of the ``hresetn`` domain read it: ``hs_state``, ``cmd_q`` and,
-through ``req``, ``hs_busy``. The codes of ``hs_state`` (``HS_IDLE`` 00,
-``HS_QUEUED`` 01, ``HS_RAISE`` 11, ``HS_WAIT`` 10) are chosen so that each
-step that ``hs_free`` decides changes one bit, and a bit that settles late
-leaves the sequencer in one of the two states between which it was
-choosing. A ``cmd_q`` loaded in part at that edge never goes out, because
-the request is held low by the same reset and the command is refused.
-``hs_busy`` only delays or advances a staging write by a cycle. These paths
-lie inside one clock, so the sign-off command's crossing check does not
-see them. An ``hresetn`` that falls at the edge where the word is taken
-can likewise leave ``cmd_q`` loaded in part, but the sequencer is then reset
-and the request does not rise. One that falls at the edge where the
-request rises leaves ``req`` high or low as a whole, with ``cmd_q`` taken
-cleanly one edge before.
+``go`` is the one register through which the sequencer's decision, and
+with it ``hresetn``, reaches the handshake. An ``hresetn`` that falls in the
+setup window of the edge that would set it can leave it metastable. It then
+has a whole ``hclk`` period to settle before the request, ``hs_free`` and
+``cmd_q`` read it, and the command acts whole or not at all. ``cmd_q`` at
+that edge takes the write data, whatever ``go`` becomes. An ``hresetn`` at
+any later edge leaves the request to rise and fall as it would without it.
 
 An answer ERROR means that the command has had no effect, at any ratio of
 the clocks. A command refused before its request is raised never reaches the
-``clk`` side. A request that the reset has cleared cannot act later, because
-the ``clk`` side is reset at the same moment and ignores the request until
-the clear has passed its synchronizer (below), and the request cannot rise
-again before the sequencer has refused its command. A command that acted in the last ``clk`` cycles
-before the reset gets OKAY if its acknowledge is seen no later than SRST.
-Otherwise it gets ERROR, and the same reset has cleared everything that it
-set in the sample domain (PENDING, the next-segment set, the armed load,
-GUARD and LATE), while COUNT and EPOCH are not loaded. The second case needs
-an acknowledge pulse shorter than an ``hclk`` period, which the rated clocks
-do not give, or an acknowledge that reaches the ``hclk`` side after the
-reset does, through crossing delay or a synchronizer that resolves late.
+``clk`` side. A request that SRST clears before the ``clk`` side acts on it
+cannot act later, because the ``clk`` side is reset before SRST is seen and
+ignores the request until it has seen it low (below).
+
+The ``clk`` side takes the result and, for SNAPSHOT, the held counts at the
+edge where the command acts. They come from the time base, the model and
+PENDING, which ``rst_clk_n`` clears asynchronously, so a reset that has
+reached some of those registers by that edge but not others can spoil them.
+This is the exception to the rule above, and the values are then
+discarded. ``rst_look`` samples ``rst_clk_n`` at every ``clk`` edge. A reset
+that has cleared any register by the action edge has left its synchronizer
+before that edge, and the path from there to ``rst_look`` is timed within
+one sample period, so ``rst_look`` shows it at the next edge. Two edges
+after the action the ``clk`` side then clears ``result_q`` and sets
+``lost_q``. The ``hclk`` side reads them on its synchronized acknowledge,
+two ``hclk`` periods or more after the acknowledge rises, and answers ERROR
+with LOST set without loading COUNT and EPOCH. The same reset clears
+everything that the command set in the sample domain (PENDING, the
+next-segment set, the armed load, GUARD and LATE). A command that acted
+earlier gets OKAY if its acknowledge is seen no later than SRST, and ERROR
+with LOST set otherwise, which needs an acknowledge that reaches the
+``hclk`` side after the reset does.
 
 The request synchronizer has no reset. The edge detector (``req_last``,
-``settle``) is reset by ``rst_clk_n``, which is ``rst_n`` through its reset
-synchronizer. The clear of the request reaches the synchronizer through the
-clear arcs of three reset synchronizers and of ``req`` (about 3 ns at the
-slow corner) and through the crossing's wire, which the constraints bound
-to one sample period, and a request that rose just before the reset can
-reach it after the ``clk`` side has left its reset. The detector therefore
-holds ``req_last`` high for three edges after the reset, so that the first
-value it reads was sampled at least three ``clk`` periods after ``rst_n``
-fell, and then arms once it reads the request low. It then sets ``ready``,
-which reaches the sequencer through ``u_ready_sync``, and ``hs_free`` stays
-low until the sequencer has seen it. A request therefore rises only while
-the detector is armed, and every request that rises acts. The acknowledge
-has no reset and falls only when the ``clk`` side has seen the request low.
-No state of the handshake waits for an event that a reset can suppress, so
-it cannot hang at any ratio of the clocks. Status bits reach ``hclk``
-through ``dtu_sync``.
+``settle``, ``ready``) is reset synchronously while ``rst_held``, the second
+stage after ``rst_look``, is low, so the acknowledge takes no value that a
+reset is clearing. SRST clears the request two or three ``hclk`` edges after
+``rst_n`` falls, and the fall reaches the synchronizer through the
+crossing's wire, which the constraints bound to one sample period, so a
+request that rose just before the reset can reach it after the detector has
+left its reset. The detector therefore holds ``req_last`` high for three
+edges after its reset, then arms once it reads the request low. It then
+sets ``ready``, which reaches the sequencer through ``u_ready_sync``, and
+``hs_free`` stays low until the sequencer has seen it. A request therefore
+rises only while the detector is armed, and every request that rises acts.
+The acknowledge has no reset and falls only when the ``clk`` side has seen
+the request low. No state of the handshake waits for an event that a reset
+can suppress, so it cannot hang at any ratio of the clocks. Status bits
+reach ``hclk`` through ``dtu_sync``.
 
 Crossings are constrained with ``set_max_delay -ignore_clock_latency`` of one
 sample period (12.5 ns) and ``set_false_path -hold``; the raw resets reach
@@ -1252,9 +1254,9 @@ clock gates of its two ports and its 32-bit capture register). The definition ch
 byte masks of ``dtu_write``, the rows, selects and rotation width of
 ``dtu_addr``, the window select of ``dtu_align`` and the bank array of the
 top level. Without it the preprocessed sources of the released levels are
-unchanged, and their synthesized netlists equal those of release 6.0 byte
+unchanged, and their synthesized netlists equal those of release 7.0 byte
 for byte (``make release-netlists``, against the hashes in
-``signoff/release_6.0.sha256``). ``make d2k-TARGET`` runs any target of
+``signoff/release_7.0.sha256``). ``make d2k-TARGET`` runs any target of
 the flow for the derivative in its own folders.
 
 Synthesis gives 20,873 cells with 4,259 registers (run 26), 66 registers
