@@ -355,8 +355,9 @@ SRST = 1 in the write's first data-phase cycle      ERROR     none; no request, 
 SRST seen before the request is raised, also        ERROR     none; LOST unchanged
 while the write waits for a returning handshake
 SRST seen after the request is raised and before    ERROR     none; LOST set
-the acknowledge, or ``rst_n`` asserted before the
-``clk`` edge after the one where the command acts
+the acknowledge, or ``rst_n`` asserted up to about
+one ``clk`` period after the edge where the
+command acts
 SEGMENT while PENDING                               ERROR     none
 CANCEL while not PENDING                            ERROR     none
 otherwise                                           OKAY      every bit set takes effect

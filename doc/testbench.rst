@@ -862,10 +862,10 @@ with the 1 KB SRAM model, a valid word on every ``clk`` edge and single
 AHB-Lite transfers, with ``clk`` at 12.5 ns and ``hclk`` at 20 ns. It has
 no reference model. Every check follows from the DTU interface and register
 reference, sections 3, 5.3, 6 and 7, with ``count(m) = 8m`` because no load
-is armed except in the TIMELOAD run. H0 is the ``hclk`` edge that takes the
-COMMAND's address phase and H1 the edge after it. The two clocks repeat
-every 100 ns, so H0 takes one of five places against ``clk`` (the phase),
-and every step of a sweep is tried at all five. Edges of ``rst_n`` and
+is armed except where a TIMELOAD is tried. H0 is the ``hclk`` edge that
+takes the COMMAND's address phase and H1 the edge after it. The two clocks
+repeat every 100 ns, so H0 takes one of five places against ``clk`` (the
+phase), and every step of a sweep is tried at all five. Edges of ``rst_n`` and
 ``hresetn`` never meet an edge of either clock. Table 16 lists the runs,
 each selected by ``+test=NAME``.
 
@@ -881,6 +881,11 @@ fabric_segment       the same with CLEAR cut and SEGMENT after it,       OKAY, o
 fabric_cut_snapshot  SNAPSHOT, then the same cuts of a SNAPSHOT with no  COUNT or EPOCH not 0
                      command after them, then COUNT and EPOCH 20
                      cycles after the release
+fabric_request_edge  SNAPSHOT, SEGMENT or TIMELOAD cut by ``hresetn``    COUNT of a slot outside the SNAPSHOT's
+                     falling 0.95 to 0.05 ns before H1 and before H2     handshake, a CANCEL answer that PENDING does
+                     in 0.1 ns steps, then SNAPSHOT in the first         not give, or COUNT and EPOCH that fit neither
+                     cycle, and after SEGMENT a CANCEL, after            a whole load nor none
+                     TIMELOAD an epoch slot and SNAPSHOT
 sample_timeload      TIMELOAD with ``rst_n`` low for 1.25 to 37.25 ns    ERROR with the load armed, or OKAY without it
                      from 19.5 ns before to 19.5 ns after H0 in 1 ns     where the reset fell before H1, or COUNT and
                      steps, then an epoch slot about 20 slots after the  EPOCH that fit neither
@@ -891,12 +896,17 @@ command_waits        SNAPSHOT, CLEAR, SEGMENT and CANCEL alone, then     wait st
                      pairs of COMMANDs, the second overlapping the       a COMMAND and 6 to 8 otherwise, ERROR, or a
                      first or 0 to 8 idle cycles after it, with or       missing effect
                      without a staging write between them
+reset_skew           SNAPSHOT, SEGMENT and TIMELOAD with the reset of    OKAY where ``rst_n`` fell before A, ERROR
+                     ``u_cdc`` 1.25 ns behind the rest and ``rst_n``     without LOST or with COUNT or EPOCH changed,
+                     falling from 14.975 ns before to 14.925 ns after    or a SNAPSHOT OKAY without count(m) and the
+                     A in 0.1 ns steps, then CLEAR and SNAPSHOT          epoch count
+                     together
 ===================  ==================================================  ================================================
 
 The command word is on the bus only in its data phase, so a command cannot
 act before H1. An OKAY without its effect is accepted only when ``rst_n``
 fell after H1, since that reset may have cleared the effect, and no pulse
-of the sweep falls that late. A transfer that starts while no other is in
+of the sample runs falls that late. A transfer that starts while no other is in
 its data phase must be taken in its first cycle, and the first transfer
 after each reset is counted. A transfer with more than 200 wait states and
 a run longer than 10 ms fail. The shortest pulse is above the 1.12 ns that
@@ -910,6 +920,20 @@ EPOCH. They are read 20 cycles after ``hresetn`` rises. A COMMAND as the
 first access after a one-cycle ``hresetn`` has at most 16 wait states at
 the rated clocks and raises its request only after the cut handshake has
 returned to zero, so that handshake has ended before the reads.
+
+The fabric_request_edge run lets ``hresetn`` fall within 1 ns before H1 and
+before H2, the edge where the request rises. Without crossing delays such a
+fall lies simply before the edge, so the run checks each side of the two
+edges but not the setup window of the layout. The SNAPSHOT after the cut
+must copy the count of a slot of its own handshake, so that no acknowledge
+of the cut command completes it. A cut SEGMENT has acted when PENDING reads
+1, and the CANCEL after it must then get OKAY, otherwise ERROR. A cut
+TIMELOAD must show at the next epoch slot as a whole load or none, and
+``rst_n`` then restarts the count. The run counts the cut commands that
+acted but does not judge whether they should have. On the present RTL a
+SEGMENT or TIMELOAD cut before H2 acts and one cut before H1 does not,
+because H1 decides to raise the request (section 7). On release 6.0
+neither acts, and the run passes there as well.
 
 The command_waits run takes its wait states from section 6.3 for simulation
 without crossing delays. A COMMAND alone starts at least 10 cycles after
@@ -940,32 +964,66 @@ wait: overlapping the first COMMAND (9 wait states), overlapping the
 staging write and 0 idle cycles after the first COMMAND (8 each), and 1
 idle cycle after it (7). Every other step gives 6.
 
+The reset_skew run follows the layout, where ``rst_clk_n`` reaches
+``u_cdc`` up to about 1.3 ns after ``u_timebase`` and ``u_model`` at the
+slow corner. The bench forces the reset input of ``u_cdc`` to a copy of
+``rst_clk_n`` delayed by 1.25 ns on both edges. The force is compiled only
+with ``DTU_RESET_SKEW``, which ``tests/handshake.mk`` defines, because the
+flattened ``dtu`` of the sign-off's mutant runs lacks these names, and the
+run fails when built without it. A is the ``clk`` edge where the command
+acts, the third after H2 without crossing delays (section 6.3), and slot m
+is the one that the edge before A samples. ``rst_n`` falls at 300 points
+from 14.975 ns before A to 14.925 ns after it, 25 ps off the 50 ps grid of
+the clock edges, and rises 27.5 ns after A. A command that ``rst_n`` meets
+before A must get ERROR. Every ERROR must come with LOST and leave COUNT
+and EPOCH as they were, every OKAY must leave LOST clear, and an OKAY
+SNAPSHOT must load exactly count(m) = 8m and the epoch count. Once SRST
+reads 0 after each try, an epoch slot follows and one COMMAND with CLEAR
+and SNAPSHOT clears LOST and loads COUNT and EPOCH, which must match the
+same rule exactly, so a TIMELOAD armed across the reset shows there. The
+run prints the answers of each command with ``rst_n`` before and after A,
+and the latest ERROR and the earliest OKAY.
+
+On the present RTL every command that ``rst_n`` meets before A gets ERROR
+with LOST. ERROR goes on to 11.225 ns after A and OKAY follows from 11.325
+ns, each SNAPSHOT with its count(m). Without the delay of ``u_cdc`` the
+change lies between 12.425 and 12.525 ns, at the ``clk`` edge after A.
+Release 6.0 answers OKAY where ``rst_n`` falls 1.175 to 0.075 ns before A,
+in 60 tries of each command, and its SNAPSHOT then returns COUNT
+0xFFFF_FFFF_FFF8 and EPOCH 0 from the time base in reset. Without the
+delay release 6.0 passes the run.
+
 Each violation is printed on one line that starts with ``FAIL`` and the
-run's name and gives the cut, pulse or pair and the phase. The run then
-prints the count of each outcome and ends with ``BENCH PASS`` or ``BENCH
-FAIL``, and exits with status 1 after a violation. The sign-off command
+run's name and gives the cut, pulse, pair or fall and the phase. The run
+then prints the count of each outcome and ends with ``BENCH PASS`` or
+``BENCH FAIL``, and exits with status 1 after a violation. The sign-off command
 builds the bench in Verilator as a further bench of ``dtu`` for coverage
 and mutants. There each run takes 0.5 to 4 s of CPU time, the longest being
-sample_timeload. ``tests/handshake.mk`` holds three targets, listed in
+sample_timeload. reset_skew cannot be among these runs, because it needs
+``DTU_RESET_SKEW``. ``tests/handshake.mk`` holds three targets, listed in
 table 17, each of which runs four simulations at a time.
 
 =================================  ==========================================  ==========================================  ======
 Target                             Sources and logs                            Passes when                                 Time
 =================================  ==========================================  ==========================================  ======
-``make bench-handshake``           ``rtl/``, in ``build/handshake/present``    every run passes                            10 s
-``make bench-handshake-selftest``  release 5.0, in                             each run but fabric_cut_snapshot and        10 s
-                                   ``build/handshake/release-5.0``             command_waits fails with its own violation
+``make bench-handshake``           ``rtl/``, in ``build/handshake/present``    every run passes                            11 s
+``make bench-handshake-selftest``  releases 5.0 and 6.0, in                    each run but fabric_cut_snapshot,           11 s
+                                   ``build/handshake/release-5.0`` and         command_waits and reset_skew fails on
+                                   ``build/handshake/release-6.0``             release 5.0 with its own violation, and
+                                                                               reset_skew on release 6.0
 ``make bench-handshake-cases``     a copy of ``rtl/`` for each case, in        the run of each case fails with its         6 s
                                    ``build/handshake/cases/NAME``              violation
 =================================  ==========================================  ==========================================  ======
 
 The selftest reads the RTL of release 5.0 from commit 83b12ea of the
-repository's history, as ``make bench-history-side`` does, and stops with
-a message where the history is absent. Release 5.0 answers a COMMAND alone
-after 6 wait states, as section 6.3 gives, and its cut SNAPSHOT loads
-nothing, so command_waits and fabric_cut_snapshot are left to the cases. Table 18 gives
-the outcomes of both RTLs. The rows of the four earlier runs are those of
-run 31.
+repository's history, as ``make bench-history-side`` does, and that of
+release 6.0 from commit 83dce26, and stops with a message where the
+history is absent. Release 5.0 answers a COMMAND alone after 6 wait states,
+as section 6.3 gives, and its cut SNAPSHOT loads nothing, so command_waits
+and fabric_cut_snapshot are left to the cases. Its commands act two ``clk``
+edges before A, so reset_skew runs on release 6.0 instead. Table 18 gives
+the outcomes of release 5.0 and the present RTL. The rows of the four
+earlier runs are those of run 31.
 
 ===================  =========  ===============================================  ==========================
 Run                  Tries      Release 5.0                                      Present RTL
@@ -975,12 +1033,17 @@ fabric_snapshot      1,200      480 SNAPSHOTs answered after 3 wait states with 
 fabric_segment       600        240 OKAY, 360 ERROR                              600 ERROR
 fabric_cut_snapshot  600        600 with COUNT and EPOCH 0 (not in the           600 with COUNT and EPOCH 0
                                 selftest)
+fabric_request_edge  300        150 SNAPSHOTs after a cut before H2 with a       300 with a fresh COUNT
+                                stale COUNT, 150 with a fresh one
 sample_timeload      2,000      974 ERROR with the load armed, 1,026 ERROR       2,000 ERROR without the
                                 without it                                       load
 sample_segment       2,000      974 ERROR with PENDING set, 1,026 ERROR          2,000 ERROR with PENDING
                                 without it                                       clear
 command_waits        25 alone,  not run (not in the selftest)                    every COMMAND OKAY with
                      300 pairs                                                   its wait states and effect
+reset_skew           4,500      not run (release 6.0 above)                      ERROR with LOST before A
+                                                                                 and to 11.225 ns after it,
+                                                                                 OKAY from 11.325 ns
 ===================  =========  ===============================================  ==========================
 
 On release 5.0 the fabric runs fail from 23.25 ns after H0 at the earliest,
@@ -1002,13 +1065,12 @@ Case                             Change                                      Run
 handshake_capture_queued         idle term of the capture condition          command_waits        325 violations, every COMMAND alone and
                                  inverted, so a COMMAND alone is first                            every first COMMAND of a pair OKAY after 7
                                  queued and raises its request a cycle late                       wait states
-handshake_segment_bit_lost       SEGMENT bit of the bus copy of the command  command_waits        20 violations, PENDING clear after a
-                                 word stuck at 0                                                  waiting SEGMENT got OKAY
-handshake_snapshot_outside_wait  wait term of the snapshot load inverted,    fabric_cut_snapshot  200 violations, COUNT and EPOCH of the cut
+handshake_segment_bit_lost       SEGMENT bit of the command word stuck at 0  command_waits        20 violations, PENDING clear after a
+                                 when a waiting COMMAND takes it                                  waiting SEGMENT got OKAY
+handshake_snapshot_outside_wait  wait term of the snapshot load inverted,    fabric_cut_snapshot  400 violations, COUNT and EPOCH of the cut
                                  so COUNT and EPOCH load when the                                 SNAPSHOT wherever ``hresetn`` fell from
                                  acknowledge of a SNAPSHOT is seen outside                        40.25 ns after H0
                                  the wait
-handshake_word_stale             bus copy of the command word loaded in      command_waits        15 violations, a second COMMAND that
-                                 every cycle but the write's first                                waited one cycle acted as the first
-                                 data-phase cycle                                                 COMMAND
+handshake_word_stale             command word follows the write data only    command_waits        60 violations, a COMMAND that waited
+                                 while the sequencer is idle                                      acted as the COMMAND before it
 ===============================  ==========================================  ===================  ==========================================

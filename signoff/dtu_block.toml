@@ -75,5 +75,5 @@ reason = "the slave treats every transfer as a single access, so burst type, pro
 [[extra_bench]]
 top      = "dtu_handshake_tb"
 files    = ["tb/dtu_handshake_tb.sv"]
-plusargs = ["+test=fabric_snapshot", "+test=fabric_segment", "+test=fabric_cut_snapshot", "+test=sample_timeload",
-            "+test=sample_segment", "+test=command_waits"]
+plusargs = ["+test=fabric_snapshot", "+test=fabric_segment", "+test=fabric_cut_snapshot", "+test=fabric_request_edge",
+            "+test=sample_timeload", "+test=sample_segment", "+test=command_waits"]

@@ -61,6 +61,16 @@ module dtu_handshake_tb;
   localparam real WIDTHS [10] = '{1.25, 2.0, 3.0, 5.0, 8.0, 12.0, 17.0, 23.0, 30.0, 37.25};
   // hresetn falls on odd quarter-ns points across three hclk cycles
   localparam real OFFSET_STEP = 0.5;
+  // In the layout rst_clk_n reaches u_cdc up to about 1.3 ns after
+  // u_timebase and u_model at the slow corner. The reset_skew run lets rst_n
+  // fall from 15 ns before to 15 ns after the action edge, on points 25 ps
+  // off the 50 ps grid that holds every clock edge, and rise 2.5 ns after
+  // the second clk edge after the action edge.
+  localparam real RESET_SKEW  = 1.25;
+  localparam real SKEW_FIRST  = -14.975;
+  localparam real SKEW_STEP   = 0.1;
+  localparam int  SKEW_STEPS  = 300;
+  localparam real SKEW_RISE   = 27.5;
 
   // ========================================================================
   // Pins
@@ -799,6 +809,94 @@ module dtu_handshake_tb;
     $display("fabric_cut_snapshot: COUNT and EPOCH 0 %0d, loaded %0d", clear, loaded);
   endtask
 
+  // hresetn falls 0.95 to 0.05 ns before H1, the edge that decides to
+  // raise the request, and before H2, the edge where it rises, in 0.1 ns
+  // steps
+  localparam real EDGE_FIRST = HCLK_PERIOD - 0.95;
+  localparam real EDGE_STEP  = 0.1;
+  localparam int  EDGE_STEPS = 10;
+
+  // The cut SNAPSHOT, SEGMENT or TIMELOAD is followed by a SNAPSHOT in the
+  // first cycle. A cut SEGMENT acted when PENDING reads 1, and a CANCEL
+  // must then get OKAY, otherwise ERROR. A cut TIMELOAD shows at an epoch
+  // slot as a whole load or none, and rst_n then restarts the count.
+  task automatic test_fabric_request_edge();
+    logic [31:0] cuts [3] = '{SNAPSHOT, SEGMENT, TIMELOAD};
+    stage_far_segment();
+    write(ADDR_TLOAD, LOAD_VALUE[31:0]);
+    write(ADDR_TLOAD + 12'd4, {16'd0, LOAD_VALUE[47:32]});
+
+    foreach (cuts[c])
+      for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+        int tries = 0, cut = 0, fresh = 0, acted = 0, none = 0;
+        for (int step = 0; step < EDGE_STEPS; step++)
+          for (int phase = 0; phase < PHASES; phase++) begin
+            access_t     first, snap, a;
+            logic [31:0] status;
+            logic [47:0] count, epoch;
+            longint      at;
+            real         offset = EDGE_FIRST + (edge_index - 1) * HCLK_PERIOD + step * EDGE_STEP;
+            string       where = $sformatf("%s cut, hresetn %0.2f ns after H0, phase %0d",
+                                           command_name(cuts[c]), offset, phase);
+            tries++;
+            settle();
+            fabric_cut(cuts[c], offset, phase, SNAPSHOT, first, snap);
+            if (first.cut) cut++;
+            if (!snap.done || snap.error) begin
+              violation($sformatf("%s: SNAPSHOT after the cut %s after %0d wait states, expected OKAY",
+                                  where, response(snap), snap.waits));
+            end else begin
+              read_48(ADDR_COUNT, count);
+              if (count < 48'(8 * snap.addr_slot) || count > 48'(8 * snap.done_slot))
+                violation($sformatf("%s: COUNT %s (slot %0d) after the SNAPSHOT that follows the cut, expected slot %0d to %0d",
+                                    where, hex48(count), count / 8, snap.addr_slot, snap.done_slot));
+              else
+                fresh++;
+            end
+  
+            // Whole or none
+            if (cuts[c] == SEGMENT) begin
+              settle();
+              read(ADDR_STATUS, status);
+              command(CANCEL, a);
+              if (status[ST_PENDING]) acted++;
+              else                    none++;
+              if (!a.done || a.error == status[ST_PENDING])
+                violation($sformatf("%s: CANCEL %s with STATUS %h after the cut SEGMENT, expected %s",
+                                    where, response(a), status, status[ST_PENDING] ? "OKAY" : "ERROR"));
+            end else if (cuts[c] == TIMELOAD) begin
+              at         = slot_now() + 3;
+              epoch_slot = at;
+              while (slot_now() < at + 4) @(posedge clk);
+              epoch_slot = -1;
+              command(SNAPSHOT, snap);
+              read_48(ADDR_COUNT, count);
+              read_48(ADDR_EPOCH, epoch);
+              if (!snap.done || snap.error)
+                violation($sformatf("%s: SNAPSHOT after the epoch slot %s", where, response(snap)));
+              else if (epoch == LOAD_VALUE && count >= LOAD_VALUE + 48'(8 * (snap.addr_slot - at)) &&
+                       count <= LOAD_VALUE + 48'(8 * (snap.done_slot - at)))
+                acted++;
+              else if (epoch == 48'(8 * at) && count >= 48'(8 * snap.addr_slot) && count <= 48'(8 * snap.done_slot))
+                none++;
+              else
+                violation($sformatf("%s: COUNT %s and EPOCH %s fit neither a load at slot %0d nor none",
+                                    where, hex48(count), hex48(epoch), at));
+              @(posedge clk);
+              #1;
+              sample_reset_fall();
+              repeat (2) @(posedge clk);
+              #(CLK_PERIOD / 2.0);
+              sample_reset_rise();
+              wait_srst_clear(status);
+            end
+          end
+        $display("fabric_request_edge: %s, hresetn before H%0d, %0d tries, %0d cut, SNAPSHOT after it with a COUNT of its own handshake %0d%s",
+                 command_name(cuts[c]), edge_index, tries, cut, fresh,
+                 cuts[c] == SNAPSHOT ? "" : $sformatf(", the cut command acted %0d, not at all %0d", acted, none));
+      end
+  endtask
+
   // ========================================================================
   // rst_n around a command
   // ========================================================================
@@ -940,6 +1038,164 @@ module dtu_handshake_tb;
   endtask
 
   // ========================================================================
+  // rst_n skewed into the handshake
+  // ========================================================================
+
+  // u_cdc is forced to a copy of rst_clk_n delayed by RESET_SKEW on both
+  // edges, as the layout delays it, so that the handshake can act at a clk
+  // edge where the time base and the model are already in reset. Only the
+  // reset_skew run applies the force. Verilator takes the value of a
+  // force only when it executes, so it is repeated at every change.
+  // The names inside dut exist in the RTL's hierarchy but not in the
+  // flattened design of the sign-off's mutant runs, so this is compiled
+  // only with DTU_RESET_SKEW, which tests/handshake.mk defines.
+`ifdef DTU_RESET_SKEW
+  logic cdc_rst_n;
+  bit   skew_forced = 0;
+
+  always @(dut.rst_clk_n) cdc_rst_n <= #(RESET_SKEW) dut.rst_clk_n;
+
+  always @(cdc_rst_n) if (skew_forced) force dut.u_cdc.rst_n = cdc_rst_n;
+`endif
+
+  // The COMMAND's address phase is taken at H0, an edge of the given phase.
+  // Without crossing delays its request rises at H2 and it acts at A, the
+  // third clk edge after H2, in the slot that the edge before A samples.
+  // With reset set, rst_n falls offset ns after A and rises SKEW_RISE ns
+  // after A.
+  task automatic skew_command(input logic [31:0] bits, input int phase, input bit reset, input real offset,
+                              output access_t a, output longint slot);
+    realtime h2, action;
+    longint  ahead;
+    align(phase, 2);
+    h2     = $realtime - 1.0 + 4.0 * HCLK_PERIOD;
+    ahead  = longint'($floor((h2 - clk_last) / CLK_PERIOD)) + 3;
+    action = clk_last + ahead * CLK_PERIOD;
+    slot   = clk_edges + ahead - 1 - slot0_edge;
+    fork
+      if (reset) begin
+        #(action + offset - $realtime);
+        sample_reset_fall();
+        #(SKEW_RISE - offset);
+        sample_reset_rise();
+      end
+      command(bits, a);
+    join
+  endtask
+
+  // Once SRST reads 0: an epoch slot, then CLEAR and SNAPSHOT in one
+  // COMMAND without reset, which must leave LOST clear and copy count(m)
+  // and the epoch count exactly. It returns COUNT and EPOCH as read and
+  // the epoch count.
+  task automatic skew_reference(input int phase, input string where, output logic [47:0] count,
+                                output logic [47:0] epoch, output logic [47:0] epoch_count);
+    access_t     a;
+    logic [31:0] status;
+    longint      at, slot;
+    at          = slot_now() + 3;
+    epoch_slot  = at;
+    epoch_count = 48'(8 * at);
+    while (slot_now() <= at) @(posedge clk);
+    epoch_slot = -1;
+
+    skew_command(CLEAR | SNAPSHOT, phase, 0, 0.0, a, slot);
+    read_48(ADDR_COUNT, count);
+    read_48(ADDR_EPOCH, epoch);
+    read(ADDR_STATUS, status);
+    if (!answered(a, ALONE_WAITS, ALONE_WAITS, {where, ", CLEAR and SNAPSHOT after the reset"})) return;
+    if (count != 48'(8 * slot) || epoch != epoch_count)
+      violation($sformatf("%s: CLEAR and SNAPSHOT after the reset gave COUNT %s and EPOCH %s, expected %s (slot %0d) and %s (epoch slot %0d)",
+                          where, hex48(count), hex48(epoch), hex48(48'(8 * slot)), slot, hex48(epoch_count), at));
+    if (status[ST_LOST])
+      violation($sformatf("%s: STATUS %h, LOST set after CLEAR and SNAPSHOT OKAY", where, status));
+  endtask
+
+  function automatic string skew_where(logic [31:0] bits, real offset, int phase);
+    return $sformatf("%s, rst_n falling %0.3f ns after A, phase %0d", command_name(bits), offset, phase);
+  endfunction
+
+  // A command that rst_n meets before A must get ERROR. ERROR must come
+  // with LOST and leave COUNT and EPOCH. OKAY must leave LOST clear, and an
+  // OKAY SNAPSHOT must load count(m) and the epoch count. The CLEAR and
+  // SNAPSHOT after each try find a TIMELOAD armed across the reset.
+  task automatic test_reset_skew();
+    logic [31:0] commands [3] = '{SNAPSHOT, SEGMENT, TIMELOAD};
+    logic [31:0] status;
+    logic [47:0] count, epoch, epoch_count;
+`ifdef DTU_RESET_SKEW
+    skew_forced = 1;
+    force dut.u_cdc.rst_n = cdc_rst_n;
+`else
+    violation("built without DTU_RESET_SKEW, so u_cdc would take its reset with the time base");
+    return;
+`endif
+    stage_far_segment();
+    write(ADDR_TLOAD, LOAD_VALUE[31:0]);
+    write(ADDR_TLOAD + 12'd4, {16'd0, LOAD_VALUE[47:32]});
+    skew_reference(0, "before the first try", count, epoch, epoch_count);
+
+    foreach (commands[c]) begin
+      int  tries = 0, early_error = 0, early_okay = 0, late_error = 0, late_okay = 0, other = 0;
+      real last_error = SKEW_FIRST, first_okay = -SKEW_FIRST;
+      for (int step = 0; step < SKEW_STEPS; step++)
+        for (int phase = 0; phase < PHASES; phase++) begin
+          access_t     a;
+          logic [47:0] now_count, now_epoch;
+          longint      slot;
+          real         offset = SKEW_FIRST + step * SKEW_STEP;
+          string       where = skew_where(commands[c], offset, phase);
+          tries++;
+          skew_command(commands[c], phase, 1, offset, a, slot);
+          wait_srst_clear(status);
+          read_48(ADDR_COUNT, now_count);
+          read_48(ADDR_EPOCH, now_epoch);
+
+          if (!a.done) begin
+            other++;
+          end else if (a.error) begin
+            if (offset < 0.0) early_error++;
+            else              late_error++;
+            if (offset > last_error) last_error = offset;
+            if (!status[ST_LOST])
+              violation($sformatf("%s: %s answered ERROR after %0d wait states without LOST (STATUS %h)",
+                                  where, command_name(commands[c]), a.waits, status));
+            if (now_count != count || now_epoch != epoch)
+              violation($sformatf("%s: COUNT %s and EPOCH %s after %s ERROR, expected %s and %s unchanged",
+                                  where, hex48(now_count), hex48(now_epoch), command_name(commands[c]),
+                                  hex48(count), hex48(epoch)));
+          end else begin
+            if (offset < 0.0) early_okay++;
+            else              late_okay++;
+            if (offset < first_okay) first_okay = offset;
+            if (offset < 0.0)
+              violation($sformatf("%s: %s answered OKAY after %0d wait states, but the sample domain was in reset at A",
+                                  where, command_name(commands[c]), a.waits));
+            if (status[ST_LOST])
+              violation($sformatf("%s: %s answered OKAY with LOST set (STATUS %h)",
+                                  where, command_name(commands[c]), status));
+            if (commands[c] == SNAPSHOT) begin
+              if (now_count != 48'(8 * slot) || now_epoch != epoch_count)
+                violation($sformatf("%s: SNAPSHOT answered OKAY with COUNT %s and EPOCH %s, expected %s (slot %0d) and %s",
+                                    where, hex48(now_count), hex48(now_epoch), hex48(48'(8 * slot)), slot,
+                                    hex48(epoch_count)));
+            end else if (now_count != count || now_epoch != epoch) begin
+              violation($sformatf("%s: COUNT %s and EPOCH %s after %s OKAY, expected %s and %s unchanged",
+                                  where, hex48(now_count), hex48(now_epoch), command_name(commands[c]),
+                                  hex48(count), hex48(epoch)));
+            end
+          end
+          skew_reference(phase, where, count, epoch, epoch_count);
+        end
+      $display("reset_skew: %s %0d tries, rst_n before A: ERROR %0d, OKAY %0d; after A: ERROR %0d, OKAY %0d; other %0d",
+               command_name(commands[c]), tries, early_error, early_okay, late_error, late_okay, other);
+      $display("reset_skew: %s latest ERROR with rst_n %s ns after A, earliest OKAY %s ns after A",
+               command_name(commands[c]),
+               early_error + late_error > 0 ? $sformatf("%0.3f", last_error) : "none",
+               early_okay + late_okay > 0 ? $sformatf("%0.3f", first_okay) : "none");
+    end
+  endtask
+
+  // ========================================================================
   // Run
   // ========================================================================
 
@@ -971,6 +1227,8 @@ module dtu_handshake_tb;
       "sample_timeload":     test_sample_timeload();
       "sample_segment":      test_sample_segment();
       "command_waits":       test_command_waits();
+      "fabric_request_edge": test_fabric_request_edge();
+      "reset_skew":          test_reset_skew();
       default:               violation($sformatf("unknown test '%s'", test));
     endcase
     finish();

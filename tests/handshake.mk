@@ -6,31 +6,43 @@
 # Sources
 # ---------------------------------------------------------------------------
 
-HANDSHAKE_DIR       := build/handshake
-HANDSHAKE_TB        := tb/dtu_handshake_tb.sv
-HANDSHAKE_TESTS     := fabric_snapshot fabric_segment fabric_cut_snapshot sample_timeload sample_segment \
-                       command_waits
-HANDSHAKE_JOBS      := 4
+HANDSHAKE_DIR         := build/handshake
+HANDSHAKE_TB          := tb/dtu_handshake_tb.sv
+HANDSHAKE_TESTS       := fabric_snapshot fabric_segment fabric_cut_snapshot fabric_request_edge sample_timeload \
+                         sample_segment command_waits reset_skew
+HANDSHAKE_JOBS        := 4
 # Release 5.0, whose handshake has the faults that the bench is written for
-HANDSHAKE_COMMIT    ?= 83b12ea
-HANDSHAKE_OLD       := $(HANDSHAKE_DIR)/release-5.0
-# Release 5.0's cut SNAPSHOT loads nothing, so this run is left to the cases
-HANDSHAKE_OLD_TESTS := $(filter-out fabric_cut_snapshot command_waits,$(HANDSHAKE_TESTS))
-HANDSHAKE_CASES     := $(wildcard tests/cases/handshake_*.sed)
+HANDSHAKE_COMMIT      ?= 83b12ea
+HANDSHAKE_OLD         := $(HANDSHAKE_DIR)/release-5.0
+# Release 5.0's cut SNAPSHOT loads nothing, so fabric_cut_snapshot is left
+# to the cases. Its commands act two clk edges before the edge that
+# reset_skew places rst_n against, so that run goes to release 6.0.
+HANDSHAKE_OLD_TESTS   := $(filter-out fabric_cut_snapshot command_waits reset_skew,$(HANDSHAKE_TESTS))
+# Release 6.0, whose handshake acts at a clk edge where the time base is
+# already in reset once the layout's reset skew is applied
+HANDSHAKE_SKEW_COMMIT ?= 83dce26
+HANDSHAKE_SKEW_OLD    := $(HANDSHAKE_DIR)/release-6.0
+HANDSHAKE_SKEW_TESTS  := reset_skew
+HANDSHAKE_CASES       := $(wildcard tests/cases/handshake_*.sed)
 
-# The violation that each test must report on release 5.0's RTL
-HANDSHAKE_EXPECT_fabric_snapshot := stale COUNT
-HANDSHAKE_EXPECT_fabric_segment  := SEGMENT while PENDING answered OKAY
-HANDSHAKE_EXPECT_sample_timeload := TIMELOAD answered ERROR after .*, but the load was armed
-HANDSHAKE_EXPECT_sample_segment  := SEGMENT answered ERROR after .*, but PENDING is set
+# The violation that each test must report on release 5.0's RTL, and
+# reset_skew on release 6.0's
+HANDSHAKE_EXPECT_fabric_snapshot     := stale COUNT
+HANDSHAKE_EXPECT_fabric_segment      := SEGMENT while PENDING answered OKAY
+HANDSHAKE_EXPECT_sample_timeload     := TIMELOAD answered ERROR after .*, but the load was armed
+HANDSHAKE_EXPECT_sample_segment      := SEGMENT answered ERROR after .*, but PENDING is set
+HANDSHAKE_EXPECT_fabric_request_edge := after the SNAPSHOT that follows the cut
+HANDSHAKE_EXPECT_reset_skew          := SNAPSHOT answered OKAY with COUNT
 
 .PHONY: bench-handshake bench-handshake-selftest bench-handshake-cases
 
 # One test on the given sources. The first line of $(3)/$(1).done holds the
-# exit status, the last bench line and the seconds taken.
+# exit status, the last bench line and the seconds taken. DTU_RESET_SKEW
+# lets the bench delay the reset of u_cdc for reset_skew.
 # $(1): test, $(2): design sources, $(3): folder
 handshake_sim = mkdir -p $(3) && start=$$(date +%s) && \
-    { $(call SIM_CELLS,dtu_handshake_tb) $(RTL_SIM_DEFINES) $(SRAM_MODEL) $(2) $(CELL_MODELS) $(HANDSHAKE_TB) \
+    { $(call SIM_CELLS,dtu_handshake_tb) $(RTL_SIM_DEFINES) $(call SIM_DEFINE,DTU_RESET_SKEW) $(SRAM_MODEL) $(2) \
+        $(CELL_MODELS) $(HANDSHAKE_TB) \
         +test=$(1) > $(3)/$(1).log 2>&1; status=$$?; } ; \
     bench=$$(grep '^BENCH' $(3)/$(1).log | tail -1 | cut -d' ' -f1-2); \
     echo "$$status $${bench:-NO BENCH} $$(( $$(date +%s) - start ))" > $(3)/$(1).done
@@ -89,21 +101,29 @@ handshake_detected = \
     fi; \
     $(call handshake_lines,$(2),$(3));
 
-# Release 5.0's rtl/ and design.json come from the repository's history
-# through history_src of tests/history.mk, which stops with a message where
-# the history is absent. Each test must fail there, with its own violation.
+# The rtl/ and design.json of releases 5.0 and 6.0 come from the
+# repository's history through history_src of tests/history.mk, which stops
+# with a message where the history is absent. Each test must fail on its
+# release, with its own violation.
 $(HANDSHAKE_OLD)/runs/%.done:
 	@$(call handshake_sim,$*,$$(cat $(HANDSHAKE_OLD)/src/files.txt),$(@D))
 
+$(HANDSHAKE_SKEW_OLD)/runs/%.done:
+	@$(call handshake_sim,$*,$$(cat $(HANDSHAKE_SKEW_OLD)/src/files.txt),$(@D))
+
 bench-handshake-selftest:
 	@$(call history_src,$(HANDSHAKE_COMMIT),$(HANDSHAKE_OLD)/src)
-	@rm -rf $(HANDSHAKE_OLD)/runs
+	@$(call history_src,$(HANDSHAKE_SKEW_COMMIT),$(HANDSHAKE_SKEW_OLD)/src)
+	@rm -rf $(HANDSHAKE_OLD)/runs $(HANDSHAKE_SKEW_OLD)/runs
 	@$(MAKE) --no-print-directory -j$(HANDSHAKE_JOBS) \
-	    $(foreach test,$(HANDSHAKE_OLD_TESTS),$(HANDSHAKE_OLD)/runs/$(test).done)
+	    $(foreach test,$(HANDSHAKE_OLD_TESTS),$(HANDSHAKE_OLD)/runs/$(test).done) \
+	    $(foreach test,$(HANDSHAKE_SKEW_TESTS),$(HANDSHAKE_SKEW_OLD)/runs/$(test).done)
 	@status=0; \
 	$(foreach test,$(HANDSHAKE_OLD_TESTS),\
 	    $(call handshake_detected,release 5.0,$(HANDSHAKE_OLD)/runs,$(test),$(HANDSHAKE_EXPECT_$(test)))) \
-	if [ $$status -eq 0 ]; then echo "command handshake selftest: every fault of release 5.0 detected"; \
+	$(foreach test,$(HANDSHAKE_SKEW_TESTS),\
+	    $(call handshake_detected,release 6.0,$(HANDSHAKE_SKEW_OLD)/runs,$(test),$(HANDSHAKE_EXPECT_$(test)))) \
+	if [ $$status -eq 0 ]; then echo "command handshake selftest: every fault of releases 5.0 and 6.0 detected"; \
 	else echo "command handshake selftest: FAIL"; fi; \
 	exit $$status
 
