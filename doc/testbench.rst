@@ -883,9 +883,10 @@ fabric_cut_snapshot  SNAPSHOT, then the same cuts of a SNAPSHOT with no  COUNT o
                      cycles after the release
 fabric_request_edge  SNAPSHOT, SEGMENT or TIMELOAD cut by ``hresetn``    COUNT of a slot outside the SNAPSHOT's
                      falling 0.95 to 0.05 ns before H1 and before H2     handshake, a CANCEL answer that PENDING does
-                     in 0.1 ns steps, then SNAPSHOT in the first         not give, or COUNT and EPOCH that fit neither
-                     cycle, and after SEGMENT a CANCEL, after            a whole load nor none
-                     TIMELOAD an epoch slot and SNAPSHOT
+                     in 0.1 ns steps, with ``hwdata`` 0 from the fall,   not give, COUNT and EPOCH that fit neither
+                     then SNAPSHOT in the first cycle, and after         a whole load nor none, or a cut SEGMENT or
+                     SEGMENT a CANCEL, after TIMELOAD an epoch slot      TIMELOAD that acted with ``hresetn`` before
+                     and SNAPSHOT                                        H1 or did not act with it before H2
 sample_timeload      TIMELOAD with ``rst_n`` low for 1.25 to 37.25 ns    ERROR with the load armed, or OKAY without it
                      from 19.5 ns before to 19.5 ns after H0 in 1 ns     where the reset fell before H1, or COUNT and
                      steps, then an epoch slot about 20 slots after the  EPOCH that fit neither
@@ -924,16 +925,19 @@ returned to zero, so that handshake has ended before the reads.
 The fabric_request_edge run lets ``hresetn`` fall within 1 ns before H1 and
 before H2, the edge where the request rises. Without crossing delays such a
 fall lies simply before the edge, so the run checks each side of the two
-edges but not the setup window of the layout. The SNAPSHOT after the cut
-must copy the count of a slot of its own handshake, so that no acknowledge
-of the cut command completes it. A cut SEGMENT has acted when PENDING reads
+edges but not the setup window of the layout. When ``hresetn`` falls the
+bench drives ``hwdata`` to 0, as a master in reset drives an idle bus, so
+a command word taken from the bus after the fall is empty. The other
+fabric runs keep the cut word on the bus. The SNAPSHOT after the cut must
+copy the count of a slot of its own handshake, so that no acknowledge of
+the cut command completes it. A cut SEGMENT has acted when PENDING reads
 1, and the CANCEL after it must then get OKAY, otherwise ERROR. A cut
 TIMELOAD must show at the next epoch slot as a whole load or none, and
-``rst_n`` then restarts the count. The run counts the cut commands that
-acted but does not judge whether they should have. On the present RTL a
-SEGMENT or TIMELOAD cut before H2 acts and one cut before H1 does not,
-because H1 decides to raise the request (section 7). On release 6.0
-neither acts, and the run passes there as well.
+``rst_n`` then restarts the count. H1 decides to raise the request, so a
+cut SEGMENT or TIMELOAD must act where ``hresetn`` fell before H2 and must
+not act where it fell before H1 (section 7). The present RTL passes.
+Release 6.0 acts on no cut command and fails the run with 100 violations,
+but the selftest runs only reset_skew on that release.
 
 The command_waits run takes its wait states from section 6.3 for simulation
 without crossing delays. A COMMAND alone starts at least 10 cycles after
@@ -1033,8 +1037,10 @@ fabric_snapshot      1,200      480 SNAPSHOTs answered after 3 wait states with 
 fabric_segment       600        240 OKAY, 360 ERROR                              600 ERROR
 fabric_cut_snapshot  600        600 with COUNT and EPOCH 0 (not in the           600 with COUNT and EPOCH 0
                                 selftest)
-fabric_request_edge  300        150 SNAPSHOTs after a cut before H2 with a       300 with a fresh COUNT
-                                stale COUNT, 150 with a fresh one
+fabric_request_edge  300        150 SNAPSHOTs after a cut before H2 with a       300 with a fresh COUNT,
+                                stale COUNT, 150 with a fresh one, and 100 cut   every cut SEGMENT and
+                                SEGMENTs and TIMELOADs before H2 not acting      TIMELOAD before H2 acting
+                                                                                 and none before H1
 sample_timeload      2,000      974 ERROR with the load armed, 1,026 ERROR       2,000 ERROR without the
                                 without it                                       load
 sample_segment       2,000      974 ERROR with PENDING set, 1,026 ERROR          2,000 ERROR with PENDING
@@ -1054,10 +1060,13 @@ phase. No try of either RTL gave OKAY in the sample runs.
 Each case ``tests/cases/handshake_*.sed`` is a sed script for one file of
 ``rtl/``. Its lines ``# file:``, ``# run:`` and ``# expect:`` name the
 file, the run and the violation that the run must report. The cases
-target fails on a case that names none of them or changes nothing. The
-four cases are the mutants of ``dtu_cdc`` that survived the sign-off
-mutation check with the four earlier runs (drawn there as 5, 24, 98 and
-104). Table 19 gives them with the run that catches each.
+target fails on a case that names none of them or changes nothing. Four
+cases are the mutants of ``dtu_cdc`` that survived the sign-off mutation
+check with the four earlier runs (drawn there as 5, 24, 98 and 104). The
+fifth, handshake_word_late, survived every run while the bench held the
+cut word on the bus through ``hresetn``, because its word, taken one edge
+late, was still the cut command's. Table 19 gives the five cases with the
+run that catches each.
 
 ===============================  ==========================================  ===================  ==========================================
 Case                             Change                                      Run                  Outcome on the case
@@ -1071,6 +1080,9 @@ handshake_snapshot_outside_wait  wait term of the snapshot load inverted,    fab
                                  so COUNT and EPOCH load when the                                 SNAPSHOT wherever ``hresetn`` fell from
                                  acknowledge of a SNAPSHOT is seen outside                        40.25 ns after H0
                                  the wait
+handshake_word_late              go term of the word's load enable           fabric_request_edge  100 violations, every SEGMENT and
+                                 inverted, so the word is taken at H2, the                        TIMELOAD cut before H2 acted as an
+                                 edge where the request rises                                     empty command
 handshake_word_stale             command word follows the write data only    command_waits        60 violations, a COMMAND that waited
                                  while the sequencer is idle                                      acted as the COMMAND before it
 ===============================  ==========================================  ===================  ==========================================

@@ -654,6 +654,14 @@ module dtu_handshake_tb;
   // hresetn inside a handshake
   // ========================================================================
 
+  // A master that hresetn resets drives an idle data bus, so a command word
+  // taken after the fall reads 0. Only fabric_request_edge sets
+  // idle_in_reset. The other fabric runs keep the cut word on the bus, so
+  // that a word taken late there still carries the cut command.
+  bit idle_in_reset = 0;
+
+  always @(negedge hresetn) if (idle_in_reset) hwdata = '0;
+
   // The cut command's address phase is taken at H0, an edge of the given
   // phase, and hresetn falls offset ns later. It is low across one hclk
   // edge and released 1 ns after it, so that the next edge takes the
@@ -820,8 +828,11 @@ module dtu_handshake_tb;
   // first cycle. A cut SEGMENT acted when PENDING reads 1, and a CANCEL
   // must then get OKAY, otherwise ERROR. A cut TIMELOAD shows at an epoch
   // slot as a whole load or none, and rst_n then restarts the count.
+  // Without crossing delays a cut command must act where hresetn fell
+  // after H1 and must not act where it fell before.
   task automatic test_fabric_request_edge();
     logic [31:0] cuts [3] = '{SNAPSHOT, SEGMENT, TIMELOAD};
+    idle_in_reset = 1;
     stage_far_segment();
     write(ADDR_TLOAD, LOAD_VALUE[31:0]);
     write(ADDR_TLOAD + 12'd4, {16'd0, LOAD_VALUE[47:32]});
@@ -835,6 +846,8 @@ module dtu_handshake_tb;
             logic [31:0] status;
             logic [47:0] count, epoch;
             longint      at;
+            int          outcome = -1;
+            string       seen;
             real         offset = EDGE_FIRST + (edge_index - 1) * HCLK_PERIOD + step * EDGE_STEP;
             string       where = $sformatf("%s cut, hresetn %0.2f ns after H0, phase %0d",
                                            command_name(cuts[c]), offset, phase);
@@ -859,8 +872,8 @@ module dtu_handshake_tb;
               settle();
               read(ADDR_STATUS, status);
               command(CANCEL, a);
-              if (status[ST_PENDING]) acted++;
-              else                    none++;
+              outcome = status[ST_PENDING];
+              seen    = $sformatf("STATUS %h", status);
               if (!a.done || a.error == status[ST_PENDING])
                 violation($sformatf("%s: CANCEL %s with STATUS %h after the cut SEGMENT, expected %s",
                                     where, response(a), status, status[ST_PENDING] ? "OKAY" : "ERROR"));
@@ -872,13 +885,14 @@ module dtu_handshake_tb;
               command(SNAPSHOT, snap);
               read_48(ADDR_COUNT, count);
               read_48(ADDR_EPOCH, epoch);
+              seen = $sformatf("EPOCH %s at slot %0d", hex48(epoch), at);
               if (!snap.done || snap.error)
                 violation($sformatf("%s: SNAPSHOT after the epoch slot %s", where, response(snap)));
               else if (epoch == LOAD_VALUE && count >= LOAD_VALUE + 48'(8 * (snap.addr_slot - at)) &&
                        count <= LOAD_VALUE + 48'(8 * (snap.done_slot - at)))
-                acted++;
+                outcome = 1;
               else if (epoch == 48'(8 * at) && count >= 48'(8 * snap.addr_slot) && count <= 48'(8 * snap.done_slot))
-                none++;
+                outcome = 0;
               else
                 violation($sformatf("%s: COUNT %s and EPOCH %s fit neither a load at slot %0d nor none",
                                     where, hex48(count), hex48(epoch), at));
@@ -890,6 +904,14 @@ module dtu_handshake_tb;
               sample_reset_rise();
               wait_srst_clear(status);
             end
+
+            // Acted as the edge of the fall requires
+            if (outcome == 1) acted++;
+            if (outcome == 0) none++;
+            if (outcome >= 0 && outcome != (edge_index == 2))
+              violation($sformatf("%s: hresetn fell %s H1, but the cut %s %s (%s)",
+                                  where, edge_index == 2 ? "after" : "before", command_name(cuts[c]),
+                                  outcome ? "acted" : "did not act", seen));
           end
         $display("fabric_request_edge: %s, hresetn before H%0d, %0d tries, %0d cut, SNAPSHOT after it with a COUNT of its own handshake %0d%s",
                  command_name(cuts[c]), edge_index, tries, cut, fresh,
