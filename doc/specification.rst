@@ -1029,26 +1029,26 @@ Release 2.0's RTL and flow were synthesized and placed at 10 ns (run 22)
 and then routed (run 23). Table 15 gives the worst path of each group that
 failed, with its cause.
 
-=========================  ===========  =========================================
-Group                      Slack        Cause
-=========================  ===========  =========================================
-scan ports                 -1.95 placed The functional budget of 10 ns from the
-                           -2.09 routed sample clock leaves no time at a 10 ns
-                                        period while a flop drives ``scan_out``
-                                        or ``scan_in`` reaches a flop's ``SCD``.
-``u_pipe_gate`` enable     -0.71 routed ``smp_valid`` reaches the gate at the
-                                        root of the tree. Its clock leads the
-                                        registers' mean arrival, from which the
-                                        5.0 ns input budget counts, by 3.8 ns,
-                                        so 0.4 ns remain for the path from the
-                                        west pins to the central channel.
-``clk`` register to        -0.20 placed A chain of full adders from the FIR to
-register                                the rotator's sine register.
-time base                  -0.20 routed ``smp_valid`` and the lower count into
-                                        the upper count and its gate, at medium
-                                        synthesis effort.
-sample inputs              -0.08 placed ``smp_valid`` to the epoch counter.
-=========================  ===========  =========================================
+=========================  =============  =========================================
+Group                      Slack          Cause
+=========================  =============  =========================================
+scan ports                 -1.95 placed   The functional budget of 10 ns from the
+                           -2.09 routed   sample clock leaves no time at a 10 ns
+                                          period while a flop drives ``scan_out``
+                                          or ``scan_in`` reaches a flop's ``SCD``.
+``u_pipe_gate`` enable     -0.71 routed   ``smp_valid`` reaches the gate at the
+                                          root of the tree. Its clock leads the
+                                          registers' mean arrival, from which the
+                                          5.0 ns input budget counts, by 3.8 ns,
+                                          so 0.4 ns remain for the path from the
+                                          west pins to the central channel.
+``clk`` register to        -0.20 placed   A chain of full adders from the FIR to
+register                                  the rotator's sine register.
+time base                  -0.20 routed   ``smp_valid`` and the lower count into
+                                          the upper count and its gate, at medium
+                                          synthesis effort.
+sample inputs              -0.08 placed   ``smp_valid`` to the epoch counter.
+=========================  =============  =========================================
 
 16.3 Plan
 ---------
@@ -1135,15 +1135,15 @@ total. Every region keeps the limit of 58%, the area around ``dtu_addr``
 16.5 Result
 -----------
 
-The grade passes the whole sign-off command on the build of run 25, with
-setup +0.223 ns and hold +0.097 ns at 10 ns, shift +2.092 ns, static IR
-drop 0.44% with each SRAM at 7.5 mW, an idle ratio of 14.4% and 21,721
+The grade passes the whole sign-off command on the build of run 33, with
+setup +0.391 ns and hold +0.087 ns at 10 ns, shift +3.021 ns, static IR
+drop 0.45% with each SRAM at 7.5 mW, an idle ratio of 14.6% and 21,795
 synthesized cells with 430 spares. Its worst setup path runs from
-``smp_valid`` to the time base's epoch counter and its worst path between
-registers from the FIR to the rotator's sine register (+0.373 ns). Revisions
-A and B, rebuilt from the changed RTL, pass at 12.5 ns with setup
-+1.244 ns and +1.247 ns. The run record gives each group's worst path, the
-clock tree and the utilization by region.
+``smp_epoch`` to the time base's epoch counter and its worst path between
+registers from the FIR to the rotator's cosine register (+0.625 ns).
+Revisions A and B pass at 12.5 ns with setup +1.500 ns. The run record
+gives each group's worst path, the clock tree and the utilization by
+region.
 
 17 Derivative dtu-2k
 ====================
@@ -1535,10 +1535,12 @@ the tree stage in place of 0.3 (no change), and C5 with its gates on
 0.47 mW more in idle, because the fence pushed the free-running write
 pointer out and the gates joined the root cluster).
 
-The release build of C1 to C5 (run 30) takes 74.30 mW at full load, 42.71
-mW in the SRAMs and 31.59 mW in the standard cells, and 3.66 mW of
-standard cells in idle (11.6%). It meets the whole-block limit and the
-idle ratio, and misses the standard-cell limit of 31.0 mW by 0.59 mW,
-which stays open. What is left switches on every full-load clock by
-function: the clock tree below the gates (5.1 mW), the rotator logic
-(3.1 mW) and the FIR registers' clock pins (2.5 mW).
+The release build of C1 to C5 (run 30) took 31.59 mW in the standard
+cells. The build of release 7.0 (run 33) takes 74.67 mW at full load,
+42.71 mW in the SRAMs and 31.96 mW in the standard cells, and 3.65 mW of
+standard cells in idle (11.4%). It meets the whole-block limit and the
+idle ratio, and misses the standard-cell limit of 31.0 mW by 0.96 mW,
+which stays open. In run 30's layout what was left switched on every
+full-load clock by function: the clock tree below the gates (5.1 mW), the
+rotator logic (3.1 mW) and the FIR registers' clock pins (2.5 mW). That
+split was not measured again on run 33's layout.

@@ -336,14 +336,20 @@ event.
 5 Mutation results
 ==================
 
-The sign-off mutation check, with the handshake bench of section 8 as its
-extra bench, caught 26 of the 30 mutants of its default draw over all
-modules and the control draw in full (run 31). The released bench alone
-catches 24 of the 30 (80%) and 18 of the 20 control mutants (90%), because
-the handshake's code of release 6.0 brings mutants that only section 8
-reaches, and the bar of a release run counts the design's own bench alone.
-The four survivors in table 4 stay, because no input makes an output differ
-from the specification in a simulation without delays.
+The sign-off mutation check of run 33 caught 28 of the 30 mutants of its
+default draw on revisions A and B and 29 of 30 on ``dtu-100`` and
+``dtu-2k``, and 19 of the 20 control mutants on every level, with the
+handshake bench of section 8 as its extra bench. The released bench alone
+gives the same figures for the default draw (93.3% and 96.7%), which the
+bar of a release run counts, and 18 of 20 control mutants. The control
+draw's survivor (107, 109 on ``dtu-2k``) inverts ``!go`` in the load
+enable of ``cmd_q``, so the word is taken at the edge where the request
+rises. ``fabric_request_edge`` catches it since the run (case
+``handshake_word_late``, section 8). The two survivors of the default
+draw in table 4 stay, because no input makes an output differ from the
+specification in a simulation without delays. The mutant of
+``stage_delay[2]`` that earlier draws left alive was proved equivalent in
+run 33.
 
 Two mutants of the stretch drop are caught only by the burst at the end of
 the dropouts run (section 2), which sign-off runs as the first part of the
@@ -365,16 +371,6 @@ Number  Mutant                                  Why no input reaches it
         stuck at 0 (lane 6)                     magnitude, y C + 1,024 is at least -15,232, which
                                                 shifted by 11 is -8. The lower clamp is never taken,
                                                 for I or Q.
-12      ``dtu_reset_sync.sv:26``, the bypass    ``u_cdc.u_rst_req`` then follows ``srst_hclk_n`` with
-        of ``u_cdc.u_rst_req`` inverted, so     no delay, so the request's reset ends two ``hclk`` edges
-        ``req_rst_n`` is ``srst_hclk_n`` in     earlier. A request can still rise only once the
-        functional mode                         sequencer sees SRST clear, which comes later, unless
-                                                the first stage of ``u_srst_sync`` settles late on a
-                                                metastable input (DTU specification, section 7). A
-                                                simulation without delays has no such stage.
-29      ``dtu_model.sv:100``,                   The lower bound, 16 x 88 = 1,408, is a multiple of 8,
-        ``stage_delay[2]`` stuck at 0 in the    so the comparison depends on bits 19 to 3 alone. The
-        below flag of a loaded segment          mutant is equivalent to the design.
 ======  ======================================  ========================================================
 
 Mutant 1 was expected to be reached by the guard run in a guard event. That
