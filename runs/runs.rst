@@ -67,6 +67,10 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 30d  30_signoff_four     sign-off        +1.279    0.000     +0.084     \-        0    300,861
 32a  32_signoff_stopped  sign-off        +1.431    0.000     +0.083     \-        0    307,661
 32b  32_signoff_stopped  sign-off        +1.428    0.000     +0.080     \-        0    \-
+33a  33_reset_edges      sign-off        +1.500    0.000     +0.091     \-        0    306,270
+33b  33_reset_edges      sign-off        +1.500    0.000     +0.091     \-        0    306,270
+33c  33_reset_edges      sign-off        +0.391    0.000     +0.087     \-        0    313,363
+33d  33_reset_edges      sign-off        +1.891    0.000     +0.093     \-        0    306,049
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
@@ -86,4 +90,6 @@ for trial t6 and 29b for t10. Run 30 is the release build of release
 standard-cell power. Run 31 gives the trials of release 6.0's layouts (no row: its figures are
 the flow's and the grade's slack and electrical checks), and run 32
 the release build of revisions A (32a) and B (32b), stopped before the
-grade and the derivative.
+grade and the derivative. Run 33 is the release build of release 7.0,
+33c the grade and 33d the derivative, which ended open on its
+standard-cell power.
