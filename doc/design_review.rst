@@ -1291,14 +1291,17 @@ crossing delays. Rows H1 to H8 give the findings, commonest cases first.
        ``ack``.
      - serious
      - Fixed. The detector is reset synchronously, so the acknowledge
-       takes no value that a reset is clearing. The result and held
-       counts are still taken at the action edge, and are withdrawn two
-       edges later (ERROR with LOST set, COUNT and EPOCH not loaded) when
-       ``rst_look`` has seen the reset one edge after the action (DTU
-       specification, section 7).
+       takes no value that a reset is clearing, and no command acts at an
+       edge where ``rst_look`` or ``rst_held`` shows the reset. The result
+       and held counts are still taken at the action edge, and are
+       withdrawn two edges later (ERROR with LOST set, COUNT and EPOCH not
+       loaded) when ``rst_held`` or ``rst_look`` shows the reset at the
+       action edge or the next (DTU specification, section 7).
      - ``reset-paths`` (structural, with the withdrawn values as its only
-       exceptions) and the handshake bench's ``reset_skew`` run, which
-       delays the detector's reset 1.25 ns behind the time base's.
+       exceptions), the handshake bench's ``reset_skew`` run, which
+       delays the detector's reset 1.25 ns behind the time base's, and
+       its ``sample_pulse`` run, which places pulses of 1.12 to 3 ns in
+       the two ``clk`` periods before the action edge.
    * - H2
      - An ``hresetn`` falls inside the setup window of ``req`` at the
        edge where the request would rise. ``req`` goes metastable, and
@@ -1345,16 +1348,21 @@ crossing delays. Rows H1 to H8 give the findings, commonest cases first.
        of the clocks" does not hold.
      - minor
      - Fixed. The detector ignores the request for three ``clk`` edges
-       after its reset, arms only once it reads the request low and then
-       sets ``ready``, and the sequencer raises no request before it has
-       seen ``ready`` (DTU specification, section 7). The first value it
-       reads was sampled three ``clk`` periods after ``rst_n`` fell,
-       beyond the clear arcs and the wire's bound of one period. The same
+       after its reset and until it has seen SRST, arms only once it
+       reads the request low and then sets ``ready``, and the sequencer
+       raises no request before it has seen ``ready`` (DTU
+       specification, section 7). The first value it reads was sampled
+       three ``clk`` periods after ``rst_n`` fell, beyond the clear arcs
+       and the wire's bound of one period, and one ``clk`` edge after
+       SRST, so a request decided before the sequencer saw the reset
+       never acts after it at any allowed ``hclk`` period. The same
        scratch bench on the changed RTL gave no failure in 108 positions
        at 12.5 and 15.5 ns, nor in 108 at the grade's 10 and 13 ns.
-     - Not covered. Shown by a scratch bench on a copy of ``dtu_cdc``
-       with transport delays on the request's wire, and timed on run
-       31's layout.
+     - The wire delay is not covered by a committed bench. It was shown
+       by a scratch bench on a copy of ``dtu_cdc`` with transport delays
+       on the request's wire, and timed on run 31's layout. The stale
+       request at a slow ``hclk`` is covered by the handshake bench's
+       ``slow_fabric`` run at 50 and 97 ns.
    * - H4
      - Interface section 7 says that ``test_mode`` bypasses both reset
        synchronizers, as do the specification's section 2 and the
@@ -1446,4 +1454,8 @@ edges and ``ready`` (H3), and the sequencer's answer to the slave is
 decoded from its state in the cycle that ends the wait instead of being
 registered, which takes one wait state off every COMMAND answered from the
 sample domain. The figures of this section are those of the reviewed
-commit.
+commit. The detector has since been made to wait for SRST before it arms
+(H1, H3), so a ``clk`` slower than ``hclk`` can miss a short SRST and leave
+the handshake waiting. The random runs with ``clk`` up to 250 ns above
+therefore no longer describe the design, and such clocks are not allowed
+(DTU integration notes, section 4).

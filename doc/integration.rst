@@ -52,11 +52,12 @@ joined to them inside the block.
 ``clk`` and ``hclk`` are asynchronous to each other. ``clk`` must run at its
 rated period, 12.5 ns (80 MHz) or 10 ns in ``dtu-100`` (section 10), and
 ``hclk`` at a period of 20 ns (50 MHz) or longer, which only adds slack to
-the paths that ``hclk`` times. Other clocks are not supported. No state of
-the command handshake depends on the ratio of the two clocks (DTU block
-specification, section 7), and in simulation it also completes with ``clk``
-anywhere from 2.5 to 250 ns at a 20 ns ``hclk``, but such clocks are
-neither timed nor tested.
+the paths that ``hclk`` times. Other clocks are not supported. The command
+handshake neither hangs nor lets a refused command act at any ``hclk``
+period from 20 ns up (DTU block specification, section 7), and its
+directed bench runs it at 20, 50 and 97 ns. It needs ``clk`` to be the
+faster clock, because the sample side must see SRST, which can last a
+single ``hclk`` period, before it takes a new request.
 
 Each clock has its own tree inside the block, rooted at its pin. The port
 budgets in table 2 are measured from the mean clock arrival at the block's

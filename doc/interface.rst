@@ -364,9 +364,12 @@ otherwise                                           OKAY      every bit set take
 ==================================================  ========  =============================
 
 After a sample-domain reset, a COMMAND that SRST no longer refuses waits
-until the sample domain has armed its detector, at the eighth or ninth
-``clk`` edge after ``rst_n`` rises, and the sequencer has seen that three
-``hclk`` edges later. It then raises its request.
+until the sample domain has armed its detector and the sequencer has seen
+that three ``hclk`` edges later. It then raises its request. At the rated
+clocks the detector arms at the eighth or ninth ``clk`` edge after
+``rst_n`` rises. It also waits until it has seen SRST, so with a slower
+``hclk`` it arms at the fourth ``clk`` edge after SRST is set, if that is
+later.
 
 PENDING in the last two rows is the value in the sample domain at the slot
 where the command acts, after that slot's switch decision. The effects, all

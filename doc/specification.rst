@@ -318,6 +318,10 @@ staging registers            hclk   none           set, switch count and load va
 ``u_srst_sync``
 ``u_req_sync``               clk    none           request synchronizer
 ``rst_look``, ``rst_held``   clk    none           two stages that sample ``rst_clk_n``
+``u_srst_back``              clk    none           synchronizer of SRST as the sequencer
+                                                   sees it
+``srst_noted``               clk    ``rst_look``,  SRST seen since the last reset
+                                    synch.
 ``req_last``, ``settle``     clk    ``rst_held``,  edge detector of the request
                                     synch.
 ``ready``                    clk    ``rst_held``,  detector armed after its reset
@@ -374,30 +378,40 @@ has a whole ``hclk`` period to settle before the request, ``hs_free`` and
 that edge takes the write data, whatever ``go`` becomes. An ``hresetn`` at
 any later edge leaves the request to rise and fall as it would without it.
 
-An answer ERROR means that the command has had no effect, at any ratio of
-the clocks. A command refused before its request is raised never reaches the
-``clk`` side. A request that SRST clears before the ``clk`` side acts on it
-cannot act later, because the ``clk`` side is reset before SRST is seen and
-ignores the request until it has seen it low (below).
+An answer ERROR means that the command has had no effect, at every
+``hclk`` period allowed (DTU integration notes, section 4). A command
+refused before its request is raised never reaches the ``clk`` side. A
+request that SRST clears before the ``clk`` side acts on it cannot act
+later, because the detector, once reset, arms only after it has seen SRST
+and then the request low (below).
 
 The ``clk`` side takes the result and, for SNAPSHOT, the held counts at the
 edge where the command acts. They come from the time base, the model and
 PENDING, which ``rst_clk_n`` clears asynchronously, so a reset that has
 reached some of those registers by that edge but not others can spoil them.
 This is the exception to the rule above, and the values are then
-discarded. ``rst_look`` samples ``rst_clk_n`` at every ``clk`` edge. A reset
-that has cleared any register by the action edge has left its synchronizer
-before that edge, and the path from there to ``rst_look`` is timed within
-one sample period, so ``rst_look`` shows it at the next edge. Two edges
-after the action the ``clk`` side then clears ``result_q`` and sets
-``lost_q``. The ``hclk`` side reads them on its synchronized acknowledge,
-two ``hclk`` periods or more after the acknowledge rises, and answers ERROR
-with LOST set without loading COUNT and EPOCH. The same reset clears
-everything that the command set in the sample domain (PENDING, the
-next-segment set, the armed load, GUARD and LATE). A command that acted
-earlier gets OKAY if its acknowledge is seen no later than SRST, and ERROR
-with LOST set otherwise, which needs an acknowledge that reaches the
-``hclk`` side after the reset does.
+discarded. ``rst_look`` samples ``rst_clk_n`` at every ``clk`` edge, and
+``rst_held`` is its second stage. ``rst_clk_n`` falls with ``rst_n`` and
+rises just after the second ``clk`` edge after ``rst_n`` rises, so every
+reset holds it low at two edges or more, and the path from the
+synchronizer to ``rst_look`` is timed within one sample period. No command
+acts at an edge where ``rst_look`` or ``rst_held`` shows the reset, and
+from the third edge on the detector's own reset holds it off (below). From
+the fall of ``rst_n`` a command can therefore act only at an edge where
+``rst_clk_n`` is low. Its effects then do not reach the sample domain, which
+is in reset, and ``rst_look`` shows the reset at that edge or the next. Two
+edges after the action the ``clk`` side clears ``result_q`` and sets
+``lost_q`` when ``rst_held`` or ``rst_look`` shows the reset at the action
+edge or the next. This also withdraws a command that acted up to about one
+``clk`` period before ``rst_n`` fell. The ``hclk`` side reads them on its
+synchronized acknowledge, two ``hclk`` periods or more after the
+acknowledge rises, and answers ERROR with LOST set without loading COUNT
+and EPOCH. A command that is not withdrawn saw ``rst_clk_n`` high at every
+edge from two before the action edge to the one after it, so its result
+and counts come from a slot that the sample domain processed out of reset. It gets OKAY if its
+acknowledge is seen no later than SRST, and ERROR with LOST set otherwise.
+The reset then clears everything that the command set in the sample domain
+(PENDING, the next-segment set, the armed load, GUARD and LATE).
 
 The request synchronizer has no reset. The edge detector (``req_last``,
 ``settle``, ``ready``) is reset synchronously while ``rst_held``, the second
@@ -406,15 +420,24 @@ reset is clearing. SRST clears the request two or three ``hclk`` edges after
 ``rst_n`` falls, and the fall reaches the synchronizer through the
 crossing's wire, which the constraints bound to one sample period, so a
 request that rose just before the reset can reach it after the detector has
-left its reset. The detector therefore holds ``req_last`` high for three
-edges after its reset, then arms once it reads the request low. It then
-sets ``ready``, which reaches the sequencer through ``u_ready_sync``, and
+left its reset. A request that the sequencer decided before it saw SRST
+can even rise after the sample domain's reset has ended, up to two
+``hclk`` periods after ``rst_n`` fell. The detector therefore holds
+``req_last`` high for three edges after its reset and until ``srst_noted``
+is set, then arms once it reads the request low. ``srst_noted`` is cleared
+while ``rst_look`` shows the reset and set when ``u_srst_back`` shows SRST.
+The sequencer raises no request while it sees SRST and clears a raised one
+at the next edge, and ``u_srst_back`` samples SRST one ``clk`` edge before
+the detector reads the request. The detector therefore never reads the
+rise of a request decided before the sequencer saw the reset. It then sets
+``ready``, which reaches the sequencer through ``u_ready_sync``, and
 ``hs_free`` stays low until the sequencer has seen it. A request therefore
 rises only while the detector is armed, and every request that rises acts.
 The acknowledge has no reset and falls only when the ``clk`` side has seen
 the request low. No state of the handshake waits for an event that a reset
-can suppress, so it cannot hang at any ratio of the clocks. Status bits
-reach ``hclk`` through ``dtu_sync``.
+can suppress, as long as SRST, which lasts one ``hclk`` period or more,
+outlasts a ``clk`` period, so the handshake cannot hang at any ``hclk``
+period allowed. Status bits reach ``hclk`` through ``dtu_sync``.
 
 Crossings are constrained with ``set_max_delay -ignore_clock_latency`` of one
 sample period (12.5 ns) and ``set_false_path -hold``; the raw resets reach

@@ -238,6 +238,8 @@ module dtu_cdc
   logic rst_held;
   logic act_1;
   logic act_2;
+  logic srst_back_n;
+  logic srst_noted;
 
   dtu_sync #(.RESET(1'b0)) u_req_sync (
     .clk   (clk),
@@ -246,8 +248,19 @@ module dtu_cdc
     .q     (req_seen)
   );
 
-  // Command result at the action slot
-  assign act           = req_seen & ~req_last;
+  // SRST as the hclk side has seen it
+  dtu_sync #(.RESET(1'b0)) u_srst_back (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (srst_seen_n),
+    .q     (srst_back_n)
+  );
+
+  // Command result at the action slot. No command acts at an edge after
+  // one where rst_look or rst_held shows the reset, so every action from the
+  // fall of rst_n on falls at an edge where the sample domain is in reset
+  // and is withdrawn.
+  assign act           = req_seen & ~req_last & rst_look & rst_held;
   assign pending_after = pending & ~switch_now;
   assign result        = ~(cmd_q[CMD_SEGMENT] & pending_after) & ~(cmd_q[CMD_CANCEL] & ~pending_after);
   assign accept        = act & result;
@@ -266,12 +279,26 @@ module dtu_cdc
     rst_held <= rst_look;
   end
 
+  // srst_noted: the hclk side has seen SRST since rst_look last showed the
+  // reset. u_srst_back samples SRST one clk edge before req_seen samples the
+  // request, and the hclk side raises no request while it sees SRST and
+  // clears a raised one one edge after SRST appears, so once srst_noted is
+  // set the detector never reads the rise of a request decided before the
+  // hclk side saw the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_look) begin
+      srst_noted <= 1'b0;
+    end else if (!srst_back_n) begin
+      srst_noted <= 1'b1;
+    end
+  end
+
   // The detector is reset synchronously from rst_held, so the acknowledge
   // never takes a value from a register that the reset is clearing. It
-  // ignores the request for three edges after the reset, then arms once it
-  // sees the request low, and reports that it is ready. The hclk side
-  // raises no request before it has seen ready, so no request is lost at
-  // any ratio of the clocks.
+  // ignores the request for three edges after the reset and until
+  // srst_noted is set, then arms once it sees the request low, and reports
+  // that it is ready. The hclk side raises no request before it has seen
+  // ready, so no request is lost at any ratio of the clocks.
   always_ff @(posedge clk) begin
     if (!rst_held) begin
       settle   <= '0;
@@ -281,8 +308,8 @@ module dtu_cdc
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
       end
-      req_last <= settle == 2'd3 ? req_seen : 1'b1;
-      ready    <= ready | (settle == 2'd3 && !req_seen);
+      req_last <= settle == 2'd3 && srst_noted ? req_seen : 1'b1;
+      ready    <= ready | (settle == 2'd3 && srst_noted && !req_seen);
     end
   end
 
@@ -294,16 +321,17 @@ module dtu_cdc
 
   // The result, the held counts and their validity have no reset. The
   // result and the counts taken at the action edge may come from registers
-  // that a reset is clearing. Two edges later, if rst_look has seen the
-  // reset, the result is withdrawn and LOST reported instead, long before
-  // the hclk side reads them on its synchronized acknowledge.
+  // that a reset is clearing. Two edges later, if rst_held or rst_look
+  // shows the reset at the action edge or the one after it, the result is
+  // withdrawn and LOST reported instead, long before the hclk side reads
+  // them on its synchronized acknowledge.
   always_ff @(posedge clk) begin
     act_1 <= act;
     act_2 <= act_1;
     if (act) begin
       result_q <= result;
       lost_q   <= 1'b0;
-    end else if (act_2 && !rst_look) begin
+    end else if (act_2 && !(rst_held && rst_look)) begin
       result_q <= 1'b0;
       lost_q   <= 1'b1;
     end

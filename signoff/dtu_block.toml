@@ -38,8 +38,9 @@ reason = "test_mode bypasses the reset synchronizers in test modes"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.req", "u_cdc.ack", "u_cdc.ready", "u_model.pending", "u_model.late_sticky", "u_addr.guard_sticky"]
-reason = "command request and acknowledge, the sample side's ready after its reset, and the PENDING, LATE and GUARD status levels, each through a two-stage dtu_sync"
+from   = ["u_cdc.req", "u_cdc.ack", "u_cdc.ready", "u_cdc.u_srst_sync.stage2_q", "u_model.pending", "u_model.late_sticky",
+          "u_addr.guard_sticky"]
+reason = "command request and acknowledge, the sample side's ready after its reset, SRST as the command sequencer has seen it, and the PENDING, LATE and GUARD status levels, each through a two-stage dtu_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -55,7 +56,7 @@ reason = "the held counts are loaded at the clk edge where a SNAPSHOT acts and r
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.result_q", "u_cdc.lost_q"]
-reason = "the command result and its LOST flag are set at the clk edge that raises the acknowledge and changed at most once, two clk edges later, when a sample-domain reset has begun; they have no reset and then hold until the next request acts; the AHB side reads them only together with its synchronized acknowledge, two hclk periods or more after it rises, into the slave's state, LOST and the snapshot gate"
+reason = "the command result and its LOST flag are set at the clk edge that raises the acknowledge and changed at most once, two clk edges later, when a sample-domain reset was seen at the action edge or the one after it; they have no reset and then hold until the next request acts; the AHB side reads them only together with its synchronized acknowledge, two hclk periods or more after it rises, into the slave's state, LOST and the snapshot gate"
 
 # ---------------------------------------------------------------------------
 # Structure
