@@ -494,7 +494,7 @@ ci-layout: place place-gate check-floorplan check-density equiv-synth equiv-plac
 ci-checks: place-gate-selftest check-floorplan-selftest check-density-selftest scan-shift scan-shift-selftest \
            xcheck xcheck-selftest model-check model-check-selftest bench-branches bench-branch-selftest \
            reset-crossings reset-crossings-selftest reset-crossings-history bench-handshake bench-handshake-selftest \
-           bench-handshake-cases reset-paths reset-paths-selftest reset-paths-history
+           bench-handshake-cases bench-handshake-delays reset-paths reset-paths-selftest reset-paths-history
 
 # The grade's bench at 10 ns, and its placed block
 ci-g100:
@@ -562,10 +562,11 @@ equiv-final: $(FINAL_NETLIST)
 	@$(PROVE_SUMMARY) $(EQUIV_DIR)/final.log
 
 # Checks of one layout, for either grade
-own-checks-grade: scan-shift-final xcheck check-floorplan check-density equiv-final scan-enable power-sources
+own-checks-grade: scan-shift-final xcheck check-floorplan check-floorplan-routed check-density equiv-final scan-enable \
+    power-sources
 
 own-checks: own-checks-grade model-check idle-ratio idle-ratio-selftest scan-enable-selftest reset-crossings \
-    bench-handshake
+    reset-paths bench-handshake bench-handshake-delays
 
 own-checks-revb: revb-count revb-count-selftest revb-metal-selftest revb-equiv revb-equiv-reva revb-scan-shift \
     revb-xcheck idle-ratio-revb revb-scan-enable

@@ -77,4 +77,5 @@ reason = "the slave treats every transfer as a single access, so burst type, pro
 top      = "dtu_handshake_tb"
 files    = ["tb/dtu_handshake_tb.sv"]
 plusargs = ["+test=fabric_snapshot", "+test=fabric_segment", "+test=fabric_cut_snapshot", "+test=fabric_request_edge",
-            "+test=sample_timeload", "+test=sample_segment", "+test=command_waits"]
+            "+test=fabric_cut_waits", "+test=sample_timeload", "+test=sample_segment", "+test=sample_pulse",
+            "+test=slow_fabric +hclk_period=97", "+test=slow_fabric +hclk_period=50", "+test=command_waits"]

@@ -11,7 +11,8 @@ module dtu_handshake_tb;
   // ========================================================================
 
   localparam real CLK_PERIOD  = 12.5;
-  localparam real HCLK_PERIOD = 20.0;
+  // A run may slow hclk with +hclk_period=NS, 20 ns or longer
+  localparam real HCLK_RATED  = 20.0;
   // First hclk edge at 13.3 ns, so that no hclk edge meets a clk edge
   localparam real HCLK_START  = 3.3;
   // Five hclk edges take every place against clk, which repeats each 100 ns
@@ -108,6 +109,9 @@ module dtu_handshake_tb;
   realtime clk_last   = 0.0;
   longint  hclk_edges = 0;
   realtime hclk_last  = 0.0;
+  real     hclk_period = HCLK_RATED;
+  // Added once to the next low phase of hclk, to move hclk against clk
+  real     hclk_stretch = 0.0;
 
   initial forever begin
     #(CLK_PERIOD / 2.0);
@@ -119,16 +123,26 @@ module dtu_handshake_tb;
   end
 
   initial begin
+    void'($value$plusargs("hclk_period=%f", hclk_period));
     #(HCLK_START);
     forever begin
-      #(HCLK_PERIOD / 2.0);
-      if (!hclk) begin
-        hclk_edges++;
-        hclk_last = $realtime;
+      #(hclk_period / 2.0);
+      hclk_edges++;
+      hclk_last = $realtime;
+      hclk      = 1'b1;
+      #(hclk_period / 2.0);
+      hclk = 1'b0;
+      if (hclk_stretch > 0.0) begin
+        #(hclk_stretch);
+        hclk_stretch = 0.0;
       end
-      hclk = ~hclk;
     end
   end
+
+  // The first clk edge after time t
+  function automatic realtime clk_after(realtime t);
+    return clk_last + CLK_PERIOD * $ceil((t - clk_last) / CLK_PERIOD);
+  endfunction
 
   // ========================================================================
   // Device under test
@@ -245,7 +259,7 @@ module dtu_handshake_tb;
 
   // Responses are sampled 1 ns before each hclk edge
   task automatic to_sample_point();
-    realtime wait_ns = hclk_last + HCLK_PERIOD - 1.0 - $realtime;
+    realtime wait_ns = hclk_last + hclk_period - 1.0 - $realtime;
     if (wait_ns < 0.0) $fatal(1, "bench: the sample point of this hclk cycle has passed");
     #(wait_ns);
   endtask
@@ -379,9 +393,9 @@ module dtu_handshake_tb;
   endtask
 
   // SRST is asserted within 4 hclk cycles of rst_n falling, so it is read
-  // only after 6
-  task automatic wait_srst_clear(output logic [31:0] status);
-    repeat (6) @(posedge hclk);
+  // only 6 edges after the fall, which is now unless edges says otherwise
+  task automatic wait_srst_clear(output logic [31:0] status, input int edges = 6);
+    repeat (edges) @(posedge hclk);
     for (int i = 0; i < 40; i++) begin
       read(ADDR_STATUS, status);
       if (!status[ST_SRST]) return;
@@ -701,7 +715,7 @@ module dtu_handshake_tb;
     logic [31:0] cuts [2] = '{CLEAR, SNAPSHOT};
     int tries = 0, cut = 0, okay = 0, error = 0, fresh = 0, stale = 0, late = 0;
     foreach (cuts[c])
-      for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * HCLK_PERIOD; offset += OFFSET_STEP)
+      for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * hclk_period; offset += OFFSET_STEP)
         for (int phase = 0; phase < PHASES; phase++) begin
           access_t     first, snap;
           logic [47:0] count;
@@ -751,7 +765,7 @@ module dtu_handshake_tb;
       return;
     end
 
-    for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * HCLK_PERIOD; offset += OFFSET_STEP)
+    for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * hclk_period; offset += OFFSET_STEP)
       for (int phase = 0; phase < PHASES; phase++) begin
         access_t first, segment;
         string   where = fabric_where(CLEAR, offset, phase);
@@ -790,7 +804,7 @@ module dtu_handshake_tb;
     while (slot_now() < epoch_slot + 4) @(posedge clk);
     epoch_slot = -1;
 
-    for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * HCLK_PERIOD; offset += OFFSET_STEP)
+    for (real offset = OFFSET_STEP / 2.0; offset < 3.0 * hclk_period; offset += OFFSET_STEP)
       for (int phase = 0; phase < PHASES; phase++) begin
         access_t     earlier, snap;
         logic [47:0] count, epoch;
@@ -820,7 +834,7 @@ module dtu_handshake_tb;
   // hresetn falls 0.95 to 0.05 ns before H1, the edge that decides to
   // raise the request, and before H2, the edge where it rises, in 0.1 ns
   // steps
-  localparam real EDGE_FIRST = HCLK_PERIOD - 0.95;
+  localparam real EDGE_LEAD  = 0.95;
   localparam real EDGE_STEP  = 0.1;
   localparam int  EDGE_STEPS = 10;
 
@@ -848,7 +862,7 @@ module dtu_handshake_tb;
             longint      at;
             int          outcome = -1;
             string       seen;
-            real         offset = EDGE_FIRST + (edge_index - 1) * HCLK_PERIOD + step * EDGE_STEP;
+            real         offset = edge_index * hclk_period - EDGE_LEAD + step * EDGE_STEP;
             string       where = $sformatf("%s cut, hresetn %0.2f ns after H0, phase %0d",
                                            command_name(cuts[c]), offset, phase);
             tries++;
@@ -930,7 +944,7 @@ module dtu_handshake_tb;
     align(phase, 2);
     fork
       begin
-        #(2.0 * HCLK_PERIOD - 1.0 + start);
+        #(2.0 * hclk_period - 1.0 + start);
         sample_reset_fall();
         #(width);
         sample_reset_rise();
@@ -943,7 +957,7 @@ module dtu_handshake_tb;
   // cannot act before H1. A reset that falls after H1 may come after it
   // acted and clear its effect, which is then not required.
   function automatic bit reset_may_follow(access_t a);
-    return rst_fall_at > a.addr_at + HCLK_PERIOD;
+    return rst_fall_at > a.addr_at + hclk_period;
   endfunction
 
   function automatic string sample_where(real start, real width, int phase);
@@ -1060,14 +1074,375 @@ module dtu_handshake_tb;
   endtask
 
   // ========================================================================
+  // rst_n pulses against the request
+  // ========================================================================
+
+  // H0 takes the COMMAND's address phase and H2 raises its request. K1 is
+  // the first clk edge after H2, the request's synchronizer shows it at K2,
+  // and the command acts at K3.
+  localparam real PULSE_STEP   = 0.25;
+  // K1 - H2 from 0.2 to 12.45 ns. clk edges lie on the 0.25 ns grid and
+  // hclk edges 0.05 ns past it, and whole steps of stretch keep them there.
+  localparam real PULSE_PHASE0 = 0.2;
+  localparam int  PULSE_PHASES = 50;
+  // sample_pulse lets rst_n fall from K0 to K3, 0.125 ns off the grid
+  localparam real PULSE_FIRST  = PULSE_STEP / 2.0 - CLK_PERIOD;
+  localparam int  PULSE_FALLS  = 150;
+  localparam real PULSE_WIDTHS [4] = '{1.12, 1.5, 2.25, 3.0};
+
+  typedef enum int {
+    OUT_REFUSED,
+    OUT_UNRAISED,
+    OUT_ERROR_EFFECT,
+    OUT_OKAY,
+    OUT_OKAY_WRONG,
+    OUT_NONE,
+    OUTCOMES
+  } outcome_t;
+
+  // COUNT and EPOCH as last read
+  logic [47:0] count_seen = '0;
+  logic [47:0] epoch_seen = '0;
+
+  // The bench's own check that the request reaches its synchronizer at K2,
+  // with the names inside dut that only DTU_RESET_SKEW builds
+`ifdef DTU_RESET_SKEW
+  realtime req_seen_at = 0.0;
+
+  always @(posedge dut.u_cdc.req_seen) req_seen_at = $realtime;
+`endif
+
+  // Called 1 ns after an hclk edge. The next low phase of hclk is
+  // stretched so that K1 of a COMMAND started now lies phase ns after its
+  // H2.
+  task automatic pulse_phase(input real phase, output realtime h0, output realtime k1);
+    realtime h2    = hclk_last + 4.0 * hclk_period;
+    real     shift = clk_after(h2) - h2 - phase;
+    if (shift < 0.0) shift += CLK_PERIOD;
+    shift        = $floor(shift * 1000.0 + 0.5) / 1000.0;
+    hclk_stretch = shift;
+    h0 = hclk_last + 2.0 * hclk_period + shift;
+    k1 = clk_after(h0 + 2.0 * hclk_period);
+  endtask
+
+  // Staged set, load value, and COUNT and EPOCH of a slot after an epoch
+  task automatic pulse_setup();
+    access_t a;
+    stage_far_segment();
+    write(ADDR_TLOAD, LOAD_VALUE[31:0]);
+    write(ADDR_TLOAD + 12'd4, {16'd0, LOAD_VALUE[47:32]});
+    epoch_slot = slot_now() + 2;
+    while (slot_now() <= epoch_slot) @(posedge clk);
+    epoch_slot = -1;
+    command(CLEAR | SNAPSHOT, a);
+    void'(answered(a, 0, WAIT_LIMIT, "CLEAR and SNAPSHOT ahead of the pulses"));
+    read_48(ADDR_COUNT, count_seen);
+    read_48(ADDR_EPOCH, epoch_seen);
+  endtask
+
+  // One COMMAND, its K1 phase ns after H2, with rst_n low for width ns
+  // from start ns after H0, or after K1 with from_k1.
+  //
+  // ERROR must leave no effect and come with LOST exactly where the
+  // request was raised, which is where rst_n fell after H0. OKAY is
+  // allowed only where rst_n fell after the action edge, with LOST clear
+  // and, for a SNAPSHOT, the count of a slot before the reset and the
+  // epoch count of the slot ahead of the try. Neither answer may leave an
+  // effect after the reset: PENDING set, or a load armed.
+  task automatic pulse_try(input logic [31:0] bits, input real phase, input bit from_k1, input real start,
+                           input real width, output outcome_t outcome, output string where);
+    access_t     a, c;
+    logic [31:0] status, after;
+    logic [47:0] count, epoch;
+    realtime     h0, k1, fall, action;
+    longint      fall_slot = 0, fall_edge = 0, epoch_at = -1;
+    bit          raised, effect = 0, wrong = 0;
+    string       name = command_name(bits), seen = "";
+
+    // An epoch slot ahead of a SNAPSHOT, so that EPOCH shows whether its
+    // count is of a slot before the reset
+    if (bits == SNAPSHOT) begin
+      epoch_at   = slot_now() + 2;
+      epoch_slot = epoch_at;
+      while (slot_now() <= epoch_at) @(posedge clk);
+      epoch_slot = -1;
+    end
+
+    @(posedge hclk);
+    #1;
+    pulse_phase(phase, h0, k1);
+    fall   = from_k1 ? k1 + start : h0 + start;
+    action = k1 + 2.0 * CLK_PERIOD;
+    raised = fall > h0;
+    where  = $sformatf("%s, K1 at H0+%0.2f, rst_n low from H0+%0.3f to H0+%0.3f", name, k1 - h0, fall - h0,
+                       fall + width - h0);
+    if (hclk_period != HCLK_RATED) where = $sformatf("hclk %0.1f ns, %s", hclk_period, where);
+    fork
+      begin
+        #(fall - $realtime);
+        fall_slot = slot_now();
+        fall_edge = hclk_edges;
+        sample_reset_fall();
+        #(width);
+        sample_reset_rise();
+      end
+      command(bits, a);
+    join
+`ifdef DTU_RESET_SKEW
+    if (raised && (req_seen_at < k1 + CLK_PERIOD - 0.5 || req_seen_at > k1 + CLK_PERIOD + 0.5))
+      violation($sformatf("%s: bench: the request's synchronizer rose at H0+%0.2f, not at K2",
+                          where, req_seen_at - h0));
+`endif
+    wait_srst_clear(status, fall_edge + 6 > hclk_edges ? int'(fall_edge + 6 - hclk_edges) : 0);
+
+    // Effect after the reset
+    case (bits)
+      SNAPSHOT: begin
+        read_48(ADDR_COUNT, count);
+        read_48(ADDR_EPOCH, epoch);
+        seen = $sformatf("COUNT %s and EPOCH %s", hex48(count), hex48(epoch));
+        if (a.done && a.error) begin
+          effect = count != count_seen || epoch != epoch_seen;
+          if (effect) seen = $sformatf("%s, expected %s and %s unchanged", seen, hex48(count_seen), hex48(epoch_seen));
+        end else if (a.done) begin
+          wrong = count < 48'(8 * a.addr_slot) || count > 48'(8 * fall_slot) || epoch != 48'(8 * epoch_at);
+          if (wrong) seen = $sformatf("%s, expected slot %0d to %0d and %s", seen, a.addr_slot, fall_slot,
+                                      hex48(48'(8 * epoch_at)));
+        end
+        count_seen = count;
+        epoch_seen = epoch;
+      end
+      SEGMENT: begin
+        repeat (4) @(posedge hclk);
+        read(ADDR_STATUS, after);
+        effect = after[ST_PENDING];
+        seen   = $sformatf("STATUS %h", after);
+        if (effect) seen = {seen, ", PENDING set after the reset"};
+      end
+      TIMELOAD: begin
+        longint at = slot_now() + 3;
+        bit     plain;
+        epoch_slot = at;
+        while (slot_now() < at + 4) @(posedge clk);
+        epoch_slot = -1;
+        command(CLEAR | SNAPSHOT, c);
+        read_48(ADDR_COUNT, count);
+        read_48(ADDR_EPOCH, epoch);
+        count_seen = count;
+        epoch_seen = epoch;
+        effect = epoch == LOAD_VALUE &&
+                 count >= LOAD_VALUE + 48'(8 * (c.addr_slot - at)) && count <= LOAD_VALUE + 48'(8 * (c.done_slot - at));
+        plain  = epoch >= 48'(8 * (at - slot_fuzzy)) && epoch <= 48'(8 * (at + slot_fuzzy)) &&
+                 count >= 48'(8 * (c.addr_slot - slot_fuzzy)) && count <= 48'(8 * (c.done_slot + slot_fuzzy));
+        seen   = $sformatf("COUNT %s and EPOCH %s after an epoch at slot %0d", hex48(count), hex48(epoch), at);
+        if (effect) seen = {seen, ", the load armed after the reset"};
+        if (!c.done || c.error)
+          violation($sformatf("%s: CLEAR and SNAPSHOT after the reset %s", where, response(c)));
+        else if (!effect && !plain)
+          violation($sformatf("%s: %s fit neither a load nor none", where, seen));
+      end
+      default: ;
+    endcase
+
+    // Judged by table 6
+    if (!a.done) begin
+      outcome = OUT_NONE;
+      violation($sformatf("%s: %s no response", where, name));
+    end else if (a.error) begin
+      outcome = effect ? OUT_ERROR_EFFECT : status[ST_LOST] ? OUT_REFUSED : OUT_UNRAISED;
+      if (effect)
+        violation($sformatf("%s: %s answered ERROR after %0d wait states, but %s", where, name, a.waits, seen));
+      if (raised && !status[ST_LOST])
+        violation($sformatf("%s: %s answered ERROR without LOST (STATUS %h), but its request was raised",
+                            where, name, status));
+      if (!raised && status[ST_LOST])
+        violation($sformatf("%s: %s answered ERROR with LOST (STATUS %h), but no request was raised",
+                            where, name, status));
+    end else begin
+      outcome = effect || wrong ? OUT_OKAY_WRONG : OUT_OKAY;
+      if (fall < action)
+        violation($sformatf("%s: %s answered OKAY after %0d wait states, but rst_n fell %0.3f ns before the action edge (%s)",
+                            where, name, a.waits, action - fall, seen));
+      if (status[ST_LOST])
+        violation($sformatf("%s: %s answered OKAY with LOST set (STATUS %h)", where, name, status));
+      if (effect || wrong)
+        violation($sformatf("%s: %s answered OKAY after %0d wait states with %s", where, name, a.waits, seen));
+    end
+
+    // LOST clear for the next try
+    if (status[ST_LOST] && bits != TIMELOAD) begin
+      command(CLEAR, c);
+      if (!c.done || c.error) violation($sformatf("%s: CLEAR after the try %s", where, response(c)));
+    end
+  endtask
+
+  function automatic string outcome_counts(int counts [OUTCOMES]);
+    return $sformatf("ERROR with LOST and no effect %0d, ERROR without LOST %0d, ERROR with an effect %0d, OKAY %0d, OKAY with a wrong effect %0d, no response %0d",
+                     counts[OUT_REFUSED], counts[OUT_UNRAISED], counts[OUT_ERROR_EFFECT], counts[OUT_OKAY],
+                     counts[OUT_OKAY_WRONG], counts[OUT_NONE]);
+  endfunction
+
+  // rst_n falls within one clk period before K1, K2 or K3, so every try
+  // must be refused whole with LOST. Each point of the grid of phases and
+  // falls takes one command, in turn, so that each command meets every
+  // phase, with falls 0.75 ns apart that move 0.25 ns at each phase.
+  task automatic test_sample_pulse();
+    logic [31:0] commands [3] = '{SNAPSHOT, SEGMENT, TIMELOAD};
+    int          counts [3][3][OUTCOMES];
+    int          tries [3][3];
+    foreach (counts[c, w, o]) counts[c][w][o] = 0;
+    foreach (tries[c, w]) tries[c][w] = 0;
+    pulse_setup();
+
+    for (int p = 0; p < PULSE_PHASES; p++)
+      for (int f = 0; f < PULSE_FALLS; f++) begin
+        outcome_t outcome;
+        string    where;
+        int       c      = (p + f) % 3;
+        int       window = f * $size(tries, 2) / PULSE_FALLS;
+        pulse_try(commands[c], PULSE_PHASE0 + p * PULSE_STEP, 1, PULSE_FIRST + f * PULSE_STEP,
+                  PULSE_WIDTHS[((p + f) / 3 + p) % $size(PULSE_WIDTHS)], outcome, where);
+        counts[c][window][outcome]++;
+        tries[c][window]++;
+      end
+
+    foreach (commands[c])
+      for (int w = 0; w < 3; w++)
+        $display("sample_pulse: %s, rst_n falling before K%0d, %0d tries, %s", command_name(commands[c]), w + 1,
+                 tries[c][w], outcome_counts(counts[c][w]));
+  endtask
+
+  // ========================================================================
+  // rst_n against a slow fabric clock
+  // ========================================================================
+
+  // rst_n falls from the start of the address phase to three hclk periods
+  // after H0, in 0.25 ns steps 0.125 ns off the grid, for a long pulse and
+  // short ones. Each point takes one command and width in turn, and the
+  // phase moves 0.25 ns every 12 points.
+  localparam real SLOW_WIDTHS [4] = '{82.5, 1.12, 2.25, 3.7};
+  localparam int  SLOW_PERIODS    = 4;
+
+  task automatic test_slow_fabric();
+    logic [31:0] commands [3] = '{TIMELOAD, SEGMENT, SNAPSHOT};
+    int          falls = $rtoi(SLOW_PERIODS * hclk_period / PULSE_STEP);
+    int          counts [3][2][OUTCOMES];
+    int          tries [3][2];
+    foreach (counts[c, l, o]) counts[c][l][o] = 0;
+    foreach (tries[c, l]) tries[c][l] = 0;
+    pulse_setup();
+
+    for (int f = 0; f < falls; f++) begin
+      outcome_t outcome;
+      string    where;
+      int       c = f % $size(commands);
+      int       w = f / $size(commands) % $size(SLOW_WIDTHS);
+      int       p = f / ($size(commands) * $size(SLOW_WIDTHS)) % PULSE_PHASES;
+      pulse_try(commands[c], PULSE_PHASE0 + p * PULSE_STEP, 0, PULSE_STEP / 2.0 - hclk_period + f * PULSE_STEP,
+                SLOW_WIDTHS[w], outcome, where);
+      counts[c][w > 0][outcome]++;
+      tries[c][w > 0]++;
+    end
+
+    foreach (commands[c]) begin
+      $display("slow_fabric: hclk %0.1f ns, %s, rst_n low for %0.2f ns, %0d tries, %s", hclk_period,
+               command_name(commands[c]), SLOW_WIDTHS[0], tries[c][0], outcome_counts(counts[c][0]));
+      $display("slow_fabric: hclk %0.1f ns, %s, rst_n low for %0.2f to %0.2f ns, %0d tries, %s", hclk_period,
+               command_name(commands[c]), SLOW_WIDTHS[1], SLOW_WIDTHS[$size(SLOW_WIDTHS) - 1], tries[c][1],
+               outcome_counts(counts[c][1]));
+    end
+  endtask
+
+  // ========================================================================
+  // Wait states after a one-cycle hresetn
+  // ========================================================================
+
+  // Most wait states of the first access after a one-cycle hresetn, in
+  // simulation without crossing delays
+  localparam int  CUT_WRITE_WAITS   = 4;
+  localparam int  CUT_COMMAND_WAITS = 13;
+  // hresetn falls from 1.25 ns to eleven hclk periods after H0 of the cut
+  // CLEAR, past the end of its handshake, in 2.5 ns steps
+  localparam real CUT_STEP          = 2.5;
+  localparam int  CUT_OFFSETS       = 88;
+  localparam int  CUT_COUNTED       = 20;
+
+  // Each point of the grid of phases and falls takes a staging write or a
+  // COMMAND as the first access, in turn
+  task automatic test_fabric_cut_waits();
+    string names [2] = '{"staging write", "COMMAND"};
+    int    limits [2] = '{CUT_WRITE_WAITS, CUT_COMMAND_WAITS};
+    int    counts [2][CUT_COUNTED + 1];
+    int    most [2] = '{-1, -1};
+    string worst [2] = '{"", ""};
+    foreach (counts[k, w]) counts[k][w] = 0;
+
+    // A run with delays on the crossing wires gives its own limits
+    void'($value$plusargs("cut_write_waits=%d", limits[0]));
+    void'($value$plusargs("cut_command_waits=%d", limits[1]));
+
+    for (int p = 0; p < PULSE_PHASES; p++)
+      for (int o = 0; o < CUT_OFFSETS; o++) begin
+        access_t cut, first;
+        realtime h0, k1;
+        int      kind   = (p + o) % 2;
+        real     offset = CUT_STEP / 2.0 + o * CUT_STEP;
+        string   where;
+        @(posedge hclk);
+        #1;
+        pulse_phase(PULSE_PHASE0 + p * PULSE_STEP, h0, k1);
+        where = $sformatf("%s first after hresetn falling %0.2f ns after H0 of a cut CLEAR, K1 at H0+%0.2f",
+                          names[kind], offset, k1 - h0);
+        fork
+          command(CLEAR, cut);
+          begin
+            #(h0 + offset - $realtime);
+            hresetn = 1'b0;
+          end
+        join
+        if (!cut.cut) @(posedge hclk);
+        #1;
+        hresetn           = 1'b1;
+        first_after_reset = 1;
+        first_reset_name  = "hresetn";
+        if (kind) access(1, ADDR_COMMAND, SNAPSHOT, first);
+        else      access(1, ADDR_TLOAD, LOAD_VALUE[31:0], first);
+
+        if (!first.done || first.error) begin
+          violation($sformatf("%s: %s after %0d wait states, expected OKAY", where, response(first), first.waits));
+        end else begin
+          counts[kind][first.waits > CUT_COUNTED ? CUT_COUNTED : first.waits]++;
+          if (first.waits > most[kind]) begin
+            most[kind]  = first.waits;
+            worst[kind] = where;
+          end
+          if (first.waits > limits[kind])
+            violation($sformatf("%s: OKAY after %0d wait states, more than %0d", where, first.waits, limits[kind]));
+        end
+        settle();
+      end
+
+    foreach (names[k]) begin
+      string spread = "";
+      for (int w = 0; w < CUT_COUNTED; w++)
+        if (counts[k][w] > 0) spread = $sformatf("%s, %0d: %0d", spread, w, counts[k][w]);
+      if (counts[k][CUT_COUNTED] > 0)
+        spread = $sformatf("%s, %0d or more: %0d", spread, CUT_COUNTED, counts[k][CUT_COUNTED]);
+      $display("fabric_cut_waits: %s, wait states%s", names[k], spread);
+      $display("fabric_cut_waits: %s, most %0d (limit %0d), first at %s", names[k], most[k], limits[k], worst[k]);
+    end
+  endtask
+
+  // ========================================================================
   // rst_n skewed into the handshake
   // ========================================================================
 
   // u_cdc is forced to a copy of rst_clk_n delayed by RESET_SKEW on both
   // edges, as the layout delays it, so that the handshake can act at a clk
-  // edge where the time base and the model are already in reset. Only the
-  // reset_skew run applies the force. Verilator takes the value of a
-  // force only when it executes, so it is repeated at every change.
+  // edge where the time base and the model are already in reset. Only
+  // reset_skew and sample_pulse_skew apply the force. Verilator takes the
+  // value of a force only when it executes, so it is repeated at every
+  // change.
   // The names inside dut exist in the RTL's hierarchy but not in the
   // flattened design of the sign-off's mutant runs, so this is compiled
   // only with DTU_RESET_SKEW, which tests/handshake.mk defines.
@@ -1080,6 +1455,17 @@ module dtu_handshake_tb;
   always @(cdc_rst_n) if (skew_forced) force dut.u_cdc.rst_n = cdc_rst_n;
 `endif
 
+  task automatic skew_force(output bit forced);
+`ifdef DTU_RESET_SKEW
+    skew_forced = 1;
+    force dut.u_cdc.rst_n = cdc_rst_n;
+    forced = 1;
+`else
+    violation("built without DTU_RESET_SKEW, so u_cdc would take its reset with the time base");
+    forced = 0;
+`endif
+  endtask
+
   // The COMMAND's address phase is taken at H0, an edge of the given phase.
   // Without crossing delays its request rises at H2 and it acts at A, the
   // third clk edge after H2, in the slot that the edge before A samples.
@@ -1090,7 +1476,7 @@ module dtu_handshake_tb;
     realtime h2, action;
     longint  ahead;
     align(phase, 2);
-    h2     = $realtime - 1.0 + 4.0 * HCLK_PERIOD;
+    h2     = $realtime - 1.0 + 4.0 * hclk_period;
     ahead  = longint'($floor((h2 - clk_last) / CLK_PERIOD)) + 3;
     action = clk_last + ahead * CLK_PERIOD;
     slot   = clk_edges + ahead - 1 - slot0_edge;
@@ -1144,13 +1530,9 @@ module dtu_handshake_tb;
     logic [31:0] commands [3] = '{SNAPSHOT, SEGMENT, TIMELOAD};
     logic [31:0] status;
     logic [47:0] count, epoch, epoch_count;
-`ifdef DTU_RESET_SKEW
-    skew_forced = 1;
-    force dut.u_cdc.rst_n = cdc_rst_n;
-`else
-    violation("built without DTU_RESET_SKEW, so u_cdc would take its reset with the time base");
-    return;
-`endif
+    bit          forced;
+    skew_force(forced);
+    if (!forced) return;
     stage_far_segment();
     write(ADDR_TLOAD, LOAD_VALUE[31:0]);
     write(ADDR_TLOAD + 12'd4, {16'd0, LOAD_VALUE[47:32]});
@@ -1218,6 +1600,61 @@ module dtu_handshake_tb;
   endtask
 
   // ========================================================================
+  // Short rst_n pulses with the reset skew
+  // ========================================================================
+
+  // rst_n falls less than RESET_SKEW before a clk edge from K0 to K6, so
+  // that u_cdc can still read rst_clk_n high at that edge while the time
+  // base and the model are in reset. The first seven leads, 0.02 ns apart,
+  // are where a pulse of 1.12 to 1.24 ns can end before the edge, and the
+  // last four hold it across the edge. Every fall and rise lies on an odd
+  // multiple of 5 ps, and no edge of either clock does.
+  localparam int  SKEW_EDGE_FIRST  = 0;
+  localparam int  SKEW_EDGES       = 7;
+  localparam real SKEW_LEADS [11]  = '{1.245, 1.225, 1.205, 1.185, 1.165, 1.145, 1.125, 0.995, 0.745, 0.495, 0.245};
+  localparam real SKEW_WIDTHS [5]  = '{1.12, 1.15, 1.18, 1.21, 1.24};
+  localparam int  SKEW_GROUPS      = 3;
+
+  // Falls before K0 to K2, before K3 (the action edge), and before K4 to K6
+  function automatic int skew_group(int edge_index);
+    return edge_index < 3 ? 0 : edge_index == 3 ? 1 : 2;
+  endfunction
+
+  // Every command meets every point of phase, edge and lead, and the
+  // widths are taken in turn
+  task automatic test_sample_pulse_skew();
+    logic [31:0] commands [3] = '{SNAPSHOT, SEGMENT, TIMELOAD};
+    string       groups [SKEW_GROUPS] = '{"K0 to K2", "K3", "K4 to K6"};
+    int          counts [3][SKEW_GROUPS][OUTCOMES];
+    int          tries [3][SKEW_GROUPS];
+    bit          forced;
+    foreach (counts[c, g, o]) counts[c][g][o] = 0;
+    foreach (tries[c, g]) tries[c][g] = 0;
+    skew_force(forced);
+    if (!forced) return;
+    pulse_setup();
+
+    for (int p = 0; p < PULSE_PHASES; p++)
+      for (int e = SKEW_EDGE_FIRST; e < SKEW_EDGE_FIRST + SKEW_EDGES; e++)
+        foreach (SKEW_LEADS[l])
+          foreach (commands[c]) begin
+            outcome_t outcome;
+            string    where;
+            int       g = skew_group(e);
+            real      width = SKEW_WIDTHS[(p + e + l + c) % $size(SKEW_WIDTHS)];
+            pulse_try(commands[c], PULSE_PHASE0 + p * PULSE_STEP, 1, (e - 1) * CLK_PERIOD - SKEW_LEADS[l], width,
+                      outcome, where);
+            counts[c][g][outcome]++;
+            tries[c][g]++;
+          end
+
+    foreach (commands[c])
+      foreach (groups[g])
+        $display("sample_pulse_skew: %s, rst_n falling less than %0.2f ns before %s, %0d tries, %s",
+                 command_name(commands[c]), RESET_SKEW, groups[g], tries[c][g], outcome_counts(counts[c][g]));
+  endtask
+
+  // ========================================================================
   // Run
   // ========================================================================
 
@@ -1241,6 +1678,14 @@ module dtu_handshake_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "";
+    if (hclk_period < HCLK_RATED) begin
+      violation($sformatf("hclk period %0.1f ns, shorter than the rated 20 ns", hclk_period));
+      finish();
+    end
+    if (hclk_period != HCLK_RATED && test != "slow_fabric") begin
+      violation($sformatf("hclk period %0.1f ns, where this test is written for 20 ns", hclk_period));
+      finish();
+    end
     power_up();
     case (test)
       "fabric_snapshot":     test_fabric_snapshot();
@@ -1251,6 +1696,10 @@ module dtu_handshake_tb;
       "command_waits":       test_command_waits();
       "fabric_request_edge": test_fabric_request_edge();
       "reset_skew":          test_reset_skew();
+      "sample_pulse":        test_sample_pulse();
+      "sample_pulse_skew":   test_sample_pulse_skew();
+      "slow_fabric":         test_slow_fabric();
+      "fabric_cut_waits":    test_fabric_cut_waits();
       default:               violation($sformatf("unknown test '%s'", test));
     endcase
     finish();
