@@ -459,9 +459,9 @@ way. An ``hresetn`` that falls in that edge's setup window lets the
 command act whole or not at all. A cut SNAPSHOT does not load COUNT and EPOCH. Until the cut request has
 fallen, a staging write waits, and a COMMAND waits after its first
 data-phase cycle for the handshake to return to zero before it raises its
-own request. At the rated clocks, for the first access after a one-cycle
-``hresetn``, this makes at most 5 wait states for a staging write and 16 for
-a COMMAND (3 and 12 in simulation without crossing delays, section 6.3).
+own request. At the rated clocks, for the first access after any one-cycle
+``hresetn``, this makes at most 6 wait states for a staging write and 17 for
+a COMMAND (4 and 13 in simulation without crossing delays, section 6.3).
 Staging registers keep their content.
 
 Once a staging write after ``hresetn`` has completed, a cut command has
