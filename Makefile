@@ -561,7 +561,8 @@ equiv-final: $(FINAL_NETLIST)
 	    > $(EQUIV_DIR)/final.log 2>&1 || { tail -20 $(EQUIV_DIR)/final.log; exit 1; }
 	@$(PROVE_SUMMARY) $(EQUIV_DIR)/final.log
 
-# Checks of one layout, for either grade
+# Checks of one layout, for any level, the floorplan check on the routed
+# DEF too, since the legalizations after placement may move logic
 own-checks-grade: scan-shift-final xcheck check-floorplan check-floorplan-routed check-density equiv-final scan-enable \
     power-sources
 
@@ -1013,14 +1014,17 @@ signoff-d2k:
 	signoff run signoff/dtu_2k.toml --record || true
 	signoff run signoff/dtu_2k_idle.toml --only power --out build/signoff/dtu-2k-idle || true
 
-idle-ratio-d2k:
-	python3 scripts/idle_ratio.py --full build/signoff/dtu-2k/report.json \
-	    --idle build/signoff/dtu-2k-idle/report.json
+# Sign-off folders of the derivative. A run with --out elsewhere, such as a
+# trial beside the release build, gives its own on the command line.
+D2K_SIGNOFF      ?= build/signoff/dtu-2k
+D2K_SIGNOFF_IDLE ?= build/signoff/dtu-2k-idle
 
-# The routed floorplan check too, which release 3.0's revision A fails on
-# one flop that the tree stage legalized into the west channel
+idle-ratio-d2k:
+	python3 scripts/idle_ratio.py --full $(D2K_SIGNOFF)/report.json \
+	    --idle $(D2K_SIGNOFF_IDLE)/report.json
+
 own-checks-d2k: idle-ratio-d2k
-	$(MAKE) -k d2k-own-checks-grade d2k-check-floorplan-routed
+	$(MAKE) -k d2k-own-checks-grade
 
 
 # Testbench checks of the derivative dtu-2k

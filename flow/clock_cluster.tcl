@@ -107,7 +107,7 @@ foreach port $clock_ports {
     lappend free_nets [$free_net getName]
     puts "cluster: $port, $moved gates at the root, [llength $free_loads] free registers on [$free_net getName]"
 }
-detailed_placement
+legalize
 
 # ---------------------------------------------------------------------------
 # Trees
@@ -190,7 +190,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set targets [lmap {port time} $target { format "%s %.3f" $port $time }]
     puts [format "balance: round %d, targets %s, worst shortfall %.3f, %d cells" $round $targets $worst $added]
     incr inserted $added
-    detailed_placement
+    legalize
     if {!$added} break
 }
 puts "balance: $inserted cells in all"

@@ -72,3 +72,90 @@ proc insts_matching {pattern} {
     }
     return $found
 }
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+
+# Pieces of box that no box of others covers, each box {x0 y0 x1 y1}
+proc box_pieces {box others} {
+    set pieces [list $box]
+    foreach other $others {
+        lassign $other ox0 oy0 ox1 oy1
+        set left {}
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$ox0 >= $x1 || $ox1 <= $x0 || $oy0 >= $y1 || $oy1 <= $y0} {
+                lappend left $piece
+                continue
+            }
+            if {$oy0 > $y0} { lappend left [list $x0 $y0 $x1 $oy0] }
+            if {$oy1 < $y1} { lappend left [list $x0 $oy1 $x1 $y1] }
+            set ya [expr {max($y0, $oy0)}]
+            set yb [expr {min($y1, $oy1)}]
+            if {$ox0 > $x0} { lappend left [list $x0 $ya $ox0 $yb] }
+            if {$ox1 < $x1} { lappend left [list $ox1 $ya $x1 $yb] }
+        }
+        set pieces $left
+    }
+    return $pieces
+}
+
+proc may_stand_in_strips {master} {
+    global repeater_masters keepout_masters physical_masters
+    if {[$master getType] eq "CORE_ANTENNACELL"} { return 1 }
+    foreach pattern [concat $repeater_masters $keepout_masters $physical_masters] {
+        if {[string match $pattern [$master getName]]} { return 1 }
+    }
+    return 0
+}
+
+# The legalizer ignores soft blockages, so after global placement it can
+# shift logic into a strip or channel (a nand2_1 of dtu-2k by 2.8 um in
+# release 7.0's tree stage). For the call the soft blockages become a
+# fence whose group holds the repeaters, ties, physical cells and diodes
+# standing in them. Every other cell is kept out of the fence, or moved
+# out if a repair left it inside, and the fence is removed afterwards.
+proc legalize {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![llength $boxes]} {
+        detailed_placement
+        return
+    }
+
+    # The legalizer wants the boxes of a region apart
+    set region [odb::dbRegion_create $block strips]
+    set earlier {}
+    foreach box $boxes {
+        foreach piece [box_pieces $box $earlier] {
+            odb::dbBox_create $region {*}$piece
+        }
+        lappend earlier $box
+    }
+
+    set group [odb::dbGroup_create $region strips]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+        if {![may_stand_in_strips [$inst getMaster]]} continue
+        set outline [$inst getBBox]
+        set x [expr {([$outline xMin] + [$outline xMax]) / 2}]
+        set y [expr {([$outline yMin] + [$outline yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
+
+    detailed_placement
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}

@@ -76,7 +76,7 @@ foreach bterm [$block getBTerms] {
     lappend buffered [$bterm getName]
 }
 puts "ports: [llength $buffered] buffered: $buffered"
-detailed_placement
+legalize
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -90,7 +90,9 @@ set_max_transition -clock_path $clock_pin_slew [all_clocks]
 # The clock gates of clk sit in a cluster under the pin, so that the part
 # of the tree that runs in idle stops at the cluster instead of reaching
 # each gate across the die. The tree builder then builds one balanced tree
-# through them. Gates held by a fence leave it.
+# through them. Gates held by a fence leave it. Where the pin stands over
+# a strip or channel, the legalization moves the cluster to the nearest
+# free rows.
 set cluster_columns   8
 set cluster_pitch_x   10.58
 set cluster_pitch_y   2.72
@@ -119,7 +121,7 @@ if {$clock_gate_cluster == 2} {
             $inst setPlacementStatus PLACED
             incr moved
         }
-        detailed_placement
+        legalize
         puts "cts: $moved $port gates in the cluster under the pin"
     }
 }
@@ -172,7 +174,7 @@ if {$macro_clock_reach > 0} {
             incr added
         }
     }
-    detailed_placement
+    legalize
     puts "cts: $added macro clock pins with a buffer at the pin"
 }
 
@@ -310,7 +312,7 @@ foreach buffer $scan_buffers {
     $buffer setDoNotTouch 1
 }
 
-detailed_placement
+legalize
 
 # Port budgets now count from the mean clock arrival
 set ::clock_tree_built 1
@@ -335,7 +337,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 
-detailed_placement
+legalize
 check_placement
 
 # New buffers, those of placement included, join the supply nets

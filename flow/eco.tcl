@@ -70,7 +70,7 @@ proc place_changes {original_master} {
             incr changed
         }
     }
-    detailed_placement
+    legalize
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -21,7 +21,8 @@ set db    [ord::get_db]
 # blockages hold it off through global placement and a first legalization,
 # which also catches the registers that timing-driven placement spreads
 # along long paths.  The twins go before repair, so that repeaters can
-# still use the strips.
+# still use the strips, and every later legalization keeps logic out by
+# legalize.
 set hard_twins {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
@@ -213,7 +214,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # conb_1 next to some cells breaks npc.2
 set_placement_padding -masters $tie_padding_master -left 1 -right 1
-detailed_placement
+legalize
 check_placement
 
 # Scan port gates and repair buffers join the supplies

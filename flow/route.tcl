@@ -66,25 +66,34 @@ set hold_margin       0.05
 # The detailed router's detours add load that the global routes do not show
 set route_slew_margin 30
 
-# The test ports are free for the limit repairs, or the test_mode tree
-# keeps the chains of small inverters that timing repair left on it
 # The 10 ns grade's sample inputs cross the whole die to the time base,
 # and the repair took back the buffers on them as not worth their area
 # (run 31)
 source $::env(DTU_LAYOUT_HOOKS)
-allow_area_for_setup
+if {$route_area_for_setup} {
+    allow_area_for_setup
+}
 
+# The test ports are free for the limit repairs, or the test_mode tree
+# keeps the chains of small inverters that timing repair left on it
 global_route -start_incremental
 release_test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 hold_test_ports
-repair_timing -setup -setup_margin $setup_margin
+set worst_setup [tcl::mathfunc::min {*}[lmap name [scene_names] {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] max]
+}]]
+if {$route_setup_repair eq "always" || $worst_setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+} else {
+    puts "route: no setup repair, worst slack $worst_setup ns"
+}
 release_test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 hold_test_ports
 hold_endpoint_report $report_dir/hold_route_before.tsv
 repair_hold $hold_margin
-detailed_placement
+legalize
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 

@@ -296,6 +296,19 @@ set macro_clock_reach      0
 set macro_clock_cell       sky130_fd_sc_hd__clkbuf_8
 
 # ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Setup repair on global routes may spend area at a higher price of period
+# (1 on, 0 off). The 10 ns grade needs it for the sample inputs' paths
+# across the die (run 31).
+set route_area_for_setup   1
+
+# Setup repair on global routes runs always, or with "missed" only where
+# an endpoint is under the stage's margin
+set route_setup_repair     always
+
+# ---------------------------------------------------------------------------
 # Derivative on four 2 KB SRAMs
 # ---------------------------------------------------------------------------
 

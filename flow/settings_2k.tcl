@@ -14,6 +14,12 @@ set sram_lef               $view_dir/$sram_master.lef
 set sram_lib(slow)         $view_dir/${sram_master}_slow.lib
 set sram_lib(fast)         $view_dir/${sram_master}_fast.lib
 
+# Scan flops of size 4 are left out of repairs. The tree and route stages
+# took about 150 more flops to size 4 for slack that sign-off does not
+# need, and their Q stage takes about twice the internal energy of size 1
+# on every toggle (0.13 mW at full load by the tree stage's estimate).
+lappend dont_use sky130_fd_sc_hd__sdfxtp_4 sky130_fd_sc_hd__sdfrtp_4 sky130_fd_sc_hd__sdfstp_4
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
@@ -69,3 +75,16 @@ set clock_tree_options     {-sink_clustering_max_diameter 150}
 # to its pin, where one buffer left 164 ps at the typical corner against
 # sign-off's 150 ps (design review, P3)
 set macro_clock_reach      300.0
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# The derivative meets setup with over 0.5 ns at global route, where the
+# repair still upsizes cells on paths that meet: about 2,100 at the
+# higher price of period (0.15 mW at full load at sign-off) and 1,900 at
+# the default (0.47 mW at global route by the flow's estimate). The repair
+# therefore runs only for an endpoint under its margin, at the default
+# price.
+set route_area_for_setup   0
+set route_setup_repair     missed
