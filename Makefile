@@ -504,7 +504,7 @@ ci-g100:
 
 # The derivative's bench with its organization check, the side-by-side
 # check against revision B, and its placed block. The released levels'
-# netlists must equal release 7.0's.
+# netlists must equal release 8.0's.
 ci-d2k: revb-src
 	signoff run signoff/dtu_2k.toml --only lock,design,bench --out build/signoff/dtu-2k-function
 	$(MAKE) bench-2k-organization bench-2k-organization-selftest bench-2k-side bench-2k-side-selftest
@@ -955,10 +955,11 @@ own-checks-g100: idle-ratio-g100
 # ---------------------------------------------------------------------------
 
 # The released levels' synthesized netlists must stay equal, byte for byte,
-# to those of release 7.0, whose hashes signoff/release_7.0.sha256 holds,
+# to those of release 8.0, whose hashes signoff/release_8.0.sha256 holds,
 # so that work on dtu-2k alone cannot change them. The file was written by
-# release-netlists-record from the RTL whose handshake takes resets at clock edges.
-RELEASE_HASHES   := signoff/release_7.0.sha256
+# release-netlists-record from the RTL whose handshake refuses commands
+# that meet a short rst_n.
+RELEASE_HASHES   := signoff/release_8.0.sha256
 RELEASE_NETLISTS ?= $(NETLIST) $(REVB_NETLIST) $(G100_DIR)/synth/$(TOP).v
 
 .PHONY: release-netlists release-netlists-record release-netlists-selftest
@@ -970,7 +971,7 @@ release-netlists: $(filter-out $(G100_DIR)/%,$(RELEASE_NETLISTS))
 	    grep " $$netlist\$$" $(RELEASE_HASHES) | sha256sum -c --strict || exit 1; done
 
 release-netlists-record:
-	@{ echo "# Synthesized netlists of release 7.0, written by make release-netlists-record"; \
+	@{ echo "# Synthesized netlists of release 8.0, written by make release-netlists-record"; \
 	   sha256sum $(RELEASE_NETLISTS); } > $(RELEASE_HASHES)
 
 # A netlist with one cell changed must fail the comparison
