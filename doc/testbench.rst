@@ -859,11 +859,21 @@ AHB-Lite transfers, with ``clk`` at 12.5 ns and ``hclk`` at 20 ns. It has
 no reference model. Every check follows from the DTU interface and register
 reference, sections 3, 5.3, 6 and 7, with ``count(m) = 8m`` because no load
 is armed except where a TIMELOAD is tried. H0 is the ``hclk`` edge that
-takes the COMMAND's address phase and H1 the edge after it. The two clocks
-repeat every 100 ns, so H0 takes one of five places against ``clk`` (the
-phase), and every step of a sweep is tried at all five. Edges of ``rst_n`` and
-``hresetn`` never meet an edge of either clock. Table 16 lists the runs,
-each selected by ``+test=NAME``.
+takes the COMMAND's address phase, H1 the edge after it and H2 the edge
+where the request rises. K1 is the first ``clk`` edge after H2 and K0 the
+one before it. Without crossing delays the request's synchronizer shows the
+request at K2, and the command acts at K3.
+
+The two clocks repeat every 100 ns, so H0 takes one of five places against
+``clk`` (the phase), and every step of a sweep is tried at all five.
+sample_pulse, sample_pulse_skew, slow_fabric and fabric_cut_waits instead
+stretch one low phase of ``hclk`` ahead of each try, so that K1 lies 0.2 to
+12.45 ns after H2 in 0.25 ns steps (50 phases). slow_fabric runs with
+``hclk`` at 97 ns (slow_fabric_97) or 50 ns (slow_fabric_50), which
+``+hclk_period=NS`` sets. A period below 20 ns fails every run, and one
+other than 20 ns fails every other run. Edges of ``rst_n`` and ``hresetn``
+never meet an edge of either clock. Table 16 lists the runs, each selected
+by ``+test=NAME``.
 
 ===================  ==================================================  ================================================
 Run                  Stimulus                                            Violation
@@ -883,12 +893,26 @@ fabric_request_edge  SNAPSHOT, SEGMENT or TIMELOAD cut by ``hresetn``    COUNT o
                      then SNAPSHOT in the first cycle, and after         a whole load nor none, or a cut SEGMENT or
                      SEGMENT a CANCEL, after TIMELOAD an epoch slot      TIMELOAD that acted with ``hresetn`` before
                      and SNAPSHOT                                        H1 or did not act with it before H2
+fabric_cut_waits     CLEAR cut by a one-cycle ``hresetn`` falling 1.25   a first access not answered OKAY, or answered
+                     to 218.75 ns after H0 in 2.5 ns steps, at 50        after more than 4 wait states (staging write) or
+                     phases, then a staging write to TLOAD_LO or a       13 (COMMAND)
+                     SNAPSHOT as the first access, in turn
 sample_timeload      TIMELOAD with ``rst_n`` low for 1.25 to 37.25 ns    ERROR with the load armed, or OKAY without it
                      from 19.5 ns before to 19.5 ns after H0 in 1 ns     where the reset fell before H1, or COUNT and
                      steps, then an epoch slot about 20 slots after the  EPOCH that fit neither
                      reset, SNAPSHOT, COUNT and EPOCH
 sample_segment       the same pulses around SEGMENT, then STATUS once    ERROR with PENDING set, or OKAY without it
                      SRST reads 0                                        where the reset fell before H1
+sample_pulse         SNAPSHOT, SEGMENT and TIMELOAD in turn with         ERROR without LOST or with an effect after the
+                     ``rst_n`` low for 1.12, 1.5, 2.25 or 3 ns, falling  reset, or any OKAY, since every fall lies after
+                     from K0 to K3 in 0.25 ns steps at 50 phases, then   H0 and before K3
+                     the effect read once SRST reads 0
+slow_fabric_97       ``hclk`` at 97 ns, TIMELOAD, SEGMENT and SNAPSHOT   an effect after the reset, ERROR without LOST
+                     in turn with ``rst_n`` low for 82.5, 1.12, 2.25 or  where ``rst_n`` fell after H0 or with LOST where
+                     3.7 ns, falling from one ``hclk`` period before H0  it fell before, OKAY where it fell before K3, or
+                     to three after it in 0.25 ns steps, then the        OKAY with LOST or a wrong effect
+                     effect read as in sample_pulse
+slow_fabric_50       the same with ``hclk`` at 50 ns                     as slow_fabric_97
 command_waits        SNAPSHOT, CLEAR, SEGMENT and CANCEL alone, then     wait states other than 6 alone, 9 overlapping
                      pairs of COMMANDs, the second overlapping the       a COMMAND and 6 to 8 otherwise, ERROR, or a
                      first or 0 to 8 idle cycles after it, with or       missing effect
@@ -898,15 +922,22 @@ reset_skew           SNAPSHOT, SEGMENT and TIMELOAD with the reset of    OKAY wh
                      falling from 14.975 ns before to 14.925 ns after    or a SNAPSHOT OKAY without count(m) and the
                      A in 0.1 ns steps, then CLEAR and SNAPSHOT          epoch count
                      together
+sample_pulse_skew    the reset of ``u_cdc`` 1.25 ns behind the rest,     an effect after the reset, ERROR without LOST,
+                     and each of SNAPSHOT, SEGMENT and TIMELOAD with     OKAY where ``rst_n`` fell before K3, or OKAY
+                     ``rst_n`` low for 1.12 to 1.24 ns, falling 1.245    with LOST or a wrong effect
+                     to 0.245 ns before each ``clk`` edge from K0 to
+                     K6, at 50 phases
 ===================  ==================================================  ================================================
 
 The command word is on the bus only in its data phase, so a command cannot
 act before H1. An OKAY without its effect is accepted only when ``rst_n``
-fell after H1, since that reset may have cleared the effect, and no pulse
-of the sample runs falls that late. A transfer that starts while no other is in
-its data phase must be taken in its first cycle, and the first transfer
-after each reset is counted. A transfer with more than 200 wait states and
-a run longer than 10 ms fail. The shortest pulse is above the 1.12 ns that
+fell after H1, since that reset may have cleared the effect, and no pulse of
+sample_timeload and sample_segment falls that late. A transfer that starts
+while no other is in its data phase must be taken in its first cycle, and
+the first transfer after each reset is counted. A transfer with more than
+200 wait states and a run longer than 10 ms fail. The pulses of
+sample_timeload and sample_segment are 1.25 ns or longer, and those of
+sample_pulse, sample_pulse_skew and slow_fabric go down to the 1.12 ns that
 the DTU integration notes, section 4, require.
 
 The fabric_cut_snapshot run starts with an epoch slot, and before each cut
@@ -914,7 +945,7 @@ a SNAPSHOT loads COUNT and EPOCH, so that neither reads 0 unless
 ``hresetn`` has cleared it. A cut SNAPSHOT whose request rose at H2, before
 ``hresetn`` fell, acts in the sample domain but must not load COUNT and
 EPOCH. They are read 20 cycles after ``hresetn`` rises. A COMMAND as the
-first access after a one-cycle ``hresetn`` has at most 16 wait states at
+first access after a one-cycle ``hresetn`` has at most 17 wait states at
 the rated clocks and raises its request only after the cut handshake has
 returned to zero, so that handshake has ended before the reads.
 
@@ -934,6 +965,20 @@ cut SEGMENT or TIMELOAD must act where ``hresetn`` fell before H2 and must
 not act where it fell before H1 (section 7). The present RTL passes.
 Release 6.0 acts on no cut command and fails the run with 100 violations,
 but the selftest runs only reset_skew on that release.
+
+The fabric_cut_waits run measures the first access after a one-cycle
+``hresetn`` that cuts a CLEAR. ``hresetn`` falls at 88 points from 1.25 to
+218.75 ns after H0, past the end of the cut handshake, and at each point and
+phase the first access is a staging write to TLOAD_LO or a SNAPSHOT, in
+turn, 2,200 of each. Each must get OKAY, the staging write after at most 4
+wait states and the COMMAND after at most 13, the figures that the DTU
+interface and register reference, section 7, gives for simulation without
+crossing delays. ``+cut_write_waits=N`` and ``+cut_command_waits=N`` set
+other limits. On the present RTL a staging write waits 0 to 4 states and a
+COMMAND 6 to 13. Each limit is reached in 200 tries, among them those with
+``hresetn`` falling just after H1 (21.25 ns after H0 for a staging write,
+23.75 ns for a COMMAND) and K1 0.2 ns after H2, where the cut request rises
+at H2 and its whole handshake lies ahead of the first access.
 
 The command_waits run takes its wait states from section 6.3 for simulation
 without crossing delays. A COMMAND alone starts at least 10 cycles after
@@ -964,6 +1009,40 @@ wait: overlapping the first COMMAND (9 wait states), overlapping the
 staging write and 0 idle cycles after the first COMMAND (8 each), and 1
 idle cycle after it (7). Every other step gives 6.
 
+The sample_pulse run places short ``rst_n`` pulses against the request on
+its way into the sample domain. ``rst_n`` falls at 150 points from 0.125 ns
+after K0 to 0.125 ns before K3, 0.25 ns apart, so that each of the ``clk``
+periods before K1, K2 and K3 holds 50 falls, and the run counts its outcomes
+by the edge that follows the fall. Each point of the grid of phases and
+falls takes one command and one width in turn, so that every command meets
+every phase (2,500 tries of each). Every fall lies after H0 and before the
+action edge K3, so every try must get ERROR with LOST and leave no effect.
+The effect is read once SRST reads 0. A SNAPSHOT follows an epoch slot and
+must leave COUNT and EPOCH as they were. A SEGMENT, whose switch lies far
+ahead, must leave PENDING clear. After a TIMELOAD an epoch slot follows, and
+a CLEAR with SNAPSHOT then must read a count from the reset and not from the
+staged load value. Where the bench is built with ``DTU_RESET_SKEW``, as
+``tests/handshake.mk`` builds it, each try also checks that the request's
+synchronizer rose at K2, so that the falls lie where the run intends.
+
+slow_fabric applies the same judgment with ``hclk`` at 97 and 50 ns, where a
+request that the sequencer decided before it saw SRST can rise after the
+sample domain's reset has ended (DTU block specification, section 7).
+``rst_n`` falls at points 0.25 ns apart, 0.125 ns off the grid of the clock
+edges, from the start of the address phase, one ``hclk`` period before H0,
+to three periods after H0, which makes 1,552 tries at 97 ns and 800 at 50
+ns. Each point takes TIMELOAD, SEGMENT or SNAPSHOT in turn, every third
+point the next width (82.5 ns, then 1.12, 2.25 and 3.7 ns), and every
+twelfth point the next phase. Here a try can meet ``rst_n`` before its
+request is raised. ERROR without LOST is accepted only where ``rst_n`` fell
+before H0, so that the request was never raised, and an ERROR where it fell
+after H0 must come with LOST. OKAY is accepted only where ``rst_n`` fell
+after the action edge, with LOST clear and, for a SNAPSHOT, the count of a
+slot from its address phase to the fall and the epoch count of the epoch
+slot ahead of it. No answer may leave an effect after the reset. On the
+present RTL the quarter of the tries that fall before H0 (388 and 200) gets
+ERROR without LOST, and no try leaves an effect.
+
 The reset_skew run follows the layout, where ``rst_clk_n`` reaches
 ``u_cdc`` up to about 1.3 ns after ``u_timebase`` and ``u_model`` at the
 slow corner. The bench forces the reset input of ``u_cdc`` to a copy of
@@ -971,8 +1050,8 @@ slow corner. The bench forces the reset input of ``u_cdc`` to a copy of
 with ``DTU_RESET_SKEW``, which ``tests/handshake.mk`` defines, because the
 flattened ``dtu`` of the sign-off's mutant runs lacks these names, and the
 run fails when built without it. A is the ``clk`` edge where the command
-acts, the third after H2 without crossing delays (section 6.3), and slot m
-is the one that the edge before A samples. ``rst_n`` falls at 300 points
+acts (K3), the third after H2 without crossing delays (section 6.3), and
+slot m is the one that the edge before A samples. ``rst_n`` falls at 300 points
 from 14.975 ns before A to 14.925 ns after it, 25 ps off the 50 ps grid of
 the clock edges, and rises 27.5 ns after A. A command that ``rst_n`` meets
 before A must get ERROR. Every ERROR must come with LOST and leave COUNT
@@ -993,37 +1072,88 @@ in 60 tries of each command, and its SNAPSHOT then returns COUNT
 0xFFFF_FFFF_FFF8 and EPOCH 0 from the time base in reset. Without the
 delay release 6.0 passes the run.
 
+sample_pulse_skew repeats sample_pulse with the reset of ``u_cdc`` delayed
+by 1.25 ns, as in reset_skew, and places ``rst_n`` just before each ``clk``
+edge from K0 to K6. It falls at eleven leads before the edge, 1.245 to 1.125
+ns in 0.02 ns steps, where a pulse of 1.12 to 1.24 ns can end before the
+edge, and 0.995, 0.745, 0.495 and 0.245 ns, where the pulse lasts across it.
+Every lead is shorter than the skew, so ``u_cdc`` still reads ``rst_clk_n``
+high at that edge while the time base and the model are in reset. The widths
+(1.12 to 1.24 ns in 0.03 ns steps) are taken in turn, and every command
+meets every phase, edge and lead (11,550 tries). Every fall and rise lies on
+an odd multiple of 5 ps, which no clock edge does. A fall before K0 to K3
+must give ERROR with LOST and no effect. A later fall comes after the action
+edge, and the present RTL answers every such try OKAY with its effect.
+
+The run exists for two cases of table 20. handshake_act_look_only and
+handshake_withdraw_look_only let the action and the withdrawal read
+``rst_look`` without ``rst_held``, and every other run of the bench passes
+on both. With the skew a short pulse reaches ``rst_look`` one edge after the
+time base. The first case then lets a command act after the time base has
+left its reset, and the second keeps the result of a command that acted
+while the time base was in reset. Only sample_pulse_skew fails on them. Like
+reset_skew it forces the reset of ``u_cdc``, so it is compiled only with
+``DTU_RESET_SKEW``, fails when built without it, and is left out of the
+sign-off's extra bench.
+
 Each violation is printed on one line that starts with ``FAIL`` and the
-run's name and gives the cut, pulse, pair or fall and the phase. The run
-then prints the count of each outcome and ends with ``BENCH PASS`` or
-``BENCH FAIL``, and exits with status 1 after a violation. The sign-off command
-builds the bench in Verilator as a further bench of ``dtu`` for coverage
-and mutants. There each run takes 0.5 to 4 s of CPU time, the longest being
-sample_timeload. reset_skew cannot be among these runs, because it needs
-``DTU_RESET_SKEW``. ``tests/handshake.mk`` holds three targets, listed in
-table 17, each of which runs four simulations at a time.
+test's name and gives the cut, pulse, pair or fall and the phase. The runs
+with 50 phases give the phase as the time from H0 to K1, and slow_fabric
+also gives the ``hclk`` period. The run then prints the count of each
+outcome and ends with ``BENCH PASS`` or ``BENCH FAIL``, and exits with
+status 1 after a violation. The sign-off command builds the bench in
+Verilator as a further bench of ``dtu`` for coverage and mutants. Its extra
+bench holds the 11 runs other than reset_skew and sample_pulse_skew, which
+need ``DTU_RESET_SKEW``. ``tests/handshake.mk`` holds four targets, listed
+in table 17, each of which runs four simulations at a time.
 
 =================================  ==========================================  ==========================================  ======
 Target                             Sources and logs                            Passes when                                 Time
 =================================  ==========================================  ==========================================  ======
-``make bench-handshake``           ``rtl/``, in ``build/handshake/present``    every run passes                            11 s
-``make bench-handshake-selftest``  releases 5.0 and 6.0, in                    each run but fabric_cut_snapshot,           11 s
-                                   ``build/handshake/release-5.0`` and         command_waits and reset_skew fails on
-                                   ``build/handshake/release-6.0``             release 5.0 with its own violation, and
-                                                                               reset_skew on release 6.0
-``make bench-handshake-cases``     a copy of ``rtl/`` for each case, in        the run of each case fails with its         6 s
+``make bench-handshake``           ``rtl/``, in ``build/handshake/present``    every run passes                            19 s
+``make bench-handshake-selftest``  releases 5.0, 6.0 and 7.0, in               fabric_snapshot, fabric_segment,            17 s
+                                   ``build/handshake/release-5.0``,            fabric_request_edge, sample_timeload and
+                                   ``build/handshake/release-6.0`` and         sample_segment fail on release 5.0,
+                                   ``build/handshake/release-7.0``             reset_skew on release 6.0, and
+                                                                               sample_pulse, sample_pulse_skew,
+                                                                               slow_fabric_97 and slow_fabric_50 on
+                                                                               release 7.0, each with its own violation
+``make bench-handshake-cases``     a copy of ``rtl/`` for each case, in        the run of each case fails with its         17 s
                                    ``build/handshake/cases/NAME``              violation
+``make bench-handshake-delays``    ``rtl/`` with ``dtu_cdc.sv`` through        fabric_cut_waits passes with each of the    18 s
+                                   ``tests/handshake_delays.sed``, in          16 pairs of crossing delays, within 6 and
+                                   ``build/handshake/delays``                  17 wait states
 =================================  ==========================================  ==========================================  ======
 
+bench-handshake-delays runs fabric_cut_waits on a copy of ``dtu_cdc.sv`` in
+which ``tests/handshake_delays.sed`` passes the request and the acknowledge
+to their synchronizers through transport delays, set with ``+d_req=NS`` and
+``+d_ack=NS``. Each delay takes 0, 4, 8.3 and 12.5 ns, the last being the
+constraints' bound of one sample period, which makes 16 pairs. The limits
+are then the 6 and 17 wait states that the DTU interface and register
+reference, section 7, gives at the rated clocks. The target fails where the
+script no longer applies to ``dtu_cdc.sv``. Without delays the staging write
+waits at most 4 states and the COMMAND 13. With both delays at 12.5 ns they
+wait 6 and 17, and at every other pair at most 5 and 16. With limits of 5
+and 16 (``HANDSHAKE_DELAY_WRITE=5 HANDSHAKE_DELAY_COMMAND=16``) that pair
+fails with 120 violations, 40 staging writes after 6 wait states and 80
+COMMANDs after 17, and every other pair passes.
+
 The selftest reads the RTL of release 5.0 from commit 83b12ea of the
-repository's history, as ``make bench-history-side`` does, and that of
-release 6.0 from commit 83dce26, and stops with a message where the
-history is absent. Release 5.0 answers a COMMAND alone after 6 wait states,
-as section 6.3 gives, and its cut SNAPSHOT loads nothing, so command_waits
-and fabric_cut_snapshot are left to the cases. Its commands act two ``clk``
-edges before A, so reset_skew runs on release 6.0 instead. Table 18 gives
-the outcomes of release 5.0 and the present RTL. The rows of the four
-earlier runs are those of run 31.
+repository's history, as ``make bench-history-side`` does, that of release
+6.0 from commit 83dce26 and that of release 7.0 from commit 7ed1cba, and
+stops with a message where the history is absent. Release 5.0 answers a
+COMMAND alone after 6 wait states, as section 6.3 gives, and its cut
+SNAPSHOT loads nothing, so command_waits and fabric_cut_snapshot are left to
+the cases. Its commands act two ``clk`` edges before A, so reset_skew runs
+on release 6.0 instead. Release 7.0 lets a command act across a short
+``rst_n`` and lets a request that the sequencer decided before it saw SRST
+act after the reset, so sample_pulse, sample_pulse_skew and both slow_fabric
+runs are run on it. fabric_cut_waits measures wait states and has no release
+in the selftest. Table 18 gives the outcomes of release 5.0 and the present
+RTL. The figures of tables 17 to 20 come from one run of each target on
+commit 22514eb, with ``rtl/``, ``tb/`` and ``tests/`` of the working tree
+unchanged from it.
 
 ===================  =========  ===============================================  ==========================
 Run                  Tries      Release 5.0                                      Present RTL
@@ -1037,45 +1167,108 @@ fabric_request_edge  300        150 SNAPSHOTs after a cut before H2 with a      
                                 stale COUNT, 150 with a fresh one, and 100 cut   every cut SEGMENT and
                                 SEGMENTs and TIMELOADs before H2 not acting      TIMELOAD before H2 acting
                                                                                  and none before H1
+fabric_cut_waits     4,400      not run (no release in the selftest)             2,200 staging writes OKAY
+                                                                                 after 0 to 4 wait states,
+                                                                                 2,200 COMMANDs after 6 to
+                                                                                 13
 sample_timeload      2,000      974 ERROR with the load armed, 1,026 ERROR       2,000 ERROR without the
                                 without it                                       load
 sample_segment       2,000      974 ERROR with PENDING set, 1,026 ERROR          2,000 ERROR with PENDING
                                 without it                                       clear
+sample_pulse         7,500      not run (release 7.0, table 19)                  7,500 ERROR with LOST and
+                                                                                 no effect
+slow_fabric_97       1,552      not run (release 7.0, table 19)                  937 ERROR with LOST, 388
+                                                                                 ERROR without LOST, 227
+                                                                                 OKAY, none with an effect
+                                                                                 after the reset
+slow_fabric_50       800        not run (release 7.0, table 19)                  564 ERROR with LOST, 200
+                                                                                 ERROR without LOST, 36
+                                                                                 OKAY, none with an effect
+                                                                                 after the reset
 command_waits        25 alone,  not run (not in the selftest)                    every COMMAND OKAY with
                      300 pairs                                                   its wait states and effect
 reset_skew           4,500      not run (release 6.0 above)                      ERROR with LOST before A
                                                                                  and to 11.225 ns after it,
                                                                                  OKAY from 11.325 ns
+sample_pulse_skew    11,550     not run (release 7.0, table 19)                  6,600 ERROR with LOST and
+                                                                                 no effect for falls before
+                                                                                 K0 to K3, 4,950 OKAY with
+                                                                                 the effect for falls
+                                                                                 before K4 to K6
 ===================  =========  ===============================================  ==========================
 
 On release 5.0 the fabric runs fail from 23.25 ns after H0 at the earliest,
 in windows that move with the phase. The sample runs fail on pulses that
 end no later than 17.75 ns after H0, with a bound that depends on the
-phase. No try of either RTL gave OKAY in the sample runs.
+phase. No try of either RTL gave OKAY in sample_timeload and sample_segment.
+
+Table 19 gives the violations of release 7.0 in the four runs that fail on
+it, with the outcomes that differ from those of the present RTL.
+
+=================  ==========  ==============================================================
+Run                Violations  Outcome on release 7.0
+=================  ==========  ==============================================================
+sample_pulse       1,517       701 SEGMENTs and 700 TIMELOADs met before K1 answered ERROR
+                               with PENDING set or the load armed after the reset, and 31
+                               SNAPSHOTs, 27 SEGMENTs and 27 TIMELOADs met before K2 answered
+                               OKAY
+sample_pulse_skew  1,713       740 SEGMENTs and 740 TIMELOADs met before K0 to K2 answered
+                               ERROR with their effect after the reset, and 58 SNAPSHOTs, 59
+                               SEGMENTs and 58 TIMELOADs met there answered OKAY
+slow_fabric_97     337         140 SEGMENTs and 139 TIMELOADs answered ERROR with their
+                               effect after the reset, and 10 of each command OKAY although
+                               ``rst_n`` fell before the action edge
+slow_fabric_50     102         29 SEGMENTs and 29 TIMELOADs answered ERROR with their effect
+                               after the reset, and 11 of each command OKAY although
+                               ``rst_n`` fell before the action edge
+=================  ==========  ==============================================================
+
+Every SNAPSHOT that release 7.0 answers OKAY in these runs returns COUNT
+0xFFFF_FFFF_FFF8 and EPOCH 0 from the time base in reset.
 
 Each case ``tests/cases/handshake_*.sed`` is a sed script for one file of
 ``rtl/``. Its lines ``# file:``, ``# run:`` and ``# expect:`` name the
-file, the run and the violation that the run must report. The cases
-target fails on a case that names none of them or changes nothing. Four
-cases are the mutants of ``dtu_cdc`` that survived the sign-off mutation
-check with the four earlier runs (drawn there as 5, 24, 98 and 104). The
-fifth, handshake_word_late, survived every run while the bench held the
-cut word on the bus through ``hresetn``, because its word, taken one edge
-late, was still the cut command's. Table 19 gives the five cases with the
-run that catches each.
+file, the run and the violation that the run must report. An optional
+``# args:`` line gives the plusargs where the run's name alone does not
+select it, as ``+test=slow_fabric +hclk_period=97`` for slow_fabric_97. The
+cases target fails on a case that names none of them, whose plusargs name no
+test, or that changes nothing. Four cases are the mutants of ``dtu_cdc``
+that survived the sign-off mutation check with the first four runs of the
+bench (drawn there as 5, 24, 98 and 104). The fifth, handshake_word_late,
+survived every run while the bench held the cut word on the bus through
+``hresetn``, because its word, taken one edge late, was still the cut
+command's. The other four remove reset terms from the ``clk`` side of the
+handshake, in the action, the withdrawal and the arming of the detector.
+Table 20 gives the nine cases with the run that catches each.
 
 ===============================  ==========================================  ===================  ==========================================
 Case                             Change                                      Run                  Outcome on the case
 ===============================  ==========================================  ===================  ==========================================
+handshake_act_look_only          ``act`` without ``rst_held``, so with the   sample_pulse_skew    380 violations, 190 SEGMENTs and 190
+                                 skew a command acts after the time base                          TIMELOADs met before K0 to K2 answered
+                                 has left its reset                                               ERROR with PENDING set or the load armed
+                                                                                                  after the reset
+handshake_act_ungated            ``act`` without ``rst_look`` and            sample_pulse         1,401 violations, 701 SEGMENTs and 700
+                                 ``rst_held``, so a request that reaches                          TIMELOADs met before K1 answered ERROR
+                                 the detector during a short ``rst_n`` acts                       with PENDING set or the load armed after
+                                 as the sample domain leaves its reset                            the reset
 handshake_capture_queued         idle term of the capture condition          command_waits        325 violations, every COMMAND alone and
                                  inverted, so a COMMAND alone is first                            every first COMMAND of a pair OKAY after 7
                                  queued and raises its request a cycle late                       wait states
+handshake_detector_ignores_srst  detector armed three edges after its reset  slow_fabric_97       277 violations, 139 SEGMENTs and 138
+                                 without ``srst_noted``, so with a slow                           TIMELOADs answered ERROR with PENDING set
+                                 ``hclk`` a request decided before the                            or the load armed after the reset, from
+                                 reset rises after it and acts                                    ``rst_n`` falling 0.125 ns after H0
 handshake_segment_bit_lost       SEGMENT bit of the command word stuck at 0  command_waits        20 violations, PENDING clear after a
                                  when a waiting COMMAND takes it                                  waiting SEGMENT got OKAY
 handshake_snapshot_outside_wait  wait term of the snapshot load inverted,    fabric_cut_snapshot  400 violations, COUNT and EPOCH of the cut
                                  so COUNT and EPOCH load when the                                 SNAPSHOT wherever ``hresetn`` fell from
-                                 acknowledge of a SNAPSHOT is seen outside                        40.25 ns after H0
+                                 acknowledge of a SNAPSHOT is seen outside                        20.25 ns after H0
                                  the wait
+handshake_withdraw_look_only     withdrawal without ``rst_held``, so with    sample_pulse_skew    233 violations, 58 SNAPSHOTs, 59 SEGMENTs
+                                 the skew a command that acted while the                          and 58 TIMELOADs met before K0 to K2
+                                 time base was in reset keeps its result                          answered OKAY, each SNAPSHOT with COUNT
+                                                                                                  0xFFFF_FFFF_FFF8
 handshake_word_late              go term of the word's load enable           fabric_request_edge  100 violations, every SEGMENT and
                                  inverted, so the word is taken at H2, the                        TIMELOAD cut before H2 acted as an
                                  edge where the request rises                                     empty command
