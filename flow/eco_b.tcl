@@ -236,16 +236,17 @@ proc wire_weight {net} {
 
 # A cell of the least drive (_0) is never tapped: an o21ai_0 tapped for
 # GUARD gave 1.31 ns of slew at a spare multiplexer's select (run 24).
-# Nor is an inverting gate of drive 1 with stacked inputs (AOI, OAI, NAND
-# and NOR of three or more inputs): an o21ai_1 tapped for GUARD 59 um from
-# its island gave 0.85 ns there (run 31).
+# Nor is an inverting gate of drive 1 with stacked inputs (AOI, OAI, their
+# forms with inverted inputs, NAND and NOR of three or more inputs): an
+# o21ai_1 tapped for GUARD 59 um from its island gave 0.85 ns there (run
+# 31), and an o2bb2ai_1 cut 60 um from its island 0.517 ns (run 34).
 proc tap_cost {net x y} {
     global added_loads weak_tap_reach
     set driver [driver_of $net]
     if {$driver ne ""} {
         set master [[[$driver getInst] getMaster] getName]
         if {[regexp {_0$} $master]} { return 1e9 }
-        if {[regexp {__(a[0-9]+oi|o[0-9]+ai|nand[34]|nor[34])[a-z]*_1$} $master]} { return 1e9 }
+        if {[regexp {__(a[0-9]+(bb[0-9]+|b)?oi|o[0-9]+(bb[0-9]+|b)?ai|nand[34]|nor[34])[a-z]*_1$} $master]} { return 1e9 }
     }
     set extra [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
     set distance [box_distance [net_box $net] $x $y]
