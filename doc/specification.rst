@@ -966,8 +966,10 @@ a form is taken only when no island can take one before it. Each island
 builds the selects that its forms name once, and takes each signal from
 a strong repeater through one spare buffer of its own, so that a signal
 net gains one load for each island. A weak driver's net is tapped
-directly and only within 80 um, and a cell of the least drive (``_0``)
-is never tapped. A spare drives its sink from at most 160 um, since a
+directly and only within 80 um. A cell of the least drive (``_0``) is
+never tapped or cut, nor is an inverting gate of drive 1 with stacked
+inputs (AOI, OAI and their forms with inverted inputs, NAND and NOR of
+three or more inputs). A spare drives its sink from at most 160 um, since a
 ``mux2_2`` at 185 um passed the slew limit (run 24). A cell that the
 change leaves without loads stays in place, with its inputs on their nets, so that those nets
 keep their wiring.
