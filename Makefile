@@ -817,7 +817,8 @@ $(REVB_SIGNALS): $(REVB_DIR)/stamps/reva-netlist.sha256 $(REVB_METAL) scripts/ec
 
 # Both runs require every signal. The control adds a gate that forms GUARD
 # from the three registers to a copy of A's netlist, and the finder must
-# take it. The case then swaps two of the registers' outputs, so that the
+# list it among the nets that carry GUARD. Where A's own logic also forms
+# GUARD, the finder takes that net, which feeds guard_sticky. The case then swaps two of the registers' outputs, so that the
 # gate forms another function, and the finder must stop with the lines
 # that the case expects.
 REVB_SIGNAL_GATE := tests/cases/eco_signal_guard_gate.sed
@@ -836,8 +837,8 @@ revb-metal-selftest: $(REVB_DIR)/stamps/reva-netlist.sha256
 	@python3 scripts/eco_signals.py $(SIGNAL_CONTROL).v $(REVB_METAL) $(SIGNAL_LIBERTY) \
 	        --tcl $(SIGNAL_CONTROL).tcl --report $(SIGNAL_CONTROL).txt > $(SIGNAL_CONTROL).log 2>&1 || \
 	    { cat $(SIGNAL_CONTROL).log; echo "eco signals: the added GUARD gate was not found"; exit 1; }
-	@grep -q "guard_hit = .* on net selftest_guard_hit " $(SIGNAL_CONTROL).log || \
-	    { cat $(SIGNAL_CONTROL).log; echo "eco signals: GUARD taken from another net than the added gate's"; exit 1; }
+	@grep -qE "^  (taken|also) +selftest_guard_hit " $(SIGNAL_CONTROL).txt || \
+	    { cat $(SIGNAL_CONTROL).log; echo "eco signals: the added GUARD gate is not among the nets found"; exit 1; }
 	@if python3 scripts/eco_signals.py $(SIGNAL_SELFTEST).v $(REVB_METAL) $(SIGNAL_LIBERTY) \
 	        --tcl $(SIGNAL_SELFTEST).tcl --report $(SIGNAL_SELFTEST).txt > $(SIGNAL_SELFTEST).log 2>&1; then \
 	    echo "eco signals: swapped flag registers not detected"; exit 1; fi
