@@ -189,20 +189,20 @@ high for the whole test. ``scan_en`` toggles between shift and capture,
 and the project's scan enable check times it on the routed block with the
 budget of the other shift-mode ports, against the mean clock arrival of
 each domain's registers. Table 5 gives the slacks from the check on the
-layout of run 33.
+layout of run 34.
 
 =======  ==========================  ==========================  =========
 Corner   Setup, A and B (ns)         Hold, A and B (ns)          Endpoints
 =======  ==========================  ==========================  =========
-slow     +14.210 and +14.201         +2.218 and +2.220           4,352
-fast     +17.773 and +17.770         +0.798 and +0.798           4,352
+slow     +14.692 and +14.687         +1.868 and +1.862           4,348
+fast     +17.908 and +17.906         +0.676 and +0.674           4,348
 =======  ==========================  ==========================  =========
 
-The ``hclk`` tree is about 2.1 ns shorter than the ``clk`` tree at the
+The ``hclk`` tree is about 1.9 ns shorter than the ``clk`` tree at the
 slow corner. With the edges of both clocks aligned at the ports in shift,
 one ``scan_en`` edge meets the budgets of both domains when it falls
 between the mean ``clk`` arrival and 10 ns after the mean ``hclk``
-arrival, a window of about 7.9 ns that the slacks of table 5 widen.
+arrival, a window of about 8.1 ns that the slacks of table 5 widen.
 
 10 Speed grade dtu-100
 ======================
@@ -272,16 +272,16 @@ register map or in the timing views, and ``scan_en`` opens every gate as
 before. In a test mode the chip selects hold every port gate closed, so
 the SRAMs take no clock edge in capture. Table 7 gives the power that the
 chip sees on the workload run at the typical corner, from the release
-build (run 33), with each SRAM taken at 9 mW as the limits do.
+build (run 34), with each SRAM taken at 9 mW as the limits do.
 
 ==========================  =================  =================
-Power (mW)                  Release 4.0        Release 7.0
+Power (mW)                  Release 4.0        Release 8.0
 ==========================  =================  =================
-full load, whole block      87.48              74.67
+full load, whole block      87.48              74.04
 full load, SRAMs            53.76              42.71
-full load, standard cells   33.73              31.96
-idle, standard cells        4.95               3.65
-idle, whole block           41.02              39.72
+full load, standard cells   33.73              31.33
+idle, standard cells        4.95               3.82
+idle, whole block           41.02              39.89
 ==========================  =================  =================
 
 The static IR drop check still takes each SRAM at 9 mW on every clock, so

@@ -1160,13 +1160,13 @@ total. Every region keeps the limit of 58%, the area around ``dtu_addr``
 16.5 Result
 -----------
 
-The grade passes the whole sign-off command on the build of run 33, with
-setup +0.391 ns and hold +0.087 ns at 10 ns, shift +3.021 ns, static IR
-drop 0.45% with each SRAM at 7.5 mW, an idle ratio of 14.6% and 21,795
+The grade passes the whole sign-off command on the build of run 34, with
+setup +0.420 ns and hold +0.097 ns at 10 ns, shift +2.567 ns, static IR
+drop 0.45% with each SRAM at 7.5 mW, an idle ratio of 14.7% and 21,741
 synthesized cells with 430 spares. Its worst setup path runs from
-``smp_epoch`` to the time base's epoch counter and its worst path between
-registers from the FIR to the rotator's cosine register (+0.625 ns).
-Revisions A and B pass at 12.5 ns with setup +1.500 ns. The run record
+``smp_epoch`` to the time base's count and its worst path between
+registers from the FIR to the rotator's cosine register (+0.433 ns).
+Revisions A and B pass at 12.5 ns with setup +1.180 and +1.178 ns. The run record
 gives each group's worst path, the clock tree and the utilization by
 region.
 
@@ -1279,9 +1279,9 @@ clock gates of its two ports and its 32-bit capture register). The definition ch
 byte masks of ``dtu_write``, the rows, selects and rotation width of
 ``dtu_addr``, the window select of ``dtu_align`` and the bank array of the
 top level. Without it the preprocessed sources of the released levels are
-unchanged, and their synthesized netlists equal those of release 7.0 byte
+unchanged, and their synthesized netlists equal those of release 8.0 byte
 for byte (``make release-netlists``, against the hashes in
-``signoff/release_7.0.sha256``). ``make d2k-TARGET`` runs any target of
+``signoff/release_8.0.sha256``). ``make d2k-TARGET`` runs any target of
 the flow for the derivative in its own folders.
 
 Synthesis gives 20,873 cells with 4,259 registers (run 26), 66 registers
@@ -1561,11 +1561,19 @@ the tree stage in place of 0.3 (no change), and C5 with its gates on
 pointer out and the gates joined the root cluster).
 
 The release build of C1 to C5 (run 30) took 31.59 mW in the standard
-cells. The build of release 7.0 (run 33) takes 74.67 mW at full load,
-42.71 mW in the SRAMs and 31.96 mW in the standard cells, and 3.65 mW of
-standard cells in idle (11.4%). It meets the whole-block limit and the
-idle ratio, and misses the standard-cell limit of 31.0 mW by 0.96 mW,
-which stays open. In run 30's layout what was left switched on every
-full-load clock by function: the clock tree below the gates (5.1 mW), the
-rotator logic (3.1 mW) and the FIR registers' clock pins (2.5 mW). That
-split was not measured again on run 33's layout.
+cells. Three settings of the derivative's flow followed (run 34). The
+route stage's setup repair on global routes runs only for an endpoint
+under its margin, and without the higher price of area for setup that
+the 10 ns grade needs, because at the derivative's slack of 0.9 ns the
+repair upsized about 2,100 cells at the higher price and 1,900 at the
+default on paths that met setup (0.15 and 0.47 mW).
+The size-4 scan flops are left out of repairs, which took about 150
+flops to size 4 for slack that sign-off does not need, at about twice
+the energy per toggle. The build of release 8.0 (run 34) takes 74.04 mW
+at full load, 42.71 mW in the SRAMs and 31.33 mW in the standard cells,
+and 3.82 mW of standard cells in idle (12.2%). It meets the whole-block
+limit and the idle ratio, and misses the standard-cell limit of 31.0 mW
+by 0.33 mW, which stays open. In run 30's layout what was left switched
+on every full-load clock by function: the clock tree below the gates
+(5.1 mW), the rotator logic (3.1 mW) and the FIR registers' clock pins
+(2.5 mW). That split was not measured again on run 34's layout.

@@ -336,20 +336,17 @@ event.
 5 Mutation results
 ==================
 
-The sign-off mutation check of run 33 caught 28 of the 30 mutants of its
-default draw on revisions A and B and 29 of 30 on ``dtu-100`` and
-``dtu-2k``, and 19 of the 20 control mutants on every level, with the
+The sign-off mutation check of run 34 caught 29 of the 30 mutants of its
+default draw on revision A, ``dtu-100`` and ``dtu-2k`` and 28 of 30 on
+revision B, and all 20 control mutants on every level, with the
 handshake bench of section 8 as its extra bench. The released bench alone
-gives the same figures for the default draw (93.3% and 96.7%), which the
-bar of a release run counts, and 18 of 20 control mutants. The control
-draw's survivor (107, 109 on ``dtu-2k``) inverts ``!go`` in the load
-enable of ``cmd_q``, so the word is taken at the edge where the request
-rises. ``fabric_request_edge`` catches it since the run (case
-``handshake_word_late``, section 8). The two survivors of the default
-draw in table 4 stay, because no input makes an output differ from the
-specification in a simulation without delays. The mutant of
-``stage_delay[2]`` that earlier draws left alive was proved equivalent in
-run 33.
+gives the same figures for the default draw (96.7% and 93.3%), which the
+bar of a release run counts, and 18 of 20 control mutants. The survivors
+are mutant 9 of table 4 on every level (10 on ``dtu-2k``) and mutant 1
+on revision B. Both stay, because no input makes an output differ from
+the specification in a simulation without delays. The mutant of
+``stage_delay[2]`` that earlier draws left alive was drawn on revision B
+again and proved equivalent, as in run 33.
 
 Two mutants of the stretch drop are caught only by the burst at the end of
 the dropouts run (section 2), which sign-off runs as the first part of the

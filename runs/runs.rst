@@ -71,6 +71,10 @@ Run  Record              Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 33b  33_reset_edges      sign-off        +1.500    0.000     +0.091     \-        0    306,270
 33c  33_reset_edges      sign-off        +0.391    0.000     +0.087     \-        0    313,363
 33d  33_reset_edges      sign-off        +1.891    0.000     +0.093     \-        0    306,049
+34a  34_short_resets     sign-off        +1.180    0.000     +0.077     \-        0    305,975
+34b  34_short_resets     sign-off        +1.178    0.000     +0.079     \-        0    305,975
+34c  34_short_resets     sign-off        +0.420    0.000     +0.097     \-        0    316,716
+34d  34_short_resets     sign-off        +1.171    0.000     +0.090     \-        0    297,057
 ===  ==================  ==============  ========  ========  =========  ========  ===  ===========
 
 Runs 08 to 10, 13b and 20 give the flow's own figures after its ECO
@@ -92,4 +96,6 @@ the flow's and the grade's slack and electrical checks), and run 32
 the release build of revisions A (32a) and B (32b), stopped before the
 grade and the derivative. Run 33 is the release build of release 7.0,
 33c the grade and 33d the derivative, which ended open on its
-standard-cell power.
+standard-cell power. Run 34 is the release build of release 8.0, 34c the
+grade and 34d the derivative, which ended open on its standard-cell
+power; its trials of the derivative's power have no row.
